@@ -1,0 +1,36 @@
+# ptw_slice: limits of the slice partition, from the Korat-PTW specification
+
+kind = "block"
+kit  = "asap7"
+
+# Planned size of one slice is 22,000 cells; the ceiling is twice that.
+cells = 44000
+
+[limits]
+# The slice's share of the block's 3% per rail.
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram7_128x64 = 1.5
+
+# Clocks. Setup uncertainty 35 ps, hold uncertainty 8 ps.
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# PDE hit latency, slice request port to next-table pointer.
+[[goal]]
+figure = "bench_pde_hit_cycles"
+max    = 5
