@@ -1,0 +1,7 @@
+`verilator_config
+// ============================================================================
+// verilator.vlt  Lint waivers for the whole design
+// ============================================================================
+
+// Package constants are used by some units only
+lint_off -rule UNUSEDPARAM -file "*/ptw_pkg.sv"
