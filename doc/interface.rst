@@ -1,0 +1,596 @@
+.. ===========================================================================
+.. interface.rst  Ports, registers and ordering rules of Korat-PTW
+.. ===========================================================================
+
+#################################
+Korat-PTW Interface Specification
+#################################
+
+.. sectnum::
+   :suffix: .
+
+=====
+Ports
+=====
+
+Every link of ``korat_ptw`` is a valid/ready link, except the fill return, the
+completion pulse ``inv_done`` and APB. A transfer takes place in a cycle in
+which valid and ready are both high, and the sender holds valid and every field
+stable until then. Per-core vectors are packed with core c in bits
+[c*W +: W], where W is the width of one core's field.
+
+Top level
+---------
+
+The top level ``korat_ptw`` has the ports below. All are synchronous to
+``clk`` except the APB ports, which are synchronous to ``pclk``.
+
+===================  ===  =====  ==============================================
+Port                 Dir  Width  Function
+===================  ===  =====  ==============================================
+clk                  in   1      core clock
+rst_n                in   1      reset of the clk domain, active low
+pclk                 in   1      APB clock
+presetn              in   1      reset of the pclk domain, active low
+core_req_valid       in   4      request valid, one bit per core
+core_req_ready       out  4      request ready
+core_req_id          in   4x6    request ID, echoed in the response
+core_req_vpn         in   4x36   VA[47:12]
+core_req_asid        in   4x12   address-space ID
+core_req_root        in   4x40   PPN of the level-4 table
+core_req_access      in   4x3    access type
+core_rsp_valid       out  4      response valid
+core_rsp_ready       in   4      response ready
+core_rsp_id          out  4x6    ID of the request answered
+core_rsp_ppn         out  4x40   4 KB frame of the requested VPN
+core_rsp_size        out  4x2    page size
+core_rsp_perm        out  4x3    effective permissions
+core_rsp_fault       out  4x2    fault code
+l2_req_valid         out  1      L2 request valid
+l2_req_ready         in   1      L2 request ready
+l2_req_id            out  4      request ID, up to 16 outstanding
+l2_req_addr          out  49     PA[51:3] of the entry
+l2_req_atomic        out  1      1 for a compare-and-update
+l2_req_cmp           out  64     expected word of a compare-and-update, else 0
+l2_req_data          out  64     bits to OR in for a compare-and-update, else 0
+l2_fill_valid        in   1      fill valid, always accepted
+l2_fill_id           in   4      ID of the request filled
+l2_fill_data         in   256    sector PA[51:5], word w in bits [64w +: 64]
+l2_fill_error        in   1      bus error on this fill
+l2_fill_poison       in   1      poisoned data, unused in A0
+inv_req_valid        in   1      shootdown valid
+inv_req_ready        out  1      shootdown ready
+inv_req_kind         in   2      shootdown kind
+inv_req_asid         in   12     ASID of kinds 1 and 2
+inv_req_vpn          in   36     VA[47:12] of kinds 2 and 3
+inv_done             out  1      one-cycle pulse per completed shootdown
+apb_psel             in   1      APB select
+apb_penable          in   1      APB enable
+apb_pwrite           in   1      APB write
+apb_paddr            in   12     byte address
+apb_pwdata           in   32     write data
+apb_prdata           out  32     read data
+apb_pready           out  1      transfer ready
+apb_pslverr          out  1      transfer error
+scan_en              in   1      scan shift enable
+scan_in              in   25     chain inputs
+scan_out             out  25     chain outputs
+===================  ===  =====  ==============================================
+
+Scan bits [15:0] are the slice chains (slice s, chain k at bit 4s+k), bits
+[23:16] the top's clk chains and bit 24 the top's pclk chain.
+
+Slice
+-----
+
+The slice ``ptw_slice`` has the ports below, all synchronous to ``clk``. Its
+parameter ``ULC_ENTRIES`` is 16 (12 to 24 accepted). The slice receives the
+top's synchronized reset on ``rst_n``.
+
+===================  ===  =====  ==============================================
+Port                 Dir  Width  Function
+===================  ===  =====  ==============================================
+clk                  in   1      core clock
+rst_n                in   1      synchronous reset, active low
+req_valid            in   1      dispatch valid
+req_ready            out  1      dispatch ready
+req_tag              in   5      MST entry
+req_vpn              in   36     VA[47:12]
+req_asid             in   12     address-space ID
+req_root             in   40     PPN of the level-4 table
+req_access           in   3      access type
+req_nocache          in   1      walk from the root without cached levels
+pte_req_valid        out  1      PTE read valid
+pte_req_ready        in   1      PTE read ready
+pte_req_tag          out  5      MST entry
+pte_req_walker       out  2      walker waiting for the result
+pte_req_level        out  2      level of the entry minus one
+pte_req_addr         out  49     PA[51:3] of the entry
+pte_req_access       out  3      access type of the walk
+pte_req_perm         out  3      permissions accumulated above this entry
+pte_req_cached       out  1      a level above came from the ULC or PDE cache
+pte_req_nocache      out  1      copy of ``req_nocache``
+pte_rsp_valid        in   1      result for a waiting walker, always accepted
+pte_rsp_walker       in   2      walker addressed
+pte_rsp_data         in   64     entry as read (levels 4, 3 and 2)
+pte_rsp_done         in   1      the top completed the walk
+pte_done_valid       out  1      walk ended in the slice with a page fault
+pte_done_ready       in   1      ready for ``pte_done_``
+pte_done_tag         out  5      MST entry
+inv_valid            in   1      invalidation command valid
+inv_ready            out  1      invalidation command ready
+inv_kind             in   2      shootdown kind
+inv_asid             in   12     ASID of kinds 1 and 2
+inv_vpn              in   36     VA[47:12] of kinds 2 and 3
+inv_ack              out  1      one-cycle pulse when the command has taken effect
+scan_en              in   1      scan shift enable
+scan_in              in   4      chain inputs
+scan_out             out  4      chain outputs
+===================  ===  =====  ==============================================
+
+=========
+Encodings
+=========
+
+Addresses and levels
+--------------------
+
+The VPN is VA[47:12] and the PPN is PA[51:12]. Level 4 is the root table.
+The index of each level within the VPN is given below. On the wires a level is
+carried as the level minus one (0 is level 1, 3 is level 4).
+
+=====  ===============  ===================  =====================
+Level  Index            Wire value           Leaf when
+=====  ===============  ===================  =====================
+4      VPN[35:27]       3                    never
+3      VPN[26:18]       2                    PS = 1 (1 GB page)
+2      VPN[17:9]        1                    PS = 1 (2 MB page)
+1      VPN[8:0]         0                    always (4 KB page)
+=====  ===============  ===================  =====================
+
+The entry of level L is read at the byte address {table PPN, index, 3'b000}.
+Its sector is PA[51:5] and its word within the sector is PA[4:3].
+
+The slice is selected by VPN[10:9] (VA[22:21]). The PDE cache set is
+VPN[17:11] and its tag is VPN[35:18] with the ASID.
+
+Page table entry
+----------------
+
+Entries are 64 bits in the x86-64 layout. The block uses the bits below and
+ignores all others.
+
+=====  =====  ===========================================================
+Bit    Name   Use
+=====  =====  ===========================================================
+0      P      present
+1      W      writable
+2      U      user accessible
+5      A      accessed, set by the block on a leaf
+6      D      dirty, set by the block on a leaf for a write
+7      PS     leaf at level 3 or 2, ignored at levels 4 and 1
+9      SH     shared, stored in the PDE cache tag, unused in A0
+51:12  ADDR   PPN of the next table or of the page
+63     XD     execute disable
+=====  =====  ===========================================================
+
+For a large page the address bits below its alignment are ignored. The block
+never sets A in a non-leaf entry.
+
+Access, permissions, size and fault
+-----------------------------------
+
+The request's access type and the response's permissions are encoded as
+follows.
+
+==============  ====  ======================================================
+Field           Bit   Meaning when 1
+==============  ====  ======================================================
+access[0]       0     write
+access[1]       1     instruction fetch
+access[2]       2     user mode
+perm[0]         0     writable (AND of W over every level read)
+perm[1]         1     user accessible (AND of U over every level read)
+perm[2]         2     execute disabled (OR of XD over every level read)
+==============  ====  ======================================================
+
+Fetch and write are never both set. A leaf fails the permission check when
+(write and not perm[0]) or (user and not perm[1]) or (fetch and perm[2]).
+Supervisor accesses may use user pages.
+
+The page size and the fault code are encoded as follows.
+
+=====  ==========  ===============================================
+Value  size        fault
+=====  ==========  ===============================================
+0      4 KB        none
+1      2 MB        page fault (entry not present, or check failed)
+2      1 GB        bus error (``l2_fill_error``)
+3      unused      unused
+=====  ==========  ===============================================
+
+Shootdown kinds
+---------------
+
+A shootdown invalidates the cached entries below. Every kind also clears the
+whole LLB. Invalidating more than listed is allowed.
+
+=====  ================  =================================================
+Kind   Name              Entries invalidated
+=====  ================  =================================================
+0      all               every ULC and PDE cache entry
+1      by ASID           entries of ``inv_req_asid``
+2      by ASID and VA    entries of ``inv_req_asid`` that cover ``inv_req_vpn``
+3      by VA             entries of any ASID that cover ``inv_req_vpn``
+=====  ================  =================================================
+
+=========
+Operation
+=========
+
+Walks
+-----
+
+A core may have up to 64 requests outstanding, one per ID, and reuses an ID
+only after it has accepted the response. Responses of one core can return in
+any order.
+
+A response with fault 0 carries the page size, the effective permissions and
+the 4 KB frame of the requested VPN. For a 2 MB page the frame is
+{leaf PPN[39:9], VPN[8:0]} and for a 1 GB page {leaf PPN[39:18], VPN[17:0]}.
+A response with a fault carries 0 in ``core_rsp_ppn``, ``core_rsp_size`` and
+``core_rsp_perm``.
+
+A walk ends with a page fault at the first entry that is not present, or at a
+leaf that fails the permission check. It ends with a bus error at the first
+fill of the walk that has ``l2_fill_error`` set, which also sets STATUS bit 1.
+The outcome of an access is that of a walk of the tables as they stand in the
+L2, except that upper levels and leaf sectors can come from the caches until
+the next shootdown that covers them. A request that merges into a running walk
+receives that walk's translation, even where its entries were read before the
+request arrived. A fault in that case is retried, as section Ordering and
+collisions states.
+
+Accessed and dirty update
+-------------------------
+
+When a leaf passes the check and its A bit is clear, or D is clear for a
+write, the block issues a compare-and-update of the leaf word before it
+responds. ``l2_req_cmp`` is the entry as read, and ``l2_req_data`` has bit 5
+set, and bit 6 too for a write. A faulting walk updates nothing.
+
+The L2 writes (word | data) only if the word equals ``l2_req_cmp``, and returns
+the sector as it then stands. The block treats the update as done when the
+returned word equals (cmp | data). Otherwise it rereads the entry from the L2
+and repeats the check and the update on the entry as it now stands, which may
+now fault. The response is sent only after the update is done, so the L2 holds
+A (and D for a write) set when the core receives the translation. The sector
+of an updated entry is invalidated in the LLB.
+
+L2 link
+-------
+
+A read returns the 32-byte sector that holds ``l2_req_addr``. A
+compare-and-update returns the sector after the operation. Up to 16 requests
+are outstanding, one per ID, and fills can return in any order.
+
+The L2 must return every fill within 256 clk cycles of its request's
+handshake. A fill whose ID is not outstanding is dropped. After ``rst_n`` is
+released the block issues no L2 request for 256 cycles, so that a fill for a
+request made before the reset cannot meet a new request with the same ID.
+
+The LLB serves level-2 and level-1 reads while CTRL bit 0 is set. Reads of
+levels 4 and 3 always go to the L2. A level-2 or level-1 entry taken from the
+LLB that is not present or fails the check invalidates its sector and is read
+again from the L2, so a fault is never given from buffered data.
+
+Shootdowns
+----------
+
+A shootdown is accepted on ``inv_req_``. From that cycle on, no request
+merges into an entry allocated before it, and no entry is dispatched. When
+every walk dispatched before the shootdown has completed and every core has
+accepted each response of those walks, the sequencer invalidates the slices'
+caches and the LLB, pulses ``inv_done`` and resumes dispatch. Shootdowns are
+completed one at a time. ``inv_req_ready`` is low from the cycle after the
+acceptance until ``inv_done`` pulses, and is high again in that cycle.
+
+Every response that a core accepts after the ``inv_done`` pulse comes from a
+walk whose reads of the covered entries were made after the shootdown was
+accepted. A core must not make ``core_rsp_ready`` depend on ``inv_done``,
+because the pulse waits for the core to accept its responses.
+
+Slice
+-----
+
+A request that hits the PDE cache issues its level-1 read on ``pte_req_``
+with the pointer from the cache, ``pte_req_cached`` set, and the permissions
+accumulated down to and including the PDE. A request that misses is given to
+one of four walkers, which continues from the deepest ULC hit, or from
+``req_root``. The first read of a walk from the root carries
+``pte_req_perm`` = 3'b011, which restricts nothing. A walker issues one read at
+a time and waits for ``pte_rsp_`` on reads of levels 4, 3 and 2. A level-1 read
+releases its walker when it is issued, and ``pte_req_walker`` is then
+meaningless.
+
+On a result with ``pte_rsp_done`` clear, the walker ends the walk on
+``pte_done_`` if the entry is not present. Otherwise it writes the entry into
+the ULC (levels 4 and 3) or the PDE cache (level 2) and reads the next level.
+On a result with ``pte_rsp_done`` set, the walker is released and fills
+nothing. Leaves never return with done clear, because the top completes them.
+
+A request with ``req_nocache`` set ignores ULC and PDE cache hits and walks
+from the root. Its fills overwrite a matching entry, where an ordinary fill of
+a tag already present is dropped.
+
+An invalidation command on ``inv_`` stalls lookups until it has taken effect,
+then pulses ``inv_ack``. Kinds 2 and 3 clear the matching ULC entries and
+invalidate PDE cache set VPN[17:11] (all four ways, or the matching ways). Kinds 0 and
+1 clear all ULC entries (kind 1, those of the ASID) and write all 128 PDE rows
+invalid.
+
+``req_ready`` is low during the reset sweep and while an invalidation command
+runs, and can be low while all four walkers are busy. An accepted request is
+never dropped.
+
+===================
+Performance figures
+===================
+
+The two figures below are printed by the testbenches and held to their limits.
+
+========================  ==========  =======================================
+Figure                    Limit       Printed by
+========================  ==========  =======================================
+``walks_per_100_cycles``  at least    top testbench ``korat_ptw_tb``,
+                          190         workload run
+``pde_hit_cycles``        at most 5   slice testbench ``ptw_slice_tb``
+========================  ==========  =======================================
+
+``walks_per_100_cycles`` is the number of response transfers on all four
+``core_rsp_`` links per 100 clk cycles, over at least 2,000 consecutive
+cycles in steady state. The workload issues two sequential streams of 4 KB
+reads. One loops over the low half of one 2 MB region and the other over the
+high half of the next 2 MB region, so the streams use different slices and
+different LLB data SRAMs, and together they occupy all 128 sectors. Upper
+levels are cached, leaf sectors are resident, every leaf has A set, requests
+are offered every cycle and ``core_rsp_ready`` is held high.
+
+``pde_hit_cycles`` is the number of cycles from the cycle of the handshake on
+``req_`` to the first cycle in which ``pte_req_valid`` is high for that
+request's level-1 read, for a PDE hit with ``pte_req_ready`` high and no other
+request in the slice.
+
+=========
+Registers
+=========
+
+The registers are 32 bits wide at byte addresses on APB. They live in the clk
+domain and are reset by ``rst_n`` only.
+
+=======  ==========  ======  ==========  ================================================
+Address  Name        Access  Reset       Fields
+=======  ==========  ======  ==========  ================================================
+0x000    ID          RO      0x4B505701  block identifier
+0x004    CTRL        RW      0x00000001  bit 0 LLB_ENABLE
+0x008    STATUS      W1C     0x00000000  bit 0 POISON (reads 0 in A0), bit 1 L2_ERROR
+0x010    WALKS       RO      0x00000000  responses accepted by the cores
+0x014    FAULTS      RO      0x00000000  responses with a fault accepted by the cores
+0x018    LLB_HITS    RO      0x00000000  level-2 and level-1 reads served by the LLB
+0x01C    SHOOTDOWNS  RO      0x00000000  ``inv_done`` pulses
+=======  ==========  ======  ==========  ================================================
+
+Only ``apb_pwdata[1:0]`` is used. Writes to read-only registers and fields
+are ignored without an error. Any other address, including one that is not a
+multiple of 4, completes with ``apb_pslverr`` set and reads 0. The counters
+wrap at 2^32 and lag their events by a few clk cycles. L2_ERROR is set by a
+bus error and cleared by writing 1 to bit 1. An error in the same cycle as the
+clear leaves the bit set.
+
+An access is carried into the clk domain by a handshake, so ``apb_pready``
+stays low for a number of wait states that is not fixed. A read returns the
+register as it stood in one clk cycle during the access.
+
+While CTRL bit 0 is 0 every level-2 and level-1 read goes to the L2 and no
+sector is filled. A walk whose read meets the write of CTRL can use either
+setting.
+
+========================
+Ordering and collisions
+========================
+
+This section gives the outcome wherever requests meet on one entry, sector or
+resource. Where it says the order is free, any of the listed outcomes is
+correct.
+
+Merges in the miss-status table
+-------------------------------
+
+A new request merges into a live MST entry when the VPN, the ASID and the
+access type are equal, the entry has no request of the same core, the entry
+was allocated after the last accepted shootdown, and the entry is not closed.
+An entry closes when a completion for it reaches the MST, including one that
+leads to a retry. Otherwise the request allocates an entry of its own. The requesters of an entry all
+receive the same ``ppn``, ``size``, ``perm`` and ``fault``, each with its own
+ID.
+
++---------------------------------------+-----------------------------------------------------+
+| Case                                  | Outcome                                             |
++=======================================+=====================================================+
+| Two cores, same page and access type, | one entry, one walk, both answered                  |
+| same cycle                            |                                                     |
++---------------------------------------+-----------------------------------------------------+
+| Same page and access type, adjacent   | the later request merges into the entry allocated   |
+| cycles                                | in the cycle before                                 |
++---------------------------------------+-----------------------------------------------------+
+| One core, two IDs, same page          | two entries and two walks, each ID answered once    |
++---------------------------------------+-----------------------------------------------------+
+| Same page, different access type      | separate walks, each with its own check and update  |
++---------------------------------------+-----------------------------------------------------+
+| Same page, different ASID             | separate walks                                      |
++---------------------------------------+-----------------------------------------------------+
+| Request meeting the walk's completion | merges if it reaches the MST before the completion, |
+|                                       | otherwise allocates a new entry, order free         |
++---------------------------------------+-----------------------------------------------------+
+| Entry allocated before a shootdown    | no merge, a new entry is allocated                  |
++---------------------------------------+-----------------------------------------------------+
+| Entry closed by a retry               | no merge, a new entry is allocated                  |
++---------------------------------------+-----------------------------------------------------+
+| All 24 entries live                   | the request waits in its port                       |
++---------------------------------------+-----------------------------------------------------+
+
+Shootdown against walks
+-----------------------
+
+A shootdown meets walks at every stage as shown below. In every case
+``inv_done`` follows the last response of the walks dispatched before the
+shootdown.
+
++----------------------------------------+---------------------------------------------------+
+| Walk at the shootdown's handshake      | Outcome                                           |
++========================================+===================================================+
+| Request in a port or allocated in the  | dispatched after ``inv_done``, reads the tables   |
+| MST, not dispatched                    | after the invalidation                            |
++----------------------------------------+---------------------------------------------------+
+| In a slice (lookup or walker)          | completes, response accepted before ``inv_done``, |
+|                                        | its cache fills are cleared if covered            |
++----------------------------------------+---------------------------------------------------+
+| Reads outstanding in the memory queue  | completes, response accepted before ``inv_done``  |
+| or the L2                              |                                                   |
++----------------------------------------+---------------------------------------------------+
+| Response in a core's response queue or | ``inv_done`` waits until the core accepts it      |
+| held by ``core_rsp_ready`` low         |                                                   |
++----------------------------------------+---------------------------------------------------+
+| Request accepted after the handshake   | allocates a new entry, dispatched after           |
+|                                        | ``inv_done``                                      |
++----------------------------------------+---------------------------------------------------+
+| Retry of a walk dispatched before      | dispatched during the shootdown, response         |
+|                                        | accepted before ``inv_done``                      |
++----------------------------------------+---------------------------------------------------+
+| Second shootdown                       | waits with ``inv_req_ready`` low until the first  |
+|                                        | pulses ``inv_done``                               |
++----------------------------------------+---------------------------------------------------+
+
+Dispatch stops for every ASID while a shootdown runs, whatever its kind.
+
+Leaf-line buffer
+----------------
+
+The LLB holds one copy of each sector index, PA[11:5]. Two sectors that share
+an index replace each other.
+
++------------------------------------------+--------------------------------------------------+
+| Case                                     | Outcome                                          |
++==========================================+==================================================+
+| Lookup in the cycle of its sector's fill | served from the fill or by a second L2 read,     |
+| or while the fill is outstanding         | order free                                       |
++------------------------------------------+--------------------------------------------------+
+| Two slices read entries of one sector    | each served, the sector is read from the L2 once |
+| at once                                  | or twice, order free                             |
++------------------------------------------+--------------------------------------------------+
+| Lookup of a sector whose entry has an    | served from the sector, or from the L2 after the |
+| update in flight                         | sector is invalidated, order free                |
++------------------------------------------+--------------------------------------------------+
+| Two walks update one leaf                | the second compare fails or finds the bits set,  |
+|                                          | both respond after A (and D) are set in the L2   |
++------------------------------------------+--------------------------------------------------+
+| Compare-and-update finds a changed word  | entry reread from the L2, checked and updated as |
+|                                          | it now stands                                    |
++------------------------------------------+--------------------------------------------------+
+| Fault or non-present entry from the LLB  | sector invalidated, entry reread from the L2     |
++------------------------------------------+--------------------------------------------------+
+
+Between shootdowns a sector can differ from the L2 only in ways that software
+may leave unflushed, such as A or D clear where the L2 has them set, an entry
+not present, or narrower permissions. The first makes the compare-and-update
+fail and the others are reread, so a stale sector never changes a result.
+
+Retries
+-------
+
+An MST entry is walked again from the root, once, with ``req_nocache`` set,
+in the two cases below. The retried entry is closed to merges, and the
+outcome of the second walk is sent to every requester of the entry. A nocache
+walk bypasses the ULC, the PDE cache and the LLB, and its fills overwrite
+matching entries in the ULC and PDE cache.
+
++-------------------------------------------------------+------------------------------+
+| Case                                                  | Reason                       |
++=======================================================+==============================+
+| Page fault found at the top (a level-1 entry not      | stale permissions in the     |
+| present, or a leaf that fails the check) after a walk | ULC or PDE cache             |
+| that used a cached level (``pte_req_cached`` set)     |                              |
++-------------------------------------------------------+------------------------------+
+| Page fault on an entry that merged a request after    | the faulting entry may have  |
+| it was dispatched                                     | been read before the request |
++-------------------------------------------------------+------------------------------+
+
+An entry is retried at most once for either reason, so a fault of the second
+walk is final. A bus error is never retried. A non-present entry at level 4, 3
+or 2 ends the walk in the slice on ``pte_done_`` and is retried only in the
+second case, because the caches hold present entries only and a changed
+pointer in an upper level needs a shootdown.
+
+Slice caches
+------------
+
+Two walkers that fill one PDE set at once fill it one after the other in the
+fill slot, so every way keeps its own tag and pointer. A fill whose tag is
+already present is dropped. A lookup in the same cycle as a fill of its set
+sees the set before or after the fill, order free.
+
+======
+Resets
+======
+
+Each reset can be asserted alone or with the other, at any time. Both are
+asserted asynchronously and released through a synchronizer of two clock
+edges in their own domain. Each must be held for at least its minimum length,
+which is provisional until the register block is closed.
+
+===========  ======  ======================
+Reset        Domain  Minimum length
+===========  ======  ======================
+``rst_n``    clk     64 clk cycles
+``presetn``  pclk    8 pclk cycles
+===========  ======  ======================
+
+The ports behave as follows while a reset is asserted.
+
+=========================  ===============================  =======================
+Port                       While ``rst_n`` is low           While ``presetn`` is low
+=========================  ===============================  =======================
+``core_req_ready``         0                                unaffected
+``core_rsp_valid``         0                                unaffected
+``l2_req_valid``           0                                unaffected
+``l2_fill_``               ignored                          unaffected
+``inv_req_ready``          0                                unaffected
+``inv_done``               0                                unaffected
+``apb_pready``             0, an access waits               0
+``apb_prdata``             held                             0
+=========================  ===============================  =======================
+
+``rst_n`` alone discards every request, walk, L2 request and shootdown in
+flight, and none of them is answered. The cores and the shootdown source must
+be reset with the block or must not expect those responses. It clears the
+caches, the LLB and the registers (CTRL to 1, STATUS and the counters to 0).
+An APB access that is in progress when ``rst_n`` is asserted, or starts while
+it is low, waits with ``apb_pready`` low and is performed once the clk domain
+is out of reset, on the reset values.
+
+After ``rst_n`` is released, ``core_req_ready`` and ``inv_req_ready`` rise
+within four clk cycles, and a request offered then is accepted. Accepted
+requests are dispatched when the slices' 128-cycle tag sweep ends, and no L2
+request is issued for 256 cycles. A shootdown accepted during the sweep pulses
+``inv_done`` after it.
+
+``presetn`` alone resets only the APB slave. Walks, shootdowns, the registers
+and the counters are not affected. An access in progress when ``presetn`` is
+asserted is either performed in the register file within three clk cycles of
+the assertion, or not at all, and is never performed after that. After
+``presetn`` is released an access waits with ``apb_pready`` low until both
+sides of the handshake are running again.
+
+In the slice, ``rst_n`` clears the walkers and the ULC and starts the 128-cycle
+sweep that writes every PDE tag row invalid, with ``req_ready`` low until it
+ends.

@@ -1,0 +1,469 @@
+.. ===========================================================================
+.. plan.rst  Korat-PTW block specification
+.. ===========================================================================
+
+#############################
+Korat-PTW Block Specification
+#############################
+
+.. sectnum::
+   :suffix: .
+
+======
+Design
+======
+
+Korat-PTW is the page table walker of one four-core cluster of a server CPU.
+It translates 48-bit virtual addresses of 12-bit address spaces (ASIDs) into
+52-bit physical addresses through four-level radix tables with 4 KB, 2 MB and
+1 GB pages. The 96-core die carries 24 instances, one per cluster.
+
+The block has two levels. The slice ``ptw_slice`` is a hardened partition that
+is placed four times (``u_slice0`` to ``u_slice3``). The top level
+``korat_ptw`` contains the four slices and the shared units. Each slice owns
+one bank of the paging-structure caches and is selected by VA[22:21], the
+lowest bits above the 2 MB region index. Consecutive 2 MB regions are spread
+over the four slices, so each slice caches a disjoint set of PDEs.
+
+The specification requires the following figures. They are the limits of the
+project.
+
+=====================================  ==========================================
+Figure                                 Requirement
+=====================================  ==========================================
+Core clock ``clk``                     850 MHz (1.176 ns)
+APB clock ``pclk``                     100 MHz, asynchronous to ``clk``
+Setup corner                           SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty
+Hold corners                           SS and FF, 8 ps uncertainty
+Input and output delay, core links     588 ps
+Input and output delay, L2 link        470 ps
+Input and output delay, invalidation   530 ps
+Input and output delay, APB            4.0 ns
+SLVT cells                             at most 28% of cells
+Static IR drop                         within 3% per rail
+SRAM power for IR analysis             1.5 mW per 128x64, 3 mW per 64x256
+Utilization                            56% in slices and top, spares included
+Spare cells                            at least 3% of cell area per level
+Spare cell reach                       within 25 um of any cell
+PDE hit latency                        at most 5 cycles without contention
+Walk rate                              up to two walks per cycle
+Outline                                about 1.3:1, channels at most 10 um
+Routing layers                         M1 to M6 in slices, up to M7 at the top
+A1 change size                         at most 30 gates each, no change below M1
+=====================================  ==========================================
+
+The project measures the walk rate as ``walks_per_100_cycles`` with a goal of
+at least 190, and the hit latency as ``pde_hit_cycles``. Both are defined in
+the Korat-PTW interface specification, section Performance figures.
+
+=========
+Walk flow
+=========
+
+A request enters on one of the four core request links and is registered at
+the port. In the next cycle the miss-status table (MST) either merges it into a
+live entry for the same page and access type or allocates a free entry.
+Allocated entries are dispatched to the slice that VA[22:21] selects.
+
+The slice looks up its upper-level cache (ULC) and its PDE cache in parallel.
+A PDE hit gives the level-1 table pointer, and the slice sends the level-1 PTE
+read to the top. On a PDE miss one of the four walk state machines (walkers)
+continues from the deepest ULC hit, or from the root pointer carried with the
+request, with one memory read per level. Non-leaf entries are written into the
+ULC (levels 4 and 3) or the PDE cache (level 2) by the walker.
+
+Every PTE read leaves the slice on its ``pte_req_`` channel. Reads of levels 2
+and 1 are looked up in the leaf-line buffer (LLB) and allocate a sector on a
+miss. Reads of levels 4 and 3 go straight to the memory queue. A leaf (level 1,
+or PS set at level 2 or 3) is checked and completes the walk at the top. A
+leaf whose accessed bit, or dirty bit for a write, is clear is first updated
+by a compare-and-update through the memory queue, and its sector is
+invalidated. The results of level-4, level-3 and level-2 reads always return
+to their walker, flagged when the top has completed the walk, so a walker is
+never left waiting. A level-1 read releases its walker when it is issued.
+
+The outcome of every case in which two requests meet on one entry, sector or
+table is given in the Korat-PTW interface specification, section Ordering and
+collisions.
+
+=====
+Units
+=====
+
+Top level
+---------
+
+The top level contains the following units.
+
+=====================  =========  ===============================================
+Unit                   Instance   Function
+=====================  =========  ===============================================
+``ptw_core_port``      u_port0-3  request skid buffer, response queue of depth 4
+``ptw_mst``            u_mst      24-entry miss-status table, merge, dispatch
+``ptw_llb``            u_llb      leaf-line buffer, 128 sectors of 256 bits
+``ptw_memq``           u_memq     L2 requests, 16 outstanding, atomic updates
+``ptw_inv_seq``        u_inv_seq  shootdown sequencing against in-flight walks
+``ptw_regs``           u_regs     APB slave and register file
+=====================  =========  ===============================================
+
+The MST takes two new requests a cycle from a round-robin pick of the four
+ports and compares each against all 24 entries on VPN and ASID (48 bits, 1,152
+compare bits per request) and against the other new request. It dispatches up
+to one entry per slice per cycle. An entry is freed when its response has been
+written into the response queue of every requester. At two walks a cycle the
+24 entries allow a lifetime of 12 cycles per walk.
+
+The LLB indexes its sectors by PA[11:5]. The data SRAM is selected by PA[11]
+and the row by PA[10:5]. Each data SRAM keeps its last sector on its output
+with the sector address, and a lookup that matches it needs neither the tag
+SRAM nor a data read. A new sector needs the single-port tag SRAM, which
+serves one lookup a cycle. Two walks a cycle are therefore returned when at
+most one of them needs a new sector, which holds for two sequential streams in
+different slices and different data SRAMs.
+
+Slice
+-----
+
+The slice contains its port registers, the ULC, the PDE cache, four walkers
+and its PTE read channel. The ULC has ``ULC_ENTRIES`` entries in flops (16
+planned, 12 to 24 accepted), which is the parameter that moves the slice's
+size most. It holds present non-leaf entries of levels 4 and 3, keyed by ASID
+and the VPN bits above the level's index, with the next-table PPN and the
+permissions accumulated down to that entry. The deepest hit wins.
+
+The PDE cache has 4 ways and 128 sets with a tree pseudo-LRU per set in flops.
+The set index is VA[29:23] and the tag VA[47:30]. Because the 128x64 macro has
+no write mask and each tag SRAM holds two ways, a fill is a read-modify-write
+of its tag row in a fill slot of the pipeline. A fill whose tag is already
+present is dropped, except for a walk marked nocache, which overwrites the
+matching way.
+
+The tag SRAMs hold random data after power-up and keep stale tags through a
+reset. After every reset the slice writes all 128 rows invalid in a
+128-cycle sweep and holds ``req_ready`` low until the sweep ends.
+
+=========================
+Pipeline and hit latency
+=========================
+
+The PDE hit path is fixed at the cycles below, counted from the cycle in which
+``req_valid`` and ``req_ready`` are both high at the slice port.
+
+=====  ================================================================
+Cycle  Slice PDE hit path
+=====  ================================================================
+0      request captured by the port register
+1      set index VA[29:23] to the six SRAMs, ULC compare in flops
+2      SRAM read data, four-way tag compare, hit vector and pointers registered
+3      way select, next-table pointer registered
+4      level-1 PTE read issued on ``pte_req_``
+=====  ================================================================
+
+The planned latency is 4 cycles against the limit of 5. If timing forces the
+compare and the way select into separate stages, the latency becomes 5 and
+stays fixed. One lookup per cycle is sustained. Each walk level waits for the
+one before it, so a miss costs one L2 round trip per level read.
+
+========
+Memories
+========
+
+The block contains 27 single-port SRAMs, listed below. Only the wrappers
+``ptw_sram_128x64`` and ``ptw_sram_64x256`` instantiate them.
+
+=========================  ===============  =====  ==================================
+Instance                   Macro            Count  Contents
+=========================  ===============  =====  ==================================
+slice u_pde_tag0, 1        fakeram7_128x64  2x4    two ways per row, 32 bits a way
+slice u_pde_ptr0 to 3      fakeram7_128x64  4x4    one way, level-1 table PPN, perm
+top u_llb_data0, 1         fakeram7_64x256  2      sectors with PA[11] = 0 and 1
+top u_llb_tag              fakeram7_128x64  1      PA[51:12] of each sector
+=========================  ===============  =====  ==================================
+
+A tag way is {valid, shared, ASID, VA[47:30]} with valid in bit 31. A pointer
+word is the level-1 table PPN (40 bits) and the permissions accumulated down
+to and including the PDE. The read data of both macros is registered inside
+the macro and held until the next read. A write does not change it.
+
+The kit has a single typical Liberty view of each macro and no simulation
+model, so the project writes its own models. Paths to and from the macros
+carry a 10% derate on the typical view, the macro outputs are registered before
+any deep logic, and each macro input leaves room for two hold buffers. All
+timing and power figures of the SRAMs are estimates for this reason.
+
+=========================
+Clocks, resets and modes
+=========================
+
+Clocks and modes
+----------------
+
+The block has two clocks and two modes.
+
+=========  ======  ===================================================
+Name       Kind    Definition
+=========  ======  ===================================================
+``clk``    clock   1.176 ns, all logic except the APB slave
+``pclk``   clock   10 ns, asynchronous to ``clk``, APB slave only
+func       mode    ``scan_en`` = 0
+shift      mode    ``scan_en`` = 1, ``clk`` and ``pclk`` at 10 ns
+=========  ======  ===================================================
+
+Resets
+------
+
+Every flop uses a synchronous, active-low reset, because the kit's scan flops
+have no asynchronous reset. Each reset pin is asserted asynchronously and
+released through a two-flop synchronizer (``ptw_reset_sync``) in its own
+domain. These four flops are the only asynchronous flops and stay out of the
+scan chains. The slices receive the synchronized ``rst_n`` of the top. Each
+domain sees the other domain's reset through ``ptw_sync2`` and clears its own
+half of the APB handshake.
+
+Each reset can be asserted alone. Its minimum length must cover the clock,
+pipeline and handshake that it clears, as listed below. The lengths are
+provisional until the register block is closed.
+
+===========  ======  ===================  ============================================
+Reset        Domain  Minimum length       Governing path
+===========  ======  ===================  ============================================
+``rst_n``    clk     64 clk cycles        seen by the pclk side (3 pclk) and cleared
+                                          handshake returned to clk (3 clk), with margin
+``presetn``  pclk    8 pclk cycles        seen by the clk side (3 clk), acknowledge
+                                          dropped and seen back in pclk (3 pclk)
+===========  ======  ===================  ============================================
+
+Two effects follow a release of ``rst_n``. The slices run their 128-row tag
+sweep, and the memory queue issues no L2 request for 256 cycles, because the
+L2 may still return a fill for a request made before the reset. What each reset
+does at the ports is given in the Korat-PTW interface specification, section
+Resets.
+
+=========
+Floorplan
+=========
+
+Cell estimates
+--------------
+
+The outline follows from 56% utilization in each slice and in the top, with
+the SRAMs counted as placed area. The estimate counts each level's flops as
+scan flops (SDFHx1, 0.365 um2) and its other cells at 0.09 um2 on average. The
+hold buffers are two HB1xp67 cells (0.058 um2) per SRAM data input. The spares
+are 3% of the level's standard-cell area. The SRAM sizes are taken from the
+kit's abstract views (fakeram7_128x64 16.72 x 21.6 um, fakeram7_64x256
+33.25 x 46.8 um). The table below gives the estimate per level.
+
+==========================  ============  ============
+Item                        Slice (um2)   Top (um2)
+==========================  ============  ============
+Scan flops                  1,166         1,695
+                            (3,200)       (4,650)
+Other cells                 1,692         1,112
+                            (18,800)      (12,350)
+Hold buffers                51            70
+                            (876)         (1,202)
+Spare cells                 90            89
+Standard cells in total     2,999         2,966
+SRAMs                       2,167         3,473
+                            (6 x 361.2)   (2 x 1,556.1 + 361.2)
+Placed area                 5,166         6,439
+Area needed at 56%          9,226         11,498
+==========================  ============  ============
+
+These figures are estimates and are redone from the first synthesis of each
+level.
+
+Outline
+-------
+
+The four slices are stacked north to south, east of a column that holds the
+top's own logic and SRAMs. The outline height is four slice heights and three
+channels, and its width is the column width plus the slice width.
+
+=====================  ==============  ================================================
+Region                 Size (um)       Derivation
+=====================  ==============  ================================================
+Slice                  196 x 47.52     176 rows of 0.27 um, 9,314 um2, 55.5% utilization
+Channel                2               three channels between slices
+Outline height         196.08          4 x 47.52 + 3 x 2
+Top column             58 x 196.08     11,373 um2, 56.6% utilization
+Outline                254 x 196.08    aspect ratio 1.30
+=====================  ==============  ================================================
+
+The slice width is chosen equal to the stack height, which places the outline
+at 1.3:1 for the column width that 56% sets. The channels carry only power and
+clock, well under the 10 um allowed.
+
+Placement
+---------
+
+Each slice's port edge is its west edge, which abuts the column, so no slice
+signal crosses another slice. The column holds, from north to south, the core
+port registers and the MST under the core pins, the invalidation sequencer and
+the registers at the west edge, the three LLB SRAMs, and the memory queue above
+the L2 pins. The LLB SRAMs stand against the west edge with their pins facing
+east (mirrored), and the strip of about 25 um between them and the slices
+carries the slice interfaces. The macros' pins are on their west edge in the
+kit's orientation.
+
+Inside a slice the six SRAMs stand in one row along the north edge, starting
+near the west edge. They are mirrored in pairs so that the pin edges of each
+pair face a shared channel. The port registers, walkers and ULC lie near the
+west edge, and the tag compare and way select lie below the SRAM row, between
+the tag and pointer macros.
+
+Pins
+----
+
+The pin sides follow the data flow. The counts below include every bit of the
+packed vectors.
+
+============  ========  =====  ========================================
+Edge          Length    Pins   Contents
+============  ========  =====  ========================================
+North         254 um    616    four core request and response links
+South         254 um    447    L2 request link and fill return
+West          196 um    189    invalidation, APB, scan, clocks, resets
+Slice west    47.52 um  306    slice ports (per slice)
+============  ========  =====  ========================================
+
+The densest edge is the slice's west edge, with one pin per 0.155 um against
+an M4 pitch of 0.048 um.
+
+Routing and power
+-----------------
+
+The slice routes M1 to M6, and its power pins are M6 straps, which run east to
+west. The top routes up to M7. Its M7 straps run north to south across the
+slices and connect to their M6 pins, and the die feeds the block at the top's
+M7 straps. The SRAMs have their power pins on M4, so the grid reaches down to
+M4 over every macro.
+
+Static IR drop adds from level to level, so the 3% per rail is shared out:
+1% inside the slice (M1 to M6) and 2% at the top (M7 and the column's grid).
+The top takes the larger share because its straps carry the current of all
+four slices as well as its own. The SRAM power used in the analysis is 9 mW
+per slice and 7.5 mW for the top's macros. The logic power comes from the
+activity of the throughput workload.
+
+========
+Clocking
+========
+
+``clk`` enters on the west edge. The top's tree runs a spine north to south in
+the column and feeds the column's leaves and the four slice ``clk`` pins, each
+at the middle of its slice's west edge. The slice tree is built inside the
+partition, and the top tree balances the slice pins with the slice's insertion
+delay as their pin latency. Every link between the top and a slice is
+registered at both ends, so this balance sets the skew at the boundary.
+
+The SRAM clock pins are leaves of the same tree as the registers that drive
+their inputs and take their outputs. The macros do not get a separate branch,
+because the skew between a macro and its own registers sets the hold margin at
+the macro inputs.
+
+Clock gates are the kit's ICG cell behind ``ptw_clock_gate``, one per enable
+group of a wide register (ULC entries, MST entries, held sectors, queue
+slots). The test enable is tied to ``scan_en``, so every gated clock runs in
+shift mode. A gate's enable must arrive before the gate's clock edge, which is
+earlier than the flops' edge by the insertion delay below the gate. Enables
+are therefore taken from flops or short logic. Flops that take a reset sit on
+ungated clocks, because a closed gate would hold off a synchronous reset.
+
+``pclk`` enters on the west edge and drives a small tree for the APB slave and
+its synchronizers. The only crossing between ``pclk`` and ``clk`` is the
+four-phase handshake of ``ptw_regs``, with one ``ptw_sync2`` each way. The
+request fields and the response word are held stable by their source from the
+request edge until the acknowledge returns, so they need no synchronizer. The
+two clocks are asynchronous groups, and the held buses are bounded by a
+data-path maximum delay of one ``clk`` period so that they settle before the
+synchronized request is seen.
+
+====
+Scan
+====
+
+The block has 25 scan chains, shown below. Each slice has four and the top has
+nine, eight of ``clk`` flops and one of ``pclk`` flops, so no chain mixes the
+two clocks.
+
+=================  =====================  =====  ========================
+Chains             Port bits              Clock  Flops per chain
+=================  =====================  =====  ========================
+Slice s, chain k   scan_in[4s+k]          clk    about 800 (1,000 at 24 ULC entries)
+Top clk chains     scan_in[23:16]         clk    about 580
+Top pclk chain     scan_in[24]            pclk   about 100
+=================  =====================  =====  ========================
+
+The longest chain is a slice chain. At the shift clock of 100 MHz a load of
+1,000 flops takes 10 us. Chains are stitched by location after placement. The
+second stage of every ``ptw_sync2`` follows its first stage directly in the
+chain, so a first stage drives only its second stage and a chain never ends on
+a first stage. Spare flops are stitched into the chain of their region. The
+flop counts are estimates until the first synthesis.
+
+===========
+Spare cells
+===========
+
+Spare cells are placed as groups on a grid in each slice and in the top. A
+group contains the cells below, each at its smallest drive.
+
+=======================  =====  =============
+Cell                     Count  Area (um2)
+=======================  =====  =============
+NAND2xp33, NOR2xp33      2      0.117
+AND2x2, OR2x2            2      0.175
+AOI22xp5, OAI22xp5       2      0.175
+XOR2xp5                  1      0.131
+INVx1, BUFx2             2      0.117
+SDFHx1                   1      0.365
+Group                    10     1.079
+=======================  =====  =============
+
+A level of about 3,000 um2 of standard cells needs 90 um2 of spares, which is
+84 groups per slice and 83 at the top. On a square grid the worst Manhattan
+distance to a group equals the grid pitch, so the 25 um reach needs a pitch of
+at most 25 um. The area rule gives a pitch near 10 um, which meets the reach
+with margin. Each slice has one extra group within a few microns of its PDE
+hit logic. Every spare flop has its clock pin on an existing clock leaf of its
+region and sits in a scan chain.
+
+OR2 and AND2 are included because change 1 below needs an OR per way. Built
+from NOR2 and INV it takes 32 cells on the die, above the limit of 30.
+
+==========================
+Metal-only respin (A1)
+==========================
+
+A0 tapes out first. A1 makes two changes with spare cells and metal only. No
+placement changes and no layer below M1 differs from A0. Each change is a
+script on the A0 routed database, proved equivalent to the patched RTL and
+signed off at the A0 limits. A0 carries the following provisions for them.
+
+======  ================================  ===========================================  =========
+Change  Function                          A0 provision                                 Gates
+======  ================================  ===========================================  =========
+1       shared PDE entries match any      ``way_asid_match[w]`` in ``ptw_pde_cache``   4 per
+        ASID                              kept as its own net, shared bit read with    slice,
+                                          the tag, spare group beside the hit logic,   16 on
+                                          150 ps setup slack at the hit-vector         the die
+                                          registers
+2       poisoned leaf line ends the walk  ``l2_fill_poison`` registered with the       about 8
+        with fault 2 and sets a sticky    fill (``fill_poison`` in ``ptw_memq``,
+        status bit                        kept) and left unread, STATUS bit 0 reads 0
+======  ================================  ===========================================  =========
+
+Change 1 ORs the shared bit into each way's ASID match in the PDE hit term of
+all four slices. It is made once in the slice database. An OR2 placed 25 um
+from its loads costs about 100 ps at SS, which the 150 ps of slack covers. It
+waits on the operating-system vendor's approval.
+
+Change 2 gates the LLB write of a poisoned leaf line, forces fault 2 on the
+walk, and sets STATUS bit 0 through a spare flop with write-one-to-clear. It is
+made in the top database.
+
+Both changes use only spare cells within 25 um of their loads. An XOR of the
+A0 and A1 GDS must show no difference below M1, and the runs record the spare
+cells that each change used.
