@@ -1,6 +1,6 @@
 `verilator_config
 // ============================================================================
-// verilator.vlt  Lint waivers for the whole design
+// waivers.vlt  Lint waivers for the whole design
 // ============================================================================
 
 // Package constants are used by some units only
