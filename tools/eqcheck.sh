@@ -1,0 +1,66 @@
+#!/bin/bash
+# =============================================================================
+# eqcheck.sh  Prove a placed netlist equal to the RTL
+# =============================================================================
+# Usage: tools/eqcheck.sh TOP STAGE_ODB STAGES_DIR WORK_DIR RTL_FILES...
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so it runs in the real work folder with its inputs one level down.
+set -euo pipefail
+
+top=$1
+stage_odb=$(realpath "$2")
+stages=$(realpath "$3")
+work=$(realpath -m "$4")
+shift 4
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+mkdir -p "$work/in"
+cd "$work"
+
+# Reference without the scan outputs
+gatesyn ref --top "$top" \
+  --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
+  --lib "$lib_dir/fakeram7_128x64.lib" \
+  --lib "$lib_dir/fakeram7_64x256.lib" \
+  --remove-port scan_out \
+  --findings in/reference.findings \
+  -o in/reference.v \
+  $(for file in "$@"; do echo "$PROJECT_ROOT/$file"; done) > reference.log 2>&1
+
+# Placed netlist, and a copy without the scan outputs
+STAGE_ODB=$stage_odb NETLIST=in/placed.v \
+  "$LAYPNR" -exit -no_init "$PROJECT_ROOT/tools/write_netlist.tcl" > netlist.log 2>&1
+python3 - in/placed.v in/candidate.v <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r",\s*scan_out\)", ")", text, count=1)
+text = re.sub(r"\bscan_out,\s*", "", text, count=1)
+text = re.sub(r"^\s*output \[\d+:0\] scan_out;\n", "", text, flags=re.M)
+text = re.sub(r"^\s*assign scan_out\[\d+\] = .*;\n", "", text, flags=re.M)
+open(sys.argv[2], "w").write(text)
+PY
+rm -rf in/stages
+cp -r "$stages" in/stages
+
+liberty=$(ls "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_nldm_*.lib* "$lib_dir"/fakeram7_128x64.lib \
+  "$lib_dir"/fakeram7_64x256.lib | sed "s/.*/'&'/" | paste -sd, -)
+cat > job.yaml <<YAML
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/candidate.v', 'in/reference.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$liberty]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: ${THREADS:-8}
+budget_wall_s: 1800
+report_json: report.json
+log_file: eqcheck.log
+YAML
+
+eqcheck --config job.yaml

@@ -1,0 +1,234 @@
+# =============================================================================
+# tools.mk  Synthesis, layout and equivalence targets
+# =============================================================================
+# Each stage is redone when the content of its inputs changes. A stage's
+# .sum file holds the checksums of its inputs and is rewritten only when they
+# differ, so dates alone never start a stage.
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME    ?= /opt/orfs/flow
+GATESYN      ?= gatesyn
+LAYPNR       ?= /usr/local/bin/laypnr
+EQCHECK      ?= eqcheck
+THREADS      ?= 8
+FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
+
+export FLOW_HOME
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+SLICE_RTL = \
+  rtl/ptw_pkg.sv \
+  rtl/ptw_clock_gate.sv \
+  rtl/ptw_sram_128x64.sv \
+  rtl/ptw_slice_skid.sv \
+  rtl/ptw_slice_replay.sv \
+  rtl/ptw_slice_maint.sv \
+  rtl/ptw_ulc_entry.sv \
+  rtl/ptw_ulc.sv \
+  rtl/ptw_walker.sv \
+  rtl/ptw_pde_cache.sv \
+  rtl/ptw_slice.sv
+
+TOP_RTL = \
+  rtl/ptw_pkg.sv \
+  rtl/ptw_clock_gate.sv \
+  rtl/ptw_sync2.sv \
+  rtl/ptw_reset_sync.sv \
+  rtl/ptw_sram_128x64.sv \
+  rtl/ptw_sram_64x256.sv \
+  rtl/ptw_fifo2.sv \
+  rtl/ptw_core_port.sv \
+  rtl/ptw_mst_arbiter.sv \
+  rtl/ptw_mst.sv \
+  rtl/ptw_inv_seq.sv \
+  rtl/ptw_leaf_check.sv \
+  rtl/ptw_llb.sv \
+  rtl/ptw_memq.sv \
+  rtl/ptw_completion.sv \
+  rtl/ptw_backend.sv \
+  rtl/ptw_regs.sv \
+  rtl/korat_ptw.sv
+
+DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# $(1): files whose content counts, $(2): variables whose values count
+define content_stamp
+	@mkdir -p $(dir $@)
+	@cd $(PROJECT_ROOT) && sha256sum $(1) > $@.new
+	@$(foreach name,$(2),echo '$(name)=$($(name))' >> $@.new;)
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Layout runs
+# -----------------------------------------------------------------------------
+# $(1): level, $(2): netlist
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
+  OPENROAD_EXE=$(LAYPNR) \
+  SYNTH_NETLIST_FILES=$(2) \
+  VERILOG_FILES=$(2) \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+# Stage databases as DEF, for open tools that can't read the router's .odb
+# $(1): level, $(2): stage names
+write_defs = for stage in $(2); do \
+  STAGE_ODB=$(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/$$stage.odb \
+  $(LAYPNR) -exit -no_init -threads $(THREADS) $(PROJECT_ROOT)/tools/write_def.tcl \
+  > $(FLOW_BUILD)/$(1)/orfs/logs/asap7/$(1)/base/$$stage.def.log 2>&1 || exit 1; done
+
+# =============================================================================
+# Slice
+# =============================================================================
+SLICE_DIR     = $(FLOW_BUILD)/ptw_slice
+SLICE_NETLIST = $(SLICE_DIR)/synth/ptw_slice.v
+SLICE_SDC     = constraints/ptw_slice.func.sdc
+
+.PHONY: synth-slice place-slice eqcheck-slice
+synth-slice: $(SLICE_NETLIST)
+place-slice: $(SLICE_DIR)/place.done
+
+$(SLICE_DIR)/synth.sum: FORCE
+	$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,SLICE_RTL)
+
+$(SLICE_NETLIST): $(SLICE_DIR)/synth.sum
+	cd $(PROJECT_ROOT) && $(GATESYN) tools/synth.tcl ptw_slice $(SLICE_DIR)/synth $(SLICE_SDC) \
+	  $(SLICE_RTL) > $(SLICE_DIR)/synth.log 2>&1 || (tail -30 $(SLICE_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-040|FLOW-046" $(SLICE_DIR)/synth.log
+
+SLICE_FLOORPLAN = \
+  flow/ptw_slice/config.mk \
+  flow/scripts/scan_swap.tcl \
+  flow/scripts/slice_macros.tcl \
+  flow/scripts/taps.tcl \
+  flow/scripts/slice_pdn.tcl
+
+SLICE_PLACE = \
+  flow/ptw_slice/config.mk \
+  flow/scripts/slice_pins.tcl \
+  flow/scripts/post_global_place.tcl \
+  flow/scripts/spares.tcl \
+  flow/scripts/scan_stitch.tcl \
+  flow/scripts/report_place.tcl
+
+$(SLICE_DIR)/floorplan.sum: $(SLICE_NETLIST) FORCE
+	$(call content_stamp,$(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOORPLAN),DONT_USE)
+
+$(SLICE_DIR)/floorplan.done: $(SLICE_DIR)/floorplan.sum
+	$(call orfs,ptw_slice,$(SLICE_NETLIST)) clean_synth clean_floorplan
+	$(call orfs,ptw_slice,$(SLICE_NETLIST)) do-yosys do-1_synth do-floorplan
+	$(call write_defs,ptw_slice,1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn)
+	touch $@
+
+$(SLICE_DIR)/place.sum: $(SLICE_DIR)/floorplan.done FORCE
+	$(call content_stamp,$(SLICE_DIR)/floorplan.sum $(SLICE_PLACE),)
+
+$(SLICE_DIR)/place.done: $(SLICE_DIR)/place.sum
+	$(call orfs,ptw_slice,$(SLICE_NETLIST)) clean_place
+	$(call orfs,ptw_slice,$(SLICE_NETLIST)) do-place
+	$(call write_defs,ptw_slice,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp)
+	@cat $(SLICE_DIR)/orfs/reports/asap7/ptw_slice/base/place_summary.txt
+	cd $(PROJECT_ROOT) && python3 scripts/check_floorplan.py ptw_slice \
+	  $(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_5_place_dp.def
+	touch $@
+
+$(SLICE_DIR)/eqcheck.sum: $(SLICE_DIR)/place.done FORCE
+	$(call content_stamp,$(SLICE_DIR)/place.sum tools/eqcheck.sh tools/write_netlist.tcl,)
+
+eqcheck-slice: $(SLICE_DIR)/eqcheck.done
+
+$(SLICE_DIR)/eqcheck.done: $(SLICE_DIR)/eqcheck.sum
+	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) LAYPNR=$(LAYPNR) THREADS=$(THREADS) \
+	  tools/eqcheck.sh ptw_slice $(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_place.odb \
+	  $(SLICE_DIR)/synth/stages $(SLICE_DIR)/eqcheck $(SLICE_RTL)
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Slice abstract and timing views
+# -----------------------------------------------------------------------------
+# One session a corner. The SDC is read without driving cells and with the
+# scan enable free, so that the views keep its arcs.
+SLICE_VIEWS = $(SLICE_DIR)/views
+
+.PHONY: views-slice
+views-slice: $(SLICE_VIEWS)/views.done
+
+$(SLICE_VIEWS)/views.sum: $(SLICE_DIR)/place.done FORCE
+	$(call content_stamp,$(SLICE_DIR)/place.sum flow/scripts/write_views.tcl,)
+
+$(SLICE_VIEWS)/views.done: $(SLICE_VIEWS)/views.sum
+	for corner in slow fast; do \
+	  cd $(PROJECT_ROOT) && VIEW_CORNER=$$corner VIEW_MACROS=fakeram7_128x64 VIEW_DIR=$(SLICE_VIEWS) \
+	  VIEW_ODB=$(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_place.odb VIEW_SDC=$(SLICE_SDC) \
+	  VIEW_NO_DRIVER=1 FLOW_SCAN_FREE=1 \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/scripts/write_views.tcl \
+	  > $(SLICE_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+# =============================================================================
+# Top
+# =============================================================================
+TOP_DIR     = $(FLOW_BUILD)/korat_ptw
+TOP_NETLIST = $(TOP_DIR)/synth/korat_ptw.v
+TOP_SDC     = constraints/korat_ptw.func.sdc
+
+TOP_FLOORPLAN = \
+  flow/korat_ptw/config.mk \
+  flow/scripts/scan_swap.tcl \
+  flow/scripts/top_macros.tcl \
+  flow/scripts/taps.tcl \
+  flow/scripts/top_pdn.tcl
+
+TOP_PLACE = \
+  flow/korat_ptw/config.mk \
+  flow/scripts/top_pins.tcl \
+  flow/scripts/post_global_place.tcl \
+  flow/scripts/spares.tcl \
+  flow/scripts/scan_stitch.tcl \
+  flow/scripts/report_place.tcl
+
+.PHONY: synth-top place-top
+synth-top: $(TOP_NETLIST)
+place-top: $(TOP_DIR)/place.done
+
+$(TOP_DIR)/synth.sum: $(SLICE_VIEWS)/views.done FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_VIEWS)/ptw_slice_slow.lib,TOP_RTL)
+
+$(TOP_NETLIST): $(TOP_DIR)/synth.sum
+	cd $(PROJECT_ROOT) && SYNTH_BLOCK_LIBS=$(SLICE_VIEWS)/ptw_slice_slow.lib \
+	  $(GATESYN) tools/synth.tcl korat_ptw $(TOP_DIR)/synth $(TOP_SDC) \
+	  $(TOP_RTL) > $(TOP_DIR)/synth.log 2>&1 || (tail -30 $(TOP_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-040|FLOW-046" $(TOP_DIR)/synth.log
+
+$(TOP_DIR)/floorplan.sum: $(TOP_NETLIST) FORCE
+	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN) $(SLICE_VIEWS)/ptw_slice.lef,DONT_USE)
+
+$(TOP_DIR)/floorplan.done: $(TOP_DIR)/floorplan.sum
+	$(call orfs,korat_ptw,$(TOP_NETLIST)) clean_synth clean_floorplan
+	$(call orfs,korat_ptw,$(TOP_NETLIST)) do-yosys do-1_synth do-floorplan
+	$(call write_defs,korat_ptw,1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn)
+	touch $@
+
+$(TOP_DIR)/place.sum: $(TOP_DIR)/floorplan.done FORCE
+	$(call content_stamp,$(TOP_DIR)/floorplan.sum $(TOP_PLACE),)
+
+$(TOP_DIR)/place.done: $(TOP_DIR)/place.sum
+	$(call orfs,korat_ptw,$(TOP_NETLIST)) clean_place
+	$(call orfs,korat_ptw,$(TOP_NETLIST)) do-place
+	$(call write_defs,korat_ptw,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp)
+	@cat $(TOP_DIR)/orfs/reports/asap7/korat_ptw/base/place_summary.txt
+	cd $(PROJECT_ROOT) && python3 scripts/check_floorplan.py korat_ptw \
+	  $(TOP_DIR)/orfs/results/asap7/korat_ptw/base/3_5_place_dp.def
+	touch $@
