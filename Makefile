@@ -1,0 +1,31 @@
+# ============================================================================
+# Makefile  Build, check and hand-off targets of Korat-PTW
+# ============================================================================
+
+PROJECT_ROOT := $(abspath .)
+SIGNOFF      ?= signoff
+
+include tools/tools.mk
+include model/model.mk
+
+ALL_RTL = rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: ci lint bench early check-floorplan
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Sources and benches first, then the slice through placement and its
+# equivalence check, then the constraint checks of both levels.
+ci: lint bench place-slice eqcheck-slice place-top early
+
+lint:
+	verilator --lint-only -Wall lint/waivers.vlt $(ALL_RTL) tb/models/*.sv --top-module korat_ptw
+
+bench:
+	$(SIGNOFF) run signoff/ptw_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/korat_ptw.toml --only lock,design,bench
+
+early: place-slice place-top
+	$(SIGNOFF) run signoff/ptw_slice.toml --early $(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_5_place_dp.def
+	$(SIGNOFF) run signoff/korat_ptw.toml --early $(TOP_DIR)/orfs/results/asap7/korat_ptw/base/3_5_place_dp.def
