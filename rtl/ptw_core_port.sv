@@ -48,7 +48,9 @@ module ptw_core_port
 
   localparam int REQ_W   = CORE_ID_W + VPN_W + ASID_W + PPN_W + 3;
   localparam int RSP_W   = CORE_ID_W + PPN_W + 2 + 3 + 2;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
+  localparam int POINTER_W   = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_W     = POINTER_W + 1;
 
   // ==========================================================================
   // Request skid buffer
@@ -127,10 +129,10 @@ module ptw_core_port
   // Response queue
   // ==========================================================================
   logic [RSP_W-1:0] queue_data [QUEUE_DEPTH];
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
-  logic [2:0]       queue_count;
-  logic [2:0]       queue_count_next;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [COUNT_W-1:0]   queue_count;
+  logic [COUNT_W-1:0]   queue_count_next;
   logic [RSP_W-1:0] lane_data [2];
   logic             out_load;
   logic             queue_pop;
@@ -139,36 +141,36 @@ module ptw_core_port
   assign lane_data[1] = {rsp_id[CORE_ID_W +: CORE_ID_W], rsp_ppn[PPN_W +: PPN_W], rsp_size[3:2], rsp_perm[5:3], rsp_fault[3:2]};
 
   assign out_load  = !core_rsp_valid || core_rsp_ready;
-  assign queue_pop = out_load && (queue_count != 3'd0);
+  assign queue_pop = out_load && (queue_count != '0);
 
   always_comb begin
-    queue_count_next = queue_count + {2'b00, rsp_push[0]} + {2'b00, rsp_push[1]} - {2'b00, queue_pop};
+    queue_count_next = queue_count + COUNT_W'(rsp_push[0]) + COUNT_W'(rsp_push[1]) - COUNT_W'(queue_pop);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
-      queue_count   <= 3'd0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      queue_count   <= '0;
       rsp_space     <= 2'b00;
     end else begin
-      write_pointer <= write_pointer + {1'b0, rsp_push[0]} + {1'b0, rsp_push[1]};
-      read_pointer  <= read_pointer + {1'b0, queue_pop};
+      write_pointer <= write_pointer + POINTER_W'(rsp_push[0]) + POINTER_W'(rsp_push[1]);
+      read_pointer  <= read_pointer + POINTER_W'(queue_pop);
       queue_count   <= queue_count_next;
-      rsp_space[0]  <= queue_count_next <= 3'd3;
-      rsp_space[1]  <= queue_count_next <= 3'd2;
+      rsp_space[0]  <= queue_count_next <= COUNT_W'(QUEUE_DEPTH - 1);
+      rsp_space[1]  <= queue_count_next <= COUNT_W'(QUEUE_DEPTH - 2);
     end
   end
 
   // Free slots are clocked every cycle so that the late push select stays
   // off the gate enable. A slot that is not yet counted may hold anything.
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
-    logic [1:0] distance;
+    logic [POINTER_W-1:0] distance;
     logic       slot_free;
     logic       slot_clock;
     logic [RSP_W-1:0] slot_q;
 
-    assign distance  = 2'(slot) - read_pointer;
+    assign distance  = POINTER_W'(slot) - read_pointer;
     assign slot_free = {1'b0, distance} >= queue_count;
 
     ptw_clock_gate u_slot_gate (
@@ -179,7 +181,7 @@ module ptw_core_port
     );
 
     always_ff @(posedge slot_clock) begin
-      if (rsp_push[0] && (write_pointer == 2'(slot))) begin
+      if (rsp_push[0] && (write_pointer == POINTER_W'(slot))) begin
         slot_q <= lane_data[0];
       end else begin
         slot_q <= lane_data[1];
@@ -198,7 +200,7 @@ module ptw_core_port
     if (!rst_n) begin
       core_rsp_valid <= 1'b0;
     end else if (out_load) begin
-      core_rsp_valid <= queue_count != 3'd0;
+      core_rsp_valid <= queue_count != '0;
     end
   end
 
@@ -213,7 +215,7 @@ module ptw_core_port
   // ==========================================================================
   // Drain status and events
   // ==========================================================================
-  assign rsp_idle = (queue_count == 3'd0) && !core_rsp_valid;
+  assign rsp_idle = (queue_count == '0) && !core_rsp_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

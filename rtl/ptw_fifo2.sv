@@ -19,13 +19,16 @@ module ptw_fifo2 #(
 
   logic [1:0]       count;
   logic [1:0]       count_next;
-  logic [WIDTH-1:0] second;
+  logic [WIDTH-1:0] storage [2];
+  logic             write_pointer;
+  logic             read_pointer;
   logic             push;
   logic             pop;
 
   assign push      = push_valid & push_ready;
   assign pop       = pop_valid & pop_ready;
   assign pop_valid = (count != 2'd0);
+  assign pop_data  = storage[read_pointer];
 
   // ==========================================================================
   // Occupancy
@@ -42,25 +45,26 @@ module ptw_fifo2 #(
   // Ready comes from a flop, so it is low during reset and never depends on push_valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count      <= 2'd0;
-      push_ready <= 1'b0;
+      count         <= 2'd0;
+      push_ready    <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
     end else begin
-      count      <= count_next;
-      push_ready <= (count_next != 2'd2);
+      count         <= count_next;
+      push_ready    <= (count_next != 2'd2);
+      write_pointer <= write_pointer ^ push;
+      read_pointer  <= read_pointer ^ pop;
     end
   end
 
   // ==========================================================================
   // Storage
   // ==========================================================================
+  // Words are written by pointer, so the pop, which arrives late, only
+  // moves the read pointer
   always_ff @(posedge clk) begin
-    if (push && (count == 2'd0 || (count == 2'd1 && pop))) begin
-      pop_data <= push_data;
-    end else if (pop && count == 2'd2) begin
-      pop_data <= second;
-    end
-    if (push && count == 2'd1 && !pop) begin
-      second <= push_data;
+    if (push) begin
+      storage[write_pointer] <= push_data;
     end
   end
 

@@ -266,8 +266,9 @@ module ptw_llb
       end
     end
 
+    // Loaded whenever the stage is free, since t_valid alone says whether it holds a read
     always_ff @(posedge clk) begin
-      if (lane_go[k]) begin
+      if (t_free[k]) begin
         t_kind[k]   <= pick_kind[k];
         t_slice[k]  <= lane_pick[k];
         t_tag[k]    <= slot_tag[lane_pick[k]];

@@ -532,6 +532,61 @@ module ptw_mst
   logic [SLICES-1:0] bypass_open;
   logic [LANES-1:0]  lane_bypass;
   entry_vector_t     dispatched;
+  logic [SLICES-1:0] serve;
+  logic [1:0]        serve_pointer;
+  entry_vector_t     shared_grant;
+  logic [TAG_W-1:0]  shared_tag;
+  logic [VPN_W-1:0]  shared_vpn;
+  logic [ASID_W-1:0] shared_asid;
+  logic [PPN_W-1:0]  shared_root;
+  logic [2:0]        shared_access;
+  logic              shared_nocache;
+
+  // One entry read is shared by the four slices. New entries mostly go out
+  // by the bypass, so the entries are read only after a slice stall or for
+  // a retry, and then one slice is served a cycle.
+  always_comb begin
+    logic [1:0] slice;
+    serve = '0;
+    for (int step = 0; step < SLICES; step++) begin
+      slice = serve_pointer + 2'(step);
+      if (candidate_any[slice] && disp_free[slice] && (serve == '0)) begin
+        serve[slice] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      serve_pointer <= 2'd0;
+    end else if (serve != '0) begin
+      serve_pointer <= serve_pointer + 2'd1;
+    end
+  end
+
+  always_comb begin
+    shared_grant = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (serve[s]) begin
+        shared_grant = shared_grant | grant[s];
+      end
+    end
+    shared_tag     = encode(shared_grant);
+    shared_vpn     = '0;
+    shared_asid    = '0;
+    shared_root    = '0;
+    shared_access  = '0;
+    shared_nocache = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (shared_grant[e]) begin
+        shared_vpn     = shared_vpn     | entry_vpn[e];
+        shared_asid    = shared_asid    | entry_asid[e];
+        shared_root    = shared_root    | entry_root[e];
+        shared_access  = shared_access  | entry_access[e];
+        shared_nocache = shared_nocache | entry_nocache[e];
+      end
+    end
+  end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     logic                 slice_clock;
@@ -567,7 +622,7 @@ module ptw_mst
       .clk    (clk),
       .rst_n  (rst_n),
       .request(candidate[s]),
-      .advance(disp_free[s]),
+      .advance(serve[s]),
       .grant  (grant[s])
     );
 
@@ -583,16 +638,12 @@ module ptw_mst
       next_access  = '0;
       next_nocache = 1'b0;
       if (candidate_any[s]) begin
-        next_tag = encode(grant[s]);
-        for (int e = 0; e < ENTRIES; e++) begin
-          if (grant[s][e]) begin
-            next_vpn     = next_vpn     | entry_vpn[e];
-            next_asid    = next_asid    | entry_asid[e];
-            next_root    = next_root    | entry_root[e];
-            next_access  = next_access  | entry_access[e];
-            next_nocache = next_nocache | entry_nocache[e];
-          end
-        end
+        next_tag     = shared_tag;
+        next_vpn     = shared_vpn;
+        next_asid    = shared_asid;
+        next_root    = shared_root;
+        next_access  = shared_access;
+        next_nocache = shared_nocache;
       end else if (from_lane_one) begin
         next_tag    = encode(free_second);
         next_vpn    = lane_vpn[1];
@@ -612,7 +663,7 @@ module ptw_mst
       if (!rst_n) begin
         disp_valid[s] <= 1'b0;
       end else if (disp_free[s]) begin
-        disp_valid[s] <= candidate_any[s] || bypass_taken;
+        disp_valid[s] <= serve[s] || bypass_taken;
       end
     end
 
@@ -649,11 +700,7 @@ module ptw_mst
 
   always_comb begin
     dispatched = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      if (disp_free[s]) begin
-        dispatched = dispatched | grant[s];
-      end
-    end
+    dispatched = shared_grant;
   end
 
   // ==========================================================================
