@@ -5,7 +5,7 @@
 module ptw_slice
   import ptw_pkg::*;
 #(
-  parameter int ULC_ENTRIES = 16
+  parameter int ULC_ENTRIES = 24
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -72,6 +72,9 @@ module ptw_slice
   // ==========================================================================
   // Declarations
   // ==========================================================================
+  logic                  slice_rst_n;
+  logic                  port_rst_n;
+
   logic                  lookup_enable;
   logic                  hold;
   logic                  port_space;
@@ -234,6 +237,19 @@ module ptw_slice
   endfunction
 
   // ==========================================================================
+  // Reset
+  // ==========================================================================
+  // The registered copy resets the slice, because rst_n reaches about 3,400
+  // flops and arrives late in the cycle. The flops behind the port
+  // handshakes also take rst_n itself, so they clear at the same edge as the
+  // top's flops and release with the rest of the slice.
+  always_ff @(posedge clk) begin
+    slice_rst_n <= rst_n;
+  end
+
+  assign port_rst_n = rst_n & slice_rst_n;
+
+  // ==========================================================================
   // Port register, S0 to S1
   // ==========================================================================
   assign req_ready = port_space & lookup_enable;
@@ -242,7 +258,7 @@ module ptw_slice
     .WIDTH(REQ_W)
   ) u_port (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (slice_rst_n),
     .scan_en  (scan_en),
     .in_valid (req_valid & req_ready),
     .in_data  ({req_tag, req_vpn, req_asid, req_root, req_access, req_nocache}),
@@ -282,7 +298,7 @@ module ptw_slice
   // One fill at a time, from its tag read to its write, so that two fills
   // of one set never merge a stale copy of the tag row.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       fill_busy <= 1'b0;
     end else if (fill_inject) begin
       fill_busy <= 1'b1;
@@ -295,7 +311,7 @@ module ptw_slice
   // Pipeline registers, S2 and S3
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       s2_valid <= 1'b0;
       s2_fill  <= 1'b0;
       s3_valid <= 1'b0;
@@ -331,7 +347,7 @@ module ptw_slice
   // permissions.
   ptw_pde_cache u_pde (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
     .read_tag   (s1_read | fill_inject),
     .read_ptr   (s1_read),
@@ -366,7 +382,7 @@ module ptw_slice
     .ENTRIES(ULC_ENTRIES)
   ) u_ulc (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
     .lookup_asid(s1_asid),
     .lookup_key (s1_key),
@@ -436,7 +452,7 @@ module ptw_slice
     .DEPTH(3)
   ) u_replay (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (slice_rst_n),
     .scan_en   (scan_en),
     .push      (replay_push),
     .push_data (s3_step),
@@ -491,7 +507,7 @@ module ptw_slice
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       prefer_head <= 1'b1;
       read_last   <= 2'd3;
     end else begin
@@ -528,7 +544,7 @@ module ptw_slice
     .WIDTH(READ_W)
   ) u_read_out (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (port_rst_n),
     .scan_en  (scan_en),
     .in_valid (grant_head | grant_walker),
     .in_data  (grant_head ? head_read : walker_read),
@@ -551,7 +567,7 @@ module ptw_slice
   // Entry returned by the top
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       rsp_valid <= 1'b0;
     end else begin
       rsp_valid <= pte_rsp_valid;
@@ -580,7 +596,7 @@ module ptw_slice
   for (genvar i = 0; i < WALKERS; i++) begin : g_walker
     ptw_walker u_walker (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (slice_rst_n),
       .scan_en       (scan_en),
       .start_valid   (walker_start[i]),
       .start_tag     (head_tag),
@@ -634,7 +650,7 @@ module ptw_slice
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       pte_done_valid <= 1'b0;
     end else if (fault_take) begin
       pte_done_valid <= 1'b1;
@@ -652,11 +668,14 @@ module ptw_slice
   // ==========================================================================
   // Reset sweep and invalidation
   // ==========================================================================
-  assign slice_idle = ~s1_valid & ~s2_valid & ~s3_valid & ~replay_valid & ~fill_busy & ~pde_write_busy & (walker_busy == '0);
+  // A request taken in this cycle counts as busy, since inv_ready is
+  // registered from this state.
+  assign slice_idle = ~(req_valid & req_ready) & ~s1_valid & ~s2_valid & ~s3_valid & ~replay_valid & ~fill_busy & ~pde_write_busy & (walker_busy == '0);
 
   ptw_slice_maint u_maint (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (slice_rst_n),
+    .port_rst_n   (port_rst_n),
     .scan_en      (scan_en),
     .idle         (slice_idle),
     .lookup_enable(lookup_enable),
@@ -683,7 +702,7 @@ module ptw_slice
   // The top sends an invalidation only after every walk dispatched before
   // it has ended, so no walker can refill an entry it clears.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (port_rst_n) begin
       assert (!(inv_valid && walker_busy != '0));
       assert (!(pte_rsp_valid && pte_rsp_done && walker_busy == '0));
       assert (!(replay_push && !s3_lookup));

@@ -7,6 +7,7 @@ module ptw_slice_maint
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              scan_en,
 
   // Slice state
@@ -48,7 +49,6 @@ module ptw_slice_maint
   logic [35:11]     command_vpn;
 
   assign accept     = inv_valid & inv_ready;
-  assign inv_ready  = (mode == MODE_RUN) & idle;
   assign sweep_last = (mode == MODE_SWEEP) & (row == 7'd127);
 
   // ==========================================================================
@@ -61,41 +61,48 @@ module ptw_slice_maint
       mode          <= MODE_SWEEP;
       row           <= '0;
       from_inv      <= 1'b0;
-      inv_ack       <= 1'b0;
       ulc_inv_valid <= 1'b0;
-      lookup_enable <= 1'b0;
     end else begin
-      inv_ack       <= 1'b0;
       ulc_inv_valid <= accept;
       case (mode)
         MODE_SWEEP: begin
           row <= row + 7'd1;
           if (sweep_last) begin
-            mode          <= MODE_RUN;
-            from_inv      <= 1'b0;
-            inv_ack       <= from_inv;
-            lookup_enable <= 1'b1;
+            mode     <= MODE_RUN;
+            from_inv <= 1'b0;
           end
         end
         MODE_ROW: begin
-          mode          <= MODE_RUN;
-          from_inv      <= 1'b0;
-          inv_ack       <= 1'b1;
-          lookup_enable <= 1'b1;
+          mode     <= MODE_RUN;
+          from_inv <= 1'b0;
         end
         default: begin
           row <= '0;
           if (accept && (inv_kind == INV_ALL || inv_kind == INV_ASID)) begin
-            mode          <= MODE_SWEEP;
-            from_inv      <= 1'b1;
-            lookup_enable <= 1'b0;
+            mode     <= MODE_SWEEP;
+            from_inv <= 1'b1;
           end else if (accept) begin
-            mode          <= MODE_ROW;
-            from_inv      <= 1'b1;
-            lookup_enable <= 1'b0;
+            mode     <= MODE_ROW;
+            from_inv <= 1'b1;
           end
         end
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Port flags
+  // ==========================================================================
+  // inv_ready is registered, so it rises a cycle after the slice goes idle.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      lookup_enable <= 1'b0;
+      inv_ready     <= 1'b0;
+      inv_ack       <= 1'b0;
+    end else begin
+      lookup_enable <= (lookup_enable & ~accept) | sweep_last | (mode == MODE_ROW);
+      inv_ready     <= (mode == MODE_RUN) & idle & ~accept;
+      inv_ack       <= (sweep_last & from_inv) | (mode == MODE_ROW);
     end
   end
 

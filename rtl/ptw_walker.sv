@@ -152,15 +152,25 @@ module ptw_walker
 
   always_ff @(posedge step_clk) begin
     if (start_valid) begin
-      level     <= start_level;
       table_ppn <= start_table;
       perm      <= start_perm;
       shared    <= 1'b0;
     end else begin
-      level     <= level - 2'd1;
       table_ppn <= rsp_ppn;
       perm      <= next_perm;
       shared    <= rsp_shared;
+    end
+  end
+
+  // Level is reset, unlike the other walk registers, because the fill flags
+  // and the read index decode it and must be known from the first cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level <= LEVEL_4;
+    end else if (start_valid) begin
+      level <= start_level;
+    end else if (step) begin
+      level <= level - 2'd1;
     end
   end
 
