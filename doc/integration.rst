@@ -32,8 +32,8 @@ Pin        Frequency          Requirement
 =========  =================  ==================================================
 clk        850 MHz            cluster clock, shared with the cores and the L2
 pclk       100 MHz            APB clock, no phase relation to ``clk`` needed
-rst_n      async, active low  held for at least 64 ``clk`` cycles (provisional)
-presetn    async, active low  held for at least 8 ``pclk`` cycles (provisional)
+rst_n      async, active low  held for at least 32 ``clk`` cycles
+presetn    async, active low  held for at least 2 ``pclk`` cycles
 =========  =================  ==================================================
 
 Both resets are synchronized inside the block, so they can be driven from any

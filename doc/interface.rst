@@ -243,7 +243,10 @@ A response with a fault carries 0 in ``core_rsp_ppn``, ``core_rsp_size`` and
 
 A walk ends with a page fault at the first entry that is not present, or at a
 leaf that fails the permission check. It ends with a bus error at the first
-fill of the walk that has ``l2_fill_error`` set, which also sets STATUS bit 1.
+fill that the walk uses with ``l2_fill_error`` set, which also sets STATUS bit 1.
+Note that the block may discard a fill when its check stage is busy and issue
+the same read again, so the L2 can see a read twice and a bus error on a
+discarded fill has no effect.
 The outcome of an access is that of a walk of the tables as they stand in the
 L2, except that upper levels and leaf sectors can come from the caches until
 the next shootdown that covers them. A request that merges into a running walk
@@ -526,7 +529,7 @@ matching entries in the ULC and PDE cache.
 +-------------------------------------------------------+------------------------------+
 
 An entry is retried at most once for either reason, so a fault of the second
-walk is final. A bus error is never retried. A non-present entry at level 4, 3
+walk is final. A bus error that the walk has used is never retried. A non-present entry at level 4, 3
 or 2 ends the walk in the slice on ``pte_done_`` and is retried only in the
 second case, because the caches hold present entries only and a changed
 pointer in an upper level needs a shootdown.
@@ -545,14 +548,13 @@ Resets
 
 Each reset can be asserted alone or with the other, at any time. Both are
 asserted asynchronously and released through a synchronizer of two clock
-edges in their own domain. Each must be held for at least its minimum length,
-which is provisional until the register block is closed.
+edges in their own domain. Each must be held for at least its minimum length.
 
 ===========  ======  ======================
 Reset        Domain  Minimum length
 ===========  ======  ======================
-``rst_n``    clk     64 clk cycles
-``presetn``  pclk    8 pclk cycles
+``rst_n``    clk     32 clk cycles
+``presetn``  pclk    2 pclk cycles
 ===========  ======  ======================
 
 The ports behave as follows while a reset is asserted.

@@ -221,16 +221,23 @@ domain sees the other domain's reset through ``ptw_sync2`` and clears its own
 half of the APB handshake.
 
 Each reset can be asserted alone. Its minimum length must cover the clock,
-pipeline and handshake that it clears, as listed below. The lengths are
-provisional until the register block is closed.
+pipeline and handshake that it clears, as listed below. A change on one side
+of the APB handshake is acted on by the other side within four of that side's
+periods (one to the first sampling edge, two synchronizer stages and the flop
+that uses it), and each side restarts its handshake two edges after its own
+reset is released. A ``clk`` reset of N cycles therefore must satisfy
+(N + 4) x 1.176 ns > 4 x 10 ns, which gives 31 cycles, and a ``pclk`` reset
+must satisfy (N + 4) x 10 ns > 4 x 1.176 ns, which holds for one cycle at 850
+MHz and for N of at least 1 when both clocks run at 10 ns in the shift mode.
+The limits below round these up.
 
 ===========  ======  ===================  ============================================
 Reset        Domain  Minimum length       Governing path
 ===========  ======  ===================  ============================================
-``rst_n``    clk     64 clk cycles        seen by the pclk side (3 pclk) and cleared
-                                          handshake returned to clk (3 clk), with margin
-``presetn``  pclk    8 pclk cycles        seen by the clk side (3 clk), acknowledge
-                                          dropped and seen back in pclk (3 pclk)
+``rst_n``    clk     32 clk cycles        pclk side drops its request before the clk
+                                          side samples it again (4 pclk periods)
+``presetn``  pclk    2 pclk cycles        clk side clears its acknowledge before the
+                                          pclk side restarts (4 clk periods)
 ===========  ======  ===================  ============================================
 
 Two effects follow a release of ``rst_n``. The slices run their 128-row tag
