@@ -17,7 +17,7 @@ ALL_RTL = rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.sv)
 # ============================================================================
 # Sources and benches first, then the slice through placement and its
 # equivalence check, then the constraint checks of both levels.
-ci: lint bench place-slice eqcheck-slice place-top early
+ci: lint bench $(FLOW_CI_TARGETS) early
 
 lint:
 	verilator --lint-only -Wall lint/waivers.vlt $(ALL_RTL) tb/models/*.sv --top-module korat_ptw

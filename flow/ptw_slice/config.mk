@@ -15,6 +15,10 @@ export DESIGN_NICKNAME = ptw_slice
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/ptw_slice.func.sdc
 export FLOW_SCAN_FREE  = 1
 
+# The flow drops SDC_FILE after placement, and the hook after the tree reads
+# the constraints again under this name.
+export TIMING_SDC_FILE = $(SDC_FILE)
+
 # -----------------------------------------------------------------------------
 # Libraries
 # -----------------------------------------------------------------------------
@@ -25,19 +29,25 @@ export CORNER          = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
+# Every repair sees setup at SS and hold at SS and FF. The SRAM has a typical
+# view only, which both corners load.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The outline follows from the first placement of the full slice at 56%
-# utilization (cells, spares, taps and SRAMs over the core):
-#   cells with spares and repair buffers  2,106 um2
+# The outline follows from the placement of the full slice with 24 ULC
+# entries at 56% utilization (cells, spares, taps and SRAMs over the core):
+#   cells with spares and repair buffers  2,494 um2
 #   taps                                     45 um2
 #   two hold buffers per SRAM input          64 um2
 #   six SRAMs                             2,167 um2
-# 4,382 um2 / 0.56 = 7,825 um2 of core. The core keeps the planned 45.36 um
-# height (168 rows), so it is 172.53 um wide (3,195 sites), inset by 1.08 um.
-export DIE_AREA        = 0 0 174.69 47.52
-export CORE_AREA       = 1.08 1.08 173.61 46.44
+# 4,770 um2 / 0.56 = 8,518 um2 of core. The core keeps the planned 45.36 um
+# height (168 rows), so it is 187.81 um wide (3,478 sites), inset by 1.08 um.
+export DIE_AREA        = 0 0 189.972 47.52
+export CORE_AREA       = 1.08 1.08 188.892 46.44
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -65,3 +75,36 @@ export SCAN_GROUPS           = clk 0 4
 export SPARE_PITCH_LIMIT     = 25
 export SPARE_SHARE           = 0.03
 export HIT_VECTOR_PATTERN    = *hit_vec*
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# One tree from clk, with the SRAMs hung on its leaves afterwards. The skew
+# limit keeps the tree builder from spending skew on timing, and the port
+# registers within 30 ps of the mean arrival. Repair after the tree can stop
+# on nets that carry a non-default rule (ODB-0445), so the tree gets none.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/slice_cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/slice_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+                  -root_buf BUFx12_ASAP7_75t_R \
+                  -max_skew 25 \
+                  -apply_ndr none
+
+# Hold repair aims 10 ps past zero. Extracted wires read about 4 ps worse
+# than the global route, and flat timing at the top reads a block's hold
+# 4 to 6 ps worse than the block alone.
+export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/slice_grt_post.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_SCRIPTS)/slice_route_pre.tcl
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/slice_route_post.tcl
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/slice_final_report.tcl

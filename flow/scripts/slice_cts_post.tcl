@@ -1,0 +1,169 @@
+# =============================================================================
+# slice_cts_post.tcl  SRAM clocks, port budgets and repair after the tree
+# =============================================================================
+
+source $::env(FLOW_SCRIPTS)/slice_report.tcl
+
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# -----------------------------------------------------------------------------
+# Leaves of the free-running tree
+# -----------------------------------------------------------------------------
+# Walk from the clock port through buffers and inverters only, so that no
+# gated branch is taken. A leaf buffer drives register clock pins.
+set leaves {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $master]} {
+      set driver [driver_of $net]
+      if {$driver ne "NULL"} {
+        dict set leaves [[$driver getInst] getName] $driver
+      }
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+}
+if {![dict size $leaves]} {
+  utl::error FLW 982 "no leaf buffer found on the free-running clock tree"
+}
+
+# -----------------------------------------------------------------------------
+# SRAMs onto the register tree
+# -----------------------------------------------------------------------------
+# Each SRAM gets a buffer of its own on the input net of the nearest leaf,
+# so that its clock pin sits at the depth of the flops around it. The clock
+# pin loads 25 fF, so the buffer is larger than a typical leaf's.
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer BUFx12_ASAP7_75t_R
+foreach entry $::slice_sram_clocks {
+  lassign $entry sram_name
+  set sram_pin [[$block findInst $sram_name] findITerm clk]
+  lassign [pin_center $sram_pin] pin_x pin_y
+
+  set best ""
+  set best_distance 0
+  dict for {name driver} $leaves {
+    lassign [pin_center $driver] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+
+  set leaf [$best getInst]
+  set parent_net ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} {
+      set parent_net [$iterm getNet]
+    }
+  }
+  $sram_pin connect $parent_net
+
+  # The buffer goes into the pin channel, which is on the west side of an
+  # unmirrored SRAM and on the east side of a mirrored one.
+  set sram_box [[$block findInst $sram_name] getBBox]
+  set side [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? -2.0 : 2.0}]
+  set location [list [expr {double($pin_x) / $dbu + $side}] [expr {double($pin_y) / $dbu}]]
+  set short_name [lindex [split $sram_name .] end-1]
+  insert_buffer -buffer_cell $sram_buffer \
+    -load_pins [get_pins $sram_name/clk] \
+    -location $location \
+    -buffer_name clkbuf_sram_$short_name \
+    -net_name clknet_sram_$short_name
+  utl::info FLW 983 [format "%s clocked from beside %s, %.1f um away" \
+    $sram_name [$leaf getName] [expr {double($best_distance) / $dbu}]]
+}
+foreach net [$block getNets] {
+  if {[string match clknet_sram_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Output port buffers
+# -----------------------------------------------------------------------------
+# The scan stitch connects a chain's last flop straight to its scan output
+# where no port buffer was left, and that flop may drive logic as well. Each
+# such port gets a buffer of its own, so that no port meets logic directly.
+set port_buffer BUFx2_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set loads [llength [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set iterm } else { continue }
+  }]]
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]] && $loads == 0} {
+    continue
+  }
+
+  set name [regsub -all {[\[\]]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] portbuf_$name]
+  set port_net [odb::dbNet_create $block portnet_$name]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+global_connect
+utl::info FLW 984 "$port_buffers output ports buffered"
+
+# -----------------------------------------------------------------------------
+# Port budgets on the built tree
+# -----------------------------------------------------------------------------
+# The port delays count from the mean register arrival, which exists only
+# now, so the constraints are read again.
+set ::clock_tree_built 1
+source $::env(TIMING_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+slice_stage_report cts_tree
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+slice_stage_report cts

@@ -1,0 +1,44 @@
+# =============================================================================
+# slice_views.tcl  Routed slice abstract and one timing view
+# =============================================================================
+# A session loads one corner only. With several loaded, every view takes the
+# slow clock-to-output, which hides hold misses at the top. The constraints
+# are read without driving cells, which would count into every arc.
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corner  $::env(VIEW_CORNER)
+set tag     [dict get {slow SS typical TT fast FF} $corner]
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+foreach vt {R L SL} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
+}
+read_liberty $lib_dir/fakeram7_128x64.lib
+
+# -----------------------------------------------------------------------------
+# Routed slice
+# -----------------------------------------------------------------------------
+read_db  $::env(VIEW_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(VIEW_SPEF)
+set_propagated_clock [all_clocks]
+
+report_checks -path_delay max -format end -group_path_count 3 -digits 1
+report_checks -path_delay min -format end -group_path_count 3 -digits 1
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $::env(VIEW_DIR)/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
+}
