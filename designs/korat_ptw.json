@@ -63,17 +63,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +requests=5000",
+      "+test=random +seed=4 +llb_off",
+      "+test=random +seed=5",
       "+test=merge",
       "+test=large",
       "+test=update",
-      "+test=shootdown",
+      "+test=shootdown +seed=3",
       "+test=registers",
       "+test=reset_clk",
-      "+test=reset_apb",
-      "+test=random +seed=1"
+      "+test=reset_apb"
     ]
   },
   "spec": "doc/plan.rst",

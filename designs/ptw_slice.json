@@ -14,21 +14,57 @@
     "rtl/ptw_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ptw_slice_tb",
-    "files": ["tb/models/fakeram7_128x64.sv", "tb/ptw_ref_pkg.sv", "tb/ptw_slice_tb.sv"],
+    "files": [
+      "tb/models/fakeram7_128x64.sv",
+      "tb/ptw_ref_pkg.sv",
+      "tb/ptw_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 20,
-    "plusargs": ["+test=hits"]
+    "seconds": 5,
+    "plusargs": [
+      "+test=hits",
+      "+test=large",
+      "+test=fill",
+      "+test=inval",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=inval_busy"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/ptw_ref_pkg.sv",
-  "macros": ["fakeram7_128x64"],
+  "macros": [
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ptw_slice/config.mk", "sdc": ["constraints/ptw_slice.func.sdc"]},
-  "goal": {"figure": "bench_pde_hit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ptw_slice/config.mk",
+    "sdc": [
+      "constraints/ptw_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pde_hit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

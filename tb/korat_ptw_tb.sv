@@ -1,0 +1,1873 @@
+// ============================================================================
+// korat_ptw_tb.sv  Self-checking testbench of the walker
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module korat_ptw_tb;
+
+  import ptw_pkg::*;
+  import ptw_ref_pkg::*;
+
+  localparam longint WATCHDOG       = 6000;
+  localparam int     RESET_CYCLES   = 32;
+  localparam int     PRESET_CYCLES  = 2;
+  localparam real    PCLK_PERIOD    = 10.0;
+  localparam int     L2_IDS         = 16;
+
+  // Registers
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CTRL       = 12'h004;
+  localparam logic [11:0] REG_STATUS     = 12'h008;
+  localparam logic [11:0] REG_WALKS      = 12'h010;
+  localparam logic [11:0] REG_FAULTS     = 12'h014;
+  localparam logic [11:0] REG_LLB_HITS   = 12'h018;
+  localparam logic [11:0] REG_SHOOTDOWNS = 12'h01C;
+  localparam logic [31:0] ID_VALUE       = 32'h4B50_5701;
+  localparam logic [11:0] UNMAPPED [4]   = '{12'h00C, 12'h005, 12'h040, 12'hFFC};
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  logic   clk = 1'b0;
+  logic   pclk = 1'b0;
+  logic   rst_n = 1'b0;
+  logic   presetn = 1'b0;
+  real    period_ns = 1.176;
+  longint cycle = 0;
+  longint pcycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk starts at an odd offset, so that its edges drift across clk
+  initial begin
+    #(3.3);
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  always @(negedge clk) begin
+    cycle++;
+  end
+
+  always @(negedge pclk) begin
+    pcycle++;
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic [CORES-1:0]              core_req_valid = '0;
+  logic [CORES-1:0]              core_req_ready;
+  logic [CORES*CORE_ID_W-1:0]    core_req_id = '0;
+  logic [CORES*VPN_W-1:0]        core_req_vpn = '0;
+  logic [CORES*ASID_W-1:0]       core_req_asid = '0;
+  logic [CORES*PPN_W-1:0]        core_req_root = '0;
+  logic [CORES*3-1:0]            core_req_access = '0;
+  logic [CORES-1:0]              core_rsp_valid;
+  logic [CORES-1:0]              core_rsp_ready = '0;
+  logic [CORES*CORE_ID_W-1:0]    core_rsp_id;
+  logic [CORES*PPN_W-1:0]        core_rsp_ppn;
+  logic [CORES*2-1:0]            core_rsp_size;
+  logic [CORES*3-1:0]            core_rsp_perm;
+  logic [CORES*2-1:0]            core_rsp_fault;
+
+  logic                          l2_req_valid;
+  logic                          l2_req_ready = 1'b0;
+  logic [L2_ID_W-1:0]            l2_req_id;
+  logic [PTE_ADDR_W-1:0]         l2_req_addr;
+  logic                          l2_req_atomic;
+  logic [PTE_W-1:0]              l2_req_cmp;
+  logic [PTE_W-1:0]              l2_req_data;
+  logic                          l2_fill_valid = 1'b0;
+  logic [L2_ID_W-1:0]            l2_fill_id = '0;
+  logic [SECTOR_BITS-1:0]        l2_fill_data = '0;
+  logic                          l2_fill_error = 1'b0;
+  logic                          l2_fill_poison = 1'b0;
+
+  logic                          inv_req_valid = 1'b0;
+  logic                          inv_req_ready;
+  logic [1:0]                    inv_req_kind = '0;
+  logic [ASID_W-1:0]             inv_req_asid = '0;
+  logic [VPN_W-1:0]              inv_req_vpn = '0;
+  logic                          inv_done;
+
+  logic                          apb_psel = 1'b0;
+  logic                          apb_penable = 1'b0;
+  logic                          apb_pwrite = 1'b0;
+  logic [11:0]                   apb_paddr = '0;
+  logic [31:0]                   apb_pwdata = '0;
+  logic [31:0]                   apb_prdata;
+  logic                          apb_pready;
+  logic                          apb_pslverr;
+
+  logic                          scan_en = 1'b0;
+  logic [24:0]                   scan_in = '0;
+  logic [24:0]                   scan_out;
+
+  korat_ptw dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .core_req_valid  (core_req_valid),
+    .core_req_ready  (core_req_ready),
+    .core_req_id     (core_req_id),
+    .core_req_vpn    (core_req_vpn),
+    .core_req_asid   (core_req_asid),
+    .core_req_root   (core_req_root),
+    .core_req_access (core_req_access),
+    .core_rsp_valid  (core_rsp_valid),
+    .core_rsp_ready  (core_rsp_ready),
+    .core_rsp_id     (core_rsp_id),
+    .core_rsp_ppn    (core_rsp_ppn),
+    .core_rsp_size   (core_rsp_size),
+    .core_rsp_perm   (core_rsp_perm),
+    .core_rsp_fault  (core_rsp_fault),
+    .l2_req_valid    (l2_req_valid),
+    .l2_req_ready    (l2_req_ready),
+    .l2_req_id       (l2_req_id),
+    .l2_req_addr     (l2_req_addr),
+    .l2_req_atomic   (l2_req_atomic),
+    .l2_req_cmp      (l2_req_cmp),
+    .l2_req_data     (l2_req_data),
+    .l2_fill_valid   (l2_fill_valid),
+    .l2_fill_id      (l2_fill_id),
+    .l2_fill_data    (l2_fill_data),
+    .l2_fill_error   (l2_fill_error),
+    .l2_fill_poison  (l2_fill_poison),
+    .inv_req_valid   (inv_req_valid),
+    .inv_req_ready   (inv_req_ready),
+    .inv_req_kind    (inv_req_kind),
+    .inv_req_asid    (inv_req_asid),
+    .inv_req_vpn     (inv_req_vpn),
+    .inv_done        (inv_done),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  ptw_random     rng;
+  ptw_ref_model  model;
+  ptw_scoreboard board;
+  string         test_name;
+  int            errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    end
+  endfunction
+
+  // Core requests waiting to be issued
+  typedef struct {
+    logic [VPN_W-1:0]  vpn;
+    logic [ASID_W-1:0] asid;
+    logic [PPN_W-1:0]  root;
+    logic [2:0]        access;
+    int                id;
+    longint            not_before;
+  } core_item_t;
+
+  core_item_t  issue_queue   [CORES][$];
+  core_item_t  issuing       [CORES];
+  int          issue_percent [CORES];
+  int          ready_percent [CORES];
+  bit          hold_ready    [CORES];
+
+  // L2 operations in flight
+  typedef struct {
+    logic [L2_ID_W-1:0]     id;
+    logic [PTE_ADDR_W-1:0]  address;
+    bit                     atomic;
+    logic [SECTOR_BITS-1:0] data;
+    longint                 due;
+  } l2_op_t;
+
+  l2_op_t                  l2_ops [$];
+  int                      l2_ready_percent = 90;
+  int                      l2_latency_min = 4;
+  int                      l2_latency_max = 24;
+  int                      l2_error_percent = 0;
+  bit                      l2_poison_random = 1'b0;
+  bit                      l2_hold  [logic [SECTOR_W-1:0]];
+  logic [PTE_W-1:0]        replace_on_atomic [logic [PTE_ADDR_W-1:0]];
+  int                      reads_of_sector   [logic [SECTOR_W-1:0]];
+  int                      atomics_of        [logic [PTE_ADDR_W-1:0]];
+  int                      failed_atomics_of [logic [PTE_ADDR_W-1:0]];
+  longint                  l2_reads = 0;
+  longint                  l2_atomics = 0;
+  longint                  l2_failed_atomics = 0;
+  longint                  l2_errors = 0;
+
+  // Shootdowns waiting to be sent
+  typedef struct {
+    logic [1:0]        kind;
+    logic [ASID_W-1:0] asid;
+    logic [VPN_W-1:0]  vpn;
+  } inv_item_t;
+
+  inv_item_t   inv_queue [$];
+  int          inv_pending = 0;
+  longint      inv_accept_cycle [$];
+
+  // Counts since the last reset of clk
+  longint      walks_since_reset = 0;
+  longint      faults_since_reset = 0;
+  longint      shootdowns_since_reset = 0;
+  longint      responses_total = 0;
+  longint      bus_faults = 0;
+  longint      in_reset_edges = 0;
+  longint      after_reset_edges = 1000;
+  bit          after_first_reset = 1'b0;
+  logic [CORES-1:0] ready_seen_core = '0;
+  logic        ready_seen_inv = 1'b0;
+
+  // ==========================================================================
+  // Environment: cores, L2 and shootdown driver
+  // ==========================================================================
+  // One block keeps the order fixed within an edge: responses are taken
+  // before a shootdown completes, and a request before a shootdown starts.
+  logic [CORES-1:0]       rsp_stalled = '0;
+  logic [CORES*64-1:0]    rsp_stalled_word = '0;
+  logic                   l2_stalled = 1'b0;
+  logic [53:0]            l2_stalled_word = '0;
+
+  always @(posedge clk) begin
+    ptw_outcome_t outcome;
+    string        message;
+    int           id;
+    int           pick;
+    int           eligible [$];
+    l2_op_t       operation;
+    logic [SECTOR_W-1:0] sector;
+    ptw_request   request;
+    bit           accepted;
+
+    if (!rst_n) begin
+      in_reset_edges <= in_reset_edges + 1;
+      after_reset_edges <= 0;
+
+      // Nothing may be offered or taken once the reset has been seen
+      if (in_reset_edges >= 1) begin
+        if (core_req_ready !== '0 || inv_req_ready !== 1'b0 || core_rsp_valid !== '0 || l2_req_valid !== 1'b0
+            || inv_done !== 1'b0) begin
+          fail($sformatf("in reset: core_req_ready %b inv_req_ready %b core_rsp_valid %b l2_req_valid %b inv_done %b",
+                         core_req_ready, inv_req_ready, core_rsp_valid, l2_req_valid, inv_done));
+        end
+      end
+      l2_req_ready <= 1'b0;
+      core_rsp_ready <= '0;
+      rsp_stalled <= '0;
+      l2_stalled <= 1'b0;
+    end else begin
+      in_reset_edges <= 0;
+      after_reset_edges <= after_reset_edges + 1;
+
+      // The synchronizer holds the logic in reset two more edges
+      if (after_reset_edges < 2) begin
+        if (core_req_ready !== '0 || inv_req_ready !== 1'b0 || core_rsp_valid !== '0 || l2_req_valid !== 1'b0) begin
+          fail($sformatf("%0d edges after reset: core_req_ready %b inv_req_ready %b core_rsp_valid %b l2_req_valid %b",
+                         after_reset_edges, core_req_ready, inv_req_ready, core_rsp_valid, l2_req_valid));
+        end
+      end
+
+      // Ready within four cycles of the release, and no L2 request for 256
+      if (after_reset_edges < 6) begin
+        ready_seen_core <= after_reset_edges == 0 ? core_req_ready : ready_seen_core | core_req_ready;
+        ready_seen_inv <= after_reset_edges == 0 ? inv_req_ready : ready_seen_inv | inv_req_ready;
+      end
+      if (after_reset_edges == 6 && after_first_reset && (ready_seen_core != '1 || !ready_seen_inv)) begin
+        fail($sformatf("core_req_ready %b and inv_req_ready %0d were not all high within four cycles of the reset",
+                       ready_seen_core, ready_seen_inv));
+      end
+      if (after_reset_edges < 256 && l2_req_valid === 1'b1) begin
+        fail($sformatf("L2 request %0d cycles after the reset", after_reset_edges));
+      end
+      if (^{core_req_ready, core_rsp_valid, l2_req_valid, inv_req_ready, inv_done} === 1'bx) begin
+        fail("control output unknown out of reset");
+      end
+
+      // ----------------------------------------------------------------------
+      // Core responses
+      // ----------------------------------------------------------------------
+      for (int c = 0; c < CORES; c++) begin
+        if (rsp_stalled[c] && (core_rsp_valid[c] !== 1'b1
+            || {core_rsp_id[c*6 +: 6], core_rsp_ppn[c*40 +: 40], core_rsp_size[c*2 +: 2], core_rsp_perm[c*3 +: 3],
+                core_rsp_fault[c*2 +: 2]} !== rsp_stalled_word[c*64 +: 53])) begin
+          fail($sformatf("core %0d response changed or dropped while stalled", c));
+        end
+        if (core_rsp_valid[c] && core_rsp_ready[c]) begin
+          outcome.fault = core_rsp_fault[c*2 +: 2];
+          outcome.ppn   = core_rsp_ppn[c*40 +: 40];
+          outcome.size  = core_rsp_size[c*2 +: 2];
+          outcome.perm  = core_rsp_perm[c*3 +: 3];
+          if (outcome.fault != FAULT_NONE && (outcome.ppn != '0 || outcome.size != '0 || outcome.perm != '0)) begin
+            fail($sformatf("core %0d fault response carries ppn %h size %0d perm %b", c, outcome.ppn, outcome.size,
+                           outcome.perm));
+          end
+          message = board.respond(c, int'(core_rsp_id[c*6 +: 6]), outcome);
+          if (message != "") begin
+            fail(message);
+          end
+          walks_since_reset++;
+          responses_total++;
+          if (outcome.fault != FAULT_NONE) begin
+            faults_since_reset++;
+          end
+          if (outcome.fault == FAULT_BUS) begin
+            bus_faults++;
+          end
+        end
+        rsp_stalled[c] <= core_rsp_valid[c] && !core_rsp_ready[c];
+        rsp_stalled_word[c*64 +: 53] <= {core_rsp_id[c*6 +: 6], core_rsp_ppn[c*40 +: 40], core_rsp_size[c*2 +: 2],
+                                         core_rsp_perm[c*3 +: 3], core_rsp_fault[c*2 +: 2]};
+      end
+
+      // ----------------------------------------------------------------------
+      // Core requests accepted
+      // ----------------------------------------------------------------------
+      for (int c = 0; c < CORES; c++) begin
+        if (core_req_valid[c] && core_req_ready[c]) begin
+          request = board.accept(c, issuing[c].id, issuing[c].vpn, issuing[c].asid, issuing[c].root, issuing[c].access,
+                                 cycle);
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // Shootdowns
+      // ----------------------------------------------------------------------
+      // One shootdown at a time, so ready is low from the cycle after the
+      // handshake until the inv_done cycle, and high again in that cycle
+      if (inv_pending > 0 && inv_done !== 1'b1 && inv_req_ready !== 1'b0) begin
+        fail("inv_req_ready high while a shootdown runs");
+      end
+      if (inv_done === 1'b1 && inv_req_ready !== 1'b1) begin
+        fail("inv_req_ready low in the inv_done cycle");
+      end
+
+      if (inv_req_valid && inv_req_ready) begin
+        board.shootdown_accepted(inv_req_kind, inv_req_asid, inv_req_vpn, cycle);
+        inv_pending++;
+        inv_accept_cycle.push_back(cycle);
+      end
+      if (inv_done === 1'b1) begin
+        if (!board.shootdown_done()) begin
+          fail("inv_done without a shootdown in progress");
+        end else begin
+          inv_pending--;
+          void'(inv_accept_cycle.pop_front());
+          shootdowns_since_reset++;
+        end
+      end
+      if (inv_accept_cycle.size() > 0 && cycle - inv_accept_cycle[0] > WATCHDOG) begin
+        bit held;
+        held = 1'b0;
+        for (int c = 0; c < CORES; c++) begin
+          held |= hold_ready[c];
+        end
+        if (!held) begin
+          fail($sformatf("shootdown accepted at cycle %0d never completed", inv_accept_cycle[0]));
+          inv_accept_cycle[0] = cycle;
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // L2 requests
+      // ----------------------------------------------------------------------
+      if (l2_stalled && (l2_req_valid !== 1'b1 || {l2_req_id, l2_req_addr, l2_req_atomic} !== l2_stalled_word)) begin
+        fail("L2 request changed or dropped while stalled");
+      end
+      l2_stalled <= l2_req_valid && !l2_req_ready;
+      l2_stalled_word <= {l2_req_id, l2_req_addr, l2_req_atomic};
+
+      if (l2_req_valid && l2_req_ready) begin
+        foreach (l2_ops[i]) begin
+          if (l2_ops[i].id == l2_req_id) begin
+            fail($sformatf("L2 request reuses id %0d, which is outstanding", l2_req_id));
+          end
+        end
+        operation.id = l2_req_id;
+        operation.address = l2_req_addr;
+        operation.atomic = l2_req_atomic;
+        operation.due = cycle + rng.range(l2_latency_min, l2_latency_max);
+        sector = l2_req_addr[PTE_ADDR_W-1:2];
+        if (l2_req_atomic) begin
+          l2_atomics++;
+          if ((l2_req_data & ~(BIT_A | BIT_D)) != '0 || l2_req_data == '0 || !l2_req_cmp[PTE_P]) begin
+            fail($sformatf("atomic at %h with cmp %h data %h", l2_req_addr, l2_req_cmp, l2_req_data));
+          end
+          if (replace_on_atomic.exists(l2_req_addr)) begin
+            board.write(l2_req_addr, replace_on_atomic[l2_req_addr]);
+            replace_on_atomic.delete(l2_req_addr);
+          end
+          atomics_of[l2_req_addr] = atomics_of.exists(l2_req_addr) ? atomics_of[l2_req_addr] + 1 : 1;
+          if (!model.memory.compare_update(l2_req_addr, l2_req_cmp, l2_req_data)) begin
+            l2_failed_atomics++;
+            failed_atomics_of[l2_req_addr] = failed_atomics_of.exists(l2_req_addr) ? failed_atomics_of[l2_req_addr] + 1 : 1;
+          end
+        end else begin
+          l2_reads++;
+          if (l2_req_cmp != '0 || l2_req_data != '0) begin
+            fail($sformatf("read at %h carries cmp %h data %h", l2_req_addr, l2_req_cmp, l2_req_data));
+          end
+          reads_of_sector[sector] = reads_of_sector.exists(sector) ? reads_of_sector[sector] + 1 : 1;
+        end
+        operation.data = model.memory.read_sector(sector);
+        l2_ops.push_back(operation);
+        if (l2_ops.size() > L2_IDS) begin
+          fail("more than 16 L2 requests outstanding");
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // L2 fills, one a cycle, any order, also while the block is in reset
+    // ------------------------------------------------------------------------
+    l2_fill_valid <= 1'b0;
+    l2_fill_error <= 1'b0;
+    l2_fill_poison <= l2_poison_random ? rng.chance(50) : 1'b0;
+    eligible = {};
+    foreach (l2_ops[i]) begin
+      if (l2_ops[i].due <= cycle && !l2_hold.exists(l2_ops[i].address[PTE_ADDR_W-1:2])) begin
+        eligible.push_back(i);
+      end
+    end
+    if (eligible.size() > 0) begin
+      pick = eligible[rng.below(eligible.size())];
+      operation = l2_ops[pick];
+      l2_ops.delete(pick);
+      l2_fill_valid <= 1'b1;
+      l2_fill_id    <= operation.id;
+      l2_fill_data  <= operation.data;
+      if (!operation.atomic && rng.chance(l2_error_percent)) begin
+        l2_fill_error <= 1'b1;
+        l2_fill_data  <= {rng.next64(), rng.next64(), rng.next64(), rng.next64()};
+        l2_errors++;
+        board.bus_error(operation.address[PTE_ADDR_W-1:2], cycle);
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Drive the next cycle
+    // ------------------------------------------------------------------------
+    // Requests queued during a reset are offered while it lasts, so that the
+    // ports are seen to refuse them and to take them in the first cycle after.
+    if (!rst_n && in_reset_edges == 0) begin
+      core_req_valid <= '0;
+      inv_req_valid <= 1'b0;
+    end else begin
+      for (int c = 0; c < CORES; c++) begin
+        accepted = rst_n && core_req_valid[c] && core_req_ready[c];
+        if (!core_req_valid[c] || accepted) begin
+          core_req_valid[c] <= 1'b0;
+          if (issue_queue[c].size() > 0 && issue_queue[c][0].not_before <= cycle && rng.chance(issue_percent[c])) begin
+            id = issue_queue[c][0].id;
+            if (id < 0) begin
+              id = free_id(c);
+            end else if (board.busy(c, id) || (accepted && issuing[c].id == id)) begin
+              id = -1;
+            end
+            if (id >= 0) begin
+              issuing[c] = issue_queue[c].pop_front();
+              issuing[c].id = id;
+              core_req_valid[c] <= 1'b1;
+              core_req_id[c*6 +: 6]      <= 6'(id);
+              core_req_vpn[c*36 +: 36]   <= issuing[c].vpn;
+              core_req_asid[c*12 +: 12]  <= issuing[c].asid;
+              core_req_root[c*40 +: 40]  <= issuing[c].root;
+              core_req_access[c*3 +: 3]  <= issuing[c].access;
+            end
+          end
+        end
+      end
+
+      if (!inv_req_valid || (rst_n && inv_req_ready)) begin
+        inv_req_valid <= 1'b0;
+        if (inv_queue.size() > 0) begin
+          inv_req_valid <= 1'b1;
+          inv_req_kind  <= inv_queue[0].kind;
+          inv_req_asid  <= inv_queue[0].asid;
+          inv_req_vpn   <= inv_queue[0].vpn;
+          void'(inv_queue.pop_front());
+        end
+      end
+    end
+
+    if (rst_n) begin
+      for (int c = 0; c < CORES; c++) begin
+        core_rsp_ready[c] <= !hold_ready[c] && rng.chance(ready_percent[c]);
+      end
+      l2_req_ready <= rng.chance(l2_ready_percent);
+    end
+  end
+
+  // A free ID, not outstanding and not on the wires
+  function automatic int free_id(int core);
+    int start;
+    int id;
+    start = rng.below(64);
+    for (int k = 0; k < 64; k++) begin
+      id = (start + k) % 64;
+      if (!board.busy(core, id) && !(core_req_valid[core] && issuing[core].id == id)) begin
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Watchdog on every outstanding ID
+  always @(posedge clk) begin
+    if (rst_n && cycle % 32 == 0) begin
+      foreach (board.outstanding[k]) begin
+        if (!hold_ready[board.outstanding[k].core]) begin
+          board.outstanding[k].waited += 32;
+        end
+        if (board.outstanding[k].waited > WATCHDOG) begin
+          fail($sformatf("%s accepted at cycle %0d was never answered", board.outstanding[k].text(),
+                         board.outstanding[k].accept_cycle));
+          board.outstanding[k].waited = -1000000;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Environment reset
+  // ==========================================================================
+  // The cores and the shootdown source are reset with the block. The L2 is
+  // not, so it still returns the fills of requests made before the reset.
+  task automatic assert_rst_n();
+    @(negedge clk);
+    rst_n = 1'b0;
+    board.drop_all();
+    inv_queue = {};
+    inv_pending = 0;
+    inv_accept_cycle = {};
+  endtask
+
+  task automatic release_rst_n();
+    @(negedge clk);
+    after_first_reset = 1'b1;
+    board.fence_all();
+    walks_since_reset = 0;
+    faults_since_reset = 0;
+    shootdowns_since_reset = 0;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reset_clk(int length);
+    assert_rst_n();
+    repeat (length - 1) @(negedge clk);
+    release_rst_n();
+  endtask
+
+  // The APB master shares presetn, so a transfer in progress is dropped
+  task automatic assert_presetn();
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  longint  presetn_low_edges = 0;
+  realtime apb_completed_at = 0;
+  longint rst_n_low_pclk_edges = 0;
+
+  always @(posedge pclk) begin
+    presetn_low_edges <= presetn ? 0 : presetn_low_edges + 1;
+    rst_n_low_pclk_edges <= rst_n ? 0 : rst_n_low_pclk_edges + 1;
+    if (apb_psel && apb_penable && apb_pready === 1'b1) begin
+      if (presetn_low_edges >= 1 || !presetn) begin
+        fail("APB transfer completed while presetn was asserted");
+      end
+      if (rst_n_low_pclk_edges >= 3) begin
+        fail("APB transfer completed while rst_n was asserted");
+      end
+    end
+    if (!presetn && presetn_low_edges >= 2 && (apb_pready !== 1'b0 || apb_prdata !== '0)) begin
+      fail($sformatf("in presetn: apb_pready %b apb_prdata %h", apb_pready, apb_prdata));
+    end
+    if (presetn && presetn_low_edges == 0 && ^{apb_pready, apb_pslverr} === 1'bx) begin
+      fail("apb_pready or apb_pslverr unknown out of reset");
+    end
+  end
+
+  task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                              output bit slverr, output bit aborted);
+    longint start;
+
+    aborted = 1'b0;
+    slverr = 1'b0;
+    rdata = '0;
+    @(negedge pclk);
+    if (!presetn) begin
+      aborted = 1'b1;
+      return;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    if (!presetn) begin
+      aborted = 1'b1;
+      return;
+    end
+    apb_penable = 1'b1;
+    start = pcycle;
+    forever begin
+      @(posedge pclk);
+      if (!presetn || !apb_psel) begin
+        aborted = 1'b1;
+        return;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        apb_completed_at = $realtime;
+        break;
+      end
+      if (pcycle - start > 2000) begin
+        fail($sformatf("APB %s of %h never completed", write ? "write" : "read", address));
+        aborted = 1'b1;
+        break;
+      end
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    bit slverr;
+    bit aborted;
+    apb_transfer(1'b0, address, '0, data, slverr, aborted);
+    if (slverr || aborted) begin
+      fail($sformatf("APB read of %h: pslverr %0d aborted %0d", address, slverr, aborted));
+    end
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    bit          slverr;
+    bit          aborted;
+    logic [31:0] unused;
+    apb_transfer(1'b1, address, data, unused, slverr, aborted);
+    if (slverr || aborted) begin
+      fail($sformatf("APB write of %h: pslverr %0d aborted %0d", address, slverr, aborted));
+    end
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic void request(int core, logic [VPN_W-1:0] vpn, int asid, logic [2:0] access = 3'b000, int id = -1,
+                         longint not_before = 0);
+    core_item_t item;
+    item.vpn = vpn;
+    item.asid = ASID_W'(asid);
+    item.root = model.root(asid);
+    item.access = access;
+    item.id = id;
+    item.not_before = not_before;
+    issue_queue[core].push_back(item);
+  endfunction
+
+  function automatic void shootdown(logic [1:0] kind, int asid, logic [VPN_W-1:0] vpn);
+    inv_item_t item;
+    item.kind = kind;
+    item.asid = ASID_W'(asid);
+    item.vpn = vpn;
+    inv_queue.push_back(item);
+  endfunction
+
+  function automatic bit busy();
+    for (int c = 0; c < CORES; c++) begin
+      if (issue_queue[c].size() > 0 || core_req_valid[c]) begin
+        return 1'b1;
+      end
+    end
+    return board.count() > 0 || inv_queue.size() > 0 || inv_req_valid || inv_pending > 0;
+  endfunction
+
+  task automatic wait_idle(int limit = 200000);
+    longint start;
+    start = cycle;
+    while (busy()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic did not drain: %0d requests and %0d shootdowns outstanding", board.count(),
+                       inv_pending));
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_response(int core, int id);
+    longint start;
+    start = cycle;
+    while (board.busy(core, id) || issue_queue[core].size() > 0 || core_req_valid[core]) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("no response for core %0d id %0d", core, id));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_reads(logic [SECTOR_W-1:0] sector, int count);
+    longint start;
+    start = cycle;
+    while (!reads_of_sector.exists(sector) || reads_of_sector[sector] < count) begin
+      @(posedge clk);
+      if (cycle - start > 5000) begin
+        fail($sformatf("sector %h was never read", sector));
+        return;
+      end
+    end
+  endtask
+
+  // Software changes happen between edges, after the bench has sampled
+  task automatic change_begin();
+    @(negedge clk);
+  endtask
+
+  function automatic void change_end();
+    board.refresh();
+  endfunction
+
+  function automatic void set_ready(int percent);
+    for (int c = 0; c < CORES; c++) begin
+      ready_percent[c] = percent;
+    end
+  endfunction
+
+  function automatic void set_issue(int percent);
+    for (int c = 0; c < CORES; c++) begin
+      issue_percent[c] = percent;
+    end
+  endfunction
+
+  // Register counts after the traffic has drained
+  task automatic check_counters();
+    logic [31:0] hits;
+    repeat (6) @(posedge pclk);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_WALKS, 32'(walks_since_reset));
+    apb_expect(REG_FAULTS, 32'(faults_since_reset));
+    apb_expect(REG_SHOOTDOWNS, 32'(shootdowns_since_reset));
+    apb_read(REG_LLB_HITS, hits);
+    $display("counters: walks %0d faults %0d shootdowns %0d LLB hits %0d", walks_since_reset, faults_since_reset,
+             shootdowns_since_reset, hits);
+  endtask
+
+  // ==========================================================================
+  // Address map
+  // ==========================================================================
+  // A 2 MB region index is VPN[35:9], and its low two bits select the slice.
+  function automatic logic [VPN_W-1:0] page_vpn(longint region, int page);
+    return {27'(region), 9'(page)};
+  endfunction
+
+  function automatic longint region_in(int slice, longint base);
+    return (base << 2) | slice;
+  endfunction
+
+  function automatic logic [SECTOR_W-1:0] leaf_sector(int asid, logic [VPN_W-1:0] vpn);
+    logic [PTE_ADDR_W-1:0] address;
+    address = model.leaf_address(asid, vpn);
+    return address[PTE_ADDR_W-1:2];
+  endfunction
+
+  localparam logic [PTE_W-1:0] USER_RW  = BIT_W | BIT_U;
+  localparam logic [2:0]       LOAD     = 3'b000;
+  localparam logic [2:0]       STORE    = 3'b001;
+  localparam logic [2:0]       FETCH    = 3'b010;
+  localparam logic [2:0]       USER     = 3'b100;
+
+  // Fetch and write are never requested together
+  localparam logic [2:0] ACCESS_TYPES [6] = '{3'b000, 3'b001, 3'b010, 3'b100, 3'b101, 3'b110};
+
+  function automatic logic [PTE_W-1:0] random_flags();
+    logic [PTE_W-1:0] flags;
+    flags = '0;
+    if (rng.chance(85)) flags |= BIT_W;
+    if (rng.chance(85)) flags |= BIT_U;
+    if (rng.chance(15)) flags |= BIT_XD;
+    if (rng.chance(30)) flags |= BIT_A;
+    if (rng.chance(15)) flags |= BIT_D;
+    if (rng.chance(10)) flags |= BIT_SH;
+    return flags;
+  endfunction
+
+  // Pages of the random traffic
+  logic [VPN_W-1:0]  pool_vpn  [$];
+  int                pool_asid [$];
+  logic [1:0]        pool_size [$];
+
+  function automatic void add_page(int asid, logic [VPN_W-1:0] vpn, logic [1:0] size, bit present);
+    logic [PTE_W-1:0] flags;
+    flags = random_flags();
+    void'(model.map(asid, vpn, PPN_W'(rng.next64()), size, flags));
+    if (!present) begin
+      model.unmap(asid, vpn, size);
+    end
+    pool_vpn.push_back(vpn);
+    pool_asid.push_back(asid);
+    pool_size.push_back(size);
+  endfunction
+
+  // Three address spaces with 4 KB pages in every slice, 2 MB and 1 GB pages,
+  // holes and a missing PDE
+  function automatic void build_pool(int regions_per_slice, int pages_per_region);
+    longint region;
+    for (int asid = 1; asid <= 3; asid++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int r = 0; r < regions_per_slice; r++) begin
+          region = region_in(slice, 64'h1000 + 64'h40 * asid + r);
+          for (int p = 0; p < pages_per_region; p++) begin
+            add_page(asid, page_vpn(region, rng.below(512)), SIZE_4K, rng.chance(92));
+          end
+        end
+        add_page(asid, page_vpn(region_in(slice, 64'h2000 + asid), 0), SIZE_2M, 1'b1);
+        add_page(asid, page_vpn(region_in(slice, 64'h2010 + asid), 0), SIZE_2M, rng.chance(80));
+      end
+      add_page(asid, {9'(asid), 9'(5), 18'h0}, SIZE_1G, 1'b1);
+      add_page(asid, {9'(asid), 9'(6), 18'h0}, SIZE_1G, 1'b1);
+      model.change_entry(asid, page_vpn(region_in(asid % 4, 64'h1000 + 64'h40 * asid), 0), 2, '0, BIT_P);
+    end
+  endfunction
+
+  function automatic void random_request(int core);
+    int               index;
+    logic [VPN_W-1:0] vpn;
+    index = rng.below(pool_vpn.size());
+    vpn = pool_vpn[index];
+    if (pool_size[index] == SIZE_2M) begin
+      vpn[8:0] = 9'(rng.below(512));
+    end else if (pool_size[index] == SIZE_1G) begin
+      vpn[17:0] = 18'(rng.next64());
+    end
+    if (rng.chance(3)) begin
+      vpn = VPN_W'(rng.next64());
+    end
+    request(core, vpn, pool_asid[index], ACCESS_TYPES[rng.below(6)]);
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Random traffic with leaf changes, table moves and shootdowns
+  // --------------------------------------------------------------------------
+  task automatic test_random(int count, bit changes);
+    int               index;
+    logic [VPN_W-1:0] vpn;
+    int               asid;
+    logic [PTE_W-1:0] entry;
+    logic [PTE_ADDR_W-1:0] address;
+
+    build_pool(2, 24);
+    board.fence_all();
+    for (int c = 0; c < CORES; c++) begin
+      issue_percent[c] = rng.range(10, 100);
+      ready_percent[c] = rng.range(10, 100);
+    end
+    l2_ready_percent = rng.range(20, 100);
+    l2_latency_min = rng.range(1, 10);
+    l2_latency_max = l2_latency_min + (rng.chance(20) ? rng.range(100, 200) : rng.range(4, 60));
+
+    for (int i = 0; i < count; i++) begin
+      random_request(rng.below(CORES));
+      if (i % 16 == 15) begin
+        while (issue_queue[0].size() + issue_queue[1].size() + issue_queue[2].size() + issue_queue[3].size() > 24) begin
+          @(posedge clk);
+        end
+      end
+      if (changes && i % 97 == 96) begin
+        index = rng.below(pool_vpn.size());
+        vpn = pool_vpn[index];
+        asid = pool_asid[index];
+        change_begin();
+        if (rng.chance(60)) begin
+          // Leaf change without a shootdown
+          address = model.leaf_address(asid, vpn);
+          entry = model.memory.read(address);
+          case (rng.below(5))
+            0: entry ^= BIT_P;
+            1: entry ^= BIT_W;
+            2: entry ^= BIT_U;
+            3: entry ^= BIT_XD;
+            default: entry = (entry & ~ADDRESS_MASK) | {12'h0, PPN_W'(rng.next64()), 12'h0};
+          endcase
+          board.write(address, entry);
+        end else begin
+          // Move a table and change the page inside it, then shoot it down
+          model.copy_table(asid, vpn, 2 + rng.below(2));
+          address = model.leaf_address(asid, vpn);
+          entry = model.memory.read(address);
+          if (entry[PTE_P]) begin
+            model.memory.write(address, entry ^ BIT_W ^ {12'h0, 40'h1, 12'h0});
+          end
+          change_end();
+          shootdown(2'(rng.below(4)), asid, vpn);
+        end
+      end
+    end
+    wait_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Workload of two sequential streams
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    longint region_low;
+    longint region_high;
+    longint window_start;
+    longint window_end;
+    longint count_start;
+    longint reads_start;
+    int     figure;
+
+    // Leaves carry A already, so the steady state issues no atomics
+    region_low = region_in(0, 64'h5000);
+    region_high = region_low + 1;
+    for (int page = 0; page < 256; page++) begin
+      void'(model.map(1, page_vpn(region_low, page), PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+      void'(model.map(1, page_vpn(region_high, 256 + page), PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    end
+    board.fence_all();
+    set_ready(100);
+    set_issue(100);
+    l2_ready_percent = 100;
+    l2_latency_min = 8;
+    l2_latency_max = 12;
+
+    // Warm-up of upper levels and all 128 leaf sectors
+    for (int page = 0; page < 256; page++) begin
+      request(0, page_vpn(region_low, page), 1);
+      request(1, page_vpn(region_high, 256 + page), 1);
+    end
+    wait_idle();
+
+    // Steady loop
+    for (int pass = 0; pass < 14; pass++) begin
+      for (int page = 0; page < 256; page++) begin
+        request(0, page_vpn(region_low, page), 1);
+        request(1, page_vpn(region_high, 256 + page), 1);
+      end
+    end
+    wait_cycles(300);
+    window_start = cycle;
+    count_start = responses_total;
+    reads_start = l2_reads;
+    wait_cycles(2400);
+    window_end = cycle;
+    figure = int'((responses_total - count_start) * 100 / (window_end - window_start));
+    $display("workload: %0d responses in %0d cycles, %0d L2 reads in the window", responses_total - count_start,
+             window_end - window_start, l2_reads - reads_start);
+    if (issue_queue[0].size() == 0 || issue_queue[1].size() == 0) begin
+      fail("the streams ran dry inside the measuring window");
+    end
+    $display("FIGURE walks_per_100_cycles %0d", figure);
+    for (int c = 0; c < 2; c++) begin
+      issue_queue[c] = {};
+    end
+    wait_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Merges by access type and ID, faults seen before a merge, shootdowns
+  // --------------------------------------------------------------------------
+  task automatic test_merge();
+    longint           region;
+    logic [VPN_W-1:0] vpn;
+    longint           start;
+    int               page;
+    logic [2:0]       first;
+    logic [2:0]       second;
+
+    region = region_in(1, 64'h3000);
+    for (int p = 0; p < 128; p++) begin
+      void'(model.map(1, page_vpn(region, p), PPN_W'(rng.next64()), SIZE_4K, BIT_U | (p % 8 == 7 ? '0 : BIT_W)));
+    end
+    board.fence_all();
+    set_ready(100);
+    set_issue(100);
+    request(2, page_vpn(region, 63), 1);
+    wait_idle();
+
+    // Load and store to one page in one cycle and in adjacent cycles, both
+    // orders, on writable pages with D clear and on read-only pages
+    page = 0;
+    for (int order = 0; order < 2; order++) begin
+      for (int gap = 0; gap < 3; gap++) begin
+        for (int readonly = 0; readonly < 2; readonly++) begin
+          vpn = page_vpn(region, readonly ? 8 * page + 7 : 8 * page + 1);
+          first = order == 0 ? LOAD : STORE;
+          second = order == 0 ? STORE : LOAD;
+          start = cycle + 4;
+          request(0, vpn, 1, first, -1, start);
+          request(1, vpn, 1, second, -1, start + gap);
+          if (gap == 2) begin
+            request(2, vpn, 1, second | USER, -1, start);
+            request(3, vpn, 1, first | USER, -1, start + 1);
+          end
+          wait_idle();
+          page++;
+        end
+      end
+    end
+
+    // Two IDs of one core to one page, back to back, and again on a hit
+    for (int round = 0; round < 2; round++) begin
+      vpn = page_vpn(region, 40 + round);
+      start = cycle + 4;
+      request(2, vpn, 1, LOAD, 5, start);
+      request(2, vpn, 1, LOAD, 9, start);
+      request(2, vpn, 1, STORE, 12, start);
+      request(3, vpn, 1, LOAD, 5, start);
+      wait_idle();
+      request(2, vpn, 1, LOAD, 5, cycle + 4);
+      request(2, vpn, 1, LOAD, 9, cycle + 4);
+      wait_idle();
+    end
+
+    // A read sees a missing entry, the entry appears, then a request merges
+    change_begin();
+    model.unmap(1, page_vpn(region, 50), SIZE_4K);
+    change_end();
+    request(0, page_vpn(region, 51), 1);
+    wait_idle();
+    for (int variant = 0; variant < 2; variant++) begin
+      vpn = page_vpn(region, 50 + 2 * variant);
+      change_begin();
+      model.unmap(1, vpn, SIZE_4K);
+      change_end();
+      if (variant == 0) begin
+        // The fill is held until the merge has happened
+        l2_hold[leaf_sector(1, vpn)] = 1'b1;
+        start = reads_of_sector.exists(leaf_sector(1, vpn)) ? reads_of_sector[leaf_sector(1, vpn)] : 0;
+        request(0, vpn, 1);
+        wait_reads(leaf_sector(1, vpn), start + 1);
+        change_begin();
+        void'(model.map(1, vpn, PPN_W'(rng.next64()), SIZE_4K, USER_RW));
+        change_end();
+        request(1, vpn, 1);
+        request(3, vpn, 1);
+        wait_cycles(12);
+        l2_hold.delete(leaf_sector(1, vpn));
+      end else begin
+        // The fault waits for room in core 0's response queue
+        hold_ready[0] = 1'b1;
+        for (int k = 0; k < 5; k++) begin
+          request(0, page_vpn(region, 16 + k), 1);
+        end
+        wait_cycles(300);
+        start = reads_of_sector.exists(leaf_sector(1, vpn)) ? reads_of_sector[leaf_sector(1, vpn)] : 0;
+        request(0, vpn, 1);
+        wait_reads(leaf_sector(1, vpn), start + 1);
+        wait_cycles(60);
+        change_begin();
+        void'(model.map(1, vpn, PPN_W'(rng.next64()), SIZE_4K, USER_RW));
+        change_end();
+        request(1, vpn, 1);
+        wait_cycles(100);
+        hold_ready[0] = 1'b0;
+      end
+      wait_idle();
+    end
+
+    // Shootdown of X while a walk to X is in flight and a new request for X arrives
+    test_shootdown_in_flight(region, 60);
+  endtask
+
+  task automatic test_shootdown_in_flight(longint region, int page);
+    logic [VPN_W-1:0]    vpn;
+    logic [SECTOR_W-1:0] sector;
+    int                  reads;
+    longint              start;
+
+    vpn = page_vpn(region, page);
+    change_begin();
+    void'(model.map(1, vpn, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    change_end();
+    request(3, page_vpn(region, page + 1), 1);
+    wait_idle();
+    sector = leaf_sector(1, vpn);
+    l2_hold[sector] = 1'b1;
+    reads = reads_of_sector.exists(sector) ? reads_of_sector[sector] : 0;
+    request(0, vpn, 1);
+    wait_reads(sector, reads + 1);
+    change_begin();
+    void'(model.map(1, vpn, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    change_end();
+    shootdown(INV_ASID_VA, 1, vpn);
+    start = cycle;
+    while (inv_pending == 0 && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    if (inv_pending == 0) begin
+      $display("note: the shootdown was not accepted while the walk was in flight");
+    end
+    request(1, vpn, 1, LOAD, -1, cycle + 1);
+    request(2, vpn, 1, LOAD, -1, cycle + 3);
+    wait_cycles(40);
+    l2_hold.delete(sector);
+    wait_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Large pages in one slice, and several walkers filling one PDE set
+  // --------------------------------------------------------------------------
+  task automatic test_large();
+    longint           region;
+    logic [VPN_W-1:0] vpn;
+    longint           start;
+    int               slice;
+
+    slice = 2;
+    for (int i = 0; i < 6; i++) begin
+      void'(model.map(1, page_vpn(region_in(slice, 64'h700 + 64'h80 * i), 0), PPN_W'(rng.next64()), SIZE_2M,
+                      random_flags() | BIT_U | BIT_W));
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(model.map(1, {9'(3), 9'(20 + i), 18'h0}, PPN_W'(rng.next64()), SIZE_1G, random_flags() | BIT_U));
+    end
+    region = region_in(slice, 64'h7700);
+    for (int round = 0; round < 3; round++) begin
+      void'(model.map(1, page_vpn(region + 4 * round, 3), PPN_W'(rng.next64()), SIZE_4K, USER_RW));
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int r = 0; r < 5; r++) begin
+        vpn = '0;
+        vpn[35:18] = 18'(64'h100 + 16 * round + r);
+        vpn[17:11] = 7'd45;
+        vpn[10:9] = 2'(slice);
+        for (int p = 0; p < 4; p++) begin
+          vpn[8:0] = 9'(100 * p);
+          void'(model.map(1, vpn, PPN_W'(rng.next64()), SIZE_4K, USER_RW));
+        end
+      end
+    end
+    board.fence_all();
+    set_ready(100);
+    set_issue(100);
+
+    // Large-page walks fill every walker of the slice, then a 4 KB miss
+    for (int round = 0; round < 3; round++) begin
+      l2_latency_min = round == 2 ? 30 : 4;
+      l2_latency_max = round == 2 ? 60 : 24;
+      start = cycle + 4;
+      for (int i = 0; i < 6; i++) begin
+        request(i % CORES, page_vpn(region_in(slice, 64'h700 + 64'h80 * i), rng.below(512)), 1,
+                ACCESS_TYPES[rng.below(6)], -1, start);
+      end
+      for (int i = 0; i < 4; i++) begin
+        vpn = {9'(3), 9'(20 + i), 18'(rng.next64())};
+        vpn[10:9] = 2'(slice);
+        request(i, vpn, 1, LOAD, -1, start + 1);
+      end
+      request(3, page_vpn(region + 4 * round, 3), 1, LOAD, -1, start + 2);
+      wait_idle();
+    end
+    l2_latency_min = 4;
+    l2_latency_max = 24;
+
+    // Two, then four, then five regions of one PDE set and slice at once
+    for (int round = 0; round < 3; round++) begin
+      int regions;
+      regions = round == 0 ? 2 : (round == 1 ? 4 : 5);
+      start = cycle + 4;
+      for (int r = 0; r < regions; r++) begin
+        vpn = '0;
+        vpn[35:18] = 18'(64'h100 + 16 * round + r);
+        vpn[17:11] = 7'd45;
+        vpn[10:9] = 2'(slice);
+        request(r % CORES, vpn, 1, LOAD, -1, start);
+      end
+      wait_idle();
+      for (int p = 1; p < 4; p++) begin
+        for (int r = 0; r < regions; r++) begin
+          vpn = '0;
+          vpn[35:18] = 18'(64'h100 + 16 * round + r);
+          vpn[17:11] = 7'd45;
+          vpn[10:9] = 2'(slice);
+          vpn[8:0] = 9'(100 * p);
+          request(r % CORES, vpn, 1, LOAD);
+        end
+        wait_idle();
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Table updates without a shootdown, and the A/D rule
+  // --------------------------------------------------------------------------
+  task automatic test_update();
+    longint                region;
+    logic [VPN_W-1:0]      vpn;
+    logic [VPN_W-1:0]      large_vpn;
+    logic [PTE_ADDR_W-1:0] address;
+    logic [PTE_W-1:0]      entry;
+    ptw_walk_t             expected;
+    int                    reads;
+    int                    atomics;
+
+    // Page 4 missing, page 6 read-only, a region behind a missing PDE, and a
+    // read-only 2 MB page
+    region = region_in(3, 64'h4400);
+    for (int p = 0; p < 16; p++) begin
+      void'(model.map(1, page_vpn(region, p), PPN_W'(rng.next64()), SIZE_4K, p == 6 ? BIT_U : USER_RW));
+    end
+    model.unmap(1, page_vpn(region, 4), SIZE_4K);
+    void'(model.map(1, page_vpn(region + 4, 9), PPN_W'(rng.next64()), SIZE_4K, USER_RW));
+    model.change_entry(1, page_vpn(region + 4, 9), 2, '0, BIT_P);
+    large_vpn = page_vpn(region_in(3, 64'h4500), 0);
+    void'(model.map(1, large_vpn, PPN_W'(rng.next64()), SIZE_2M, BIT_U | BIT_A));
+    large_vpn[8:0] = 9'd77;
+    board.fence_all();
+    set_ready(100);
+    set_issue(100);
+
+    // Missing leaf, made present without a shootdown
+    vpn = page_vpn(region, 4);
+    for (int round = 0; round < 2; round++) begin
+      request(0, vpn, 1);
+      wait_idle();
+      change_begin();
+      void'(model.map(1, vpn, PPN_W'(rng.next64()), SIZE_4K, USER_RW));
+      change_end();
+      request(0, vpn, 1);
+      request(1, vpn, 1, LOAD, -1, cycle + 2);
+      wait_idle();
+      change_begin();
+      model.unmap(1, vpn, SIZE_4K);
+      change_end();
+      shootdown(INV_ASID_VA, 1, vpn);
+      wait_idle();
+    end
+
+    // Missing PDE, made present without a shootdown
+    vpn = page_vpn(region + 4, 9);
+    request(2, vpn, 1);
+    wait_idle();
+    change_begin();
+    model.change_entry(1, vpn, 2, BIT_P, '0);
+    change_end();
+    request(2, vpn, 1);
+    wait_idle();
+
+    // Read-only leaf made writable without a shootdown
+    vpn = page_vpn(region, 6);
+    request(3, vpn, 1, LOAD);
+    wait_idle();
+    request(3, vpn, 1, STORE);
+    wait_idle();
+    change_begin();
+    model.change_entry(1, vpn, 1, BIT_W, '0);
+    change_end();
+    request(3, vpn, 1, STORE);
+    wait_idle();
+
+    // An A/D update, then more walks to the same sector
+    vpn = page_vpn(region, 8);
+    address = model.leaf_address(1, vpn);
+    request(0, vpn, 1, LOAD);
+    wait_idle();
+    atomics = atomics_of.exists(address) ? atomics_of[address] : 0;
+    request(0, vpn, 1, LOAD);
+    wait_idle();
+    if ((atomics_of.exists(address) ? atomics_of[address] : 0) != atomics) begin
+      fail("a second load to a page with A set issued an atomic update, so its sector was stale");
+    end
+    request(0, vpn, 1, STORE);
+    request(1, page_vpn(region, 9), 1, LOAD, -1, cycle + 30);
+    wait_idle();
+    if (failed_atomics_of.exists(address) || failed_atomics_of.exists(model.leaf_address(1, page_vpn(region, 9)))) begin
+      fail("an atomic update after an earlier update to its sector compared against stale data");
+    end
+
+    // Store whose entry is replaced before the compare-and-update
+    vpn = page_vpn(region, 12);
+    address = model.leaf_address(1, vpn);
+    entry = BIT_P | BIT_W | BIT_U | {12'h0, PPN_W'(rng.next64()), 12'h0};
+    replace_on_atomic[address] = entry;
+    request(2, vpn, 1, STORE, 33);
+    wait_cycles(1);
+    while (replace_on_atomic.exists(address) && (board.busy(2, 33) || issue_queue[2].size() > 0 || core_req_valid[2])) begin
+      @(posedge clk);
+    end
+    if (board.busy(2, 33)) begin
+      expected = model.walk(model.root(1), vpn, STORE);
+      board.expect_exact(2, 33, expected.outcome);
+    end
+    wait_idle();
+    if (replace_on_atomic.exists(address)) begin
+      fail("the store issued no atomic update, so the replaced entry was never exercised");
+      replace_on_atomic.delete(address);
+    end else if (!failed_atomics_of.exists(address) || atomics_of[address] < 2) begin
+      fail($sformatf("after a failed compare the store made %0d atomic updates", atomics_of[address]));
+    end
+
+    // Stale read-only 2 MB page made writable without a shootdown
+    request(1, large_vpn, 1, LOAD);
+    wait_idle();
+    request(1, large_vpn, 1, LOAD);
+    wait_idle();
+    change_begin();
+    model.change_entry(1, large_vpn, 2, BIT_W, '0);
+    change_end();
+    address = model.leaf_address(1, large_vpn);
+    reads = reads_of_sector.exists(address[PTE_ADDR_W-1:2]) ? reads_of_sector[address[PTE_ADDR_W-1:2]] : 0;
+    request(1, large_vpn, 1, STORE);
+    wait_idle();
+    reads = reads_of_sector[address[PTE_ADDR_W-1:2]] - reads;
+    if (reads > 2) begin
+      fail($sformatf("the store to a stale read-only 2 MB page read its entry %0d times", reads));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Shootdowns
+  // --------------------------------------------------------------------------
+  task automatic test_shootdown();
+    longint           region;
+    logic [VPN_W-1:0] vpn;
+    longint           start;
+    longint           done_before;
+    int               id;
+
+    region = region_in(0, 64'h6000);
+    for (int p = 0; p < 32; p++) begin
+      void'(model.map(1, page_vpn(region, p), PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+      void'(model.map(2, page_vpn(region, p), PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    end
+    board.fence_all();
+    set_ready(100);
+    set_issue(100);
+
+    // A translation waits in core 0's response queue during a shootdown
+    vpn = page_vpn(region, 3);
+    hold_ready[0] = 1'b1;
+    request(0, vpn, 1, LOAD, 17);
+    wait_cycles(300);
+    change_begin();
+    void'(model.map(1, vpn, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    change_end();
+    done_before = shootdowns_since_reset;
+    shootdown(INV_ASID_VA, 1, vpn);
+    start = cycle;
+    while (cycle - start < 400 && board.busy(0, 17)) begin
+      @(posedge clk);
+      if (shootdowns_since_reset != done_before) begin
+        fail("inv_done came while core 0 still held the response of an older walk");
+        break;
+      end
+    end
+    if (inv_pending == 0 && shootdowns_since_reset == done_before) begin
+      fail("the shootdown was not accepted while a response waited");
+    end
+    hold_ready[0] = 1'b0;
+    wait_idle();
+    request(1, vpn, 1);
+    wait_idle();
+
+    // Every kind, with the same VA in two address spaces
+    for (int kind = 0; kind < 4; kind++) begin
+      vpn = page_vpn(region, 8 + kind);
+      request(0, vpn, 1);
+      request(1, vpn, 2);
+      request(2, page_vpn(region, 20 + kind), 1);
+      wait_idle();
+      change_begin();
+      void'(model.map(1, vpn, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+      void'(model.map(2, vpn, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+      model.copy_table(1, page_vpn(region, 20 + kind), 2);
+      void'(model.map(1, page_vpn(region, 20 + kind), PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+      change_end();
+      shootdown(2'(kind), 1, vpn);
+      wait_idle();
+      request(0, vpn, 1);
+      request(1, vpn, 2);
+      request(2, page_vpn(region, 20 + kind), 1);
+      wait_idle();
+      shootdown(INV_ALL, 0, '0);
+      wait_idle();
+    end
+
+    // Shootdowns under random traffic
+    test_random(3000, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+  task automatic test_registers();
+    longint           region;
+    logic [VPN_W-1:0] vpn;
+    logic [31:0]      data;
+    logic [31:0]      hits_before;
+    logic [31:0]      hits_after;
+    bit               slverr;
+    bit               aborted;
+    int               reads;
+
+    region = region_in(2, 64'h6600);
+    for (int p = 0; p < 16; p++) begin
+      void'(model.map(1, page_vpn(region, p), PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    end
+    board.fence_all();
+    set_ready(100);
+    set_issue(100);
+
+    // Reset values and read-only registers
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_CTRL, 32'h1, 32'h1);
+    apb_expect(REG_STATUS, 32'h0, 32'h3);
+    apb_write(REG_ID, 32'h0);
+    apb_expect(REG_ID, ID_VALUE);
+    foreach (UNMAPPED[i]) begin
+      apb_transfer(1'b0, UNMAPPED[i], '0, data, slverr, aborted);
+      if (!slverr || data != '0) begin
+        fail($sformatf("read of unmapped address %h: pslverr %0d data %h", UNMAPPED[i], slverr, data));
+      end
+    end
+    apb_transfer(1'b1, 12'h0FC, 32'hFFFF_FFFF, data, slverr, aborted);
+    if (!slverr) begin
+      fail("write to an unmapped address gave no pslverr");
+    end
+
+    // Buffered sectors count hits
+    for (int p = 0; p < 8; p++) begin
+      request(p % CORES, page_vpn(region, p), 1);
+    end
+    wait_idle();
+    check_counters();
+    apb_read(REG_LLB_HITS, hits_before);
+    for (int p = 0; p < 8; p++) begin
+      request(0, page_vpn(region, p), 1);
+      wait_idle();
+    end
+    apb_read(REG_LLB_HITS, hits_after);
+    if (hits_after == hits_before) begin
+      fail("eight walks to buffered sectors counted no LLB hit");
+    end
+
+    // With the LLB disabled every leaf is read from the L2
+    apb_write(REG_CTRL, 32'h0);
+    apb_expect(REG_CTRL, 32'h0, 32'h1);
+    repeat (4) @(posedge pclk);
+    reads = reads_of_sector.exists(leaf_sector(1, page_vpn(region, 0))) ? reads_of_sector[leaf_sector(1, page_vpn(region, 0))] : 0;
+    apb_read(REG_LLB_HITS, hits_before);
+    for (int round = 0; round < 4; round++) begin
+      request(1, page_vpn(region, 0), 1);
+      wait_idle();
+    end
+    apb_read(REG_LLB_HITS, hits_after);
+    if (reads_of_sector[leaf_sector(1, page_vpn(region, 0))] - reads < 4) begin
+      fail($sformatf("with the LLB disabled four walks read their leaf sector %0d times",
+                     reads_of_sector[leaf_sector(1, page_vpn(region, 0))] - reads));
+    end
+    if (hits_after != hits_before) begin
+      fail("LLB hits counted while the LLB was disabled");
+    end
+    apb_write(REG_CTRL, 32'h1);
+
+    // Bus errors end walks with fault 2 and set the sticky bit, poison is ignored
+    l2_error_percent = 100;
+    vpn = page_vpn(region, 12);
+    request(2, vpn, 1);
+    wait_idle();
+    l2_error_percent = 0;
+    if (bus_faults == 0) begin
+      fail("a walk through a fill error did not end with a bus error");
+    end
+    repeat (4) @(posedge pclk);
+    apb_expect(REG_STATUS, 32'h2, 32'h3);
+    apb_write(REG_STATUS, 32'h2);
+    apb_expect(REG_STATUS, 32'h0, 32'h3);
+    l2_poison_random = 1'b1;
+    for (int p = 0; p < 16; p++) begin
+      request(p % CORES, page_vpn(region, p), 1, STORE);
+    end
+    wait_idle();
+    l2_poison_random = 1'b0;
+    apb_expect(REG_STATUS, 32'h0, 32'h3);
+
+    // Error traffic on all cores
+    l2_error_percent = 5;
+    test_random(1500, 1'b0);
+    l2_error_percent = 0;
+
+    // Shootdowns are counted
+    shootdown(INV_ALL, 0, '0);
+    shootdown(INV_ASID, 1, '0);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets of clk
+  // --------------------------------------------------------------------------
+  function automatic void traffic_burst(int count);
+    for (int i = 0; i < count; i++) begin
+      random_request(rng.below(CORES));
+    end
+  endfunction
+
+  task automatic test_reset_clk();
+    logic [31:0] data;
+    bit          slverr;
+    bit          aborted;
+    int          offsets;
+    realtime     asserted_at;
+    realtime     completed_at;
+
+    build_pool(1, 16);
+    board.fence_all();
+    set_issue(80);
+    set_ready(80);
+
+    // Reset in mid-traffic. The tables move while the block is down, so
+    // cached entries that survived would give wrong answers.
+    for (int round = 0; round < 4; round++) begin
+      traffic_burst(300);
+      wait_cycles(200 + rng.below(300));
+      assert_rst_n();
+      for (int c = 0; c < CORES; c++) begin
+        issue_queue[c] = {};
+      end
+      for (int asid = 1; asid <= 3; asid++) begin
+        model.copy_table(asid, pool_vpn[rng.below(pool_vpn.size())], 4);
+        model.copy_table(asid, pool_vpn[rng.below(pool_vpn.size())], 3);
+        model.copy_table(asid, pool_vpn[rng.below(pool_vpn.size())], 2);
+      end
+      repeat (RESET_CYCLES - 1) @(negedge clk);
+      release_rst_n();
+      traffic_burst(200);
+      wait_idle();
+      check_counters();
+    end
+
+    // Requests and a shootdown offered while in reset and in the first cycle after it
+    traffic_burst(40);
+    wait_cycles(100);
+    assert_rst_n();
+    for (int c = 0; c < CORES; c++) begin
+      issue_queue[c] = {};
+    end
+    repeat (RESET_CYCLES - 2) @(negedge clk);
+    for (int c = 0; c < CORES; c++) begin
+      random_request(c);
+    end
+    shootdown(INV_ALL, 0, '0);
+    release_rst_n();
+    wait_idle();
+
+    // rst_n in every clk cycle of an APB transfer between the clocks. An
+    // access that completes before the reset acts on the old registers, and
+    // one that completes after it on the reset values (CTRL = 1).
+    if (!$value$plusargs("apb_offsets=%d", offsets)) begin
+      offsets = 48;
+    end
+    for (int offset = 0; offset < offsets; offset++) begin
+      bit write;
+      write = offset % 2;
+      if (!write) begin
+        apb_write(REG_CTRL, 32'h0);
+      end
+      traffic_burst(8);
+      fork
+        begin
+          apb_transfer(write, REG_CTRL, 32'h0, data, slverr, aborted);
+          completed_at = apb_completed_at;
+        end
+        begin
+          @(posedge apb_psel);
+          repeat (offset) @(negedge clk);
+          assert_rst_n();
+          asserted_at = $realtime;
+          for (int c = 0; c < CORES; c++) begin
+            issue_queue[c] = {};
+          end
+          repeat (RESET_CYCLES - 2) @(negedge clk);
+          for (int c = 0; c < CORES; c++) begin
+            random_request(c);
+          end
+          release_rst_n();
+        end
+      join
+      if (aborted || slverr) begin
+        fail($sformatf("APB access with rst_n at offset %0d: aborted %0d pslverr %0d", offset, aborted, slverr));
+      end
+      if (!write) begin
+        if (completed_at < asserted_at ? data[0] != 1'b0 : (completed_at > asserted_at + 3 * PCLK_PERIOD && data[0] != 1'b1)) begin
+          fail($sformatf("CTRL read with rst_n at offset %0d returned %h, completing %0.1f ns after rst_n fell", offset,
+                         data, completed_at - asserted_at));
+        end
+      end else begin
+        apb_read(REG_CTRL, data);
+        if (completed_at < asserted_at ? data[0] != 1'b1 : (completed_at > asserted_at + 3 * PCLK_PERIOD && data[0] != 1'b0)) begin
+          fail($sformatf("CTRL write with rst_n at offset %0d left %h, completing %0.1f ns after rst_n fell", offset, data,
+                         completed_at - asserted_at));
+        end
+        apb_write(REG_CTRL, 32'h1);
+      end
+      wait_idle();
+    end
+    apb_write(REG_CTRL, 32'h1);
+
+    // An APB access in the first pclk cycle after rst_n
+    assert_rst_n();
+    repeat (RESET_CYCLES - 1) @(negedge clk);
+    fork
+      release_rst_n();
+      begin
+        @(posedge rst_n);
+        apb_expect(REG_CTRL, 32'h1, 32'h1);
+      end
+    join
+    wait_idle();
+    check_counters();
+
+    // Walks to regions cached before the reset
+    for (int i = 0; i < 200; i++) begin
+      random_request(rng.below(CORES));
+    end
+    wait_idle();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets of pclk, and both together
+  // --------------------------------------------------------------------------
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    bit          slverr;
+    bit          aborted;
+    int          offsets;
+
+    build_pool(1, 16);
+    board.fence_all();
+    set_issue(70);
+    set_ready(80);
+
+    // presetn alone in mid-traffic, walks and clk-side registers unaffected
+    apb_write(REG_CTRL, 32'h0);
+    for (int round = 0; round < 3; round++) begin
+      traffic_burst(200);
+      wait_cycles(100 + rng.below(200));
+      @(negedge pclk);
+      assert_presetn();
+      repeat (PRESET_CYCLES) @(negedge pclk);
+      presetn = 1'b1;
+      apb_expect(REG_CTRL, 32'h0, 32'h1);
+      apb_expect(REG_ID, ID_VALUE);
+      wait_idle();
+      check_counters();
+    end
+    apb_write(REG_CTRL, 32'h1);
+
+    // A transfer offered while presetn is asserted is not taken
+    @(negedge pclk);
+    assert_presetn();
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_paddr = REG_ID;
+    apb_pwrite = 1'b0;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (PRESET_CYCLES - 2) @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    presetn = 1'b1;
+    apb_expect(REG_ID, ID_VALUE);
+
+    // presetn in every clk cycle of a transfer between the clocks. The cut
+    // write lands at once or never, so CTRL must not change afterwards.
+    if (!$value$plusargs("apb_offsets=%d", offsets)) begin
+      offsets = 48;
+    end
+    for (int offset = 0; offset < offsets; offset++) begin
+      logic [31:0] later;
+      traffic_burst(4);
+      apb_write(REG_CTRL, 32'(1 - offset % 2));
+      fork
+        begin
+          apb_transfer(1'b1, REG_CTRL, 32'(offset % 2), data, slverr, aborted);
+          if (!aborted && slverr) begin
+            fail($sformatf("APB write with presetn at offset %0d gave pslverr", offset));
+          end
+        end
+        begin
+          @(posedge apb_psel);
+          repeat (offset) @(negedge clk);
+          assert_presetn();
+          repeat (PRESET_CYCLES) @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+      apb_read(REG_CTRL, data);
+      if (!aborted && data[0] != 1'(offset % 2)) begin
+        fail($sformatf("CTRL reads %h after a write of %0d completed before presetn", data, offset % 2));
+      end
+      wait_cycles(60);
+      apb_read(REG_CTRL, later);
+      if (later != data) begin
+        fail($sformatf("CTRL changed from %h to %h after presetn cut a write", data, later));
+      end
+    end
+    apb_write(REG_CTRL, 32'h1);
+    wait_idle();
+    check_counters();
+
+    // Both resets together, then accesses in the first cycle after each
+    for (int round = 0; round < 3; round++) begin
+      traffic_burst(100);
+      wait_cycles(150 + rng.below(100));
+      fork
+        begin
+          @(negedge pclk);
+          assert_presetn();
+          repeat (PRESET_CYCLES) @(negedge pclk);
+          presetn = 1'b1;
+          apb_expect(REG_ID, ID_VALUE);
+        end
+        begin
+          assert_rst_n();
+          for (int c = 0; c < CORES; c++) begin
+            issue_queue[c] = {};
+          end
+          repeat (RESET_CYCLES - 2) @(negedge clk);
+          for (int c = 0; c < CORES; c++) begin
+            random_request(c);
+          end
+          release_rst_n();
+        end
+      join
+      wait_idle();
+      apb_expect(REG_CTRL, 32'h1, 32'h1);
+      check_counters();
+    end
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  initial begin
+    longint seed;
+    int     count;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("requests=%d", count)) begin
+      count = 2000;
+    end
+    rng = new(seed);
+    model = new(rng);
+    board = new(model);
+    for (int c = 0; c < CORES; c++) begin
+      issue_percent[c] = 100;
+      ready_percent[c] = 100;
+      hold_ready[c] = 1'b0;
+    end
+
+    // Both resets at their minimum length from the start
+    fork
+      begin
+        repeat (PRESET_CYCLES) @(negedge pclk);
+        presetn = 1'b1;
+      end
+      begin
+        assert_rst_n();
+        repeat (RESET_CYCLES - 1) @(negedge clk);
+        release_rst_n();
+      end
+    join
+
+    // Random traffic can run with the LLB disabled
+    if ($test$plusargs("llb_off")) begin
+      apb_write(REG_CTRL, 32'h0);
+      apb_expect(REG_CTRL, 32'h0, 32'h1);
+    end
+
+    case (test_name)
+      "workload":    test_workload();
+      "random":      test_random(count, 1'b1);
+      "merge":       test_merge();
+      "large":       test_large();
+      "update":      test_update();
+      "shootdown":   test_shootdown();
+      "registers":   test_registers();
+      "reset_clk":   test_reset_clk();
+      "reset_apb":   test_reset_apb();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle();
+    check_counters();
+    $display("responses %0d (faults %0d, from older table states %0d), L2 reads %0d, atomics %0d (failed %0d), fill errors %0d",
+             board.responses, board.fault_responses, board.stale_responses, l2_reads, l2_atomics, l2_failed_atomics,
+             l2_errors);
+    if (board.responses == 0) begin
+      fail("no response was checked");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  // Run time limit
+  initial begin
+    longint limit;
+    if (!$value$plusargs("max_cycles=%d", limit)) begin
+      limit = 600000;
+    end
+    wait (cycle >= limit);
+    $display("ERROR cycle %0d: run time limit reached", cycle);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
