@@ -68,7 +68,7 @@ $(TOP_DIR)/place.done: $(TOP_DIR)/place.sum
 	$(top_orfs) clean_place
 	$(top_orfs) do-place
 	$(call write_defs,korat_ptw,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp)
-	@cat $(TOP_REPORTS)/place_summary.txt
+	@cat $(TOP_REPORTS)/place_summary.txt $(TOP_REPORTS)/top_paths.txt
 	cd $(PROJECT_ROOT) && SLICE_VIEWS=$(TOP_SLICE_VIEWS) python3 scripts/check_floorplan.py korat_ptw \
 	  $(TOP_RESULTS)/3_5_place_dp.def
 	touch $@
