@@ -114,6 +114,12 @@ budget $pclk_outside 530 5.0 {scan_in[24]} {scan_out[24]}
 # paths get hold repair and the registers behind clock gates stay timed.
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
   budget $clk_outside 530 5.0 {scan_en} {}
+
+  # scan_en settles between shift and capture, which the tester spaces by
+  # its 10 ns cycle, so its paths get eight clk periods. Without this its
+  # tree of some 10,000 loads is repaired as if it switched every cycle.
+  set_multicycle_path 8 -setup -from [get_ports scan_en]
+  set_multicycle_path 7 -hold  -from [get_ports scan_en]
 } else {
   set_case_analysis 0 [get_ports scan_en]
 }
