@@ -26,6 +26,7 @@ bench:
 	$(SIGNOFF) run signoff/ptw_slice.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/korat_ptw.toml --only lock,design,bench
 
-early: place-slice place-top
+early: place-slice views-slice place-top
 	$(SIGNOFF) run signoff/ptw_slice.toml --early $(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_5_place_dp.def
-	$(SIGNOFF) run signoff/korat_ptw.toml --early $(TOP_DIR)/orfs/results/asap7/korat_ptw/base/3_5_place_dp.def
+	$(SIGNOFF) run signoff/korat_ptw.toml -D slice_views=$(TOP_SLICE_VIEWS) \
+	  --early $(TOP_DIR)/orfs/results/asap7/korat_ptw/base/3_5_place_dp.def

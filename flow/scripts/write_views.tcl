@@ -8,7 +8,7 @@
 set platform  $::env(FLOW_HOME)/platforms/asap7
 set lib_dir   $platform/lib/NLDM
 set corner    $::env(VIEW_CORNER)
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 
 foreach vt {R L SL} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
