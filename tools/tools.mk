@@ -168,7 +168,7 @@ $(SLICE_VIEWS)/views.sum: $(SLICE_DIR)/place.done FORCE
 	$(call content_stamp,$(SLICE_DIR)/place.sum flow/scripts/write_views.tcl,)
 
 $(SLICE_VIEWS)/views.done: $(SLICE_VIEWS)/views.sum
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  cd $(PROJECT_ROOT) && VIEW_CORNER=$$corner VIEW_MACROS=fakeram7_128x64 VIEW_DIR=$(SLICE_VIEWS) \
 	  VIEW_ODB=$(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_place.odb VIEW_SDC=$(SLICE_SDC) \
 	  VIEW_NO_DRIVER=1 FLOW_SCAN_FREE=1 \
