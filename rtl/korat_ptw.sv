@@ -180,6 +180,7 @@ module korat_ptw
   ptw_core_port u_port0 (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .rst_n_async    (rst_n),
     .scan_en        (scan_en),
     .core_req_valid (core_req_valid[0]),
     .core_req_ready (core_req_ready[0]),
@@ -217,6 +218,7 @@ module korat_ptw
   ptw_core_port u_port1 (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .rst_n_async    (rst_n),
     .scan_en        (scan_en),
     .core_req_valid (core_req_valid[1]),
     .core_req_ready (core_req_ready[1]),
@@ -254,6 +256,7 @@ module korat_ptw
   ptw_core_port u_port2 (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .rst_n_async    (rst_n),
     .scan_en        (scan_en),
     .core_req_valid (core_req_valid[2]),
     .core_req_ready (core_req_ready[2]),
@@ -291,6 +294,7 @@ module korat_ptw
   ptw_core_port u_port3 (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .rst_n_async    (rst_n),
     .scan_en        (scan_en),
     .core_req_valid (core_req_valid[3]),
     .core_req_ready (core_req_ready[3]),
@@ -386,6 +390,7 @@ module korat_ptw
   ptw_inv_seq u_inv_seq (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .rst_n_async    (rst_n),
     .scan_en        (scan_en),
     .inv_req_valid  (inv_req_valid),
     .inv_req_ready  (inv_req_ready),

@@ -163,6 +163,7 @@ module ptw_backend
   ptw_completion u_completion (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .check_valid     (check_valid),
     .check_advance   (check_advance),
     .check_slice     (check_slice),

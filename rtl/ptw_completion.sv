@@ -7,6 +7,7 @@ module ptw_completion
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // Check stage of the two lanes
   input  logic [1:0]                    check_valid,
@@ -259,6 +260,7 @@ module ptw_completion
   ) u_cmp0_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push_valid(cmp_push[0]),
     .push_ready(cmp_room[0]),
     .push_data (cmp_push_data[0]),
@@ -272,6 +274,7 @@ module ptw_completion
   ) u_cmp1_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push_valid(cmp_push[1]),
     .push_ready(cmp_room[1]),
     .push_data (cmp_push_data[1]),

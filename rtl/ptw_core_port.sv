@@ -7,6 +7,7 @@ module ptw_core_port
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     rst_n_async,
   input  logic                     scan_en,
 
   input  logic                     core_req_valid,
@@ -94,8 +95,18 @@ module ptw_core_port
   end
 
   // Reset is asserted asynchronously and the flops clear only at the next
-  // edge, so ready is also gated by reset directly
-  assign core_req_ready = ready_q && rst_n;
+  // edge, so ready is also gated by a reset that falls at once. That reset
+  // comes from a synchronizer of its own on the reset pin, to keep the
+  // output path to one flop and one gate.
+  logic ready_enable;
+
+  ptw_reset_sync u_ready_reset (
+    .clk      (clk),
+    .rst_n_in (rst_n_async),
+    .rst_n_out(ready_enable)
+  );
+
+  assign core_req_ready = ready_q && ready_enable;
 
   ptw_clock_gate u_main_gate (
     .clk    (clk),

@@ -7,6 +7,7 @@ module ptw_inv_seq
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 rst_n_async,
   input  logic                 scan_en,
 
   input  logic                 inv_req_valid,
@@ -53,8 +54,17 @@ module ptw_inv_seq
   logic              drained;
   logic              finished;
   logic              ready_q;
+  logic              ready_enable;
 
-  assign inv_req_ready = ready_q && rst_n;
+  // Ready falls with the reset pin at once, through a synchronizer of its
+  // own so that the output path stays one flop and one gate
+  ptw_reset_sync u_ready_reset (
+    .clk      (clk),
+    .rst_n_in (rst_n_async),
+    .rst_n_out(ready_enable)
+  );
+
+  assign inv_req_ready = ready_q && ready_enable;
   assign accept        = inv_req_valid && inv_req_ready;
   assign drained       = walks_drained && (rsp_idle == '1);
   assign acked_next    = acked | sinv_ack;

@@ -78,6 +78,7 @@ module ptw_llb
     ) u_slot (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .push_valid(slc_req_valid[s]),
       .push_ready(slc_req_ready[s]),
       .push_data ({slc_req_tag[s*TAG_W +: TAG_W],

@@ -66,6 +66,8 @@ module ptw_mst
 
   typedef logic [ENTRIES-1:0] entry_vector_t;
 
+  localparam entry_vector_t LOW_BANK = entry_vector_t'((1 << (ENTRIES / 2)) - 1);
+
   function automatic entry_vector_t lowest_set(input entry_vector_t bits);
     entry_vector_t below;
     below[0] = 1'b0;
@@ -127,13 +129,18 @@ module ptw_mst
   // Port pick
   // ==========================================================================
   logic [LANES-1:0]     lane_valid;
-  logic [1:0]           lane_core   [LANES];
-  logic [CORE_ID_W-1:0] lane_id     [LANES];
   logic [VPN_W-1:0]     lane_vpn    [LANES];
   logic [ASID_W-1:0]    lane_asid   [LANES];
-  logic [PPN_W-1:0]     lane_root   [LANES];
   logic [2:0]           lane_access [LANES];
-  logic [1:0]           lane_slice  [LANES];
+
+  logic [LANES-1:0]     place_valid;
+  logic [1:0]           place_core   [LANES];
+  logic [CORE_ID_W-1:0] place_id     [LANES];
+  logic [VPN_W-1:0]     place_vpn    [LANES];
+  logic [ASID_W-1:0]    place_asid   [LANES];
+  logic [PPN_W-1:0]     place_root   [LANES];
+  logic [2:0]           place_access [LANES];
+  logic [1:0]           place_slice  [LANES];
 
   logic [1:0]           pick_pointer;
   logic [CORES-1:0]     pick        [LANES];
@@ -157,15 +164,15 @@ module ptw_mst
     end
   end
 
-  // Free entries come from the registered valid vector, so the pick runs
-  // beside the merge compare and not after it
+  // Lane 0 allocates in the low half of the table and lane 1 in the high
+  // half, so every entry payload is written from one lane only
   assign free_entries = ~entry_valid;
-  assign free_first   = lowest_set(free_entries);
-  assign free_second  = lowest_set(free_entries & ~free_first);
-  assign free_any[0]  = free_entries != '0;
-  assign free_any[1]  = (free_entries & ~free_first) != '0;
+  assign free_first   = lowest_set(free_entries & LOW_BANK);
+  assign free_second  = lowest_set(free_entries & ~LOW_BANK);
+  assign free_any[0]  = (free_entries & LOW_BANK) != '0;
+  assign free_any[1]  = (free_entries & ~LOW_BANK) != '0;
 
-  assign lanes_advance = !lane_valid[0] || (free_any[0] && (!lane_valid[1] || free_any[1]));
+  assign lanes_advance = (!place_valid[0] || free_any[0]) && (!place_valid[1] || free_any[1]);
   assign req_ready     = (lanes_advance && rst_n) ? (pick[0] | pick[1]) : '0;
 
   always_ff @(posedge clk) begin
@@ -183,7 +190,42 @@ module ptw_mst
     end
   end
 
-  // Lane payload
+  // ==========================================================================
+  // Page compare
+  // ==========================================================================
+  // The lanes are compared against every entry and against the requests
+  // one stage ahead. The result is registered with the request, and the
+  // merge or allocation is made from it in the next cycle.
+  entry_vector_t        page_match   [LANES];
+  logic [LANES-1:0]     follow_match [LANES];
+  logic                 lanes_same;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_page
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_compare
+      assign page_match[lane][e] = (lane_vpn[lane] == entry_vpn[e])
+                                && (lane_asid[lane] == entry_asid[e])
+                                && (lane_access[lane] == entry_access[e]);
+    end
+
+    for (genvar ahead = 0; ahead < LANES; ahead++) begin : g_follow_compare
+      assign follow_match[lane][ahead] = (lane_vpn[lane] == place_vpn[ahead])
+                                      && (lane_asid[lane] == place_asid[ahead])
+                                      && (lane_access[lane] == place_access[ahead]);
+    end
+  end
+
+  assign lanes_same = lane_valid[1]
+                   && (lane_vpn[0] == lane_vpn[1])
+                   && (lane_asid[0] == lane_asid[1])
+                   && (lane_access[0] == lane_access[1]);
+
+  // ==========================================================================
+  // Lane registers
+  // ==========================================================================
+  entry_vector_t        place_match  [LANES];
+  logic [LANES-1:0]     place_follow [LANES];
+  logic                 place_same;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic                 lane_clock;
     logic [CORE_ID_W-1:0] next_id;
@@ -197,6 +239,14 @@ module ptw_mst
     logic [ASID_W-1:0]    asid_q;
     logic [PPN_W-1:0]     root_q;
     logic [2:0]           access_q;
+    logic [1:0]           place_core_q;
+    logic [CORE_ID_W-1:0] place_id_q;
+    logic [VPN_W-1:0]     place_vpn_q;
+    logic [ASID_W-1:0]    place_asid_q;
+    logic [PPN_W-1:0]     place_root_q;
+    logic [2:0]           place_access_q;
+    entry_vector_t        place_match_q;
+    logic [LANES-1:0]     place_follow_q;
 
     always_comb begin
       next_id     = '0;
@@ -222,6 +272,7 @@ module ptw_mst
       .gclk   (lane_clock)
     );
 
+    // Compare stage
     always_ff @(posedge lane_clock) begin
       core_q   <= index_of(pick[lane]);
       id_q     <= next_id;
@@ -231,41 +282,76 @@ module ptw_mst
       access_q <= next_access;
     end
 
-    assign lane_core[lane]   = core_q;
-    assign lane_id[lane]     = id_q;
+    // Place stage
+    always_ff @(posedge lane_clock) begin
+      place_core_q   <= core_q;
+      place_id_q     <= id_q;
+      place_vpn_q    <= vpn_q;
+      place_asid_q   <= asid_q;
+      place_root_q   <= root_q;
+      place_access_q <= access_q;
+      place_match_q  <= page_match[lane];
+      place_follow_q <= follow_match[lane];
+    end
+
     assign lane_vpn[lane]    = vpn_q;
     assign lane_asid[lane]   = asid_q;
-    assign lane_root[lane]   = root_q;
     assign lane_access[lane] = access_q;
 
-    assign lane_slice[lane] = lane_vpn[lane][10:9];
+    assign place_core[lane]   = place_core_q;
+    assign place_id[lane]     = place_id_q;
+    assign place_vpn[lane]    = place_vpn_q;
+    assign place_asid[lane]   = place_asid_q;
+    assign place_root[lane]   = place_root_q;
+    assign place_access[lane] = place_access_q;
+    assign place_match[lane]  = place_match_q;
+    assign place_follow[lane] = place_follow_q;
+    assign place_slice[lane]  = place_vpn_q[10:9];
   end
 
   // ==========================================================================
-  // Merge compare
+  // Merge or allocate
   // ==========================================================================
-  entry_vector_t        arriving;
   entry_vector_t        mergeable;
-  entry_vector_t        hit           [LANES];
-  entry_vector_t        merge_select  [LANES];
+  entry_vector_t        allocated_last [LANES];
+  entry_vector_t        recent;
+  entry_vector_t        hit            [LANES];
+  entry_vector_t        merge_select   [LANES];
   logic [LANES-1:0]     merge_any;
-  logic                 lanes_same;
   logic                 join_first;
   logic [LANES-1:0]     allocate;
   entry_vector_t        allocate_entry [LANES];
   logic [LANES-1:0]     merge_write;
 
-  assign mergeable = entry_valid & entry_open & entry_current & ~arriving;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_valid       <= '0;
+      place_same        <= 1'b0;
+      allocated_last[0] <= '0;
+      allocated_last[1] <= '0;
+    end else if (lanes_advance) begin
+      place_valid       <= lane_valid;
+      place_same        <= lanes_same;
+      allocated_last[0] <= allocate_entry[0];
+      allocated_last[1] <= allocate_entry[1];
+    end
+  end
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_compare
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_compare
-      logic page_match;
+  // An entry allocated at the last advance was compared while it still held
+  // its old page, so its registered match is ignored and the request is
+  // matched against the lane that allocated it instead
+  assign mergeable = entry_valid & entry_open & entry_current;
+  assign recent    = allocated_last[0] | allocated_last[1];
 
-      assign page_match = (lane_vpn[lane] == entry_vpn[e])
-                       && (lane_asid[lane] == entry_asid[e])
-                       && (lane_access[lane] == entry_access[e]);
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_hit
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_hit
+      logic page_hit;
 
-      assign hit[lane][e] = lane_valid[lane] && mergeable[e] && page_match && !entry_mask[e][lane_core[lane]];
+      assign page_hit = (place_match[lane][e] && !recent[e])
+                     || (place_follow[lane][0] && allocated_last[0][e])
+                     || (place_follow[lane][1] && allocated_last[1][e]);
+
+      assign hit[lane][e] = place_valid[lane] && mergeable[e] && page_hit && !entry_mask[e][place_core[lane]];
     end
   end
 
@@ -274,15 +360,10 @@ module ptw_mst
   assign merge_any[0]    = hit[0] != '0;
   assign merge_any[1]    = hit[1] != '0;
 
-  assign lanes_same = lane_valid[1]
-                   && (lane_vpn[0] == lane_vpn[1])
-                   && (lane_asid[0] == lane_asid[1])
-                   && (lane_access[0] == lane_access[1]);
-
   // A second lane to the same page joins the first lane's new entry
-  assign join_first     = lanes_advance && lanes_same && !merge_any[0] && !merge_any[1];
-  assign allocate[0]    = lanes_advance && lane_valid[0] && !merge_any[0];
-  assign allocate[1]    = lanes_advance && lane_valid[1] && !merge_any[1] && !(lanes_same && !merge_any[0]);
+  assign join_first     = lanes_advance && place_same && !merge_any[0] && !merge_any[1];
+  assign allocate[0]    = lanes_advance && place_valid[0] && !merge_any[0];
+  assign allocate[1]    = lanes_advance && place_valid[1] && !merge_any[1] && !(place_same && !merge_any[0]);
   assign merge_write[0] = lanes_advance && merge_any[0];
   assign merge_write[1] = lanes_advance && merge_any[1];
 
@@ -292,33 +373,50 @@ module ptw_mst
   // ==========================================================================
   // Completion
   // ==========================================================================
-  logic                 hold_valid [LANES];
-  logic [TAG_W-1:0]     hold_tag   [LANES];
-  logic [1:0]           hold_fault [LANES];
-  logic [PPN_W-1:0]     hold_ppn   [LANES];
-  logic [1:0]           hold_size  [LANES];
-  logic [2:0]           hold_perm  [LANES];
-  logic                 hold_retry [LANES];
-  logic                 held_done_valid;
-  logic [TAG_W-1:0]     held_done_tag;
-
-  logic                 cmp0_fire;
-  logic                 cmp1_fire;
-  logic                 done_fire;
-  logic [TAG_W-1:0]     done_fire_tag;
-
+  // Completions wait one cycle in a head register before the entry is read.
+  // Lane 0 serves cmp0, lane 1 serves cmp1 and the slices' page faults.
   logic [LANES-1:0]     item_valid;
-  logic [TAG_W-1:0]     item_tag   [LANES];
+  entry_vector_t        item_entry [LANES];
   logic [1:0]           item_fault [LANES];
   logic [PPN_W-1:0]     item_ppn   [LANES];
   logic [1:0]           item_size  [LANES];
   logic [2:0]           item_perm  [LANES];
-  logic                 item_retry [LANES];
-  entry_vector_t        item_entry [LANES];
-  logic                 lane1_from_done;
+  logic [LANES-1:0]     item_retry;
 
-  assign cmp0_fire = cmp0_valid && cmp0_ready;
-  assign cmp1_fire = cmp1_valid && cmp1_ready;
+  logic [LANES-1:0]     skid_valid;
+  logic [LANES-1:0]     head_free;
+  logic [LANES-1:0]     head_from_done;
+  logic                 held_done_valid;
+  logic [TAG_W-1:0]     held_done_tag;
+
+  logic [LANES-1:0]     in_fire;
+  logic [TAG_W-1:0]     in_tag   [LANES];
+  logic [1:0]           in_fault [LANES];
+  logic [PPN_W-1:0]     in_ppn   [LANES];
+  logic [1:0]           in_size  [LANES];
+  logic [2:0]           in_perm  [LANES];
+  logic [LANES-1:0]     in_retry;
+
+  logic                 done_fire;
+  logic [TAG_W-1:0]     done_fire_tag;
+  entry_vector_t        arriving;
+
+  assign in_fire[0]  = cmp0_valid && cmp0_ready;
+  assign in_tag[0]   = cmp0_tag;
+  assign in_fault[0] = cmp0_fault;
+  assign in_ppn[0]   = cmp0_ppn;
+  assign in_size[0]  = cmp0_size;
+  assign in_perm[0]  = cmp0_perm;
+  assign in_retry[0] = cmp0_retry;
+
+  assign in_fire[1]  = cmp1_valid && cmp1_ready;
+  assign in_tag[1]   = cmp1_tag;
+  assign in_fault[1] = cmp1_fault;
+  assign in_ppn[1]   = cmp1_ppn;
+  assign in_size[1]  = cmp1_size;
+  assign in_perm[1]  = cmp1_perm;
+  assign in_retry[1] = cmp1_retry;
+
   assign done_fire = (done_valid & done_ready) != '0;
 
   always_comb begin
@@ -330,45 +428,11 @@ module ptw_mst
     end
   end
 
-  assign arriving = (cmp0_fire ? decode(cmp0_tag) : '0)
-                  | (cmp1_fire ? decode(cmp1_tag) : '0)
+  // An arriving entry is closed to merges from the next cycle. A merge in
+  // the arrival cycle is still answered, because the entry is read later.
+  assign arriving = (in_fire[0] ? decode(in_tag[0]) : '0)
+                  | (in_fire[1] ? decode(in_tag[1]) : '0)
                   | (done_fire ? decode(done_fire_tag) : '0);
-
-  // Lane 0 serves cmp0, lane 1 serves cmp1 and the slices' page faults
-  always_comb begin
-    item_valid[0] = hold_valid[0] || cmp0_fire;
-    item_tag[0]   = hold_valid[0] ? hold_tag[0]   : cmp0_tag;
-    item_fault[0] = hold_valid[0] ? hold_fault[0] : cmp0_fault;
-    item_ppn[0]   = hold_valid[0] ? hold_ppn[0]   : cmp0_ppn;
-    item_size[0]  = hold_valid[0] ? hold_size[0]  : cmp0_size;
-    item_perm[0]  = hold_valid[0] ? hold_perm[0]  : cmp0_perm;
-    item_retry[0] = hold_valid[0] ? hold_retry[0] : cmp0_retry;
-
-    lane1_from_done = !hold_valid[1] && held_done_valid;
-    item_valid[1]   = hold_valid[1] || held_done_valid || cmp1_fire;
-    if (hold_valid[1]) begin
-      item_tag[1]   = hold_tag[1];
-      item_fault[1] = hold_fault[1];
-      item_ppn[1]   = hold_ppn[1];
-      item_size[1]  = hold_size[1];
-      item_perm[1]  = hold_perm[1];
-      item_retry[1] = hold_retry[1];
-    end else if (held_done_valid) begin
-      item_tag[1]   = held_done_tag;
-      item_fault[1] = FAULT_PAGE;
-      item_ppn[1]   = '0;
-      item_size[1]  = SIZE_4K;
-      item_perm[1]  = '0;
-      item_retry[1] = 1'b0;
-    end else begin
-      item_tag[1]   = cmp1_tag;
-      item_fault[1] = cmp1_fault;
-      item_ppn[1]   = cmp1_ppn;
-      item_size[1]  = cmp1_size;
-      item_perm[1]  = cmp1_perm;
-      item_retry[1] = cmp1_retry;
-    end
-  end
 
   // Entry read for each lane
   logic [CORES-1:0]     item_mask    [LANES];
@@ -390,8 +454,6 @@ module ptw_mst
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_item
     logic [PPN_W-1:0] frame;
-
-    assign item_entry[lane] = item_valid[lane] ? decode(item_tag[lane]) : '0;
 
     always_comb begin
       item_mask[lane]    = '0;
@@ -444,28 +506,37 @@ module ptw_mst
   assign space_ok[1] = (~item_mask[1] | (item_mask[0] & space_two) | (~item_mask[0] & space_one)) == '1;
   assign push        = item_valid & ~redo & space_ok;
   assign consumed    = item_valid & (redo | space_ok);
+  assign head_free   = ~item_valid | consumed;
 
-  // Hold registers and readies
-  logic             hold_valid_next [LANES];
-  logic             held_done_next;
+  // Head and skid registers
+  logic [LANES-1:0]  item_valid_next;
+  logic [LANES-1:0]  skid_valid_next;
+  logic              held_done_next;
   logic [SLICES-1:0] done_grant;
-  logic [1:0]       done_pointer;
-  logic [1:0]       cmp_ready_q;
+  logic [1:0]        done_pointer;
   logic [SLICES-1:0] done_ready_q;
 
   // Readies drop with reset at once, not at the next edge
-  assign cmp0_ready = cmp_ready_q[0] && rst_n;
-  assign cmp1_ready = cmp_ready_q[1] && rst_n;
+  assign cmp0_ready = !skid_valid[0] && rst_n;
+  assign cmp1_ready = !skid_valid[1] && rst_n;
   assign done_ready = rst_n ? done_ready_q : '0;
 
+  assign head_from_done[0] = 1'b0;
+  assign head_from_done[1] = !skid_valid[1] && held_done_valid;
+
+  // A completion is taken only while its skid register is empty, so it
+  // goes to the head when the head frees and to the skid otherwise
   always_comb begin
-    hold_valid_next[0] = item_valid[0] && !consumed[0];
-    if (hold_valid[1]) begin
-      hold_valid_next[1] = !consumed[1];
-    end else begin
-      hold_valid_next[1] = cmp1_fire && (lane1_from_done || !consumed[1]);
+    for (int k = 0; k < LANES; k++) begin
+      if (head_free[k]) begin
+        item_valid_next[k] = skid_valid[k] || head_from_done[k] || in_fire[k];
+        skid_valid_next[k] = head_from_done[k] && in_fire[k];
+      end else begin
+        item_valid_next[k] = 1'b1;
+        skid_valid_next[k] = skid_valid[k] || in_fire[k];
+      end
     end
-    held_done_next = (held_done_valid && !(lane1_from_done && consumed[1])) || done_fire;
+    held_done_next = (held_done_valid && !(head_free[1] && head_from_done[1])) || done_fire;
   end
 
   always_comb begin
@@ -481,18 +552,15 @@ module ptw_mst
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_valid[0]   <= 1'b0;
-      hold_valid[1]   <= 1'b0;
+      item_valid      <= '0;
+      skid_valid      <= '0;
       held_done_valid <= 1'b0;
-      cmp_ready_q     <= '0;
       done_ready_q    <= '0;
       done_pointer    <= 2'd0;
     end else begin
-      hold_valid[0]   <= hold_valid_next[0];
-      hold_valid[1]   <= hold_valid_next[1];
+      item_valid      <= item_valid_next;
+      skid_valid      <= skid_valid_next;
       held_done_valid <= held_done_next;
-      cmp_ready_q[0]  <= !hold_valid_next[0];
-      cmp_ready_q[1]  <= !hold_valid_next[1];
       done_ready_q    <= held_done_next ? '0 : done_grant;
       if (done_fire) begin
         done_pointer <= done_pointer + 2'd1;
@@ -501,25 +569,81 @@ module ptw_mst
   end
 
   always_ff @(posedge clk) begin
-    if (!hold_valid[0]) begin
-      hold_tag[0]   <= cmp0_tag;
-      hold_fault[0] <= cmp0_fault;
-      hold_ppn[0]   <= cmp0_ppn;
-      hold_size[0]  <= cmp0_size;
-      hold_perm[0]  <= cmp0_perm;
-      hold_retry[0] <= cmp0_retry;
-    end
-    if (!hold_valid[1]) begin
-      hold_tag[1]   <= cmp1_tag;
-      hold_fault[1] <= cmp1_fault;
-      hold_ppn[1]   <= cmp1_ppn;
-      hold_size[1]  <= cmp1_size;
-      hold_perm[1]  <= cmp1_perm;
-      hold_retry[1] <= cmp1_retry;
-    end
     if (done_fire) begin
       held_done_tag <= done_fire_tag;
     end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_head
+    logic             skid_clock;
+    logic             head_clock;
+    logic [TAG_W-1:0] skid_tag_q;
+    logic [1:0]       skid_fault_q;
+    logic [PPN_W-1:0] skid_ppn_q;
+    logic [1:0]       skid_size_q;
+    logic [2:0]       skid_perm_q;
+    logic             skid_retry_q;
+    entry_vector_t    entry_q;
+    logic [1:0]       fault_q;
+    logic [PPN_W-1:0] ppn_q;
+    logic [1:0]       size_q;
+    logic [2:0]       perm_q;
+    logic             retry_q;
+
+    ptw_clock_gate u_skid_gate (
+      .clk    (clk),
+      .enable (!skid_valid[lane]),
+      .scan_en(scan_en),
+      .gclk   (skid_clock)
+    );
+
+    always_ff @(posedge skid_clock) begin
+      skid_tag_q   <= in_tag[lane];
+      skid_fault_q <= in_fault[lane];
+      skid_ppn_q   <= in_ppn[lane];
+      skid_size_q  <= in_size[lane];
+      skid_perm_q  <= in_perm[lane];
+      skid_retry_q <= in_retry[lane];
+    end
+
+    ptw_clock_gate u_head_gate (
+      .clk    (clk),
+      .enable (head_free[lane]),
+      .scan_en(scan_en),
+      .gclk   (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      if (skid_valid[lane]) begin
+        entry_q <= decode(skid_tag_q);
+        fault_q <= skid_fault_q;
+        ppn_q   <= skid_ppn_q;
+        size_q  <= skid_size_q;
+        perm_q  <= skid_perm_q;
+        retry_q <= skid_retry_q;
+      end else if (head_from_done[lane]) begin
+        entry_q <= decode(held_done_tag);
+        fault_q <= FAULT_PAGE;
+        ppn_q   <= '0;
+        size_q  <= SIZE_4K;
+        perm_q  <= '0;
+        retry_q <= 1'b0;
+      end else begin
+        entry_q <= decode(in_tag[lane]);
+        fault_q <= in_fault[lane];
+        ppn_q   <= in_ppn[lane];
+        size_q  <= in_size[lane];
+        perm_q  <= in_perm[lane];
+        retry_q <= in_retry[lane];
+      end
+    end
+
+    assign item_entry[lane] = item_valid[lane] ? entry_q : '0;
+    assign item_fault[lane] = fault_q;
+    assign item_ppn[lane]   = ppn_q;
+    assign item_size[lane]  = size_q;
+    assign item_perm[lane]  = perm_q;
+    assign item_retry[lane] = retry_q;
   end
 
   // ==========================================================================
@@ -626,9 +750,9 @@ module ptw_mst
       .grant  (grant[s])
     );
 
-    assign from_lane_one = !(lane_valid[0] && (lane_slice[0] == 2'(s)));
-    assign bypass_taken  = (allocate[0] && lane_bypass[0] && (lane_slice[0] == 2'(s)))
-                        || (allocate[1] && lane_bypass[1] && (lane_slice[1] == 2'(s)));
+    assign from_lane_one = !(place_valid[0] && (place_slice[0] == 2'(s)));
+    assign bypass_taken  = (allocate[0] && lane_bypass[0] && (place_slice[0] == 2'(s)))
+                        || (allocate[1] && lane_bypass[1] && (place_slice[1] == 2'(s)));
 
     always_comb begin
       next_tag     = '0;
@@ -646,16 +770,16 @@ module ptw_mst
         next_nocache = shared_nocache;
       end else if (from_lane_one) begin
         next_tag    = encode(free_second);
-        next_vpn    = lane_vpn[1];
-        next_asid   = lane_asid[1];
-        next_root   = lane_root[1];
-        next_access = lane_access[1];
+        next_vpn    = place_vpn[1];
+        next_asid   = place_asid[1];
+        next_root   = place_root[1];
+        next_access = place_access[1];
       end else begin
         next_tag    = encode(free_first);
-        next_vpn    = lane_vpn[0];
-        next_asid   = lane_asid[0];
-        next_root   = lane_root[0];
-        next_access = lane_access[0];
+        next_vpn    = place_vpn[0];
+        next_asid   = place_asid[0];
+        next_root   = place_root[0];
+        next_access = place_access[0];
       end
     end
 
@@ -694,14 +818,11 @@ module ptw_mst
   // A new entry goes straight to an idle slice register, which saves a
   // cycle of entry lifetime. The lane data is loaded whether or not the
   // lane allocates, and only the valid bit waits for the merge result.
-  assign lane_bypass[0] = lane_valid[0] && bypass_open[lane_slice[0]];
-  assign lane_bypass[1] = lane_valid[1] && bypass_open[lane_slice[1]]
-                       && !(lane_valid[0] && (lane_slice[0] == lane_slice[1]));
+  assign lane_bypass[0] = place_valid[0] && bypass_open[place_slice[0]];
+  assign lane_bypass[1] = place_valid[1] && bypass_open[place_slice[1]]
+                       && !(place_valid[0] && (place_slice[0] == place_slice[1]));
 
-  always_comb begin
-    dispatched = '0;
-    dispatched = shared_grant;
-  end
+  assign dispatched = shared_grant;
 
   // ==========================================================================
   // Entry update
@@ -731,18 +852,18 @@ module ptw_mst
       new_mask    = '0;
       merged_mask = '0;
       if (allocate_entry[0][e]) begin
-        new_mask[lane_core[0]] = 1'b1;
+        new_mask[place_core[0]] = 1'b1;
         if (join_first) begin
-          new_mask[lane_core[1]] = 1'b1;
+          new_mask[place_core[1]] = 1'b1;
         end
       end else begin
-        new_mask[lane_core[1]] = 1'b1;
+        new_mask[place_core[1]] = 1'b1;
       end
       if (merge_write[0] && merge_select[0][e]) begin
-        merged_mask[lane_core[0]] = 1'b1;
+        merged_mask[place_core[0]] = 1'b1;
       end
       if (merge_write[1] && merge_select[1][e]) begin
-        merged_mask[lane_core[1]] = 1'b1;
+        merged_mask[place_core[1]] = 1'b1;
       end
     end
 
@@ -796,10 +917,12 @@ module ptw_mst
       end
     end
 
-    // Page fields are written into both free entries whenever a lane is
-    // valid. A free entry may hold anything, and this keeps the late merge
-    // result off the gate enable.
-    assign payload_load = (lane_valid[0] && free_first[e]) || (lane_valid[1] && free_second[e]);
+    // Page fields are written into the free entry of the bank whenever its
+    // lane is valid. A free entry may hold anything, and this keeps the late
+    // merge result off the gate enable.
+    localparam int BANK = (e < ENTRIES / 2) ? 0 : 1;
+
+    assign payload_load = (place_valid[0] && free_first[e]) || (place_valid[1] && free_second[e]);
 
     ptw_clock_gate u_payload_gate (
       .clk    (clk),
@@ -809,17 +932,10 @@ module ptw_mst
     );
 
     always_ff @(posedge payload_clock) begin
-      if (free_first[e]) begin
-        vpn_q    <= lane_vpn[0];
-        asid_q   <= lane_asid[0];
-        root_q   <= lane_root[0];
-        access_q <= lane_access[0];
-      end else begin
-        vpn_q    <= lane_vpn[1];
-        asid_q   <= lane_asid[1];
-        root_q   <= lane_root[1];
-        access_q <= lane_access[1];
-      end
+      vpn_q    <= place_vpn[BANK];
+      asid_q   <= place_asid[BANK];
+      root_q   <= place_root[BANK];
+      access_q <= place_access[BANK];
     end
 
     assign entry_vpn[e]    = vpn_q;
@@ -832,14 +948,14 @@ module ptw_mst
       logic write_first;
       logic write_second;
 
-      assign write_first  = lane_valid[0] && (lane_core[0] == 2'(c)) && (free_first[e] || hit[0][e]);
-      assign write_second = lane_valid[1] && (lane_core[1] == 2'(c)) && (free_first[e] || free_second[e] || hit[1][e]);
+      assign write_first  = place_valid[0] && (place_core[0] == 2'(c)) && (free_first[e] || hit[0][e]);
+      assign write_second = place_valid[1] && (place_core[1] == 2'(c)) && (free_first[e] || free_second[e] || hit[1][e]);
 
       always_ff @(posedge clk) begin
         if (write_first) begin
-          entry_id[e][c] <= lane_id[0];
+          entry_id[e][c] <= place_id[0];
         end else if (write_second) begin
-          entry_id[e][c] <= lane_id[1];
+          entry_id[e][c] <= place_id[1];
         end
       end
     end
@@ -856,7 +972,7 @@ module ptw_mst
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((release_entry & redo_entry) == '0);
-      assert (!(item_valid[0] && item_valid[1] && (item_tag[0] == item_tag[1])));
+      assert ((item_entry[0] & item_entry[1]) == '0);
       assert ((allocate_entry[0] & allocate_entry[1]) == '0);
     end
   end
