@@ -57,7 +57,13 @@ set slvt_price 0.08
 if {[info exists ::env(SYNTH_LEAK_PRICE)]} {
   set slvt_price $::env(SYNTH_LEAK_PRICE)
 }
-set_layout_estimate -figures [list leak_price $slvt_price]
+# Aim short of the period, because synthesis otherwise spends every spare
+# picosecond on area and leaves nothing for placement and the clock tree
+set period_aim 0.945
+if {[info exists ::env(SYNTH_AIM)]} {
+  set period_aim $::env(SYNTH_AIM)
+}
+set_layout_estimate -figures [list leak_price $slvt_price aim $period_aim]
 
 # -----------------------------------------------------------------------------
 # Registers and names
@@ -87,3 +93,7 @@ report_checks -path_count 20 -group_path_count 20
 write_hints $out_dir/hints
 write_register_record $out_dir/registers.tsv
 write_netlist -flat $out_dir/$top.v
+
+set estimate [open $out_dir/synth_estimate.txt w]
+puts $estimate [report_estimate -path_count 4]
+close $estimate
