@@ -76,6 +76,7 @@ module ptw_slice
   logic                  port_rst_n;
 
   logic                  lookup_enable;
+  logic                  request_enable;
   logic                  hold;
   logic                  port_space;
 
@@ -252,7 +253,7 @@ module ptw_slice
   // ==========================================================================
   // Port register, S0 to S1
   // ==========================================================================
-  assign req_ready = port_space & lookup_enable;
+  assign req_ready = port_space & request_enable;
 
   ptw_slice_skid #(
     .WIDTH(REQ_W)
@@ -673,24 +674,25 @@ module ptw_slice
   assign slice_idle = ~(req_valid & req_ready) & ~s1_valid & ~s2_valid & ~s3_valid & ~replay_valid & ~fill_busy & ~pde_write_busy & (walker_busy == '0);
 
   ptw_slice_maint u_maint (
-    .clk          (clk),
-    .rst_n        (slice_rst_n),
-    .port_rst_n   (port_rst_n),
-    .scan_en      (scan_en),
-    .idle         (slice_idle),
-    .lookup_enable(lookup_enable),
-    .inv_valid    (inv_valid),
-    .inv_ready    (inv_ready),
-    .inv_kind     (inv_kind),
-    .inv_asid     (inv_asid),
-    .inv_vpn      (inv_vpn),
-    .inv_ack      (inv_ack),
-    .sweep_write  (sweep_write),
-    .sweep_row    (sweep_row),
-    .ulc_inv_valid(ulc_inv_valid),
-    .ulc_inv_kind (ulc_inv_kind),
-    .ulc_inv_asid (ulc_inv_asid),
-    .ulc_inv_key  (ulc_inv_key)
+    .clk           (clk),
+    .rst_n         (slice_rst_n),
+    .port_rst_n    (port_rst_n),
+    .scan_en       (scan_en),
+    .idle          (slice_idle),
+    .lookup_enable (lookup_enable),
+    .request_enable(request_enable),
+    .inv_valid     (inv_valid),
+    .inv_ready     (inv_ready),
+    .inv_kind      (inv_kind),
+    .inv_asid      (inv_asid),
+    .inv_vpn       (inv_vpn),
+    .inv_ack       (inv_ack),
+    .sweep_write   (sweep_write),
+    .sweep_row     (sweep_row),
+    .ulc_inv_valid (ulc_inv_valid),
+    .ulc_inv_kind  (ulc_inv_kind),
+    .ulc_inv_asid  (ulc_inv_asid),
+    .ulc_inv_key   (ulc_inv_key)
   );
 
   // Tied off until stitched
@@ -699,11 +701,11 @@ module ptw_slice
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  // The top sends an invalidation only after every walk dispatched before
-  // it has ended, so no walker can refill an entry it clears.
+  // A command is taken only with every walker and fill finished, so no walk
+  // can refill an entry it clears.
   always_ff @(posedge clk) begin
     if (port_rst_n) begin
-      assert (!(inv_valid && walker_busy != '0));
+      assert (!(inv_valid && inv_ready && (walker_busy != '0 || fill_busy || pde_write_busy)));
       assert (!(pte_rsp_valid && pte_rsp_done && walker_busy == '0));
       assert (!(replay_push && !s3_lookup));
     end

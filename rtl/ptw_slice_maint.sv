@@ -13,6 +13,7 @@ module ptw_slice_maint
   // Slice state
   input  logic              idle,
   output logic              lookup_enable,
+  output logic              request_enable,
 
   // Invalidation command
   input  logic              inv_valid,
@@ -47,6 +48,7 @@ module ptw_slice_maint
   logic             sweep_last;
   logic             command_clk;
   logic [35:11]     command_vpn;
+  logic             run_next;
 
   assign accept     = inv_valid & inv_ready;
   assign sweep_last = (mode == MODE_SWEEP) & (row == 7'd127);
@@ -94,15 +96,21 @@ module ptw_slice_maint
   // Port flags
   // ==========================================================================
   // inv_ready is registered, so it rises a cycle after the slice goes idle.
+  // A pending command closes the request port from the next cycle on, while
+  // the pipeline keeps running so that the walkers can finish and go idle.
+  assign run_next = (lookup_enable & ~accept) | sweep_last | (mode == MODE_ROW);
+
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
-      lookup_enable <= 1'b0;
-      inv_ready     <= 1'b0;
-      inv_ack       <= 1'b0;
+      lookup_enable  <= 1'b0;
+      request_enable <= 1'b0;
+      inv_ready      <= 1'b0;
+      inv_ack        <= 1'b0;
     end else begin
-      lookup_enable <= (lookup_enable & ~accept) | sweep_last | (mode == MODE_ROW);
-      inv_ready     <= (mode == MODE_RUN) & idle & ~accept;
-      inv_ack       <= (sweep_last & from_inv) | (mode == MODE_ROW);
+      lookup_enable  <= run_next;
+      request_enable <= run_next & ~inv_valid;
+      inv_ready      <= (mode == MODE_RUN) & idle & ~accept;
+      inv_ack        <= (sweep_last & from_inv) | (mode == MODE_ROW);
     end
   end
 
