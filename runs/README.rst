@@ -1,0 +1,24 @@
+.. ===========================================================================
+.. README.rst  Table of the layout runs
+.. ===========================================================================
+
+===========
+Layout runs
+===========
+
+Each run that decided something is listed below with the stage it reached.
+WNS and TNS are setup at SS, hold is at FF. Area is the standard-cell area
+of that level alone, in um2. A dash means the stage was not reached.
+
+=====  ========  =======  ==============  ==========  ======  =========  =========  =====  ======  ===========================
+Run    Commit    Level    Stage reached   WNS (ps)    TNS     Hold (ps)  Overflow   DRC    Area    Record
+=====  ========  =======  ==============  ==========  ======  =========  =========  =====  ======  ===========================
+S1     f3055ea   slice    placement       +40.1       0       -          -          -      2,102   slice_place_16.rst
+S2     a68ee4b   slice    placement       +83.1       0       -          -          -      2,497   slice_place_16.rst
+S3     b331022   slice    GDS, views      +48.6       0       +8.0       0          0      2,733   slice_route.rst
+T1     c51cac1   top      synthesis       +2 (est.)   -       -          -          -      7,250   top_synthesis.rst
+T2     96d7cfd   top      placement       +115.9      0       -          -          -      7,166   top_place.rst
+=====  ========  =======  ==============  ==========  ======  =========  =========  =====  ======  ===========================
+
+Figures that rest on the SRAMs' typical-only Liberty view are estimates,
+since the kit ships no slow or fast view of the macros.
