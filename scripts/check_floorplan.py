@@ -17,8 +17,14 @@ import tomllib
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
-# Utilization band at placement: 56% with the hold buffer budget still to come
-UTILIZATION = (54.0, 58.0)
+# Utilization band at placement. The slice's tree, hold buffers and repair
+# add 2.2 to 3.2 points after placement (190 to 290 um2 in its routed
+# layouts), so a placed slice inside this band ends near 56%. The top's band
+# still carries its whole hold buffer budget.
+UTILIZATION = {
+    "ptw_slice": (52.3, 53.3),
+    "korat_ptw": (54.0, 58.0),
+}
 SPARE_REACH = 25.0
 SPARE_SHARE = 3.0
 
@@ -115,7 +121,7 @@ def read_def(path):
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-def check_utilization(design, sizes, report):
+def check_utilization(level, design, sizes, report):
     core = design["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
@@ -129,8 +135,9 @@ def check_utilization(design, sizes, report):
             continue
         used += width * height
     value = 100.0 * used / core_area
-    report("utilization", UTILIZATION[0] <= value <= UTILIZATION[1],
-           f"{value:.1f}% of {core_area:.0f} um2, band {UTILIZATION[0]}-{UTILIZATION[1]}%")
+    low, high = UTILIZATION[level]
+    report("utilization", low <= value <= high,
+           f"{value:.1f}% of {core_area:.0f} um2, band {low}-{high}%")
 
 
 def macro_boxes(design, sizes):
@@ -278,6 +285,23 @@ def check_chains(design, config, report):
            f"{missing} scan flops outside the chains")
 
 
+def check_scan_outputs(design, report):
+    masters = {name: entry[0] for name, entry in design["components"].items()}
+    ports = sorted(name for name in design["pins"] if name.startswith("scan_out"))
+    if not ports:
+        raise Unchecked("no scan output in the DEF")
+    faults = []
+    for port in ports:
+        net = next((pins for pins in design["nets"].values() if ("PIN", port) in pins), None)
+        others = [pin for pin in (net or []) if pin != ("PIN", port)]
+        driver = others[0] if len(others) == 1 else None
+        if driver is None or driver[1] != "Y" or not masters.get(driver[0], "").startswith("BUF"):
+            faults.append(port)
+    report("scan outputs", not faults,
+           (f"{len(faults)} of {len(ports)} not driven by a buffer of their own, first: {faults[0]}"
+            if faults else f"{len(ports)} ports, each on its own buffer"))
+
+
 def check_spares(design, sizes, report):
     groups = {}
     total = 0.0
@@ -328,12 +352,14 @@ def main():
         design = read_def(def_path)
         design["core"] = [float(value) for value in config["CORE_AREA"].split()]
         boxes = macro_boxes(design, sizes)
-        check_utilization(design, sizes, report)
+        check_utilization(level, design, sizes, report)
         check_keepouts(design, sizes, boxes, config, report)
         check_macros(level, design, boxes, config, report)
         check_pins(level, design, config, limits, report)
         check_layers(config, limits, report)
         check_chains(design, config, report)
+        if level == "ptw_slice":
+            check_scan_outputs(design, report)
         check_spares(design, sizes, report)
     except (Unchecked, OSError, KeyError, AttributeError, ValueError) as error:
         print(f"UNCHECKED  {type(error).__name__}: {error}")

@@ -38,16 +38,17 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The outline follows from the placement of the full slice with 24 ULC
-# entries at 56% utilization (cells, spares, taps and SRAMs over the core):
-#   cells with spares and repair buffers  2,494 um2
-#   taps                                     45 um2
-#   two hold buffers per SRAM input          64 um2
-#   six SRAMs                             2,167 um2
-# 4,770 um2 / 0.56 = 8,518 um2 of core. The core keeps the planned 45.36 um
-# height (168 rows), so it is 187.81 um wide (3,478 sites), inset by 1.08 um.
-export DIE_AREA        = 0 0 189.972 47.52
-export CORE_AREA       = 1.08 1.08 188.892 46.44
+# The outline is sized from the routed slice with 24 ULC entries, so that
+# the final layout (cells, spares, taps and SRAMs over the core) is at 56%:
+#   cells with spares, tree and repair buffers  2,800 um2
+#   taps                                           45 um2
+#   six SRAMs                                   2,167 um2
+# 5,012 um2 / 0.56 = 8,950 um2 of core. The core keeps the planned 45.36 um
+# height (168 rows), so it is 197.32 um wide (3,654 sites), inset by 1.08 um.
+# Placement reads about 52.7%, because the tree and hold repair add 260 to
+# 290 um2. The hold buffer count alone moves the result by 0.3 points.
+export DIE_AREA        = 0 0 199.476 47.52
+export CORE_AREA       = 1.08 1.08 198.396 46.44
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

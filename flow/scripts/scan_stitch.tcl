@@ -2,8 +2,9 @@
 # scan_stitch.tcl  Stitch scan chains by location
 # =============================================================================
 
-set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 proc inst_center {inst} {
   set box [$inst getBBox]
@@ -27,7 +28,7 @@ proc inner_net {net} {
   return $net
 }
 
-# Remove the tie cell and buffers that drove a scan output before stitching.
+# Remove the tie cell and buffers that drove the scan outputs before stitching
 proc drop_dead_cone {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set loads [lmap iterm [$net getITerms] {
@@ -126,25 +127,22 @@ foreach {clock first_chain chains} $::env(SCAN_GROUPS) {
       set net [output_net $block $inst]
     }
 
+    # Every scan output gets a buffer of its own, because the last flop of a
+    # chain usually drives logic as well and the port must not load that net.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set port_net [$scan_out getNet]
-    set driver ""
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-      set buffer_in [lindex [lmap pin [$driver getITerms] {
-        if {[$pin isInputSignal]} { set pin } else { continue }
-      }] 0]
-      set old_net [$buffer_in getNet]
-      $buffer_in disconnect
-      $buffer_in connect $net
-    } else {
-      $scan_out disconnect
-      $scan_out connect $net
-      set old_net $port_net
-    }
+    set old_net [$scan_out getNet]
+    set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_port_$chain]
+    $scan_out disconnect
+    $scan_out connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set pin_box [$scan_out getBBox]
+    $buffer setLocation [$pin_box xMax] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
     drop_dead_cone $old_net
     utl::info FLW 922 "Scan chain $chain on $clock: [llength $order] flops"
   }
 }
+
+global_connect

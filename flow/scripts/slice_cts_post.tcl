@@ -108,45 +108,6 @@ foreach net [$block getNets] {
 }
 
 # -----------------------------------------------------------------------------
-# Output port buffers
-# -----------------------------------------------------------------------------
-# The scan stitch connects a chain's last flop straight to its scan output
-# where no port buffer was left, and that flop may drive logic as well. Each
-# such port gets a buffer of its own, so that no port meets logic directly.
-set port_buffer BUFx2_ASAP7_75t_R
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} {
-    continue
-  }
-  set net [$bterm getNet]
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set loads [llength [lmap iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { set iterm } else { continue }
-  }]]
-  if {[string match BUF* [[[$driver getInst] getMaster] getName]] && $loads == 0} {
-    continue
-  }
-
-  set name [regsub -all {[\[\]]} [$bterm getName] _]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] portbuf_$name]
-  set port_net [odb::dbNet_create $block portnet_$name]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  set box [$bterm getBBox]
-  $buffer setLocation [$box xMax] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  incr port_buffers
-}
-global_connect
-utl::info FLW 984 "$port_buffers output ports buffered"
-
-# -----------------------------------------------------------------------------
 # Port budgets on the built tree
 # -----------------------------------------------------------------------------
 # The port delays count from the mean register arrival, which exists only
