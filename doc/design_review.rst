@@ -16,143 +16,181 @@ Results
 The plan was reviewed before design work by reviewers who had no part in it,
 and the changes to the shootdown, accessed and dirty, retry and reset rules
 were reviewed again. Each fault below was shown with a failing case and
-changed the design as stated. Rows R1 to R12 come from the plan review and S1
-to S5 from the second review.
+changed the design as stated. Rows R1 to R12 come from the plan review, S1 to
+S5 from the second review, and M1 and M2 are counterexamples found by the
+protocol model of walks and shootdowns.
 
 Runs are named by testbench and plusarg (``korat_ptw_tb`` for the top,
-``ptw_slice_tb`` for the slice). A cover marked planned has not been run yet.
+``ptw_slice_tb`` for the slice). The status column says which covers pass
+now. A cover that is not marked as passing has not been run to a pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 27
+   :widths: 5 27 8 27 22 11
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Cover
+     - Status
    * - R1
      - A load and a store to one page merge, so the store's dirty update is
        skipped, or a reader gets a write fault.
      - serious
      - Merge only between requests of the same access type.
-     - ``korat_ptw_tb test=merge_access`` (planned)
+     - ``korat_ptw_tb test=merge``
+     - passing
    * - R2
-     - One core sends two IDs for one page. The second merges, overwrites
-       the first ID, and one request is never answered.
+     - One core sends two IDs for one page. The second merges, overwrites the
+       first ID, and one request is never answered.
      - serious
      - Merge only where the core has no request in the entry.
-     - ``korat_ptw_tb test=merge_ids`` (planned)
+     - ``korat_ptw_tb test=merge``
+     - passing
    * - R3
-     - A walker reads a level-2 leaf, the top completes the walk and the
-       walker is never released. Four such walks hang the slice.
+     - A walker reads a level-2 leaf, the top completes the walk and the walker
+       is never released. Four such walks hang the slice.
      - serious
      - Every level-4, 3 and 2 result returns to its walker with a done flag.
        Level-1 reads release the walker at issue.
-     - ``ptw_slice_tb test=large_pages``, ``korat_ptw_tb test=large_pages``
-       (planned)
+     - ``ptw_slice_tb test=large``, ``korat_ptw_tb test=large``
+     - passing
    * - R4
      - Two walkers fill ways of one tag row from stale copies, pairing a tag
        with the wrong pointer. A wrong PPN is returned without a fault.
      - serious
-     - Each fill is a read-modify-write of its row in a fill slot. A fill of
-       a tag already present is dropped.
-     - ``ptw_slice_tb test=fill_race`` (planned)
+     - Each fill is a read-modify-write of its row in a fill slot. A fill of a
+       tag already present is dropped.
+     - ``ptw_slice_tb test=fill``, ``korat_ptw_tb test=large``
+     - passing
    * - R5
-     - Two streams differing only in VA[20] share a slice half of the time
-       and reach 133 walks per 100 cycles.
+     - Two streams differing only in VA[20] share a slice half of the time and
+       reach 133 walks per 100 cycles.
      - serious
-     - The workload uses the low half of one 2 MB region and the high half
-       of the next.
-     - ``korat_ptw_tb test=workload``, ``walks_per_100_cycles`` at least 190
-       (planned)
+     - The workload uses the low half of one 2 MB region and the high half of
+       the next.
+     - ``korat_ptw_tb test=workload``, 200 walks per 100 cycles against at
+       least 190
+     - passing
    * - R6
-     - A request merges into a walk that a pending shootdown must not
-       answer, and receives the removed translation.
+     - A request merges into a walk that a pending shootdown must not answer,
+       and receives the removed translation.
      - serious
-     - An epoch bit per entry. No merge into an entry allocated before the
-       last accepted shootdown.
-     - Protocol model of walks and shootdowns, ``korat_ptw_tb
-       test=shootdown_merge`` (planned)
+     - A current bit per MST entry, cleared by every accepted shootdown. No
+       merge into an entry that is not current.
+     - Protocol model (no error), ``korat_ptw_tb test=merge``
+     - passing
    * - R7
      - A non-present entry is buffered in the LLB. Software makes it present
        without a shootdown, and every retry faults from the buffer.
      - serious
      - No fault from buffered data. The sector is invalidated and the entry
        reread. Sectors are also invalidated after an update.
-     - ``korat_ptw_tb test=llb_stale`` (planned)
+     - ``korat_ptw_tb test=update``
+     - passing
    * - R8
      - PDE tags are unknown after power-up and survive a reset, so the first
        hit vector is unknown and stale entries hit.
      - serious
-     - A 128-row invalidating sweep after every reset, with ``req_ready``
-       low.
-     - Four-state reset simulation of ``ptw_slice``, ``korat_ptw_tb
-       test=reset_rst_n`` (planned)
+     - A 128-row invalidating sweep after every reset, with ``req_ready`` low.
+     - ``ptw_slice_tb test=reset``, ``korat_ptw_tb test=reset_clk``
+     - passing
    * - R9
      - Spare groups without OR2 make change 1 cost 32 cells against 30, and
        about 100 ps against 60 ps of slack.
      - serious
-     - OR2 and AND2 in every group, a group beside each slice's hit logic,
-       150 ps kept at the hit-vector registers.
-     - A1 ECO run on the slice: gate count, equivalence, sign-off (planned)
+     - OR2 and AND2 in every group, a group beside each slice's hit logic, 150
+       ps kept at the hit-vector registers.
+     - Slice layout run, hit-vector slack +484.6 ps at the final extracted
+       timing. A1 ECO run on the slice
+     - margin met, ECO not run
    * - R10
-     - The top's flops alone fill most of the planned 50 um column, which
-       would be at 66% utilization.
+     - The top's flops alone fill most of the planned 50 um column, which would
+       be at 66% utilization.
      - serious
-     - Each level estimated from its flop count. Column about 58 um, outline
-       about 254 x 196 um.
-     - First synthesis of each level, utilization check after placement
-       (planned)
+     - Each level sized from its measured area. Column about 90 um wide.
+     - Synthesized sizes of each level, utilization from the floorplan check
+     - measured, outline open
    * - R11
      - A 200 x 45 um slice is at 58.7% with spares and hold buffers.
      - minor
-     - Slice about 196 x 47.5 um with two hold buffers per SRAM input.
-     - Slice utilization check after placement (planned)
+     - Slice sized from its routed area at 56%, with two hold buffers per SRAM
+       input.
+     - Synthesized size of the slice, utilization from the floorplan check
+     - measured, outline open
    * - R12
-     - Five top clk chains hold about 930 flops each, above the planned
-       length.
+     - Five top clk chains hold about 930 flops each, above the planned length.
      - minor
      - Eight clk chains and one pclk chain at the top, 25 in all.
-     - Scan shift simulation of every chain, chain-length check in CI
-       (planned)
+     - Chain count check (9 top chains, 4 per slice). Scan shift simulation of
+       every chain
+     - count met, longest top chain 1,256 flops against 1,000 (open)
    * - S1
      - ``inv_done`` is pulsed while a translation from before the shootdown
        still waits in a core's response queue.
      - serious
      - ``inv_done`` only after the cores have accepted every response of the
        walks dispatched before the shootdown.
-     - ``korat_ptw_tb test=shootdown_drain`` with ``core_rsp_ready`` held low
-       (planned)
+     - ``korat_ptw_tb test=shootdown``
+     - passing
    * - S2
-     - The unconditional accessed and dirty OR writes into a PTE that
-       software has already replaced.
+     - The unconditional accessed and dirty OR writes into a PTE that software
+       has already replaced.
      - serious
      - Compare-and-update carrying the entry as read. On a mismatch the entry
        is reread from the L2.
-     - ``korat_ptw_tb test=ad_race`` (planned)
+     - ``korat_ptw_tb test=update``
+     - passing
    * - S3
      - Stale permissions in the PDE cache or ULC give a fault that repeats on
        every retry.
      - serious
      - A fault after a walk that used a cached level is walked once more from
        the root with nocache, and its fills overwrite matching entries.
-     - ``korat_ptw_tb test=stale_upper``, ``ptw_slice_tb test=nocache``
-       (planned)
+     - ``korat_ptw_tb test=update``
+     - passing
    * - S4
-     - A reset of one domain alone loses an APB write, or accepts an L2 fill
-       of a request made before the reset.
+     - A reset of one domain alone loses an APB write, or accepts an L2 fill of
+       a request made before the reset.
      - serious
-     - Each reset specified alone with its minimum length. Both handshake
-       sides reinitialized, APB stalled while clk is in reset. Fills of IDs
-       not outstanding dropped, fills within 256 cycles, no L2 request for
-       256 cycles after reset.
-     - ``korat_ptw_tb test=reset_rst_n``, ``test=reset_presetn``,
-       ``test=reset_both``, ``test=l2_late_fill`` (planned)
+     - Each reset specified alone with its minimum length. Both handshake sides
+       reinitialized, APB stalled while clk is in reset. Fills of IDs not
+       outstanding dropped, fills within 256 cycles, no L2 request for 256
+       cycles after reset.
+     - ``korat_ptw_tb test=reset_clk``, ``test=reset_apb``
+     - passing
    * - S5
-     - A request merges into a walk whose PTE read was made before the
-       request, and receives a fault that no longer holds.
+     - A request merges into a walk whose PTE read was made before the request,
+       and receives a fault that no longer holds.
      - serious
-     - A page fault on an entry that took a merge after dispatch is walked
-       once more with nocache, and the entry is closed to merges.
-     - ``korat_ptw_tb test=merge_fault`` (planned)
+     - A page fault on an entry that took a merge after dispatch is walked once
+       more with nocache, and the entry is closed to merges.
+     - ``korat_ptw_tb test=merge``
+     - passing
+   * - M1
+     - An entry waits undispatched through one shootdown and is dispatched. A
+       second shootdown flips a one-bit epoch back, finds the entry current,
+       and invalidates the caches while its walk runs.
+     - serious
+     - A current bit per entry, cleared by every accepted shootdown. The drain
+       waits for every dispatched entry.
+     - ``korat_ptw_tb`` case of two back-to-back shootdowns with an
+       undispatched request
+     - not yet run
+   * - M2
+     - A walk that took a merge after dispatch faults and is held for its
+       retry. A shootdown stops all dispatch and waits for that entry, which
+       deadlocks.
+     - serious
+     - A retry is part of the walk it repeats and is dispatched during the
+       drain.
+     - ``korat_ptw_tb`` case of a shootdown in the cycle of a fault completion
+       that triggers a retry
+     - not yet run
+
+
+The top testbench's random run also passes with seeds 1, 2 and 5, and with
+seed 4 with the LLB off. The slice testbench passes ``hits``
+(``pde_hit_cycles`` 4), ``inval``, ``inval_busy`` and ``random`` with seeds 1
+and 2.

@@ -13,12 +13,13 @@ Korat-PTW Integration Notes
 Block
 =====
 
-``korat_ptw`` is delivered as one hard macro per four-core cluster. It
-contains four instances of the hardened slice ``ptw_slice`` and the top's own
-logic and SRAMs, about 105,000 cells and 27 SRAMs in all. The outline is about
-254 x 196 um (estimate until the first placement), with the core links on the
-north edge, the L2 link on the south edge, and invalidation, APB, scan, clocks
-and resets on the west edge. The east edge has no pins.
+``korat_ptw`` is delivered as one hard macro per four-core cluster. It contains
+four instances of the hardened slice ``ptw_slice`` and the top's own logic and
+SRAMs, about 105,000 placed cells (4 x 16,700 in the slices and about 44,000 at
+the top) and 27 SRAMs in all. The outline is near 1.3:1, and its final size is
+given in the runs table (runs/README.rst). The core links are on the north
+edge, the L2 link on the south edge, and invalidation, APB, scan, clocks and
+resets on the west edge. The east edge has no pins.
 
 =================
 Clocks and resets
@@ -125,9 +126,10 @@ Scan
 The block has 25 scan chains behind ``scan_en``, ``scan_in[24:0]`` and
 ``scan_out[24:0]``. Bits [15:0] are the slice chains (slice s, chain k at bit
 4s+k), bits [23:16] the top's ``clk`` chains and bit 24 the top's ``pclk``
-chain. The longest chain holds about 1,000 flops. Every clock gate is opened
-by ``scan_en``. The four reset synchronizer flops are the only flops outside
-the chains, so ``rst_n`` and ``presetn`` must be held high during scan tests.
+chain. The longest chain is a top ``clk`` chain of 1,256 flops, which takes
+12.6 us to load at 100 MHz. Every clock gate is opened by ``scan_en``. The 14
+flops of the seven reset synchronizers are the only flops outside the chains,
+so ``rst_n`` and ``presetn`` must be held high during scan tests.
 
 =======================
 Metal-only respin (A1)

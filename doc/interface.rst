@@ -84,7 +84,7 @@ Slice
 -----
 
 The slice ``ptw_slice`` has the ports below, all synchronous to ``clk``. Its
-parameter ``ULC_ENTRIES`` is 16 (12 to 24 accepted). The slice receives the
+parameter ``ULC_ENTRIES`` is 24 (12 to 24 accepted). The slice receives the
 top's synchronized reset on ``rst_n``.
 
 ===================  ===  =====  ==============================================
@@ -244,9 +244,6 @@ A response with a fault carries 0 in ``core_rsp_ppn``, ``core_rsp_size`` and
 A walk ends with a page fault at the first entry that is not present, or at a
 leaf that fails the permission check. It ends with a bus error at the first
 fill that the walk uses with ``l2_fill_error`` set, which also sets STATUS bit 1.
-Note that the block may discard a fill when its check stage is busy and issue
-the same read again, so the L2 can see a read twice and a bus error on a
-discarded fill has no effect.
 The outcome of an access is that of a walk of the tables as they stand in the
 L2, except that upper levels and leaf sectors can come from the caches until
 the next shootdown that covers them. A request that merges into a running walk
@@ -275,7 +272,10 @@ L2 link
 
 A read returns the 32-byte sector that holds ``l2_req_addr``. A
 compare-and-update returns the sector after the operation. Up to 16 requests
-are outstanding, one per ID, and fills can return in any order.
+are outstanding, one per ID, and fills can return in any order. The memory
+queue may discard a fill when its check stage is busy and issue the same read
+again, so the L2 can see a read twice. A bus error on a discarded fill has no
+effect.
 
 The L2 must return every fill within 256 clk cycles of its request's
 handshake. A fill whose ID is not outstanding is dropped. After ``rst_n`` is
@@ -290,18 +290,34 @@ again from the L2, so a fault is never given from buffered data.
 Shootdowns
 ----------
 
-A shootdown is accepted on ``inv_req_``. From that cycle on, no request
-merges into an entry allocated before it, and no entry is dispatched. When
-every walk dispatched before the shootdown has completed and every core has
-accepted each response of those walks, the sequencer invalidates the slices'
-caches and the LLB, pulses ``inv_done`` and resumes dispatch. Shootdowns are
-completed one at a time. ``inv_req_ready`` is low from the cycle after the
-acceptance until ``inv_done`` pulses, and is high again in that cycle.
+A shootdown is accepted on ``inv_req_``. The handshake clears the current bit
+of every MST entry and stops the dispatch of new walks. Walks dispatched before
+the shootdown run to completion. A retry is part of the walk it repeats, so a
+retry of such a walk is dispatched during the drain. Entries allocated but not
+yet dispatched wait. When every walk dispatched before the shootdown has
+completed and every core has accepted each response of those walks, the
+sequencer sends the command to the four slices and clears the LLB. When every
+slice has acknowledged, it pulses ``inv_done`` and resumes dispatch.
+Shootdowns are completed one at a time. ``inv_req_ready`` is low from the
+cycle after the acceptance until ``inv_done`` pulses, and is high again in
+that cycle.
 
-Every response that a core accepts after the ``inv_done`` pulse comes from a
-walk whose reads of the covered entries were made after the shootdown was
-accepted. A core must not make ``core_rsp_ready`` depend on ``inv_done``,
-because the pulse waits for the core to accept its responses.
+A request merges only into a current entry. An entry is current from its
+allocation until the next shootdown is accepted. The bit is kept per entry
+because a single epoch bit would alias across two shootdowns, making an entry
+allocated before both look current again. The order rule below does not depend
+on this check, because the drain also waits for every request merged into an
+older walk. The check bounds the time a shootdown waits, since requests that
+arrive after it never join the walks it waits for.
+
+The order rule holds per level. Every translation that a core accepts uses, at
+each level, an entry that the L2 held at some time after the last completed
+shootdown was requested. A walk is not atomic, so its levels can be read at
+different times within that window. A request accepted on ``core_req_`` in the
+same cycle as a shootdown's handshake may still receive the old translation,
+and one accepted in a later cycle receives the new one. A core must not make
+``core_rsp_ready`` depend on ``inv_done``, because the pulse waits for the
+core to accept its responses.
 
 Slice
 -----
@@ -326,15 +342,20 @@ A request with ``req_nocache`` set ignores ULC and PDE cache hits and walks
 from the root. Its fills overwrite a matching entry, where an ordinary fill of
 a tag already present is dropped.
 
-An invalidation command on ``inv_`` stalls lookups until it has taken effect,
-then pulses ``inv_ack``. Kinds 2 and 3 clear the matching ULC entries and
-invalidate PDE cache set VPN[17:11] (all four ways, or the matching ways). Kinds 0 and
-1 clear all ULC entries (kind 1, those of the ASID) and write all 128 PDE rows
-invalid.
+An invalidation command can be offered on ``inv_`` at any time. From the cycle
+after ``inv_valid`` rises, the slice accepts no new lookup (``req_ready`` is
+low) and lets its pipeline, walkers and fills drain. The top must keep
+answering ``pte_req_`` in that time. When the slice is idle it accepts the
+command (``inv_ready``), clears the covered entries, pulses ``inv_ack`` and
+opens ``req_ready`` again. Kinds 2 and 3 clear the matching ULC entries and
+write PDE cache row VPN[17:11] invalid (all four ways). Kinds 0 and 1 clear
+all ULC entries (kind 1, those of the ASID) and write all 128 PDE rows invalid
+in 128 cycles. In the block the top offers a command only after every earlier
+walk has completed.
 
 ``req_ready`` is low during the reset sweep and while an invalidation command
-runs, and can be low while all four walkers are busy. An accepted request is
-never dropped.
+is pending or runs, and can be low while all four walkers are busy. An
+accepted request is never dropped.
 
 ===================
 Performance figures
@@ -410,12 +431,13 @@ Merges in the miss-status table
 -------------------------------
 
 A new request merges into a live MST entry when the VPN, the ASID and the
-access type are equal, the entry has no request of the same core, the entry
-was allocated after the last accepted shootdown, and the entry is not closed.
-An entry closes when a completion for it reaches the MST, including one that
-leads to a retry. Otherwise the request allocates an entry of its own. The requesters of an entry all
-receive the same ``ppn``, ``size``, ``perm`` and ``fault``, each with its own
-ID.
+access type are equal, the entry has no request of the same core, the entry is
+current (section Shootdowns), and the entry is not closed. An entry closes when
+a completion for it reaches the MST, including one that leads to a retry.
+Otherwise the request allocates an entry of its own. The requesters of an
+entry all receive the same ``ppn``, ``size``, ``perm`` and ``fault``, each
+with its own ID. The merge decision and the completion are both registered in
+the MST.
 
 +---------------------------------------+-----------------------------------------------------+
 | Case                                  | Outcome                                             |
@@ -452,8 +474,15 @@ shootdown.
 +----------------------------------------+---------------------------------------------------+
 | Walk at the shootdown's handshake      | Outcome                                           |
 +========================================+===================================================+
-| Request in a port or allocated in the  | dispatched after ``inv_done``, reads the tables   |
-| MST, not dispatched                    | after the invalidation                            |
+| Request accepted up to the handshake's | merges into a dispatched walk and is answered     |
+| cycle, not yet merged or allocated     | before ``inv_done``, or is dispatched after       |
+|                                        | ``inv_done``, order free                          |
++----------------------------------------+---------------------------------------------------+
+| Request allocated in the MST, not      | dispatched after ``inv_done``, reads the tables   |
+| dispatched                             | after the invalidation                            |
++----------------------------------------+---------------------------------------------------+
+| Request merged into a dispatched walk  | receives that walk's translation, accepted before |
+|                                        | ``inv_done``                                      |
 +----------------------------------------+---------------------------------------------------+
 | In a slice (lookup or walker)          | completes, response accepted before ``inv_done``, |
 |                                        | its cache fills are cleared if covered            |
@@ -464,17 +493,26 @@ shootdown.
 | Response in a core's response queue or | ``inv_done`` waits until the core accepts it      |
 | held by ``core_rsp_ready`` low         |                                                   |
 +----------------------------------------+---------------------------------------------------+
-| Request accepted after the handshake   | allocates a new entry, dispatched after           |
-|                                        | ``inv_done``                                      |
+| Request accepted after the handshake's | merges only into an entry allocated after the     |
+| cycle                                  | handshake, dispatched after ``inv_done``          |
 +----------------------------------------+---------------------------------------------------+
-| Retry of a walk dispatched before      | dispatched during the shootdown, response         |
-|                                        | accepted before ``inv_done``                      |
+| Retry of a walk dispatched before      | dispatched during the drain, response accepted    |
+|                                        | before ``inv_done``                               |
++----------------------------------------+---------------------------------------------------+
+| Fault completion that leads to a retry | the retry is dispatched and answered, then        |
+| in the handshake's cycle               | ``inv_done`` follows                              |
 +----------------------------------------+---------------------------------------------------+
 | Second shootdown                       | waits with ``inv_req_ready`` low until the first  |
 |                                        | pulses ``inv_done``                               |
 +----------------------------------------+---------------------------------------------------+
+| Entry not dispatched at the first of   | dispatched after the first ``inv_done``, or after |
+| two back-to-back shootdowns            | the second if that is accepted first, order free. |
+|                                        | Its response never carries a translation that     |
+|                                        | either shootdown removed                          |
++----------------------------------------+---------------------------------------------------+
 
-Dispatch stops for every ASID while a shootdown runs, whatever its kind.
+Dispatch of new walks stops for every ASID while a shootdown runs, whatever
+its kind.
 
 Leaf-line buffer
 ----------------
@@ -529,10 +567,10 @@ matching entries in the ULC and PDE cache.
 +-------------------------------------------------------+------------------------------+
 
 An entry is retried at most once for either reason, so a fault of the second
-walk is final. A bus error that the walk has used is never retried. A non-present entry at level 4, 3
-or 2 ends the walk in the slice on ``pte_done_`` and is retried only in the
-second case, because the caches hold present entries only and a changed
-pointer in an upper level needs a shootdown.
+walk is final. A bus error that the walk has used is never retried. A
+non-present entry at level 4, 3 or 2 ends the walk in the slice on
+``pte_done_`` and is retried only in the second case, because the caches hold
+present entries only and a changed pointer in an upper level needs a shootdown.
 
 Slice caches
 ------------
@@ -559,26 +597,29 @@ Reset        Domain  Minimum length
 
 The ports behave as follows while a reset is asserted.
 
-=========================  ===============================  =======================
+=========================  ===============================  ============================
 Port                       While ``rst_n`` is low           While ``presetn`` is low
-=========================  ===============================  =======================
+=========================  ===============================  ============================
 ``core_req_ready``         0                                unaffected
-``core_rsp_valid``         0                                unaffected
-``l2_req_valid``           0                                unaffected
+``core_rsp_valid``         0 from the first clk edge        unaffected
+``l2_req_valid``           0 from the first clk edge        unaffected
 ``l2_fill_``               ignored                          unaffected
 ``inv_req_ready``          0                                unaffected
-``inv_done``               0                                unaffected
-``apb_pready``             0, an access waits               0
-``apb_prdata``             held                             0
-=========================  ===============================  =======================
+``inv_done``               0 from the first clk edge        unaffected
+``apb_pready``             0 from the third pclk edge       0 from the first pclk edge
+``apb_prdata``             held                             0 from the first pclk edge
+=========================  ===============================  ============================
 
 ``rst_n`` alone discards every request, walk, L2 request and shootdown in
 flight, and none of them is answered. The cores and the shootdown source must
 be reset with the block or must not expect those responses. It clears the
 caches, the LLB and the registers (CTRL to 1, STATUS and the counters to 0).
-An APB access that is in progress when ``rst_n`` is asserted, or starts while
-it is low, waits with ``apb_pready`` low and is performed once the clk domain
-is out of reset, on the reset values.
+While ``rst_n`` is low the APB side can still complete an access that the clk
+side had answered before it saw the reset, up to three ``pclk`` edges after
+``rst_n`` falls (the synchronizer delay). Any other access that is in progress
+when ``rst_n`` is asserted, or starts while it is low, waits with
+``apb_pready`` low and is performed once the clk domain is out of reset, on the
+reset values.
 
 After ``rst_n`` is released, ``core_req_ready`` and ``inv_req_ready`` rise
 within four clk cycles, and a request offered then is accepted. Accepted

@@ -98,7 +98,7 @@ The top level contains the following units.
 =====================  =========  ===============================================
 Unit                   Instance   Function
 =====================  =========  ===============================================
-``ptw_core_port``      u_port0-3  request skid buffer, response queue of depth 4
+``ptw_core_port``      u_port0-3  request skid buffer, response queue of depth 2
 ``ptw_mst``            u_mst      24-entry miss-status table, merge, dispatch
 ``ptw_llb``            u_llb      leaf-line buffer, 128 sectors of 256 bits
 ``ptw_memq``           u_memq     L2 requests, 16 outstanding, atomic updates
@@ -110,8 +110,10 @@ The MST takes two new requests a cycle from a round-robin pick of the four
 ports and compares each against all 24 entries on VPN and ASID (48 bits, 1,152
 compare bits per request) and against the other new request. It dispatches up
 to one entry per slice per cycle. An entry is freed when its response has been
-written into the response queue of every requester. At two walks a cycle the
-24 entries allow a lifetime of 12 cycles per walk.
+written into the response queue of every requester. The merge decision and the
+completion are both registered, which gives a walk that hits the caches an
+entry lifetime of about 11 cycles. At two walks a cycle the 24 entries allow
+12.
 
 The LLB indexes its sectors by PA[11:5]. The data SRAM is selected by PA[11]
 and the row by PA[10:5]. Each data SRAM keeps its last sector on its output
@@ -124,12 +126,13 @@ different slices and different data SRAMs.
 Slice
 -----
 
-The slice contains its port registers, the ULC, the PDE cache, four walkers
-and its PTE read channel. The ULC has ``ULC_ENTRIES`` entries in flops (16
-planned, 12 to 24 accepted), which is the parameter that moves the slice's
-size most. It holds present non-leaf entries of levels 4 and 3, keyed by ASID
-and the VPN bits above the level's index, with the next-table PPN and the
-permissions accumulated down to that entry. The deepest hit wins.
+The slice contains its port registers, the ULC, the PDE cache, four walkers and
+its PTE read channel. The ULC has ``ULC_ENTRIES`` entries in flops, which is
+the parameter that moves the slice's size most. It is set to 24, the top of the
+accepted range of 12 to 24, because the slice came out well below its estimate
+(section Floorplan). It holds present non-leaf entries of levels 4 and 3, keyed
+by ASID and the VPN bits above the level's index, with the next-table PPN and
+the permissions accumulated down to that entry. The deepest hit wins.
 
 The PDE cache has 4 ways and 128 sets with a tree pseudo-LRU per set in flops.
 The set index is VA[29:23] and the tag VA[47:30]. Because the 128x64 macro has
@@ -159,10 +162,10 @@ Cycle  Slice PDE hit path
 4      level-1 PTE read issued on ``pte_req_``
 =====  ================================================================
 
-The planned latency is 4 cycles against the limit of 5. If timing forces the
-compare and the way select into separate stages, the latency becomes 5 and
-stays fixed. One lookup per cycle is sustained. Each walk level waits for the
-one before it, so a miss costs one L2 round trip per level read.
+The slice testbench measures a latency of 4 cycles against the limit of 5. If
+timing forces the compare and the way select into separate stages, the latency
+becomes 5 and stays fixed. One lookup per cycle is sustained. Each walk level
+waits for the one before it, so a miss costs one L2 round trip per level read.
 
 ========
 Memories
@@ -215,10 +218,15 @@ Resets
 Every flop uses a synchronous, active-low reset, because the kit's scan flops
 have no asynchronous reset. Each reset pin is asserted asynchronously and
 released through a two-flop synchronizer (``ptw_reset_sync``) in its own
-domain. These four flops are the only asynchronous flops and stay out of the
-scan chains. The slices receive the synchronized ``rst_n`` of the top. Each
-domain sees the other domain's reset through ``ptw_sync2`` and clears its own
-half of the APB handshake.
+domain. Each core port and the shootdown sequencer have a further synchronizer
+of their own on ``rst_n``, which gates the ready output directly. This keeps
+``core_req_ready`` and ``inv_req_ready`` at one flop and one gate, and they
+fall as soon as ``rst_n`` is asserted. The seven synchronizers (14 flops) are
+the only asynchronous flops and stay out of the scan chains. The slices receive
+the synchronized ``rst_n`` of the top and register it once at their boundary,
+because it reaches about 3,400 flops in each slice. Each domain sees the other
+domain's reset through ``ptw_sync2`` and clears its own half of the APB
+handshake.
 
 Each reset can be asserted alone. Its minimum length must cover the clock,
 pipeline and handshake that it clears, as listed below. A change on one side
@@ -250,57 +258,68 @@ Resets.
 Floorplan
 =========
 
-Cell estimates
---------------
+Sizes
+-----
 
-The outline follows from 56% utilization in each slice and in the top, with
-the SRAMs counted as placed area. The estimate counts each level's flops as
-scan flops (SDFHx1, 0.365 um2) and its other cells at 0.09 um2 on average. The
-hold buffers are two HB1xp67 cells (0.058 um2) per SRAM data input. The spares
-are 3% of the level's standard-cell area. The SRAM sizes are taken from the
-kit's abstract views (fakeram7_128x64 16.72 x 21.6 um, fakeram7_64x256
-33.25 x 46.8 um). The table below gives the estimate per level.
+The specification estimated 22,000 cells per slice and 17,000 at the top.
+Synthesis of the full RTL gave the sizes below. No function is padded or cut
+to meet an estimate, so the plan takes the measured sizes. The slice came out
+small, and ``ULC_ENTRIES`` was raised to 24 for that reason. The top is more
+than twice its estimate, mainly because of the 24-entry MST with its two
+allocation lanes and the memory queue. The whole block stays near the
+specification's 105,000 placed cells (4 x 16,700 + about 44,000), split
+differently between the levels.
 
-==========================  ============  ============
-Item                        Slice (um2)   Top (um2)
-==========================  ============  ============
-Scan flops                  1,166         1,695
-                            (3,200)       (4,650)
-Other cells                 1,692         1,112
-                            (18,800)      (12,350)
-Hold buffers                51            70
-                            (876)         (1,202)
-Spare cells                 90            89
-Standard cells in total     2,999         2,966
-SRAMs                       2,167         3,473
-                            (6 x 361.2)   (2 x 1,556.1 + 361.2)
-Placed area                 5,166         6,439
-Area needed at 56%          9,226         11,498
-==========================  ============  ============
+The planned and measured sizes of one slice and of the top's own logic
+compare as follows.
 
-These figures are estimates and are redone from the first synthesis of each
-level.
+================================  ==================  ==================
+Figure                            Slice               Top
+================================  ==================  ==================
+Cells, specification estimate     22,000              17,000
+Cells after synthesis             12,543              37,860
+Cells after synthesis, 16 ULC     10,678              n/a
+Cells after layout                about 16,700        about 44,000
+Hold buffers after layout         about 1,960         not yet routed
+Registers, plan                   3,200               4,650
+Registers after synthesis         3,984               9,944
+================================  ==================  ==================
+
+The top's figure after layout is taken at placement.
+
+Synthesis aims at 94.5% of the ``clk`` period (1.111 ns). Left at the full
+period it trades all spare time for area and ends within a few picoseconds of
+1.176 ns, which leaves nothing for placement and the clock tree.
 
 Outline
 -------
 
+Each level is sized for 56% utilization with its SRAMs counted as placed area.
+The core area of a level is the sum of its standard-cell area after layout
+(spares, clock tree, hold and repair buffers included), its tap cells and its
+SRAMs (fakeram7_128x64 16.72 x 21.6 um, fakeram7_64x256 33.25 x 46.8 um),
+divided by 0.56. The cell areas are taken from the last routed run of each
+level.
+
 The four slices are stacked north to south, east of a column that holds the
-top's own logic and SRAMs. The outline height is four slice heights and three
-channels, and its width is the column width plus the slice width.
+top's own logic and SRAMs. The outline height is four slice heights, three
+channels and the core margins, and its width is the column width plus the slice
+width. The slice height is chosen first so that the outline comes out near
+1.3:1, and the slice width then follows from the slice's core area. The column
+width follows from the top's own core area less the channels and margins
+beside the slices.
 
-=====================  ==============  ================================================
-Region                 Size (um)       Derivation
-=====================  ==============  ================================================
-Slice                  196 x 47.52     176 rows of 0.27 um, 9,314 um2, 55.5% utilization
-Channel                2               three channels between slices
-Outline height         196.08          4 x 47.52 + 3 x 2
-Top column             58 x 196.08     11,373 um2, 56.6% utilization
-Outline                254 x 196.08    aspect ratio 1.30
-=====================  ==============  ================================================
+=====================  ==========================  ============================================
+Region                 Size (um)                   Derivation
+=====================  ==========================  ============================================
+Slice height           51.84                       192 rows of 0.27 um, outline near 1.3:1
+Slice width            see runs/README.rst         slice core area at 56%
+Channel                2.16                        three channels, power and clock only
+Top column width       about 90                    top core area at 56% outside the slices
+Outline                see runs/README.rst         about 1.3:1
+=====================  ==========================  ============================================
 
-The slice width is chosen equal to the stack height, which places the outline
-at 1.3:1 for the column width that 56% sets. The channels carry only power and
-clock, well under the 10 um allowed.
+The channels are well under the 10 um allowed.
 
 Placement
 ---------
@@ -310,9 +329,8 @@ signal crosses another slice. The column holds, from north to south, the core
 port registers and the MST under the core pins, the invalidation sequencer and
 the registers at the west edge, the three LLB SRAMs, and the memory queue above
 the L2 pins. The LLB SRAMs stand against the west edge with their pins facing
-east (mirrored), and the strip of about 25 um between them and the slices
-carries the slice interfaces. The macros' pins are on their west edge in the
-kit's orientation.
+east (mirrored), and the strip between them and the slices carries the slice
+interfaces. The macros' pins are on their west edge in the kit's orientation.
 
 Inside a slice the six SRAMs stand in one row along the north edge, starting
 near the west edge. They are mirrored in pairs so that the pin edges of each
@@ -326,16 +344,16 @@ Pins
 The pin sides follow the data flow. The counts below include every bit of the
 packed vectors.
 
-============  ========  =====  ========================================
-Edge          Length    Pins   Contents
-============  ========  =====  ========================================
-North         254 um    616    four core request and response links
-South         254 um    447    L2 request link and fill return
-West          196 um    189    invalidation, APB, scan, clocks, resets
-Slice west    47.52 um  306    slice ports (per slice)
-============  ========  =====  ========================================
+============  ==============  =====  ========================================
+Edge          Length          Pins   Contents
+============  ==============  =====  ========================================
+North         outline width   616    four core request and response links
+South         outline width   447    L2 request link and fill return
+West          outline height  189    invalidation, APB, scan, clocks, resets
+Slice west    51.84 um        306    slice ports (per slice)
+============  ==============  =====  ========================================
 
-The densest edge is the slice's west edge, with one pin per 0.155 um against
+The densest edge is the slice's west edge, with one pin per 0.17 um against
 an M4 pitch of 0.048 um.
 
 Routing and power
@@ -395,20 +413,21 @@ The block has 25 scan chains, shown below. Each slice has four and the top has
 nine, eight of ``clk`` flops and one of ``pclk`` flops, so no chain mixes the
 two clocks.
 
-=================  =====================  =====  ========================
+=================  =====================  =====  ==========================
 Chains             Port bits              Clock  Flops per chain
-=================  =====================  =====  ========================
-Slice s, chain k   scan_in[4s+k]          clk    about 800 (1,000 at 24 ULC entries)
-Top clk chains     scan_in[23:16]         clk    about 580
-Top pclk chain     scan_in[24]            pclk   about 100
-=================  =====================  =====  ========================
+=================  =====================  =====  ==========================
+Slice s, chain k   scan_in[4s+k]          clk    about 1,010
+Top clk chains     scan_in[23:16]         clk    about 1,230, longest 1,256
+Top pclk chain     scan_in[24]            pclk   about 60
+=================  =====================  =====  ==========================
 
-The longest chain is a slice chain. At the shift clock of 100 MHz a load of
-1,000 flops takes 10 us. Chains are stitched by location after placement. The
-second stage of every ``ptw_sync2`` follows its first stage directly in the
-chain, so a first stage drives only its second stage and a chain never ends on
-a first stage. Spare flops are stitched into the chain of their region. The
-flop counts are estimates until the first synthesis.
+The plan set a limit of about 1,000 flops per chain. The top has 9,944 flops
+against the 4,650 planned, so its longest chain holds 1,256 flops, which takes
+12.6 us to load at the 100 MHz shift clock. This excess is open. Chains are
+stitched by location after placement. The second stage of every ``ptw_sync2``
+follows its first stage directly in the chain, so a first stage drives only its
+second stage and a chain never ends on a first stage. Spare flops are stitched
+into the chain of their region.
 
 ===========
 Spare cells
@@ -429,13 +448,14 @@ SDFHx1                   1      0.365
 Group                    10     1.079
 =======================  =====  =============
 
-A level of about 3,000 um2 of standard cells needs 90 um2 of spares, which is
-84 groups per slice and 83 at the top. On a square grid the worst Manhattan
-distance to a group equals the grid pitch, so the 25 um reach needs a pitch of
-at most 25 um. The area rule gives a pitch near 10 um, which meets the reach
-with margin. Each slice has one extra group within a few microns of its PDE
-hit logic. Every spare flop has its clock pin on an existing clock leaf of its
-region and sits in a scan chain.
+A slice of about 2,800 um2 of standard cells needs 84 um2 of spares, or 78
+groups. The top, at about 7,200 um2, is given 3.3% (about 220 groups), because
+repair after the spares are placed adds about 3% to its cell area. On a square
+grid the worst Manhattan distance to a group equals the grid pitch, so the 25
+um reach needs a pitch of at most 25 um. The area rule gives a pitch near 10
+um, which meets the reach with margin at both levels. Each slice has one extra
+group within a few microns of its PDE hit logic. Every spare flop has its clock
+pin on an existing clock leaf of its region and sits in a scan chain.
 
 OR2 and AND2 are included because change 1 below needs an OR per way. Built
 from NOR2 and INV it takes 32 cells on the die, above the limit of 30.
@@ -464,7 +484,9 @@ Change  Function                          A0 provision                          
 
 Change 1 ORs the shared bit into each way's ASID match in the PDE hit term of
 all four slices. It is made once in the slice database. An OR2 placed 25 um
-from its loads costs about 100 ps at SS, which the 150 ps of slack covers. It
+from its loads costs about 100 ps at SS, which the 150 ps of slack covers. The
+routed slice has +484.6 ps at the hit-vector registers in its final extracted
+timing. The change itself has not been run yet. It
 waits on the operating-system vendor's approval.
 
 Change 2 gates the LLB write of a poisoned leaf line, forces fault 2 on the
