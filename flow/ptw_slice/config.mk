@@ -38,17 +38,19 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The outline is sized from the routed slice with 24 ULC entries, so that
-# the final layout (cells, spares, taps and SRAMs over the core) is at 56%:
-#   cells with spares, tree and repair buffers  2,800 um2
+# The outline is sized from the last routed slice, with 24 ULC entries, so
+# that the final layout (cells, spares, taps and SRAMs over the core) is at
+# 56%:
+#   cells with spares, tree and repair buffers  2,769 um2
 #   taps                                           45 um2
 #   six SRAMs                                   2,167 um2
-# 5,012 um2 / 0.56 = 8,950 um2 of core. The core keeps the planned 45.36 um
-# height (168 rows), so it is 197.32 um wide (3,654 sites), inset by 1.08 um.
-# Placement reads about 52.7%, because the tree and hold repair add 260 to
-# 290 um2. The hold buffer count alone moves the result by 0.3 points.
-export DIE_AREA        = 0 0 199.476 47.52
-export CORE_AREA       = 1.08 1.08 198.396 46.44
+# 4,981 um2 / 0.56 = 8,895 um2 of core. The core is 49.68 um tall (184 rows),
+# which keeps the top near 1.3:1 with the four slices stacked, so it is
+# 179.06 um wide (3,316 sites), inset by 1.08 um. Placement reads about 53.0%
+# with taps, and the tree, hold and repair buffers add 225 to 260 um2 after
+# it. The hold buffer count alone moves the result by 0.3 points.
+export DIE_AREA        = 0 0 181.224 51.84
+export CORE_AREA       = 1.08 1.08 180.144 50.76
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
