@@ -22,9 +22,10 @@ ci: lint bench $(FLOW_CI_TARGETS) early
 lint:
 	verilator --lint-only -Wall lint/waivers.vlt $(ALL_RTL) tb/models/*.sv --top-module korat_ptw
 
+# Mutants run once both benches pass; misses stand in signoff/pending
 bench:
-	$(SIGNOFF) run signoff/ptw_slice.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/korat_ptw.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/ptw_slice.toml --only lock,design,bench,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/korat_ptw.toml --only lock,design,bench,mutants -j $(THREADS)
 
 early: place-slice views-slice place-top
 	$(SIGNOFF) run signoff/ptw_slice.toml --early $(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_5_place_dp.def
