@@ -72,3 +72,104 @@ $(TOP_DIR)/place.done: $(TOP_DIR)/place.sum
 	cd $(PROJECT_ROOT) && SLICE_VIEWS=$(TOP_SLICE_VIEWS) python3 scripts/check_floorplan.py korat_ptw \
 	  $(TOP_RESULTS)/3_5_place_dp.def
 	touch $@
+
+# =============================================================================
+# Clock tree, routing and finish
+# =============================================================================
+TOP_LOGS  = $(TOP_DIR)/orfs/logs/asap7/korat_ptw/base
+TOP_FINAL = $(TOP_DIR)/final
+
+TOP_CTS = \
+  flow/korat_ptw/config.mk \
+  flow/scripts/top_report.tcl \
+  flow/scripts/top_cts_pre.tcl \
+  flow/scripts/top_cts_post.tcl
+
+TOP_GRT = \
+  flow/korat_ptw/config.mk \
+  flow/scripts/top_report.tcl \
+  flow/scripts/top_grt_pre.tcl \
+  flow/scripts/top_grt_post.tcl
+
+TOP_ROUTE = \
+  flow/korat_ptw/config.mk \
+  flow/scripts/top_route_pre.tcl \
+  flow/scripts/top_route_post.tcl
+
+TOP_FINISH = \
+  flow/korat_ptw/config.mk \
+  flow/scripts/top_report.tcl \
+  flow/scripts/top_final_report.tcl
+
+.PHONY: cts-top grt-top route-top final-top
+cts-top:   $(TOP_DIR)/cts.done
+grt-top:   $(TOP_DIR)/grt.done
+route-top: $(TOP_DIR)/route.done
+final-top: $(TOP_DIR)/final.done
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/place.done FORCE
+	$(call content_stamp,$(TOP_DIR)/place.sum $(TOP_CTS),)
+
+$(TOP_DIR)/cts.done: $(TOP_DIR)/cts.sum
+	$(top_orfs) clean_cts
+	$(top_orfs) do-cts
+	$(call write_defs,korat_ptw,4_1_cts)
+	@cat $(TOP_REPORTS)/top_cts.txt
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+# Detailed routing starts only from a global route without overflow.
+$(TOP_DIR)/grt.sum: $(TOP_DIR)/cts.done FORCE
+	$(call content_stamp,$(TOP_DIR)/cts.sum $(TOP_GRT),)
+
+$(TOP_DIR)/grt.done: $(TOP_DIR)/grt.sum
+	$(top_orfs) clean_route
+	$(top_orfs) do-grt
+	$(call write_defs,korat_ptw,5_1_grt)
+	@cat $(TOP_REPORTS)/top_grt.txt
+	@awk '/Final congestion report/ { reports++ } reports && /^Total/ { overflow = $$NF } \
+	  /GRT-9010/ { over_edges = $$3 } \
+	  END { if (overflow == "") { print "FAIL  no congestion report in the global route log"; exit 1 } \
+	        if (over_edges != "") { overflow = overflow " (" over_edges " gcell edges over capacity after repair)" } \
+	        clean = overflow == 0 && over_edges == ""; \
+	        print (clean ? "PASS" : "FAIL") "  global route overflow " overflow; exit !clean }' \
+	  $(TOP_LOGS)/5_1_grt.log
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+$(TOP_DIR)/route.sum: $(TOP_DIR)/grt.done FORCE
+	$(call content_stamp,$(TOP_DIR)/grt.sum $(TOP_ROUTE),)
+
+$(TOP_DIR)/route.done: $(TOP_DIR)/route.sum
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
+	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@cat $(TOP_REPORTS)/top_route.txt
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Finish: extraction, final DEF, netlist and GDS
+# -----------------------------------------------------------------------------
+# The GDS takes in the slice's own GDS from beside its views. The kit's
+# SRAMs have no layout, so their cells stay empty.
+$(TOP_DIR)/final.sum: $(TOP_DIR)/route.done FORCE
+	$(call content_stamp,$(TOP_DIR)/route.sum $(TOP_FINISH) $(TOP_SLICE_VIEWS)/ptw_slice.gds,)
+
+$(TOP_DIR)/final.done: $(TOP_DIR)/final.sum
+	$(top_orfs) clean_finish
+	$(top_orfs) do-finish
+	$(top_orfs) do-gds
+	@cat $(TOP_REPORTS)/top_final.txt
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def  $(TOP_FINAL)/korat_ptw.def
+	cp $(TOP_RESULTS)/6_final.gds  $(TOP_FINAL)/korat_ptw.gds
+	cp $(TOP_RESULTS)/6_final.v    $(TOP_FINAL)/korat_ptw.v
+	cp $(TOP_RESULTS)/6_final.sdc  $(TOP_FINAL)/korat_ptw.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/korat_ptw.spef
+	touch $@
