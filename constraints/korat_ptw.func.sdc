@@ -120,6 +120,12 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
   # tree of some 10,000 loads is repaired as if it switched every cycle.
   set_multicycle_path 8 -setup -from [get_ports scan_en]
   set_multicycle_path 7 -hold  -from [get_ports scan_en]
+
+  # scan_en also reaches the pclk flops, where the clk to pclk bound above
+  # would win over the multicycle and give its tree one clk period. These
+  # paths get the same eight periods.
+  set_max_delay [expr {8 * $clock_period}] -ignore_clock_latency \
+    -from [get_ports scan_en] -to [get_clocks pclk]
 } else {
   set_case_analysis 0 [get_ports scan_en]
 }
