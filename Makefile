@@ -7,6 +7,7 @@ SIGNOFF      ?= signoff
 
 include tools/tools.mk
 include model/model.mk
+include scripts/own_checks.mk
 
 ALL_RTL = rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
