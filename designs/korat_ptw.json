@@ -69,7 +69,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2 +requests=5000",
       "+test=random +seed=4 +llb_off",
-      "+test=random +seed=5",
+      "+test=corner +seed=5",
       "+test=merge",
       "+test=large",
       "+test=update",

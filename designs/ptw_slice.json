@@ -40,6 +40,7 @@
       "+test=hits",
       "+test=large",
       "+test=fill",
+      "+test=replace",
       "+test=inval",
       "+test=reset",
       "+test=random +seed=1",

@@ -26,6 +26,9 @@ module korat_ptw_tb;
   localparam logic [31:0] ID_VALUE       = 32'h4B50_5701;
   localparam logic [11:0] UNMAPPED [4]   = '{12'h00C, 12'h005, 12'h040, 12'hFFC};
 
+  // Leaf pages of the LLB case, in sector rows 1, 10 and 1 of a data SRAM
+  localparam int          LLB_PAGES [3]  = '{4, 40, 5};
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -227,6 +230,13 @@ module korat_ptw_tb;
   int          inv_pending = 0;
   longint      inv_accept_cycle [$];
 
+  // Event times for ordering checks
+  longint      answered_at       [int];
+  longint      inv_accepted_at   [$];
+  longint      inv_done_at       [$];
+  longint      read_at           [logic [SECTOR_W-1:0]][$];
+  longint      filled_at         [logic [SECTOR_W-1:0]];
+
   // Counts since the last reset of clk
   longint      walks_since_reset = 0;
   longint      faults_since_reset = 0;
@@ -323,6 +333,7 @@ module korat_ptw_tb;
                            outcome.perm));
           end
           message = board.respond(c, int'(core_rsp_id[c*6 +: 6]), outcome);
+          answered_at[c * 64 + int'(core_rsp_id[c*6 +: 6])] = cycle;
           if (message != "") begin
             fail(message);
           end
@@ -366,6 +377,7 @@ module korat_ptw_tb;
         board.shootdown_accepted(inv_req_kind, inv_req_asid, inv_req_vpn, cycle);
         inv_pending++;
         inv_accept_cycle.push_back(cycle);
+        inv_accepted_at.push_back(cycle);
       end
       if (inv_done === 1'b1) begin
         if (!board.shootdown_done()) begin
@@ -373,6 +385,7 @@ module korat_ptw_tb;
         end else begin
           inv_pending--;
           void'(inv_accept_cycle.pop_front());
+          inv_done_at.push_back(cycle);
           shootdowns_since_reset++;
         end
       end
@@ -428,6 +441,7 @@ module korat_ptw_tb;
             fail($sformatf("read at %h carries cmp %h data %h", l2_req_addr, l2_req_cmp, l2_req_data));
           end
           reads_of_sector[sector] = reads_of_sector.exists(sector) ? reads_of_sector[sector] + 1 : 1;
+          read_at[sector].push_back(cycle);
         end
         operation.data = model.memory.read_sector(sector);
         l2_ops.push_back(operation);
@@ -454,6 +468,7 @@ module korat_ptw_tb;
       operation = l2_ops[pick];
       l2_ops.delete(pick);
       l2_fill_valid <= 1'b1;
+      filled_at[operation.address[PTE_ADDR_W-1:2]] = cycle;
       l2_fill_id    <= operation.id;
       l2_fill_data  <= operation.data;
       if (!operation.atomic && rng.chance(l2_error_percent)) begin
@@ -611,14 +626,17 @@ module korat_ptw_tb;
     end
   end
 
+  // With at_once set, the setup phase starts at the current falling edge
   task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
-                              output bit slverr, output bit aborted);
+                              output bit slverr, output bit aborted, input bit at_once = 1'b0);
     longint start;
 
     aborted = 1'b0;
     slverr = 1'b0;
     rdata = '0;
-    @(negedge pclk);
+    if (!at_once) begin
+      @(negedge pclk);
+    end
     if (!presetn) begin
       aborted = 1'b1;
       return;
@@ -1362,6 +1380,327 @@ module korat_ptw_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Helpers of the directed cases
+  // --------------------------------------------------------------------------
+  // VPN by PDE tag, PDE set, slice and page
+  function automatic logic [VPN_W-1:0] pde_vpn(int tag, int set, int slice, int page);
+    return {18'(tag), 7'(set), 2'(slice), 9'(page)};
+  endfunction
+
+  function automatic int sector_reads(logic [SECTOR_W-1:0] sector);
+    return reads_of_sector.exists(sector) ? reads_of_sector[sector] : 0;
+  endfunction
+
+  function automatic int reads_between(logic [SECTOR_W-1:0] sector, longint from, longint to);
+    int count;
+    count = 0;
+    if (read_at.exists(sector)) begin
+      foreach (read_at[sector][i]) begin
+        if (read_at[sector][i] >= from && read_at[sector][i] <= to) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic longint first_read_after(logic [SECTOR_W-1:0] sector, longint from);
+    if (read_at.exists(sector)) begin
+      foreach (read_at[sector][i]) begin
+        if (read_at[sector][i] >= from) begin
+          return read_at[sector][i];
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Sector of the entry that a walk of the current tables reads at a level
+  function automatic logic [SECTOR_W-1:0] entry_sector(int asid, logic [VPN_W-1:0] vpn, int level);
+    ptw_walk_t result;
+    result = model.walk(model.root(asid), vpn, LOAD);
+    return result.address[level-1][PTE_ADDR_W-1:2];
+  endfunction
+
+  // Point the whole path of a page at fresh tables and a new frame
+  function automatic void move_page(int asid, logic [VPN_W-1:0] vpn);
+    model.copy_table(asid, vpn, 4);
+    model.copy_table(asid, vpn, 3);
+    model.copy_table(asid, vpn, 2);
+    void'(model.map(asid, vpn, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+  endfunction
+
+  task automatic wait_issued();
+    longint start;
+    start = cycle;
+    while (issue_queue[0].size() + issue_queue[1].size() + issue_queue[2].size() + issue_queue[3].size() > 0
+           || core_req_valid != '0) begin
+      @(posedge clk);
+      if (cycle - start > 5000) begin
+        fail("queued requests were not accepted");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted_shootdowns(int count, int limit);
+    longint start;
+    start = cycle;
+    while (inv_accepted_at.size() < count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("shootdown %0d was not accepted within %0d cycles", count, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_done_shootdowns(int count, int limit);
+    longint start;
+    start = cycle;
+    while (inv_done_at.size() < count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("shootdown %0d did not complete within %0d cycles", count, limit));
+        return;
+      end
+    end
+  endtask
+
+  // A walk whose upper levels must all come from the slice's caches
+  task automatic expect_pde_hit(int asid, logic [VPN_W-1:0] vpn, logic [2:0] access, int core, string what);
+    logic [SECTOR_W-1:0] upper  [3];
+    int                  earlier [3];
+    for (int level = 2; level <= 4; level++) begin
+      upper[level-2] = entry_sector(asid, vpn, level);
+      earlier[level-2] = sector_reads(upper[level-2]);
+    end
+    request(core, vpn, asid, access);
+    wait_idle(5000);
+    for (int level = 2; level <= 4; level++) begin
+      if (sector_reads(upper[level-2]) != earlier[level-2]) begin
+        fail($sformatf("%s: vpn %h read its level-%0d entry from the L2 again", what, vpn, level));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Two shootdowns against a request held in the MST
+  // --------------------------------------------------------------------------
+  // Four walks hold every walker of slice 1 on a level-4 read, so that the
+  // requests after them fill the slice's queue and the rest wait
+  // undispatched in the MST while shootdown A is accepted.
+  // Variant 0 queues shootdown B right behind A. Variants 1 and 2 offer B
+  // once the first waiting request has started its walk after A, with that
+  // walk's level-4 fill (variant 1) or leaf fill (variant 2) held and its
+  // tables moved in between.
+  task automatic test_drain_epoch();
+    localparam int SLICE   = 1;
+    localparam int TARGETS = 16;
+    logic [VPN_W-1:0]    blocker_vpn [4];
+    logic [VPN_W-1:0]    target_vpn  [TARGETS];
+    int                  target_asid [TARGETS];
+    logic [SECTOR_W-1:0] target_root [TARGETS];
+    logic [SECTOR_W-1:0] target_leaf [TARGETS];
+    logic [SECTOR_W-1:0] held        [TARGETS];
+    bit                  waiting     [TARGETS];
+    logic [SECTOR_W-1:0] blocker_root;
+    int                  blocker_asid;
+    int                  first;
+    int                  accepted;
+    int                  done;
+    int                  reads;
+    int                  key;
+    longint              start;
+    longint              first_done;
+    longint              second_accept;
+    longint              second_done;
+    longint              read;
+
+    set_ready(100);
+    set_issue(100);
+    for (int variant = 0; variant < 3; variant++) begin
+      blocker_asid = 100 + 20 * variant;
+      for (int k = 0; k < 4; k++) begin
+        blocker_vpn[k] = pde_vpn(18'h3000 + k, 10 + k, SLICE, 7);
+        void'(model.map(blocker_asid, blocker_vpn[k], PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+      end
+      blocker_root = entry_sector(blocker_asid, blocker_vpn[0], 4);
+      for (int t = 0; t < TARGETS; t++) begin
+        target_asid[t] = blocker_asid + 1 + t;
+        target_vpn[t] = pde_vpn(18'h3100 + t, 20 + t, SLICE, 9);
+        void'(model.map(target_asid[t], target_vpn[t], PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+        target_root[t] = entry_sector(target_asid[t], target_vpn[t], 4);
+        target_leaf[t] = entry_sector(target_asid[t], target_vpn[t], 1);
+        held[t] = variant == 1 ? target_root[t] : target_leaf[t];
+      end
+      board.fence_all();
+      accepted = inv_accepted_at.size();
+      done = inv_done_at.size();
+      start = cycle;
+
+      // Busy walkers, then sixteen requests that find the slice full
+      l2_hold[blocker_root] = 1'b1;
+      reads = sector_reads(blocker_root);
+      for (int k = 0; k < 4; k++) begin
+        request(k, blocker_vpn[k], blocker_asid, LOAD, 30);
+      end
+      wait_reads(blocker_root, reads + 4);
+      for (int t = 0; t < TARGETS; t++) begin
+        request(t % CORES, target_vpn[t], target_asid[t], LOAD, 31 + t / CORES);
+      end
+      wait_issued();
+      wait_cycles(6);
+
+      // Shootdown A, and B at once in variant 0
+      if (variant == 0) begin
+        change_begin();
+        for (int t = 0; t < TARGETS; t++) begin
+          move_page(target_asid[t], target_vpn[t]);
+        end
+        change_end();
+        shootdown(INV_ALL, 0, '0);
+        shootdown(INV_ASID_VA, target_asid[0], target_vpn[0]);
+      end else begin
+        shootdown(INV_ASID, blocker_asid, '0);
+      end
+      wait_accepted_shootdowns(accepted + 1, 500);
+      wait_cycles(20);
+      l2_hold.delete(blocker_root);
+      wait_done_shootdowns(done + 1, 4000);
+      first_done = inv_done_at.size() > done ? inv_done_at[done] : cycle;
+
+      // Requests still waiting were not dispatched before A
+      for (int t = 0; t < TARGETS; t++) begin
+        waiting[t] = board.busy(t % CORES, 31 + t / CORES);
+      end
+
+      if (variant > 0) begin
+        first = -1;
+        for (int t = 0; t < TARGETS; t++) begin
+          if (waiting[t]) begin
+            l2_hold[held[t]] = 1'b1;
+          end
+        end
+        if (waiting.sum() with (int'(item)) == 0) begin
+          fail("no request was left undispatched at the first shootdown, so the case was not reached");
+        end
+        // Variant 2 waits until every such walk has left the slice
+        while (cycle - first_done < 3000 && waiting.sum() with (int'(item)) > 0) begin
+          @(posedge clk);
+          reads = 0;
+          for (int t = 0; t < TARGETS; t++) begin
+            if (waiting[t] && reads_between(held[t], first_done, cycle) > 0) begin
+              reads++;
+              if (first < 0) begin
+                first = t;
+              end
+            end
+          end
+          if (first >= 0 && (variant == 1 || reads == waiting.sum() with (int'(item)))) begin
+            break;
+          end
+        end
+        if (first < 0) begin
+          fail("no held request started its walk after the first shootdown");
+        end else begin
+          change_begin();
+          for (int t = 0; t < TARGETS; t++) begin
+            if (t == first || (variant == 2 && waiting[t])) begin
+              move_page(target_asid[t], target_vpn[t]);
+            end
+          end
+          change_end();
+          shootdown(variant == 1 ? INV_ASID_VA : INV_ALL, target_asid[first], target_vpn[first]);
+          wait_accepted_shootdowns(accepted + 2, 500);
+
+          // Held past an invalidation sweep, unless B completes first
+          start = cycle;
+          while (inv_done_at.size() < done + 2 && cycle - start < 300) begin
+            @(posedge clk);
+          end
+        end
+        for (int t = 0; t < TARGETS; t++) begin
+          l2_hold.delete(held[t]);
+        end
+      end
+      wait_idle(8000);
+
+      // A walk that read the L2 before B was accepted is answered before B's inv_done
+      if (inv_done_at.size() < done + 2 || inv_accepted_at.size() < accepted + 2) begin
+        fail($sformatf("variant %0d: two shootdowns were sent, %0d accepted and %0d completed", variant,
+                       inv_accepted_at.size() - accepted, inv_done_at.size() - done));
+        continue;
+      end
+      second_accept = inv_accepted_at[accepted + 1];
+      second_done = inv_done_at[done + 1];
+      for (int t = 0; t < TARGETS; t++) begin
+        key = (t % CORES) * 64 + 31 + t / CORES;
+        read = first_read_after(target_root[t], start);
+        if (read >= 0 && read < second_accept && answered_at[key] >= second_done) begin
+          fail($sformatf("variant %0d: the walk of vpn %h started at cycle %0d, before shootdown B was accepted at %0d, but was answered at %0d, after B's inv_done at %0d",
+                         variant, target_vpn[t], read, second_accept, answered_at[key], second_done));
+        end
+      end
+      $display("drain variant %0d: A accepted %0d done %0d, B accepted %0d done %0d, %0d requests left in the MST", variant,
+               inv_accepted_at[accepted], first_done, second_accept, second_done, waiting.sum() with (int'(item)));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A shootdown meeting a fault that is retried
+  // --------------------------------------------------------------------------
+  // A request merges into a walk whose leaf read went out before the page was
+  // mapped. The walk faults and is retried, and a shootdown is offered at a
+  // sweep of offsets around that completion.
+  task automatic test_retry_shootdown();
+    logic [VPN_W-1:0]    vpn;
+    logic [SECTOR_W-1:0] sector;
+    ptw_walk_t           expected;
+    longint              released;
+    int                  reads;
+    int                  done;
+
+    set_ready(100);
+    set_issue(100);
+    for (int offset = 0; offset < 12; offset++) begin
+      vpn = pde_vpn(18'h3400 + offset, 30 + offset, 3, 11);
+      change_begin();
+      void'(model.map(1, vpn, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+      model.unmap(1, vpn, SIZE_4K);
+      change_end();
+      sector = leaf_sector(1, vpn);
+      l2_hold[sector] = 1'b1;
+      reads = sector_reads(sector);
+      request(0, vpn, 1, LOAD, 44);
+      wait_reads(sector, reads + 1);
+
+      change_begin();
+      void'(model.map(1, vpn, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+      change_end();
+      request(1, vpn, 1, LOAD, 44);
+      wait_issued();
+      wait_cycles(6);
+      expected = model.walk(model.root(1), vpn, LOAD);
+      board.expect_exact(0, 44, expected.outcome);
+      board.expect_exact(1, 44, expected.outcome);
+
+      done = inv_done_at.size();
+      released = cycle;
+      l2_hold.delete(sector);
+      while (!(filled_at.exists(sector) && filled_at[sector] >= released) && cycle - released < 500) begin
+        @(posedge clk);
+      end
+      wait_cycles(offset);
+      shootdown(offset % 2 == 1 ? INV_ASID : INV_ASID_VA, 1, vpn);
+      wait_idle(5000);
+      if (inv_done_at.size() == done) begin
+        fail($sformatf("the shootdown offered %0d cycles after a faulting fill never completed", offset));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Shootdowns
   // --------------------------------------------------------------------------
   task automatic test_shootdown();
@@ -1429,8 +1768,373 @@ module korat_ptw_tb;
       wait_idle();
     end
 
+    // A request held in the MST across two shootdowns, and a retry met by one
+    test_drain_epoch();
+    test_retry_shootdown();
+
     // Shootdowns under random traffic
     test_random(3000, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stale PDE entries refreshed in place, and the pseudo-LRU of one set
+  // --------------------------------------------------------------------------
+  // With the LLB off, a PDE miss shows as an L2 read of the level-2 entry.
+  // Regions 0 to 3 fill the ways of one set of slice 2 in order, and the
+  // PDEs of regions 1 and 3 are read-only until software widens them.
+  task automatic test_pde_set();
+    localparam int SLICE = 2;
+    localparam int SET   = 91;
+    logic [VPN_W-1:0]    vpn   [5];
+    logic [SECTOR_W-1:0] pde   [5];
+    int                  order [4];
+    int                  reads;
+    logic [VPN_W-1:0]    other;
+
+    apb_write(REG_CTRL, 32'h0);
+    set_ready(100);
+    set_issue(100);
+    for (int r = 0; r < 5; r++) begin
+      vpn[r] = pde_vpn(18'h2200 + r, SET, SLICE, 8);
+      void'(model.map(1, vpn[r], PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A | BIT_D));
+      void'(model.map(1, {vpn[r][35:9], 9'd300}, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A | BIT_D));
+      if (r == 1 || r == 3) begin
+        model.change_entry(1, vpn[r], 2, '0, BIT_W);
+      end
+      pde[r] = entry_sector(1, vpn[r], 2);
+    end
+    other = pde_vpn(18'h2280, SET + 1, SLICE, 8);
+    void'(model.map(1, other, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    board.fence_all();
+    for (int r = 0; r < 4; r++) begin
+      request(r, vpn[r], 1);
+      wait_idle();
+    end
+
+    // A store on a stale read-only PDE is retried, and its nocache walk
+    // rewrites the entry, so the next store hits with the new permission
+    change_begin();
+    model.change_entry(1, vpn[1], 2, BIT_W, '0);
+    model.change_entry(1, vpn[3], 2, BIT_W, '0);
+    change_end();
+    for (int r = 1; r < 4; r += 2) begin
+      request(r, vpn[r], 1, STORE);
+      wait_idle();
+      expect_pde_hit(1, {vpn[r][35:9], 9'd300}, STORE, r, "store after a nocache refresh");
+    end
+
+    // A fill in the next set, then every region still hits in its own way
+    request(0, other, 1);
+    wait_idle();
+    for (int r = 0; r < 4; r++) begin
+      expect_pde_hit(1, vpn[r], LOAD, r, "lookup after a refresh in the same set");
+    end
+
+    // Touch the ways in a known order, so that a fifth region replaces region 1
+    order = '{1, 0, 3, 2};
+    foreach (order[i]) begin
+      expect_pde_hit(1, vpn[order[i]], LOAD, i, "lookup of a full set");
+    end
+    request(0, vpn[4], 1);
+    wait_idle();
+    for (int r = 0; r < 5; r++) begin
+      if (r != 1) begin
+        expect_pde_hit(1, vpn[r], LOAD, r, "lookup after a fill of a full set");
+      end
+    end
+    reads = sector_reads(pde[1]);
+    request(1, vpn[1], 1);
+    wait_idle();
+    if (sector_reads(pde[1]) == reads) begin
+      fail("region 1 still hit after a fill of its full set, where it was the pseudo-LRU victim");
+    end
+    apb_write(REG_CTRL, 32'h1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // The latest ULC fill is found
+  // --------------------------------------------------------------------------
+  // Each walk in slice 0 fills a new level-3 entry into the ULC. A second
+  // region under that entry misses the PDE cache and must start at level 2.
+  task automatic test_ulc_recent();
+    logic [VPN_W-1:0]    first;
+    logic [VPN_W-1:0]    second;
+    logic [SECTOR_W-1:0] upper [2];
+    int                  reads [2];
+
+    set_ready(100);
+    set_issue(100);
+    for (int i = 0; i < 30; i++) begin
+      first = pde_vpn({9'h0B3, 9'(i + 1)}, 40, 0, 3);
+      second = pde_vpn({9'h0B3, 9'(i + 1)}, 41, 0, 3);
+      void'(model.map(1, first, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+      void'(model.map(1, second, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    end
+    board.fence_all();
+    for (int i = 0; i < 30; i++) begin
+      first = pde_vpn({9'h0B3, 9'(i + 1)}, 40, 0, 3);
+      second = pde_vpn({9'h0B3, 9'(i + 1)}, 41, 0, 3);
+      request(i % CORES, first, 1);
+      wait_idle();
+      for (int level = 3; level <= 4; level++) begin
+        upper[level-3] = entry_sector(1, second, level);
+        reads[level-3] = sector_reads(upper[level-3]);
+      end
+      request(i % CORES, second, 1);
+      wait_idle();
+      for (int level = 3; level <= 4; level++) begin
+        if (sector_reads(upper[level-3]) != reads[level-3]) begin
+          fail($sformatf("vpn %h read its level-%0d entry again right after a walk filled it into the ULC", second,
+                         level));
+        end
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sixteen stale-permission retries at once
+  // --------------------------------------------------------------------------
+  // Every read of the memory queue belongs to a walk that used a cached PDE
+  // and fails its check, so each slot of the queue carries a retry.
+  task automatic test_stale_retries();
+    logic [VPN_W-1:0] vpn [16];
+    longint           start;
+    int               peak;
+
+    apb_write(REG_CTRL, 32'h0);
+    set_ready(100);
+    set_issue(100);
+    for (int k = 0; k < 16; k++) begin
+      vpn[k] = pde_vpn(18'h2600 + k, 50 + k, k % SLICES, 21);
+      void'(model.map(1, vpn[k], PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A | BIT_D));
+      model.change_entry(1, vpn[k], 2, '0, BIT_W);
+    end
+    board.fence_all();
+    for (int k = 0; k < 16; k++) begin
+      request(k % CORES, vpn[k], 1);
+    end
+    wait_idle();
+    change_begin();
+    for (int k = 0; k < 16; k++) begin
+      model.change_entry(1, vpn[k], 2, BIT_W, '0);
+    end
+    change_end();
+
+    l2_latency_min = 60;
+    l2_latency_max = 80;
+    l2_ready_percent = 100;
+    start = cycle + 4;
+    peak = 0;
+    for (int k = 0; k < 16; k++) begin
+      request(k % CORES, vpn[k], 1, STORE, -1, start);
+    end
+    while (busy()) begin
+      @(posedge clk);
+      if (l2_ops.size() > peak) begin
+        peak = l2_ops.size();
+      end
+    end
+    wait_idle();
+    $display("stale retries: %0d L2 requests outstanding at most", peak);
+    if (peak < 16) begin
+      fail($sformatf("only %0d L2 requests were outstanding at once, so the memory queue was never full", peak));
+    end
+    l2_latency_min = 4;
+    l2_latency_max = 24;
+    apb_write(REG_CTRL, 32'h1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resident sectors are served by the LLB
+  // --------------------------------------------------------------------------
+  // A walk to another row of the same data SRAM comes in between, so the
+  // sector must be read from the SRAM and not from the held output.
+  task automatic test_llb_resident();
+    logic [VPN_W-1:0]    base;
+    logic [SECTOR_W-1:0] sector;
+    int                  reads;
+
+    set_ready(100);
+    set_issue(100);
+    base = pde_vpn(18'h2700, 33, 1, 0);
+    for (int half = 0; half < 2; half++) begin
+      foreach (LLB_PAGES[i]) begin
+        void'(model.map(1, {base[35:9], 9'(LLB_PAGES[i] + 256 * half)}, PPN_W'(rng.next64()), SIZE_4K,
+                        USER_RW | BIT_A));
+      end
+    end
+    board.fence_all();
+    for (int round = 0; round < 2; round++) begin
+      for (int half = 0; half < 2; half++) begin
+        request(0, {base[35:9], 9'(LLB_PAGES[0] + 256 * half)}, 1);
+        wait_idle();
+        request(1, {base[35:9], 9'(LLB_PAGES[1] + 256 * half)}, 1);
+        wait_idle();
+        sector = leaf_sector(1, {base[35:9], 9'(LLB_PAGES[2] + 256 * half)});
+        reads = sector_reads(sector);
+        request(2, {base[35:9], 9'(LLB_PAGES[2] + 256 * half)}, 1);
+        wait_idle();
+        if (sector_reads(sector) != reads) begin
+          fail($sformatf("a walk to the resident sector %h read it again from the L2", sector));
+        end
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A walk in a slice saturated with PDE hits
+  // --------------------------------------------------------------------------
+  // Two streams keep a lookup a cycle going into slice 3, and a walk in that
+  // slice must still get its reads out while the streams run.
+  task automatic test_read_starvation();
+    longint           region_low;
+    longint           region_high;
+    logic [VPN_W-1:0] miss;
+    longint           start;
+    longint           waited;
+
+    region_low = region_in(3, 64'h5400);
+    region_high = region_in(3, 64'h5401);
+    for (int page = 0; page < 256; page++) begin
+      void'(model.map(1, page_vpn(region_low, page), PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+      void'(model.map(1, page_vpn(region_high, 256 + page), PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    end
+    miss = pde_vpn(18'h2900, 60, 3, 17);
+    void'(model.map(1, miss, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    board.fence_all();
+    set_ready(100);
+    set_issue(100);
+    l2_ready_percent = 100;
+    l2_latency_min = 8;
+    l2_latency_max = 12;
+    for (int page = 0; page < 256; page++) begin
+      request(0, page_vpn(region_low, page), 1);
+      request(1, page_vpn(region_high, 256 + page), 1);
+    end
+    wait_idle();
+
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int page = 0; page < 256; page++) begin
+        request(0, page_vpn(region_low, page), 1);
+        request(1, page_vpn(region_high, 256 + page), 1);
+      end
+    end
+    wait_cycles(200);
+    request(2, miss, 1, LOAD, 61);
+    wait_issued_core(2);
+    start = cycle;
+    while (board.busy(2, 61) && cycle - start < 2000) begin
+      @(posedge clk);
+    end
+    waited = cycle - start;
+    $display("walk behind a hit stream answered after %0d cycles, %0d stream requests still queued", waited,
+             issue_queue[0].size() + issue_queue[1].size());
+    if (waited > 400 && issue_queue[0].size() > 0) begin
+      fail($sformatf("a walk in slice 3 waited %0d cycles behind a stream of PDE hits", waited));
+    end
+    if (issue_queue[0].size() == 0) begin
+      fail("the hit streams ran dry before the walk was answered");
+    end
+    issue_queue[0] = {};
+    issue_queue[1] = {};
+    wait_idle();
+    l2_latency_min = 4;
+    l2_latency_max = 24;
+  endtask
+
+  task automatic wait_issued_core(int core);
+    longint start;
+    start = cycle;
+    while (issue_queue[core].size() > 0 || core_req_valid[core]) begin
+      @(posedge clk);
+      if (cycle - start > 5000) begin
+        fail($sformatf("core %0d request was not accepted", core));
+        return;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Merges from every core into long-lived entries
+  // --------------------------------------------------------------------------
+  task automatic test_merge_storm();
+    logic [VPN_W-1:0] pool [12];
+
+    for (int k = 0; k < 12; k++) begin
+      pool[k] = pde_vpn(18'h2a00 + k / 4, 70 + k, k % SLICES, 5 * k);
+      void'(model.map(1, pool[k], PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    end
+    board.fence_all();
+    set_ready(90);
+    set_issue(100);
+    l2_latency_min = 20;
+    l2_latency_max = 50;
+    for (int i = 0; i < 2400; i++) begin
+      request(rng.below(CORES), pool[rng.below(12)], 1);
+      if (i % 16 == 15) begin
+        while (issue_queue[0].size() + issue_queue[1].size() + issue_queue[2].size() + issue_queue[3].size() > 24) begin
+          @(posedge clk);
+        end
+        if (i % 256 == 255) begin
+          apb_write(REG_CTRL, 32'(i / 256 % 2));
+        end
+      end
+    end
+    wait_idle();
+    apb_write(REG_CTRL, 32'h1);
+    l2_latency_min = 4;
+    l2_latency_max = 24;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Same-cycle pairs joining one new entry
+  // --------------------------------------------------------------------------
+  // Each pair of cores asks for one page in the same cycle, so the second
+  // request joins the first one's new entry. Leaf fills are held, so the
+  // pairs take one entry after another.
+  task automatic test_join_ids();
+    logic [VPN_W-1:0]    vpn    [12];
+    logic [SECTOR_W-1:0] sector [12];
+    longint              start;
+
+    set_ready(100);
+    set_issue(100);
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 12; i++) begin
+        vpn[i] = pde_vpn(18'h2b00 + round, 80, round % SLICES, 8 * i + 1);
+        void'(model.map(1, vpn[i], PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+      end
+      for (int i = 0; i < 12; i++) begin
+        sector[i] = leaf_sector(1, vpn[i]);
+        l2_hold[sector[i]] = 1'b1;
+      end
+      board.fence_all();
+      start = cycle + 4;
+      for (int i = 0; i < 12; i++) begin
+        request((i + round) % 3, vpn[i], 1, LOAD, -1, start + 3 * i);
+        request(3, vpn[i], 1, LOAD, -1, start + 3 * i + (round == 3 && i % 2 == 1 ? 1 : 0));
+      end
+      wait_issued();
+      wait_cycles(40);
+      for (int i = 0; i < 12; i++) begin
+        l2_hold.delete(sector[i]);
+      end
+      wait_idle();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Directed corner cases, then random traffic
+  // --------------------------------------------------------------------------
+  task automatic test_corner(int count);
+    test_pde_set();
+    test_ulc_recent();
+    test_stale_retries();
+    test_llb_resident();
+    test_read_starvation();
+    test_merge_storm();
+    test_join_ids();
+    test_random(count, 1'b1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1664,6 +2368,56 @@ module korat_ptw_tb;
     wait_idle();
     check_counters();
 
+    // rst_n during the sweep of a shootdown, then another shootdown
+    for (int round = 0; round < 2; round++) begin
+      int accepted;
+      traffic_burst(40);
+      wait_cycles(60);
+      accepted = inv_accepted_at.size();
+      shootdown(round == 0 ? INV_ALL : INV_ASID, 1, '0);
+      wait_accepted_shootdowns(accepted + 1, 2000);
+      wait_cycles(40 + 30 * round);
+      assert_rst_n();
+      for (int c = 0; c < CORES; c++) begin
+        issue_queue[c] = {};
+      end
+      repeat (RESET_CYCLES - 1) @(negedge clk);
+      release_rst_n();
+      shootdown(INV_ASID_VA, 2, pool_vpn[rng.below(pool_vpn.size())]);
+      traffic_burst(60);
+      wait_idle();
+      shootdown(INV_ALL, 0, '0);
+      traffic_burst(60);
+      wait_idle();
+    end
+
+    // rst_n with requests allocated in the MST and not yet dispatched
+    begin
+      logic [VPN_W-1:0]    vpn [12];
+      logic [SECTOR_W-1:0] root;
+      for (int k = 0; k < 12; k++) begin
+        vpn[k] = pde_vpn(18'h3600 + k, 90 + k, 1, 3);
+        void'(model.map(3, vpn[k], PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+      end
+      root = entry_sector(3, vpn[0], 4);
+      l2_hold[root] = 1'b1;
+      for (int k = 0; k < 12; k++) begin
+        request(k % CORES, vpn[k], 3);
+      end
+      wait_issued();
+      wait_cycles(20);
+      assert_rst_n();
+      l2_hold.delete(root);
+      repeat (RESET_CYCLES - 1) @(negedge clk);
+      release_rst_n();
+      for (int k = 0; k < 12; k++) begin
+        request(k % CORES, vpn[k], 3);
+      end
+      traffic_burst(100);
+      wait_idle();
+      check_counters();
+    end
+
     // Walks to regions cached before the reset
     for (int i = 0; i < 200; i++) begin
       random_request(rng.below(CORES));
@@ -1716,6 +2470,41 @@ module korat_ptw_tb;
     apb_penable = 1'b0;
     presetn = 1'b1;
     apb_expect(REG_ID, ID_VALUE);
+
+    // presetn alone, then an access whose setup phase starts in the cycle of
+    // the release or a few cycles after it. The sweep is repeated with clk
+    // slowed to the pclk period, where the register side answers in pclk
+    // cycles rather than within one.
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [31:0] value;
+      value = 32'(offset % 2);
+      if (offset == 8) begin
+        @(negedge clk);
+        period_ns = PCLK_PERIOD;
+      end
+      @(negedge pclk);
+      assert_presetn();
+      repeat (PRESET_CYCLES) @(negedge pclk);
+      presetn = 1'b1;
+      repeat (offset % 8 / 2) @(negedge pclk);
+      apb_transfer(1'b1, REG_CTRL, value, data, slverr, aborted, 1'b1);
+      if (slverr || aborted) begin
+        fail($sformatf("CTRL write %0d cycles after presetn: pslverr %0d aborted %0d", offset % 8 / 2, slverr, aborted));
+      end
+      @(negedge pclk);
+      assert_presetn();
+      repeat (PRESET_CYCLES) @(negedge pclk);
+      presetn = 1'b1;
+      repeat (offset % 8 / 2) @(negedge pclk);
+      apb_transfer(1'b0, offset % 4 < 2 ? REG_CTRL : REG_ID, '0, data, slverr, aborted, 1'b1);
+      if (slverr || aborted || data != (offset % 4 < 2 ? value : ID_VALUE)) begin
+        fail($sformatf("%s read %0d cycles after presetn gave %h, pslverr %0d aborted %0d",
+                       offset % 4 < 2 ? "CTRL" : "ID", offset % 8 / 2, data, slverr, aborted));
+      end
+    end
+    @(negedge clk);
+    void'($value$plusargs("period_ns=%f", period_ns));
+    apb_write(REG_CTRL, 32'h1);
 
     // presetn in every clk cycle of a transfer between the clocks. The cut
     // write lands at once or never, so CTRL must not change afterwards.
@@ -1836,6 +2625,7 @@ module korat_ptw_tb;
       "large":       test_large();
       "update":      test_update();
       "shootdown":   test_shootdown();
+      "corner":      test_corner(count);
       "registers":   test_registers();
       "reset_clk":   test_reset_clk();
       "reset_apb":   test_reset_apb();

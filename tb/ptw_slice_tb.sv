@@ -179,6 +179,7 @@ module ptw_slice_tb;
   int     error_percent      = 0;
   int     nocache_percent    = 0;
   int     hold_level         = 0;
+  bit     release_walks      = 1'b0;
   bit     in_reset           = 1'b1;
 
   // Results
@@ -188,6 +189,7 @@ module ptw_slice_tb;
   int     hit_latency_best = -1;
   int     last_first_level = 0;
   int     last_latency = -1;
+  logic [2:0] last_perm;
   longint inv_acks = 0;
   longint inv_sent = 0;
   bit     inv_busy = 1'b0;
@@ -248,6 +250,7 @@ module ptw_slice_tb;
     ptw_walk_t expected;
     last_first_level = walk_first[tag];
     last_latency = walk_latency[tag];
+    last_perm = walk_perm[tag];
     if (walk_current[tag] && check) begin
       expected = model.walk(walk_root[tag], walk_vpn[tag], walk_access[tag]);
       if (expected.final_level != level || expected.slice_fault != slice_fault) begin
@@ -360,7 +363,7 @@ module ptw_slice_tb;
             response.data = entry;
             response.level = level;
             response.done = entry[PTE_P] && entry[PTE_PS] && level <= 3;
-            response.error = rng.chance(error_percent);
+            response.error = rng.chance(error_percent) || release_walks;
             if (response.error) begin
               response.done = 1'b1;
               response.data = rng.next64();
@@ -485,6 +488,29 @@ module ptw_slice_tb;
     end
   end
 
+  // A command closes the request port from the cycle after inv_valid rises
+  // until its inv_ack
+  logic inv_waiting = 1'b0;
+  longint lookups_held = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      inv_waiting <= 1'b0;
+    end else begin
+      if (inv_waiting && req_valid && req_ready && inv_ack !== 1'b1) begin
+        fail($sformatf("lookup of tag %0d accepted while an invalidation command waits", req_tag));
+      end
+      if (inv_waiting && req_valid && !req_ready) begin
+        lookups_held++;
+      end
+      if (inv_ack === 1'b1) begin
+        inv_waiting <= 1'b0;
+      end else if (inv_valid) begin
+        inv_waiting <= 1'b1;
+      end
+    end
+  end
+
   // Watchdog on every walk
   always @(posedge clk) begin
     if (rst_n && cycle % 64 == 0) begin
@@ -576,6 +602,9 @@ module ptw_slice_tb;
     longint start;
     int unsigned state;
 
+    while (inv_busy) begin
+      @(posedge clk);
+    end
     @(negedge clk);
     inv_valid = 1'b1;
     inv_kind  = kind;
@@ -688,6 +717,16 @@ module ptw_slice_tb;
                      first_level_count[4], first_level_count[3], first_level_count[2], first_level_count[1]));
     end
 
+    // Execute disable in an upper entry of each level
+    for (int level = 2; level <= 4; level++) begin
+      map_region(13, 800 + 512 * level, 5 + level, 4, USER_RW);
+      model.change_entry(13, region_vpn(800 + 512 * level, 5 + level, 0), level, BIT_XD, '0);
+      dispatch(region_vpn(800 + 512 * level, 5 + level, 0), 13, 3'b010);
+      drain();
+      dispatch(region_vpn(800 + 512 * level, 5 + level, 128), 13);
+      drain();
+    end
+
     // PDE hit latency without contention
     pte_ready_percent = 100;
     for (int page = 1; page < 8; page++) begin
@@ -756,21 +795,44 @@ module ptw_slice_tb;
     latency_max = 12;
   endtask
 
-  // Several walkers fill ways of one PDE set in the same few cycles
+  // A probe's miss is released as if the top had completed the walk, so that
+  // a probe never fills
+  task automatic probe(logic [VPN_W-1:0] vpn, int asid, output bit hit);
+    release_walks = 1'b1;
+    dispatch(vpn, asid);
+    drain();
+    release_walks = 1'b0;
+    hit = last_first_level == 1;
+  endtask
+
+  // Several walkers fill ways of one PDE set in the same few cycles. A fill
+  // into a set with a free way never evicts, and a fill whose tag is present
+  // is dropped, so the count of regions that hit afterwards does not depend
+  // on the order in which the fills land.
   task automatic test_fill();
     int regions;
+    int walks;
     int hits;
+    int expected;
+    bit hit;
 
-    for (int round = 0; round < 3; round++) begin
-      regions = round == 0 ? 2 : (round == 1 ? 4 : 5);
+    for (int round = 0; round < 4; round++) begin
+      regions = round == 0 ? 2 : (round == 2 ? 5 : 4);
       for (int r = 0; r < regions; r++) begin
         map_region(3, 100 + 8 * round + r, 77 + round, 4, USER_RW);
       end
 
-      // Level-2 results are held, then returned in consecutive cycles
+      // Level-2 results are held, then returned in consecutive cycles. The
+      // last round walks its last region twice, so one of its fills is
+      // dropped, and a kept duplicate would cost the first region its way.
       hold_level = 2;
       for (int r = 0; r < regions; r++) begin
         dispatch(region_vpn(100 + 8 * round + r, 77 + round, 0), 3);
+      end
+      walks = regions;
+      if (round == 3) begin
+        dispatch(region_vpn(100 + 8 * round + regions - 1, 77 + round, 256), 3);
+        walks++;
       end
       wait_cycles(80);
       hold_level = 0;
@@ -779,22 +841,121 @@ module ptw_slice_tb;
       end
       drain();
 
-      // Every region must now hit with its own level-1 table. Each round
-      // uses a fresh set, and the last filled go first, because the fifth
-      // region has evicted an earlier one.
+      // Every way keeps its own tag and pointer, which the level-1 address
+      // of each hit shows
       hits = 0;
-      for (int r = regions - 1; r >= 0; r--) begin
-        dispatch(region_vpn(100 + 8 * round + r, 77 + round, 128), 3);
-        drain();
-        hits += last_first_level == 1;
+      for (int r = 0; r < regions; r++) begin
+        probe(region_vpn(100 + 8 * round + r, 77 + round, 128), 3, hit);
+        hits += hit;
       end
-      // Two survivors show that fills in consecutive cycles kept their own
-      // ways. Fewer than all of them is a lost fill, not a wrong pairing.
-      $display("fill round %0d: %0d regions, %0d PDE hits afterwards", round, regions, hits);
-      if (hits < 2) begin
-        fail($sformatf("only %0d of %0d regions hit after filling one set", hits, regions));
-      end else if (hits < (regions > 4 ? 4 : regions)) begin
-        $display("note: %0d of %0d fills of one set in consecutive cycles were kept", hits, regions > 4 ? 4 : regions);
+      expected = regions > PDE_WAYS ? PDE_WAYS : regions;
+      $display("fill round %0d: %0d walks of %0d regions, %0d PDE hits afterwards", round, walks, regions, hits);
+      if (hits != expected) begin
+        fail($sformatf("%0d of %0d regions hit after %0d fills of one set, expected %0d", hits, regions, walks,
+                       expected));
+      end
+    end
+  endtask
+
+  // Nocache refresh of stale PDE entries, and the pseudo-LRU victim. Regions
+  // 0 to 3 fill the ways of one set in order. Regions 1 and 3 have read-only
+  // PDEs that are made writable without an invalidation, and a nocache walk
+  // must then overwrite the stale entry in its own way. The victims of two
+  // fills of the full set then follow the tree pseudo-LRU.
+  task automatic test_replace();
+    localparam int SET = 90;
+    logic [VPN_W-1:0] vpn [5];
+    int               order [4];
+    ptw_walk_t        expected;
+    bit               hit;
+
+    order = '{1, 0, 3, 2};
+    for (int r = 0; r < 5; r++) begin
+      vpn[r] = region_vpn(600 + r, SET, 8);
+      map_region(11, 600 + r, SET, 4, USER_RW);
+      if (r == 1 || r == 3) begin
+        model.change_entry(11, vpn[r], 2, '0, BIT_W);
+      end
+    end
+    for (int r = 0; r < 4; r++) begin
+      dispatch(vpn[r], 11);
+      drain();
+    end
+    @(negedge clk);
+    model.change_entry(11, vpn[1], 2, BIT_W, '0);
+    model.change_entry(11, vpn[3], 2, BIT_W, '0);
+
+    foreach (order[i]) begin
+      if (order[i] % 2 == 1) begin
+        dispatch(vpn[order[i]], 11, 3'b001, 1'b1);
+        drain();
+        dispatch(vpn[order[i]], 11, 3'b001);
+        drain();
+        expected = model.walk(model.root(11), vpn[order[i]], 3'b001);
+        if (last_first_level != 1 || last_perm != expected.perm_above[0]) begin
+          fail($sformatf("region %0d after its nocache walk: walk started at level %0d with perm %b, expected a PDE hit with perm %b",
+                         order[i], last_first_level, last_perm, expected.perm_above[0]));
+        end
+        for (int r = 0; r < 4; r++) begin
+          probe(vpn[r], 11, hit);
+          if (!hit) begin
+            fail($sformatf("region %0d lost its PDE entry when region %0d was refreshed", r, order[i]));
+          end
+        end
+      end
+    end
+
+    // More level-3 keys than ULC entries, each found right after its fill
+    for (int i = 0; i < 30; i++) begin
+      map_region(11, 700 + i, SET + 1, 2, USER_RW);
+      map_region(11, 700 + i, SET + 2, 2, USER_RW);
+      dispatch(region_vpn(700 + i, SET + 1, 0), 11);
+      drain();
+      dispatch(region_vpn(700 + i, SET + 2, 0), 11);
+      drain();
+      if (last_first_level != 2) begin
+        fail($sformatf("a walk under the level-3 entry filled just before started at level %0d", last_first_level));
+      end
+    end
+
+    pseudo_lru_rounds(vpn, 11);
+
+    // Every other set, with random tags, filled in order from empty
+    for (int set = 0; set < PDE_SETS; set++) begin
+      if (set >= SET && set <= SET + 2) begin
+        continue;
+      end
+      for (int r = 0; r < 5; r++) begin
+        vpn[r] = region_vpn(rng.below(1 << 18), set, 8);
+        void'(model.map(12, vpn[r], PPN_W'(rng.next64()), SIZE_4K, USER_RW));
+      end
+      for (int r = 0; r < 4; r++) begin
+        dispatch(vpn[r], 12);
+        drain();
+      end
+      pseudo_lru_rounds(vpn, 12);
+    end
+  endtask
+
+  // Touch the ways in a known order, then fill the missing region. Ways 0 to
+  // 3 hold regions 0 to 3, then 0, 4, 2, 3.
+  task automatic pseudo_lru_rounds(logic [VPN_W-1:0] vpn [5], int asid);
+    int order [4];
+    bit hit;
+
+    for (int round = 0; round < 2; round++) begin
+      order = round == 0 ? '{1, 0, 3, 2} : '{3, 2, 4, 0};
+      foreach (order[i]) begin
+        probe(vpn[order[i]], asid, hit);
+      end
+      dispatch(vpn[round == 0 ? 4 : 1], asid);
+      drain();
+      for (int r = 0; r < 5; r++) begin
+        probe(vpn[r], asid, hit);
+        if (hit != (r != (round == 0 ? 1 : 3))) begin
+          fail($sformatf("set %0d region %0d %0s after a fill of a full set, region %0d was the pseudo-LRU victim",
+                         vpn[r][17:11], r, hit ? "hit" : "missed", round == 0 ? 1 : 3));
+        end
       end
     end
   endtask
@@ -830,6 +991,18 @@ module ptw_slice_tb;
       dispatch(vpn_a, 5);
       dispatch(vpn_b, 4);
       drain();
+
+      // The ULC takes entries again after the command
+      map_region(4, 260 + kind, 12, 2, USER_RW);
+      map_region(4, 260 + kind, 13, 2, USER_RW);
+      dispatch(region_vpn(260 + kind, 12, 0), 4);
+      drain();
+      dispatch(region_vpn(260 + kind, 13, 0), 4);
+      drain();
+      if (last_first_level != 2) begin
+        fail($sformatf("after a kind %0d command a walk under a new level-3 entry started at level %0d", kind,
+                       last_first_level));
+      end
     end
   endtask
 
@@ -940,6 +1113,13 @@ module ptw_slice_tb;
         drain();
         invalidate(INV_ALL, 0, '0);
       end
+
+      // Commands offered while lookups flow, with the tables unchanged
+      if (i % 100 == 40) begin
+        fork
+          invalidate(2'(rng.below(4)), asid, vpn);
+        join_none
+      end
     end
     drain();
   endtask
@@ -976,6 +1156,7 @@ module ptw_slice_tb;
       "hits":   test_hits();
       "large":  test_large();
       "fill":   test_fill();
+      "replace": test_replace();
       "inval":  test_inval();
       "inval_busy": test_inval_busy();
       "reset":  test_reset();
@@ -984,9 +1165,9 @@ module ptw_slice_tb;
     endcase
 
     drain();
-    $display("walks %0d, starting at levels 4..1: %0d %0d %0d %0d, slice faults %0d, invalidations %0d",
+    $display("walks %0d, starting at levels 4..1: %0d %0d %0d %0d, slice faults %0d, invalidations %0d, lookups held by a command %0d",
              walks_done, first_level_count[4], first_level_count[3], first_level_count[2], first_level_count[1],
-             slice_faults, inv_acks);
+             slice_faults, inv_acks, lookups_held);
     if (test_name == "hits") begin
       if (hit_latency_best < 0) begin
         fail("no PDE hit was measured");
