@@ -496,3 +496,15 @@ made in the top database.
 Both changes use only spare cells within 25 um of their loads. An XOR of the
 A0 and A1 GDS must show no difference below M1, and the runs record the spare
 cells that each change used.
+
+==========
+RTL freeze
+==========
+
+The RTL of both levels was frozen at commit 148caf6, once both testbenches
+passed, coverage was measured (99.7% of lines and 99.6% of branches at the
+top, 100% of both in the slice) and the slice had passed logic, timing,
+layout and decks. Any later change to ``rtl/`` must name in its commit the
+report, review finding or failing test that calls for it. The A1 changes
+are made as ECO scripts on the A0 databases and leave the frozen RTL as it
+is.
