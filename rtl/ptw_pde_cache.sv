@@ -7,6 +7,7 @@ module ptw_pde_cache
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic       check_enable,
   input  logic              scan_en,
 
   // Row read in S1
@@ -301,7 +302,7 @@ module ptw_pde_cache
   // Assertions
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (!((read_tag || read_ptr) && (write_busy || sweep_write)));
       assert (!(s3_fill && s3_lookup));
       assert (!(write_busy && sweep_write));

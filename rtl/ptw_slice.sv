@@ -74,6 +74,7 @@ module ptw_slice
   // ==========================================================================
   logic                  slice_rst_n;
   logic                  port_rst_n;
+  logic                  check_enable;
 
   logic                  lookup_enable;
   logic                  request_enable;
@@ -256,17 +257,18 @@ module ptw_slice
   assign req_ready = port_space & request_enable;
 
   ptw_slice_skid #(
-    .WIDTH(REQ_W)
+    .WIDTH (REQ_W)
   ) u_port (
-    .clk      (clk),
-    .rst_n    (slice_rst_n),
-    .scan_en  (scan_en),
-    .in_valid (req_valid & req_ready),
-    .in_data  ({req_tag, req_vpn, req_asid, req_root, req_access, req_nocache}),
-    .in_space (port_space),
-    .out_valid(s1_valid),
-    .out_ready(s1_go),
-    .out_data (s1_word)
+    .clk          (clk),
+    .rst_n        (slice_rst_n),
+    .check_enable (check_enable),
+    .scan_en      (scan_en),
+    .in_valid     (req_valid & req_ready),
+    .in_data      ({req_tag, req_vpn, req_asid, req_root, req_access, req_nocache}),
+    .in_space     (port_space),
+    .out_valid    (s1_valid),
+    .out_ready    (s1_go),
+    .out_data     (s1_word)
   );
 
   // S1 fields
@@ -347,31 +349,32 @@ module ptw_slice
   // For a fill, the root field carries the pointer and the access field the
   // permissions.
   ptw_pde_cache u_pde (
-    .clk        (clk),
-    .rst_n      (slice_rst_n),
-    .scan_en    (scan_en),
-    .read_tag   (s1_read | fill_inject),
-    .read_ptr   (s1_read),
-    .read_set   (fill_inject ? walker_vpn[fill_index][17:11] : s1_set),
-    .s2_fill    (s2_fill),
-    .s2_asid    (s2_asid),
-    .s2_key     (s2_key),
-    .s3_lookup  (s3_cacheable),
-    .hit        (pde_hit),
-    .hit_ppn    (pde_ppn),
-    .hit_perm   (pde_perm),
-    .s3_fill    (s3_valid & s3_fill),
-    .s3_nocache (s3_nocache),
-    .s3_set     (s3_vpn[17:11]),
-    .s3_asid    (s3_asid),
-    .s3_key     (s3_vpn[35:18]),
-    .s3_shared  (s3_shared),
-    .s3_ppn     (s3_root),
-    .s3_perm    (s3_access),
-    .fill_done  (pde_fill_done),
-    .write_busy (pde_write_busy),
-    .sweep_write(sweep_write),
-    .sweep_row  (sweep_row)
+    .clk          (clk),
+    .rst_n        (slice_rst_n),
+    .check_enable (check_enable),
+    .scan_en      (scan_en),
+    .read_tag     (s1_read | fill_inject),
+    .read_ptr     (s1_read),
+    .read_set     (fill_inject ? walker_vpn[fill_index][17:11] : s1_set),
+    .s2_fill      (s2_fill),
+    .s2_asid      (s2_asid),
+    .s2_key       (s2_key),
+    .s3_lookup    (s3_cacheable),
+    .hit          (pde_hit),
+    .hit_ppn      (pde_ppn),
+    .hit_perm     (pde_perm),
+    .s3_fill      (s3_valid & s3_fill),
+    .s3_nocache   (s3_nocache),
+    .s3_set       (s3_vpn[17:11]),
+    .s3_asid      (s3_asid),
+    .s3_key       (s3_vpn[35:18]),
+    .s3_shared    (s3_shared),
+    .s3_ppn       (s3_root),
+    .s3_perm      (s3_access),
+    .fill_done    (pde_fill_done),
+    .write_busy   (pde_write_busy),
+    .sweep_write  (sweep_write),
+    .sweep_row    (sweep_row)
   );
 
   // ==========================================================================
@@ -380,27 +383,28 @@ module ptw_slice
   assign ulc_fill_valid = |walker_ulc_fill;
 
   ptw_ulc #(
-    .ENTRIES(ULC_ENTRIES)
+    .ENTRIES (ULC_ENTRIES)
   ) u_ulc (
-    .clk        (clk),
-    .rst_n      (slice_rst_n),
-    .scan_en    (scan_en),
-    .lookup_asid(s1_asid),
-    .lookup_key (s1_key),
-    .hit_l3     (ulc_hit_l3),
-    .hit_l4     (ulc_hit_l4),
-    .hit_ppn    (ulc_ppn),
-    .hit_perm   (ulc_perm),
-    .fill_valid (ulc_fill_valid),
-    .fill_l3    (walker_level[rsp_walker] == LEVEL_3),
-    .fill_asid  (walker_asid[rsp_walker]),
-    .fill_key   (walker_vpn[rsp_walker][35:18]),
-    .fill_ppn   (rsp_ppn),
-    .fill_perm  (walker_next_perm[rsp_walker]),
-    .inv_valid  (ulc_inv_valid),
-    .inv_kind   (ulc_inv_kind),
-    .inv_asid   (ulc_inv_asid),
-    .inv_key    (ulc_inv_key)
+    .clk          (clk),
+    .rst_n        (slice_rst_n),
+    .check_enable (check_enable),
+    .scan_en      (scan_en),
+    .lookup_asid  (s1_asid),
+    .lookup_key   (s1_key),
+    .hit_l3       (ulc_hit_l3),
+    .hit_l4       (ulc_hit_l4),
+    .hit_ppn      (ulc_ppn),
+    .hit_perm     (ulc_perm),
+    .fill_valid   (ulc_fill_valid),
+    .fill_l3      (walker_level[rsp_walker] == LEVEL_3),
+    .fill_asid    (walker_asid[rsp_walker]),
+    .fill_key     (walker_vpn[rsp_walker][35:18]),
+    .fill_ppn     (rsp_ppn),
+    .fill_perm    (walker_next_perm[rsp_walker]),
+    .inv_valid    (ulc_inv_valid),
+    .inv_kind     (ulc_inv_kind),
+    .inv_asid     (ulc_inv_asid),
+    .inv_key      (ulc_inv_key)
   );
 
   // ==========================================================================
@@ -449,17 +453,18 @@ module ptw_slice
   // reads nothing until the queue is empty. Three entries cover the lookups
   // already in S2 and S3 when the wait starts.
   ptw_slice_replay #(
-    .WIDTH(STEP_W),
-    .DEPTH(3)
+    .WIDTH (STEP_W),
+    .DEPTH (3)
   ) u_replay (
-    .clk       (clk),
-    .rst_n     (slice_rst_n),
-    .scan_en   (scan_en),
-    .push      (replay_push),
-    .push_data (s3_step),
-    .pop       (replay_pop),
-    .head_valid(replay_valid),
-    .head_data (replay_step)
+    .clk          (clk),
+    .rst_n        (slice_rst_n),
+    .check_enable (check_enable),
+    .scan_en      (scan_en),
+    .push         (replay_push),
+    .push_data    (s3_step),
+    .pop          (replay_pop),
+    .head_valid   (replay_valid),
+    .head_data    (replay_step)
   );
 
   // Queue head or S3
@@ -542,17 +547,18 @@ module ptw_slice
                         walker_nocache[read_index]};
 
   ptw_slice_skid #(
-    .WIDTH(READ_W)
+    .WIDTH (READ_W)
   ) u_read_out (
-    .clk      (clk),
-    .rst_n    (port_rst_n),
-    .scan_en  (scan_en),
-    .in_valid (grant_head | grant_walker),
-    .in_data  (grant_head ? head_read : walker_read),
-    .in_space (out_space),
-    .out_valid(pte_req_valid),
-    .out_ready(pte_req_ready),
-    .out_data (out_read)
+    .clk          (clk),
+    .rst_n        (port_rst_n),
+    .check_enable (check_enable),
+    .scan_en      (scan_en),
+    .in_valid     (grant_head | grant_walker),
+    .in_data      (grant_head ? head_read : walker_read),
+    .in_space     (out_space),
+    .out_valid    (pte_req_valid),
+    .out_ready    (pte_req_ready),
+    .out_data     (out_read)
   );
 
   assign {pte_req_tag,
@@ -596,47 +602,48 @@ module ptw_slice
   // ==========================================================================
   for (genvar i = 0; i < WALKERS; i++) begin : g_walker
     ptw_walker u_walker (
-      .clk           (clk),
-      .rst_n         (slice_rst_n),
-      .scan_en       (scan_en),
-      .start_valid   (walker_start[i]),
-      .start_tag     (head_tag),
-      .start_vpn     (head_vpn),
-      .start_asid    (head_asid),
-      .start_access  (head_access),
-      .start_nocache (head_nocache),
-      .start_level   (head_level),
-      .start_table   (head_table),
-      .start_perm    (head_perm),
-      .start_cached  (head_cached),
-      .rsp_valid     (walker_rsp[i]),
-      .rsp_done      (rsp_done),
-      .rsp_present   (rsp_present),
-      .rsp_write     (rsp_write),
-      .rsp_user      (rsp_user),
-      .rsp_shared    (rsp_shared),
-      .rsp_xd        (rsp_xd),
-      .rsp_ppn       (rsp_ppn),
-      .read_valid    (walker_read_valid[i]),
-      .read_grant    (walker_read_grant[i]),
-      .fault_valid   (walker_fault_valid[i]),
-      .fault_grant   (walker_fault_grant[i]),
-      .fill_valid    (walker_fill_valid[i]),
-      .fill_grant    (walker_fill_grant[i]),
-      .ulc_fill_valid(walker_ulc_fill[i]),
-      .busy          (walker_busy[i]),
-      .tag           (walker_tag[i]),
-      .vpn           (walker_vpn[i]),
-      .asid          (walker_asid[i]),
-      .access        (walker_access[i]),
-      .nocache       (walker_nocache[i]),
-      .cached        (walker_cached[i]),
-      .level         (walker_level[i]),
-      .table_ppn     (walker_table[i]),
-      .perm          (walker_perm[i]),
-      .shared        (walker_shared[i]),
-      .read_addr     (walker_addr[i]),
-      .next_perm     (walker_next_perm[i])
+      .clk            (clk),
+      .rst_n          (slice_rst_n),
+      .check_enable   (check_enable),
+      .scan_en        (scan_en),
+      .start_valid    (walker_start[i]),
+      .start_tag      (head_tag),
+      .start_vpn      (head_vpn),
+      .start_asid     (head_asid),
+      .start_access   (head_access),
+      .start_nocache  (head_nocache),
+      .start_level    (head_level),
+      .start_table    (head_table),
+      .start_perm     (head_perm),
+      .start_cached   (head_cached),
+      .rsp_valid      (walker_rsp[i]),
+      .rsp_done       (rsp_done),
+      .rsp_present    (rsp_present),
+      .rsp_write      (rsp_write),
+      .rsp_user       (rsp_user),
+      .rsp_shared     (rsp_shared),
+      .rsp_xd         (rsp_xd),
+      .rsp_ppn        (rsp_ppn),
+      .read_valid     (walker_read_valid[i]),
+      .read_grant     (walker_read_grant[i]),
+      .fault_valid    (walker_fault_valid[i]),
+      .fault_grant    (walker_fault_grant[i]),
+      .fill_valid     (walker_fill_valid[i]),
+      .fill_grant     (walker_fill_grant[i]),
+      .ulc_fill_valid (walker_ulc_fill[i]),
+      .busy           (walker_busy[i]),
+      .tag            (walker_tag[i]),
+      .vpn            (walker_vpn[i]),
+      .asid           (walker_asid[i]),
+      .access         (walker_access[i]),
+      .nocache        (walker_nocache[i]),
+      .cached         (walker_cached[i]),
+      .level          (walker_level[i]),
+      .table_ppn      (walker_table[i]),
+      .perm           (walker_perm[i]),
+      .shared         (walker_shared[i]),
+      .read_addr      (walker_addr[i]),
+      .next_perm      (walker_next_perm[i])
     );
   end
 
@@ -674,25 +681,26 @@ module ptw_slice
   assign slice_idle = ~(req_valid & req_ready) & ~s1_valid & ~s2_valid & ~s3_valid & ~replay_valid & ~fill_busy & ~pde_write_busy & (walker_busy == '0);
 
   ptw_slice_maint u_maint (
-    .clk           (clk),
-    .rst_n         (slice_rst_n),
-    .port_rst_n    (port_rst_n),
-    .scan_en       (scan_en),
-    .idle          (slice_idle),
-    .lookup_enable (lookup_enable),
-    .request_enable(request_enable),
-    .inv_valid     (inv_valid),
-    .inv_ready     (inv_ready),
-    .inv_kind      (inv_kind),
-    .inv_asid      (inv_asid),
-    .inv_vpn       (inv_vpn),
-    .inv_ack       (inv_ack),
-    .sweep_write   (sweep_write),
-    .sweep_row     (sweep_row),
-    .ulc_inv_valid (ulc_inv_valid),
-    .ulc_inv_kind  (ulc_inv_kind),
-    .ulc_inv_asid  (ulc_inv_asid),
-    .ulc_inv_key   (ulc_inv_key)
+    .clk            (clk),
+    .rst_n          (slice_rst_n),
+    .check_enable   (check_enable),
+    .port_rst_n     (port_rst_n),
+    .scan_en        (scan_en),
+    .idle           (slice_idle),
+    .lookup_enable  (lookup_enable),
+    .request_enable (request_enable),
+    .inv_valid      (inv_valid),
+    .inv_ready      (inv_ready),
+    .inv_kind       (inv_kind),
+    .inv_asid       (inv_asid),
+    .inv_vpn        (inv_vpn),
+    .inv_ack        (inv_ack),
+    .sweep_write    (sweep_write),
+    .sweep_row      (sweep_row),
+    .ulc_inv_valid  (ulc_inv_valid),
+    .ulc_inv_kind   (ulc_inv_kind),
+    .ulc_inv_asid   (ulc_inv_asid),
+    .ulc_inv_key    (ulc_inv_key)
   );
 
   // Tied off until stitched
@@ -701,10 +709,25 @@ module ptw_slice
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // Checks start only once a reset has been seen, because state that starts at
+  // random (as in a gate-level run from a random start) may break them before.
+  // The flop feeds assertions alone and is dropped by synthesis.
+  /* verilator lint_off PROCASSINIT */
+  logic check_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  assign check_enable = check_armed & port_rst_n;
+
   // A command is taken only with every walker and fill finished, so no walk
   // can refill an entry it clears.
   always_ff @(posedge clk) begin
-    if (port_rst_n) begin
+    if (check_enable) begin
       assert (!(inv_valid && inv_ready && (walker_busy != '0 || fill_busy || pde_write_busy)));
       assert (!(pte_rsp_valid && pte_rsp_done && walker_busy == '0));
       assert (!(replay_push && !s3_lookup));

@@ -7,6 +7,7 @@ module ptw_slice_maint
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic       check_enable,
   input  logic              port_rst_n,
   input  logic              scan_en,
 
@@ -138,7 +139,7 @@ module ptw_slice_maint
   // Assertions
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (!(ulc_inv_valid && !sweep_write));
     end
   end

@@ -8,6 +8,7 @@ module ptw_slice_replay #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic      check_enable,
   input  logic             scan_en,
 
   input  logic             push,
@@ -66,7 +67,7 @@ module ptw_slice_replay #(
   // Assertions
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (!(pop && count == '0));
       assert (!(push && !pop && count == COUNT_W'(DEPTH)));
     end

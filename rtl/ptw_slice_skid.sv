@@ -7,6 +7,7 @@ module ptw_slice_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic      check_enable,
   input  logic             scan_en,
 
   input  logic             in_valid,
@@ -73,7 +74,7 @@ module ptw_slice_skid #(
   // Assertions
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (!(in_valid && spare_valid));
     end
   end

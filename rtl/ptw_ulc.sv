@@ -9,6 +9,7 @@ module ptw_ulc
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic       check_enable,
   input  logic              scan_en,
 
   // Lookup key in S1
@@ -198,7 +199,7 @@ module ptw_ulc
   // Assertions
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (!(fill_valid && inv_valid));
       assert ((live_l3 & (live_l3 - 1'b1)) == '0);
       assert ((live_l4 & (live_l4 - 1'b1)) == '0);

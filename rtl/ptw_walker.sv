@@ -7,6 +7,7 @@ module ptw_walker
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic           check_enable,
   input  logic                  scan_en,
 
   // Start from the lookup pipeline
@@ -198,7 +199,7 @@ module ptw_walker
   // Assertions
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (!(start_valid && busy));
       assert (!(rsp_valid && state != STATE_WAIT));
     end
