@@ -8,12 +8,25 @@ TOP_SDC     = constraints/korat_ptw.func.sdc
 TOP_RESULTS = $(TOP_DIR)/orfs/results/asap7/korat_ptw/base
 TOP_REPORTS = $(TOP_DIR)/orfs/reports/asap7/korat_ptw/base
 
-# The slice enters by its abstract and timing views. TOP_SLICE_VIEWS may name
-# the views of another build folder, which are then taken as they stand.
-TOP_SLICE_VIEWS ?= $(SLICE_VIEWS)
+# The slice enters by its abstract and timing views. Synthesis and placement
+# take the placed slice's views, so that CI needs no routed slice, and the
+# clock tree and later stages take the routed slice's views and GDS. Either
+# variable may name the views of another build folder, which are then taken
+# as they stand.
+TOP_SLICE_VIEWS  ?= $(SLICE_VIEWS)
+TOP_SLICE_ROUTED ?= $(SLICE_DIR)/final
 
 $(SLICE_VIEWS)/ptw_slice.lef $(SLICE_VIEWS)/ptw_slice_slow.lib $(SLICE_VIEWS)/ptw_slice_fast.lib: \
   $(SLICE_VIEWS)/views.done ;
+
+$(SLICE_DIR)/final/ptw_slice.lef $(SLICE_DIR)/final/ptw_slice_slow.lib \
+  $(SLICE_DIR)/final/ptw_slice_fast.lib $(SLICE_DIR)/final/ptw_slice.gds: \
+  $(SLICE_DIR)/final/views.done ;
+
+TOP_ROUTED_VIEWS = \
+  $(TOP_SLICE_ROUTED)/ptw_slice.lef \
+  $(TOP_SLICE_ROUTED)/ptw_slice_slow.lib \
+  $(TOP_SLICE_ROUTED)/ptw_slice_fast.lib
 
 TOP_FLOORPLAN = \
   flow/korat_ptw/config.mk \
@@ -31,7 +44,8 @@ TOP_PLACE = \
   flow/scripts/report_place.tcl \
   flow/scripts/top_report_place.tcl
 
-top_orfs = $(call orfs,korat_ptw,$(TOP_NETLIST)) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
+top_orfs        = $(call orfs,korat_ptw,$(TOP_NETLIST)) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
+top_orfs_routed = $(call orfs,korat_ptw,$(TOP_NETLIST)) SLICE_VIEWS=$(TOP_SLICE_ROUTED)
 
 .PHONY: synth-top place-top
 synth-top: $(TOP_NETLIST)
@@ -110,12 +124,16 @@ final-top: $(TOP_DIR)/final.done
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
-$(TOP_DIR)/cts.sum: $(TOP_DIR)/place.done FORCE
-	$(call content_stamp,$(TOP_DIR)/place.sum $(TOP_CTS),)
+# The database keeps the abstract that placement read, so the routed slice
+# must have the same one, comment lines aside.
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/place.done $(TOP_ROUTED_VIEWS) FORCE
+	$(call content_stamp,$(TOP_DIR)/place.sum $(TOP_CTS) $(TOP_ROUTED_VIEWS),)
 
 $(TOP_DIR)/cts.done: $(TOP_DIR)/cts.sum
-	$(top_orfs) clean_cts
-	$(top_orfs) do-cts
+	@diff -q -I '^#' $(TOP_SLICE_VIEWS)/ptw_slice.lef $(TOP_SLICE_ROUTED)/ptw_slice.lef > /dev/null || \
+	  (echo "FAIL  the routed slice's abstract differs from the one the top was placed with"; exit 1)
+	$(top_orfs_routed) clean_cts
+	$(top_orfs_routed) do-cts
 	$(call write_defs,korat_ptw,4_1_cts)
 	@cat $(TOP_REPORTS)/top_cts.txt
 	touch $@
@@ -123,20 +141,24 @@ $(TOP_DIR)/cts.done: $(TOP_DIR)/cts.sum
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a global route without overflow. Edges
+# that the repair left over their adjusted capacity are let through when
+# they still have free tracks (GRT-9010), as in the slice, because the
+# adjustment is a reserve that detailed routing may use.
 $(TOP_DIR)/grt.sum: $(TOP_DIR)/cts.done FORCE
 	$(call content_stamp,$(TOP_DIR)/cts.sum $(TOP_GRT),)
 
 $(TOP_DIR)/grt.done: $(TOP_DIR)/grt.sum
-	$(top_orfs) clean_route
-	$(top_orfs) do-grt
+	$(top_orfs_routed) clean_route
+	$(top_orfs_routed) do-grt
 	$(call write_defs,korat_ptw,5_1_grt)
 	@cat $(TOP_REPORTS)/top_grt.txt
 	@awk '/Final congestion report/ { reports++ } reports && /^Total/ { overflow = $$NF } \
-	  /GRT-9010/ { over_edges = $$3 } \
+	  /GRT-9010/ { over_edges = $$3; spare = /all have free tracks/ } \
 	  END { if (overflow == "") { print "FAIL  no congestion report in the global route log"; exit 1 } \
-	        if (over_edges != "") { overflow = overflow " (" over_edges " gcell edges over capacity after repair)" } \
-	        clean = overflow == 0 && over_edges == ""; \
+	        if (over_edges != "") { overflow = overflow " (" over_edges " gcell edges over capacity after repair" \
+	                                (spare ? ", all with free tracks)" : ")") } \
+	        clean = overflow + 0 == 0 && (over_edges == "" || spare); \
 	        print (clean ? "PASS" : "FAIL") "  global route overflow " overflow; exit !clean }' \
 	  $(TOP_LOGS)/5_1_grt.log
 	touch $@
@@ -149,22 +171,22 @@ $(TOP_DIR)/route.sum: $(TOP_DIR)/grt.done FORCE
 
 $(TOP_DIR)/route.done: $(TOP_DIR)/route.sum
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
-	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(top_orfs_routed) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@cat $(TOP_REPORTS)/top_route.txt
 	touch $@
 
 # -----------------------------------------------------------------------------
 # Finish: extraction, final DEF, netlist and GDS
 # -----------------------------------------------------------------------------
-# The GDS takes in the slice's own GDS from beside its views. The kit's
-# SRAMs have no layout, so their cells stay empty.
-$(TOP_DIR)/final.sum: $(TOP_DIR)/route.done FORCE
-	$(call content_stamp,$(TOP_DIR)/route.sum $(TOP_FINISH) $(TOP_SLICE_VIEWS)/ptw_slice.gds,)
+# The GDS takes in the routed slice's own GDS from beside its views. The
+# kit's SRAMs have no layout, so their cells stay empty.
+$(TOP_DIR)/final.sum: $(TOP_DIR)/route.done $(TOP_SLICE_ROUTED)/ptw_slice.gds FORCE
+	$(call content_stamp,$(TOP_DIR)/route.sum $(TOP_FINISH) $(TOP_SLICE_ROUTED)/ptw_slice.gds,)
 
 $(TOP_DIR)/final.done: $(TOP_DIR)/final.sum
-	$(top_orfs) clean_finish
-	$(top_orfs) do-finish
-	$(top_orfs) do-gds
+	$(top_orfs_routed) clean_finish
+	$(top_orfs_routed) do-finish
+	$(top_orfs_routed) do-gds
 	@cat $(TOP_REPORTS)/top_final.txt
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def  $(TOP_FINAL)/korat_ptw.def
