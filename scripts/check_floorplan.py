@@ -19,11 +19,12 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 
 # Utilization band at placement. The slice's tree, hold buffers and repair
 # add 2.2 to 3.2 points after placement (190 to 290 um2 in its routed
-# layouts), so a placed slice inside this band ends near 56%. The top's band
-# still carries its whole hold buffer budget.
+# layouts), and the top's add about 3.3 points (671 um2 in its first routed
+# layout, mostly hold buffers), so a placed level inside its band ends near
+# 56%.
 UTILIZATION = {
     "ptw_slice": (52.3, 53.3),
-    "korat_ptw": (54.0, 58.0),
+    "korat_ptw": (52.0, 53.5),
 }
 SPARE_REACH = 25.0
 SPARE_SHARE = 3.0

@@ -24,7 +24,9 @@ export TIMING_SDC_FILE = $(SDC_FILE)
 # Libraries
 # -----------------------------------------------------------------------------
 # The slice enters by its abstract and timing views, and its GDS joins
-# the top's at the merge.
+# the top's at the merge. Placement reads the placed slice's views, and the
+# clock tree and later stages the routed slice's, which the make include
+# passes as SLICE_VIEWS. Both abstracts must be the same.
 export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
@@ -51,22 +53,23 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The top's own area follows from its placement on the full RTL (38,200
-# cells from synthesis, 44,800 placed):
-#   cells with scan flops, repair buffers and 3% spares   7,228 um2
-#   taps                                                     69 um2
-#   two hold buffers per SRAM input (601 inputs)             88 um2
-#   LLB SRAMs (two 64x256, one 128x64)                    3,473 um2
-# 10,858 um2 at 56% needs 19,389 um2 of core outside the slices. The core
-# is four slices of 189.972 x 47.52 um with three 2.16 um channels and a
-# 1.08 um margin at each end, 198.72 um tall (736 rows). The channels and
-# margins beside the slices hold 1,641 um2 without rows, so the column is
-# 89.316 um wide (1,654 sites) and the core 279.288 um, inset by 1.08 um.
-# The die is then 281.45 by 200.88 um, 1.40:1.
-export TOP_COLUMN_WIDTH = 89.316
+# The top's own area is taken from its first routed layout on the full RTL
+# (51,500 cells), since hold buffers and the tree added 671 um2 between
+# placement (54.8%) and the final layout (58.3%):
+#   cells with scan flops, tree, repair, hold buffers and spares  7,830 um2
+#   taps (about 2,770 for 800 rows)                                   81 um2
+#   LLB SRAMs (two 64x256, one 128x64)                             3,473 um2
+# 11,384 um2 at 56% needs 20,328 um2 of core outside the slices. The core
+# is four slices of 181.224 x 51.84 um with three 2.16 um channels and a
+# 1.08 um margin at each end, 216.0 um tall (800 rows). The channels and
+# margins beside the slices hold 1,566 um2 without rows, so the column is
+# 86.886 um wide (1,609 sites) and the core 268.11 um, inset by 1.08 um.
+# The die is then 270.27 by 218.16 um, 1.24:1, and a placed top of 52.7%
+# should end at 56%.
+export TOP_COLUMN_WIDTH = 86.886
 export TOP_SOUTH_BAND   = 23.76
-export DIE_AREA        = 0 0 281.448 200.88
-export CORE_AREA       = 1.08 1.08 280.368 199.80
+export DIE_AREA        = 0 0 270.27 218.16
+export CORE_AREA       = 1.08 1.08 269.19 217.08
 
 # Clock trunks keep to M5 and above, where the column has the most room
 # beside the SRAMs' M4 pins. Nets into register pins route as signals.
