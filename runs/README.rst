@@ -16,8 +16,12 @@ Run    Commit    Level    Stage reached   WNS (ps)    TNS     Hold (ps)  Overflo
 S1     f3055ea   slice    placement       +40.1       0       -          -          -      2,102   slice_place_16.rst
 S2     a68ee4b   slice    placement       +83.1       0       -          -          -      2,497   slice_place_16.rst
 S3     b331022   slice    GDS, views      +48.6       0       +8.0       0          0      2,733   slice_route.rst
+S4     50dc9f3   slice    sign-off        +47.0       0       +9.0       0          0      2,769   slice_outline.rst
+S5     7a15bb4   slice    sign-off PASS   +59.7       0       +6.7       0          0      2,727   signoff_slice.rst
 T1     c51cac1   top      synthesis       +2 (est.)   -       -          -          -      7,250   top_synthesis.rst
 T2     96d7cfd   top      placement       +115.9      0       -          -          -      7,166   top_place.rst
+T3     83d8a6f   top      GDS             +43.5       0       +4.8       0          0      7,830   top_route.rst
+T4     a06ba6f   top      GDS, sign-off   +139.7      0       +5.9       0          0      7,819   top_route.rst
 =====  ========  =======  ==============  ==========  ======  =========  =========  =====  ======  ===========================
 
 Figures that rest on the SRAMs' typical-only Liberty view are estimates,
