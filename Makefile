@@ -32,3 +32,15 @@ early: place-slice views-slice place-top
 	$(SIGNOFF) run signoff/ptw_slice.toml --early $(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_5_place_dp.def
 	$(SIGNOFF) run signoff/korat_ptw.toml -D slice_views=$(TOP_SLICE_VIEWS) \
 	  --early $(TOP_DIR)/orfs/results/asap7/korat_ptw/base/3_5_place_dp.def
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+# Both levels from RTL to GDS, the sign-off command at each level, slice
+# first because the top's levels check reads its run, then the own checks.
+.PHONY: signoff
+signoff:
+	$(MAKE) final-top abstract-slice views-slice
+	$(SIGNOFF) run signoff/ptw_slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/korat_ptw.toml -j $(THREADS)
+	$(MAKE) own-checks-slice own-checks-top

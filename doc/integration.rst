@@ -15,9 +15,8 @@ Block
 
 ``korat_ptw`` is delivered as one hard macro per four-core cluster. It contains
 four instances of the hardened slice ``ptw_slice`` and the top's own logic and
-SRAMs, about 105,000 placed cells (4 x 16,700 in the slices and about 44,000 at
-the top) and 27 SRAMs in all. The outline is near 1.3:1, and its final size is
-given in the runs table (runs/README.rst). The core links are on the north
+SRAMs, about 118,000 placed cells (4 x 16,706 in the slices and 50,971 at the
+top) and 27 SRAMs in all. The outline is 270.27 x 218.16 um (1.24:1). The core links are on the north
 edge, the L2 link on the south edge, and invalidation, APB, scan, clocks and
 resets on the west edge. The east edge has no pins.
 

@@ -312,12 +312,20 @@ beside the slices.
 =====================  ==========================  ============================================
 Region                 Size (um)                   Derivation
 =====================  ==========================  ============================================
-Slice height           51.84                       192 rows of 0.27 um, outline near 1.3:1
-Slice width            see runs/README.rst         slice core area at 56%
+Slice die              181.224 x 51.84             core 179.064 x 49.68 (184 rows of 0.27 um),
+                                                   4,981 um2 of cells, taps and SRAMs at 56%
 Channel                2.16                        three channels, power and clock only
-Top column width       about 90                    top core area at 56% outside the slices
-Outline                see runs/README.rst         about 1.3:1
+Top column width       86.886                      11,384 um2 of the top's own cells, taps and
+                                                   SRAMs at 56%, less the channels and margins
+Top die                270.27 x 218.16             four slices, three channels, 1.08 um margins
 =====================  ==========================  ============================================
+
+The slice height is chosen so that the outline comes out near 1.3:1. With the
+height set by the stacked slices and the width by the column's area, 56%
+gives 1.24:1, and a wider outline would lower the utilization. The slices
+are placed at x = 87.966 um, at y = 2.16, 56.16, 110.16 and 164.16 um
+(``u_slice3`` to ``u_slice0``). The final layouts read 55.5% in the slice and
+55.9% in the top's own core.
 
 The channels are well under the 10 um allowed.
 
