@@ -20,7 +20,7 @@ in runs/README.rst).
 |---|---|---|---|
 | Setup, SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 at 850 MHz | slice +59.7 ps, top +139.7 ps | S5, T4 sign-off |
 | Hold, SS and FF, 8 ps | slack >= 0 | slice +6.7 ps, top +5.9 ps (FF) | S5, T4 sign-off |
-| Flat timing across the hierarchy | slack >= 0 | FLAT_RESULT | own script |
+| Flat timing across the hierarchy | slack >= 0 | setup +51.1 ps (SS), hold +5.7 ps (FF), both modes | C1, own script |
 | Port budgets | core 588 ps, L2 470 ps, invalidation 530 ps, APB 4.0 ns | met (sdc and slack checks) | T4 sign-off |
 | SLVT share | at most 28% of cells | slice 1.3%, top 2.4%, block 1.3% | own script |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.44%, top 0.71% (estimates) | S5, T4 sign-off |
