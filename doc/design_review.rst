@@ -94,7 +94,8 @@ now. A cover that is not marked as passing has not been run to a pass.
        hit vector is unknown and stale entries hit.
      - serious
      - A 128-row invalidating sweep after every reset, with ``req_ready`` low.
-     - ``ptw_slice_tb test=reset``, ``korat_ptw_tb test=reset_clk``
+     - ``ptw_slice_tb test=reset``, ``korat_ptw_tb test=reset_clk``, the
+       four-state reset simulation of each level
      - passing
    * - R9
      - Spare groups without OR2 make change 1 cost 32 cells against 30, and
@@ -111,21 +112,22 @@ now. A cover that is not marked as passing has not been run to a pass.
      - serious
      - Each level sized from its measured area. Column about 90 um wide.
      - Synthesized sizes of each level, utilization from the floorplan check
-     - measured, outline open
+     - measured, top's own core 55.9% at the end
    * - R11
      - A 200 x 45 um slice is at 58.7% with spares and hold buffers.
      - minor
      - Slice sized from its routed area at 56%, with two hold buffers per SRAM
        input.
      - Synthesized size of the slice, utilization from the floorplan check
-     - measured, outline open
+     - measured, slice 55.5% at the end
    * - R12
      - Five top clk chains hold about 930 flops each, above the planned length.
      - minor
      - Eight clk chains and one pclk chain at the top, 25 in all.
      - Chain count check (9 top chains, 4 per slice). Scan shift simulation of
-       every chain
-     - count met, longest top chain 1,256 flops against 1,000 (open)
+       every chain of the final layouts (25 chains pass)
+     - count met and chains pass, longest top chain 1,256 flops against 1,000
+       (open)
    * - S1
      - ``inv_done`` is pulsed while a translation from before the shootdown
        still waits in a core's response queue.
@@ -175,9 +177,9 @@ now. A cover that is not marked as passing has not been run to a pass.
      - serious
      - A current bit per entry, cleared by every accepted shootdown. The drain
        waits for every dispatched entry.
-     - ``korat_ptw_tb`` case of two back-to-back shootdowns with an
-       undispatched request
-     - not yet run
+     - ``korat_ptw_tb test=shootdown`` (two back-to-back shootdowns with
+       undispatched requests)
+     - passing
    * - M2
      - A walk that took a merge after dispatch faults and is held for its
        retry. A shootdown stops all dispatch and waits for that entry, which
@@ -185,12 +187,12 @@ now. A cover that is not marked as passing has not been run to a pass.
      - serious
      - A retry is part of the walk it repeats and is dispatched during the
        drain.
-     - ``korat_ptw_tb`` case of a shootdown in the cycle of a fault completion
-       that triggers a retry
-     - not yet run
+     - ``korat_ptw_tb test=shootdown`` (a shootdown offered 0 to 11 cycles
+       after a fault completion that triggers a retry)
+     - passing
 
 
-The top testbench's random run also passes with seeds 1, 2 and 5, and with
-seed 4 with the LLB off. The slice testbench passes ``hits``
-(``pde_hit_cycles`` 4), ``inval``, ``inval_busy`` and ``random`` with seeds 1
-and 2.
+The top testbench's random run also passes with seeds 1 and 2, and with seed
+4 with the LLB off, and its corner run with seed 5. The slice testbench passes ``hits``
+(``pde_hit_cycles`` 4), ``replace``, ``inval``, ``inval_busy`` and
+``random`` with seeds 1 and 2.
