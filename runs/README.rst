@@ -22,6 +22,7 @@ T1     c51cac1   top      synthesis       +2 (est.)   -       -          -      
 T2     96d7cfd   top      placement       +115.9      0       -          -          -      7,166   top_place.rst
 T3     83d8a6f   top      GDS             +43.5       0       +4.8       0          0      7,830   top_route.rst
 T4     a06ba6f   top      GDS, sign-off   +139.7      0       +5.9       0          0      7,819   top_route.rst
+T5     a06ba6f   top      sign-off PASS   +139.7      0       +5.9       0          0      7,819   signoff_top.rst
 C1     a06ba6f   both     own checks      +51.1       0       +5.7       -          -      -       own_checks.rst
 =====  ========  =======  ==============  ==========  ======  =========  =========  =====  ======  ===========================
 

@@ -1,4 +1,18 @@
 name,figure,value
+korat_ptw,bench_walks_per_100_cycles,200
+korat_ptw,cell_area_um2,7818.67
+korat_ptw,core_area_um2,18650.7
+korat_ptw,die_area_um2,58962.1
+korat_ptw,excepted_endpoints,344
+korat_ptw,exceptions,14
+korat_ptw,hold_slack_ns,0.005892
+korat_ptw,max_delays_ns,11.176
+korat_ptw,period_ns,1.176
+korat_ptw,power_mw,129.386
+korat_ptw,setup_slack_ns,0.139661
+korat_ptw,synth_cells,37878
+korat_ptw,timed_endpoints,43906
+korat_ptw,wire_length_um,463364
 ptw_slice,bench_pde_hit_cycles,4
 ptw_slice,cell_area_um2,2727.28
 ptw_slice,core_area_um2,8895.9
