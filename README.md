@@ -29,7 +29,7 @@ with the RTL of commit 0269ec8, and from the runs named in the last column
 | SLVT share | at most 28% of cells | slice 1.3%, top 2.4%, block 1.3% | own script |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.44%, top 1.73% (estimates) | S5, T5 sign-off |
 | Utilization | 56%, spares included | slice 55.5%, top 55.9% | S5, T4 |
-| Spare cells | >= 3% of cell area, within 25 um | slice 3.27% and 10.0 um, top 3.3% and 8.9 um | floorplan check |
+| Spare cells | >= 3% of cell area, within 25 um | slice 3.27% and 10.0 um, top 3.20% and 9.2 um | floorplan check |
 | PDE hit latency | at most 5 cycles | 4 cycles (`pde_hit_cycles`) | slice bench |
 | Throughput | up to two walks a cycle | 200 walks per 100 cycles (goal 190) | top bench, workload |
 | Outline | about 1.3:1, channels at most 10 um | 270.27 x 218.16 um, 1.24:1, 2.16 um channels | T4 |
