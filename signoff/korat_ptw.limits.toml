@@ -84,3 +84,10 @@ load_ff   = 5.0
 [[goal]]
 figure = "bench_walks_per_100_cycles"
 min    = 190
+
+# Outline at the specification's 56% utilization, spares included: about
+# 11,300 um2 of the top's own cells and SRAMs over 20,200 um2 of core beside
+# the four slices, with the inset.
+[[goal]]
+figure = "die_area_um2"
+max    = 59500

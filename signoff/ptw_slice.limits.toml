@@ -34,3 +34,9 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_pde_hit_cycles"
 max    = 5
+
+# Outline at the specification's 56% utilization, spares included: about
+# 4,980 um2 of cells, taps and SRAMs over 8,900 um2 of core, with its inset.
+[[goal]]
+figure = "die_area_um2"
+max    = 9450
