@@ -29,6 +29,10 @@ UTILIZATION = {
 SPARE_REACH = 25.0
 SPARE_SHARE = 3.0
 
+# Outline of the top, width over height, and the widest channel between slices
+ASPECT = (1.27, 1.33)
+CHANNEL_LIMIT = 10.0
+
 # Expected pin edge of each port, by name
 PIN_SIDES = {
     "ptw_slice": [(r".*", "west")],
@@ -122,6 +126,21 @@ def read_def(path):
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
+def check_outline(level, design, limits, report):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    area = width * height
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if not goals:
+        raise Unchecked("no die_area_um2 goal in the limits")
+    area_max = goals[0]["max"]
+    report("die area", area <= area_max, f"{width:.3f} x {height:.3f} um, {area:.0f} um2, goal {area_max}")
+    if level == "korat_ptw":
+        ratio = width / height
+        low, high = ASPECT
+        report("aspect ratio", low <= ratio <= high, f"{ratio:.3f}:1, band {low}-{high}")
+
+
 def check_utilization(level, design, sizes, report):
     core = design["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -200,8 +219,10 @@ def check_macros(level, design, boxes, config, report):
         if len(slices) != 4:
             faults.append(f"{len(slices)} slices, expected 4")
         for lower, upper in zip(slices, slices[1:]):
-            if upper[3] - lower[5] > 10.0:
-                faults.append("channel between slices wider than 10 um")
+            if upper[3] - lower[5] > CHANNEL_LIMIT:
+                faults.append(f"channel between slices {upper[3] - lower[5]:.2f} um, wider than {CHANNEL_LIMIT} um")
+            if upper[3] < lower[5] - 1e-3:
+                faults.append("slices overlap")
     report("macro orientation", not faults, "; ".join(faults) or f"{len(boxes)} SRAMs")
 
 
@@ -353,6 +374,7 @@ def main():
         design = read_def(def_path)
         design["core"] = [float(value) for value in config["CORE_AREA"].split()]
         boxes = macro_boxes(design, sizes)
+        check_outline(level, design, limits, report)
         check_utilization(level, design, sizes, report)
         check_keepouts(design, sizes, boxes, config, report)
         check_macros(level, design, boxes, config, report)

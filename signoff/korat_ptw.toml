@@ -5,14 +5,16 @@
 include = "signoff/korat_ptw.limits.toml"
 design  = "designs/korat_ptw.json"
 
-# The routed slice's views; CI points this at the placed slice's views
+# The flow's build folder, and the routed slice's views in it. CI points
+# slice_views at the placed slice's views.
 [vars]
+flow        = "build/flow"
 slice_views = "build/flow/ptw_slice/final"
 
 [files]
-synth = "build/flow/korat_ptw/synth/korat_ptw.v"
-def   = "build/flow/korat_ptw/final/korat_ptw.def"
-gds   = "build/flow/korat_ptw/final/korat_ptw.gds"
+synth = "$flow/korat_ptw/synth/korat_ptw.v"
+def   = "$flow/korat_ptw/final/korat_ptw.def"
+gds   = "$flow/korat_ptw/final/korat_ptw.gds"
 
 # ============================================================================
 # Macros
@@ -28,7 +30,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "ptw_slice"
 lef  = "$slice_views/ptw_slice.lef"
-gds  = "build/flow/ptw_slice/final/ptw_slice.gds"
+gds  = "$flow/ptw_slice/final/ptw_slice.gds"
 lib  = { slow = "$slice_views/ptw_slice_slow.lib", typical = "$slice_views/ptw_slice_typical.lib", fast = "$slice_views/ptw_slice_fast.lib" }
 
 # ============================================================================

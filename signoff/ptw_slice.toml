@@ -5,10 +5,14 @@
 include = "signoff/ptw_slice.limits.toml"
 design  = "designs/ptw_slice.json"
 
+# The flow's build folder
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/ptw_slice/synth/ptw_slice.v"
-def   = "build/flow/ptw_slice/final/ptw_slice.def"
-gds   = "build/flow/ptw_slice/final/ptw_slice.gds"
+synth = "$flow/ptw_slice/synth/ptw_slice.v"
+def   = "$flow/ptw_slice/final/ptw_slice.def"
+gds   = "$flow/ptw_slice/final/ptw_slice.gds"
 
 [[macro]]
 name  = "fakeram7_128x64"

@@ -53,23 +53,21 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The top's own area is taken from its first routed layout on the full RTL
-# (51,500 cells), since hold buffers and the tree added 671 um2 between
-# placement (54.8%) and the final layout (58.3%):
-#   cells with scan flops, tree, repair, hold buffers and spares  7,830 um2
-#   taps (about 2,770 for 800 rows)                                   81 um2
+# The top's own area is taken from its routed layout at A0 (50,971 cells):
+#   cells with scan flops, tree, repair, hold buffers and spares  7,819 um2
+#   taps                                                              81 um2
 #   LLB SRAMs (two 64x256, one 128x64)                             3,473 um2
-# 11,384 um2 at 56% needs 20,328 um2 of core outside the slices. The core
-# is four slices of 181.224 x 51.84 um with three 2.16 um channels and a
-# 1.08 um margin at each end, 216.0 um tall (800 rows). The channels and
-# margins beside the slices hold 1,566 um2 without rows, so the column is
-# 86.886 um wide (1,609 sites) and the core 268.11 um, inset by 1.08 um.
-# The die is then 270.27 by 218.16 um, 1.24:1, and a placed top of 52.7%
-# should end at 56%.
-export TOP_COLUMN_WIDTH = 86.886
+# 11,373 um2 at 56% needs 20,310 um2 of core outside the slices. Four slices
+# of 188.406 x 49.68 um stand on the 2.16 um grid from y = 2.16 um with 2.16
+# um channels, and a 4.32 um margin is left above the last one, so the core
+# is 210.6 um tall (780 rows). A die 1.3 times as wide as it is tall makes the
+# core 274.428 um wide (5,082 sites), which leaves the column 86.022 um. The
+# core outside the slices is then 20,355 um2 (55.9%), and the die 276.588 by
+# 212.76 um (58,847 um2, 1.300:1).
+export TOP_COLUMN_WIDTH = 86.022
 export TOP_SOUTH_BAND   = 23.76
-export DIE_AREA        = 0 0 270.27 218.16
-export CORE_AREA       = 1.08 1.08 269.19 217.08
+export DIE_AREA        = 0 0 276.588 212.76
+export CORE_AREA       = 1.08 1.08 275.508 211.68
 
 # Clock trunks keep to M5 and above, where the column has the most room
 # beside the SRAMs' M4 pins. Nets into register pins route as signals.

@@ -41,16 +41,16 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The outline is sized from the last routed slice, with 24 ULC entries, so
 # that the final layout (cells, spares, taps and SRAMs over the core) is at
 # 56%:
-#   cells with spares, tree and repair buffers  2,769 um2
+#   cells with spares, tree and repair buffers  2,727 um2
 #   taps                                           45 um2
 #   six SRAMs                                   2,167 um2
-# 4,981 um2 / 0.56 = 8,895 um2 of core. The core is 49.68 um tall (184 rows),
-# which keeps the top near 1.3:1 with the four slices stacked, so it is
-# 179.06 um wide (3,316 sites), inset by 1.08 um. Placement reads about 53.0%
-# with taps, and the tree, hold and repair buffers add 225 to 260 um2 after
-# it. The hold buffer count alone moves the result by 0.3 points.
-export DIE_AREA        = 0 0 181.224 51.84
-export CORE_AREA       = 1.08 1.08 180.144 50.76
+# 4,939 um2 / 0.56 = 8,820 um2 of core. The core is 47.52 um tall (176 rows),
+# so that four slices stack with the top near 1.3:1, and 186.246 um wide
+# (3,449 sites), 8,850 um2 or 55.8%, inset by 1.08 um. The die is 188.406 by
+# 49.68 um (9,360 um2). Placement reads about 53.0% with taps, and the tree,
+# hold and repair buffers add 225 to 260 um2 after it.
+export DIE_AREA        = 0 0 188.406 49.68
+export CORE_AREA       = 1.08 1.08 187.326 48.6
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -74,8 +74,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
 }
 
-# A point under an SRAM moves 2 um beyond the nearest of its edges that
-# has rows (a pin channel or the rows below the SRAM row).
+# A point under a macro moves 2 um beyond the nearest of its edges that
+# has rows (a pin channel, the rows below the SRAM row, or the top's margin
+# above its last slice), and never out of the core.
 proc inside {x y boxes margin} {
   foreach box $boxes {
     if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
@@ -86,7 +87,7 @@ proc inside {x y boxes margin} {
   return 0
 }
 
-proc free_point {x y boxes dbu} {
+proc free_point {x y boxes dbu region} {
   if {![inside $x $y $boxes 0]} {
     return [list $x $y]
   }
@@ -98,8 +99,11 @@ proc free_point {x y boxes dbu} {
     foreach candidate [list \
       [list [expr {[$box xMin] - 2 * $dbu}] $y] \
       [list [expr {[$box xMax] + 2 * $dbu}] $y] \
-      [list $x [expr {[$box yMin] - 2 * $dbu}]]] {
+      [list $x [expr {[$box yMin] - 2 * $dbu}]] \
+      [list $x [expr {[$box yMax] + 2 * $dbu}]]] {
       lassign $candidate cx cy
+      lassign $region left bottom right top
+      if {$cx < $left || $cx > $right || $cy < $bottom || $cy > $top} { continue }
       if {[inside $cx $cy $boxes $dbu]} { continue }
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
@@ -115,7 +119,7 @@ for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$region_x + int(($column + 0.5) * $region_dx / $columns)}]
     set y [expr {$region_y + int(($row + 0.5) * $region_dy / $rows)}]
-    lappend points [free_point $x $y $macros $dbu]
+    lappend points [free_point $x $y $macros $dbu $rows_box]
   }
 }
 
