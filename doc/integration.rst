@@ -130,6 +130,14 @@ chain. The longest chain is a top ``clk`` chain of 1,256 flops, which takes
 flops of the seven reset synchronizers are the only flops outside the chains,
 so ``rst_n`` and ``presetn`` must be held high during scan tests.
 
+``scan_en`` is timed as a multicycle input, which may take eight functional
+``clk`` periods to settle at every flop. The tester must leave at least
+9.408 ns from each ``scan_en`` edge to the next rising edge of ``clk`` or
+``pclk``. It can switch ``scan_en`` at any time after the last rising edge
+that must see the old value. At the 100 MHz shift clock, a ``scan_en`` edge
+must therefore come within 592 ps after a rising edge, or the cycle that
+follows it must be stretched.
+
 =======================
 Metal-only respin (A1)
 =======================

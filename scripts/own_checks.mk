@@ -75,8 +75,12 @@ $(OWN_BUILD)/ptw_slice/flat_%.txt: own-force
 $(OWN_BUILD)/ptw_slice/vt_share.txt: own-force
 	$(call own_run,python3 scripts/check_vt_share.py $(OWN_SLICE_FINAL)/ptw_slice.def,$(own_result))
 
+# Each level runs only its own bench and keeps its logs apart, because the
+# two rules can run at once. XCHECK_SLICE_LIST and XCHECK_TOP_LIST replace
+# the file lists.
 $(OWN_BUILD)/ptw_slice/xcheck.txt: own-force
-	$(call own_run,sh tools/xcheck.sh || true,$(call own_xcheck,ptw_slice_xcheck_tb))
+	$(call own_run,XCHECK_LOGS=$(OWN_BUILD)/ptw_slice/xcheck \
+	  sh tools/xcheck.sh ptw_slice,$(call own_xcheck,ptw_slice_xcheck_tb))
 
 # =============================================================================
 # Top
@@ -105,4 +109,5 @@ $(OWN_BUILD)/korat_ptw/vt_share.txt: own-force
 	$(call own_run,python3 scripts/check_vt_share.py $(OWN_TOP_FINAL)/korat_ptw.def $(OWN_TOP_SLICE)/ptw_slice.def,$(own_result))
 
 $(OWN_BUILD)/korat_ptw/xcheck.txt: own-force
-	$(call own_run,sh tools/xcheck.sh || true,$(call own_xcheck,korat_ptw_xcheck_tb))
+	$(call own_run,XCHECK_LOGS=$(OWN_BUILD)/korat_ptw/xcheck \
+	  sh tools/xcheck.sh korat_ptw,$(call own_xcheck,korat_ptw_xcheck_tb))

@@ -29,6 +29,9 @@ OWN_MODELS = [
 
 WINDOW = 128
 SHIFT_TIMEOUT = 1800
+SHIFT_PERIOD = 10000
+CAPTURE_PULSES = 2
+SCAN_EN_SDC = "constraints/korat_ptw.func.sdc"
 
 
 class CheckError(Exception):
@@ -318,29 +321,36 @@ def port_connection(module, port, clocks):
         return f"    .{port}({port if port == 'scan_out' else ''})"
     if port in clocks:
         return f"    .{port}(clk)"
-    if port == "scan_en" or re.search(r"(rst_n|resetn)$", port):
+    if port == "scan_en":
+        return f"    .{port}(scan_en)"
+    if re.search(r"(rst_n|resetn)$", port):
         return f"    .{port}(1'b1)"
     if port == "scan_in":
         return f"    .{port}(scan_in)"
     return f"    .{port}('0)"
 
 
-def write_bench(path, module, chains, clocks):
+def write_bench(path, module, chains, clocks, clock_period, scan_en_rule, scan_en_spacing):
     lengths = [chain[1] for chain in chains]
     inverts = [chain[2] for chain in chains]
     count = len(chains)
     cycles = max(lengths) + WINDOW
     connections = ",\n".join(port_connection(module, port, clocks) for port in module.ports)
     with open(path, "w") as handle:
-        handle.write(f"""`timescale 1ns/1ps
+        handle.write(f"""`timescale 1ps/1ps
 module scan_shift_tb;
-  localparam int CHAINS = {count};
-  localparam int CYCLES = {cycles};
-  localparam int WINDOW = {WINDOW};
+  localparam int CHAINS          = {count};
+  localparam int CYCLES          = {cycles};
+  localparam int WINDOW          = {WINDOW};
   localparam int LENGTH [CHAINS] = '{{{", ".join(str(length) for length in lengths)}}};
   localparam bit INVERT [CHAINS] = '{{{", ".join(str(invert) for invert in inverts)}}};
+  localparam int SHIFT_PERIOD    = {SHIFT_PERIOD};
+  localparam int CAPTURE_PERIOD  = {clock_period};
+  localparam int SCAN_EN_RULE    = {scan_en_rule};
+  localparam int SCAN_EN_SPACING = {scan_en_spacing};
 
   logic clk = 1'b0;
+  logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
   logic [CHAINS-1:0] applied [CYCLES];
@@ -353,7 +363,39 @@ module scan_shift_tb;
 {connections}
   );
 
-  always #5 clk = ~clk;
+  // scan_en spacing
+  // The layout times scan_en with a multicycle, so every clk rising edge
+  // that follows a scan_en edge must come at least SCAN_EN_RULE later.
+  longint scan_en_edge = -1;
+  longint scan_en_closest = -1;
+  int scan_en_edges = 0;
+  int scan_en_errors = 0;
+
+  always @(posedge scan_en or negedge scan_en) begin
+    scan_en_edge = $time;
+    scan_en_edges++;
+  end
+
+  always @(posedge clk) begin
+    longint spacing;
+    if (scan_en_edge >= 0) begin
+      spacing = $time - scan_en_edge;
+      if (scan_en_closest < 0 || spacing < scan_en_closest) begin
+        scan_en_closest = spacing;
+      end
+      if (spacing < SCAN_EN_RULE) begin
+        scan_en_errors++;
+        $display("SCAN_EN VIOLATION clk rises at %0d ps, %0d ps after scan_en went %b", $time, spacing, scan_en);
+      end
+      scan_en_edge = -1;
+    end
+  end
+
+  task automatic clock_cycle(input int period);
+    clk = 1'b1;
+    #(period / 2) clk = 1'b0;
+    #(period - period / 2);
+  endtask
 
   initial begin
     for (int c = 0; c < CHAINS; c++) begin
@@ -362,8 +404,18 @@ module scan_shift_tb;
       checked[c] = 0;
       first[c] = -1;
     end
+
+    // Capture
+    #(SHIFT_PERIOD) scan_en = 1'b0;
+    #(SCAN_EN_SPACING);
+    repeat ({CAPTURE_PULSES}) clock_cycle(CAPTURE_PERIOD);
+    scan_en = 1'b1;
+    #(SCAN_EN_SPACING);
+
+    // Shift
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      @(negedge clk);
+      clk = 1'b1;
+      #(SHIFT_PERIOD / 2) clk = 1'b0;
       for (int c = 0; c < CHAINS; c++) begin
         if (cycle >= LENGTH[c] && cycle < LENGTH[c] + WINDOW) begin
           checked[c]++;
@@ -376,15 +428,35 @@ module scan_shift_tb;
         scan_in[c] = lfsr[c][0];
         applied[cycle][c] = lfsr[c][0];
       end
+      #(SHIFT_PERIOD - SHIFT_PERIOD / 2);
     end
+
     for (int c = 0; c < CHAINS; c++) begin
       $display("CHAIN %0d length %0d checked %0d errors %0d first %0d", c, LENGTH[c], checked[c], errors[c], first[c]);
     end
+    $display("SCAN_EN edges %0d errors %0d closest %0d", scan_en_edges, scan_en_errors, scan_en_closest);
     $display("SIMULATION DONE");
     $finish;
   end
 endmodule
 """)
+
+
+# -----------------------------------------------------------------------------
+# scan_en rule
+# -----------------------------------------------------------------------------
+# The tester must leave the multicycle of the layout constraints between a
+# scan_en edge and the next clk edge, so it is read from there.
+def scan_en_rule():
+    path = os.path.join(ROOT, SCAN_EN_SDC)
+    if not os.path.isfile(path):
+        raise CheckError(f"constraints {SCAN_EN_SDC} are missing")
+    text = open(path).read()
+    period = re.search(r"^\s*set\s+clock_period\s+(\d+)\s*$", text, re.M)
+    cycles = re.search(r"^\s*set_multicycle_path\s+(\d+)\s+-setup\s+-from\s+\[get_ports\s+scan_en\]", text, re.M)
+    if not period or not cycles:
+        raise CheckError(f"{SCAN_EN_SDC} gives no clock_period or no setup multicycle from scan_en")
+    return int(period.group(1)), int(cycles.group(1))
 
 
 # -----------------------------------------------------------------------------
@@ -455,7 +527,11 @@ def check(options):
     clocks = [port for port in top.ports if top.direction.get(port) == "input" and re.fullmatch(r"p?clk", port)]
     if not clocks:
         raise CheckError(f"{options.top} has no clock input")
-    write_bench(bench, top, chains, clocks)
+    clock_period, scan_en_cycles = scan_en_rule()
+    rule = clock_period * scan_en_cycles
+    spacing = options.scan_en_spacing
+    print(f"scan_en rule {scan_en_cycles} x {clock_period} ps = {rule} ps, applied spacing {spacing} ps")
+    write_bench(bench, top, chains, clocks, clock_period, rule, spacing)
 
     # Build and run
     build = os.path.join(work, "obj_dir")
@@ -481,11 +557,23 @@ def check(options):
     failed = [result for result in results if int(result[2]) != WINDOW or int(result[3]) != 0]
     for index, length, checked, errors, first in failed:
         print(f"chain {index:>2}  {errors} of {checked} bits wrong, first in cycle {first}")
+    monitor = re.search(r"^SCAN_EN edges (\d+) errors (\d+) closest (-?\d+)$", text, re.M)
+    if not monitor:
+        raise CheckError(f"no scan_en result (see {simulation_log})")
+    edges, violations, closest = (int(value) for value in monitor.groups())
     seconds = time.time() - start
     flops = sum(chain[1] for chain in chains)
+    problems = []
     if failed:
-        return f"FAIL  scan shift: {len(failed)} of {len(chains)} chains wrong ({seconds:.0f} s)"
-    return f"PASS  scan shift: {len(chains)} chains, {flops} flops, {WINDOW} bits each ({seconds:.0f} s)"
+        problems.append(f"{len(failed)} of {len(chains)} chains wrong")
+    if edges < 2 or closest < 0:
+        problems.append(f"the stimulus has {edges} scan_en edges before a clk edge, a capture needs 2")
+    if violations:
+        problems.append(f"{violations} clk edges within {rule} ps of a scan_en edge, closest {closest} ps")
+    if problems:
+        return f"FAIL  scan shift: {', '.join(problems)} ({seconds:.0f} s)"
+    return (f"PASS  scan shift: {len(chains)} chains, {flops} flops, {WINDOW} bits each, "
+            f"scan_en {closest} ps from clk, rule {rule} ps ({seconds:.0f} s)")
 
 
 def main():
@@ -496,6 +584,8 @@ def main():
     parser.add_argument("--work", help="build folder")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--scan-en-spacing", type=int, default=SHIFT_PERIOD,
+                        help="ps from each scan_en edge to the next clk edge in the stimulus")
     options = parser.parse_args()
     options.work = options.work or os.path.join(ROOT, "build/own_checks/scan_shift", options.top)
     try:
