@@ -42,9 +42,10 @@ type
 
   -- core side
   request_t : record
-    pending    : boolean;
-    access     : access_t;
-    fault_seen : boolean;
+    pending      : boolean;
+    access       : access_t;
+    fault_seen   : boolean;
+    in_shootdown : boolean;
   end;
 
   response_t : record
@@ -52,7 +53,6 @@ type
     fault : boolean;
     ppn   : version_t;
     w     : boolean;
-    epoch : boolean;
   end;
 
   -- miss-status table
@@ -63,7 +63,7 @@ type
     access     : access_t;
     requester  : array [core_t] of boolean;
     id         : array [core_t] of id_t;
-    epoch      : boolean;
+    current    : boolean;
     closed     : boolean;
     dispatched : boolean;
     late_merge : boolean;
@@ -121,7 +121,6 @@ var
   rsp_queue : array [core_t] of array [id_t] of response_t;
 
   entry : array [entry_t] of entry_rec_t;
-  epoch : boolean;
 
   link   : array [entry_t] of message_t;
   walker : array [entry_t] of boolean;
@@ -165,20 +164,20 @@ begin
   return entry[e].state != FREE
        & entry[e].access = access
        & !entry[e].requester[c]
-       & entry[e].epoch = epoch
+       & entry[e].current
        & !entry[e].closed;
 end;
 
 function drained() : boolean;
 begin
   for e : entry_t do
-    if entry[e].state != FREE & entry[e].epoch != epoch then
+    if entry[e].state != FREE & entry[e].dispatched then
       return false;
     endif;
   endfor;
   for c : core_t do
     for i : id_t do
-      if rsp_queue[c][i].valid & rsp_queue[c][i].epoch != epoch then
+      if rsp_queue[c][i].valid then
         return false;
       endif;
     endfor;
@@ -343,7 +342,6 @@ ruleset v : version_t; present : boolean; writable : boolean; upper_writable : b
     undefine memq[e];
     memq[e].state := MEMQ_IDLE;
   endfor;
-  epoch := false;
 
   undefine llb;
   llb.valid := false;
@@ -384,6 +382,11 @@ ruleset c : core_t; i : id_t do
       assert allowed_pde[rsp_queue[c][i].w]
            & allowed_pte[rsp_queue[c][i].ppn][rsp_queue[c][i].w]
         "translation removed by a completed shootdown";
+      if request[c][i].in_shootdown then
+        assert fresh_pde[rsp_queue[c][i].w]
+             & fresh_pte[rsp_queue[c][i].ppn][rsp_queue[c][i].w]
+          "translation older than a shootdown before the request";
+      endif;
     endif;
     undefine request[c][i];
     request[c][i].pending := false;
@@ -396,19 +399,18 @@ endruleset;
 -- Miss-status table
 -- ============================================================================
 
--- During a shootdown only entries of the previous epoch are dispatched, retries
--- included, and the sequencer waits for all of them. Waiting only for entries
--- already dispatched leaves undispatched ones alive into the next epoch, where
--- the one-bit epoch matches again, and a pending retry could never finish.
+-- Entries never dispatched wait while a shootdown runs. The retry of a
+-- dispatched walk still goes out, because the drain waits for it.
 
 -- The port register is left out, and a request merges or allocates as it is issued.
 ruleset c : core_t; i : id_t; access : access_t; e : entry_t do
   rule "MST merges request"
     !request[c][i].pending & pending_count() < IN_FLIGHT & mergeable(e, c, access)
   ==>
-    request[c][i].pending    := true;
-    request[c][i].access     := access;
-    request[c][i].fault_seen := faults(access);
+    request[c][i].pending      := true;
+    request[c][i].access       := access;
+    request[c][i].fault_seen   := faults(access);
+    request[c][i].in_shootdown := sequencer != SEQ_IDLE;
     entry[e].requester[c] := true;
     entry[e].id[c]        := i;
     if entry[e].dispatched then
@@ -420,9 +422,10 @@ ruleset c : core_t; i : id_t; access : access_t; e : entry_t do
     !request[c][i].pending & pending_count() < IN_FLIGHT & entry[e].state = FREE
     & forall f : entry_t do !mergeable(f, c, access) endforall
   ==>
-    request[c][i].pending    := true;
-    request[c][i].access     := access;
-    request[c][i].fault_seen := faults(access);
+    request[c][i].pending      := true;
+    request[c][i].access       := access;
+    request[c][i].fault_seen   := faults(access);
+    request[c][i].in_shootdown := sequencer != SEQ_IDLE;
     undefine entry[e];
     entry[e].state  := WAITING;
     entry[e].access := access;
@@ -431,7 +434,7 @@ ruleset c : core_t; i : id_t; access : access_t; e : entry_t do
     endfor;
     entry[e].requester[c] := true;
     entry[e].id[c]        := i;
-    entry[e].epoch        := epoch;
+    entry[e].current      := true;
     entry[e].closed       := false;
     entry[e].dispatched   := false;
     entry[e].late_merge   := false;
@@ -442,7 +445,7 @@ endruleset;
 ruleset e : entry_t do
   rule "MST dispatches entry"
     entry[e].state = WAITING & link[e].kind = NONE
-    & (sequencer = SEQ_IDLE | entry[e].epoch != epoch)
+    & (sequencer = SEQ_IDLE | entry[e].dispatched)
   ==>
     entry[e].state      := WALKING;
     entry[e].dispatched := true;
@@ -489,7 +492,6 @@ ruleset e : entry_t do
               q.ppn := data.ppn;
               q.w   := data.w;
             endif;
-            q.epoch := entry[e].epoch;
           endalias;
         endif;
       endfor;
@@ -803,7 +805,11 @@ rule "shootdown accepted"
 ==>
   software  := INVALIDATING;
   sequencer := SEQ_DRAIN;
-  epoch     := !epoch;
+  for e : entry_t do
+    if entry[e].state != FREE then
+      entry[e].current := false;
+    endif;
+  endfor;
   for w : boolean do
     fresh_pde[w] := false;
     for v : version_t do
@@ -828,6 +834,13 @@ rule "shootdown done"
   slice_ack := false;
   sequencer := SEQ_IDLE;
   software  := QUIET;
+  for c : core_t do
+    for i : id_t do
+      if request[c][i].pending then
+        request[c][i].in_shootdown := false;
+      endif;
+    endfor;
+  endfor;
   allowed_pde := fresh_pde;
   allowed_pte := fresh_pte;
   undefine fresh_pde;
@@ -858,3 +871,11 @@ cover "failed compare-and-update"
   exists e : entry_t do
     link[e].kind = ATOMIC_FILL & memq[e].state = MEMQ_ATOMIC & link[e].pte.ppn != memq[e].cmp.ppn
   endexists;
+
+cover "entry held by a shootdown"
+  sequencer != SEQ_IDLE
+  & exists e : entry_t do entry[e].state = WAITING & !entry[e].dispatched endexists;
+
+cover "retry during a drain"
+  sequencer = SEQ_DRAIN
+  & exists e : entry_t do entry[e].state = WALKING & entry[e].closed endexists;
