@@ -626,6 +626,48 @@ module korat_ptw_tb;
     end
   end
 
+  // pready only in an access phase
+  // pready clears synchronously, so the first pclk edge of a presetn can still
+  // show the pulse of a transfer that the reset cut. At power-up the reset
+  // synchronizer itself only clears on the first edge, which allows one more.
+  bit presetn_was_high = 1'b0;
+
+  always @(posedge pclk) begin
+    presetn_was_high <= presetn_was_high | presetn;
+    if (presetn) begin
+      if (apb_pready !== 1'b0 && (apb_pready !== 1'b1 || apb_psel !== 1'b1 || apb_penable !== 1'b1)) begin
+        fail($sformatf("apb_pready %b outside an access phase: apb_psel %b apb_penable %b", apb_pready, apb_psel,
+                       apb_penable));
+      end
+    end else if (presetn_low_edges >= (presetn_was_high ? 1 : 2) && apb_pready !== 1'b0) begin
+      fail($sformatf("apb_pready %b on pclk edge %0d of presetn", apb_pready, presetn_low_edges + 1));
+    end
+  end
+
+  // Wait states and the idle edges ahead of each setup phase
+  longint apb_edges_since_done = 1000;
+  longint apb_setup_gap = 0;
+  int     apb_waits = 0;
+  longint apb_last_gap = 0;
+
+  always @(posedge pclk) begin
+    if (apb_psel === 1'b1 && apb_penable === 1'b0) begin
+      apb_setup_gap <= apb_edges_since_done;
+      apb_waits <= 0;
+    end
+    if (apb_psel === 1'b1 && apb_penable === 1'b1) begin
+      if (apb_pready === 1'b1) begin
+        apb_last_gap <= apb_setup_gap;
+        if (apb_waits < 3) begin
+          fail($sformatf("APB transfer completed after %0d wait states", apb_waits));
+        end
+      end else begin
+        apb_waits <= apb_waits + 1;
+      end
+    end
+    apb_edges_since_done <= apb_psel && apb_penable && apb_pready === 1'b1 ? 1 : apb_edges_since_done + 1;
+  end
+
   // With at_once set, the setup phase starts at the current falling edge
   task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
                               output bit slverr, output bit aborted, input bit at_once = 1'b0);
@@ -701,6 +743,57 @@ module korat_ptw_tb;
     if ((data & mask) != (expected & mask)) begin
       fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
     end
+  endtask
+
+  // Transfers back to back, with psel held high from the first setup phase to
+  // the last access phase
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit          slverr;
+    int          waits;
+    longint      gap;
+  } apb_op_t;
+
+  task automatic apb_burst(ref apb_op_t ops [$], output bit aborted);
+    int waits;
+
+    aborted = 1'b0;
+    @(negedge pclk);
+    foreach (ops[i]) begin
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = ops[i].write;
+      apb_paddr = ops[i].address;
+      apb_pwdata = ops[i].wdata;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge pclk);
+        if (apb_pready === 1'b1) begin
+          break;
+        end
+        waits++;
+        if (waits > 2000) begin
+          fail($sformatf("APB transfer %0d of a burst never completed", i));
+          aborted = 1'b1;
+          break;
+        end
+      end
+      ops[i].rdata = apb_prdata;
+      ops[i].slverr = apb_pslverr;
+      @(negedge pclk);
+      ops[i].waits = waits;
+      ops[i].gap = apb_last_gap;
+      if (aborted) begin
+        break;
+      end
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
   endtask
 
   // ==========================================================================
@@ -2574,6 +2667,173 @@ module korat_ptw_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Back-to-back APB transfers
+  // --------------------------------------------------------------------------
+  localparam logic [11:0] COUNTERS [4] = '{REG_WALKS, REG_FAULTS, REG_LLB_HITS, REG_SHOOTDOWNS};
+
+  // Registers as software expects them
+  logic        expected_ctrl = 1'b1;
+  logic        expected_l2_error = 1'b0;
+  logic [31:0] expected_hits = '0;
+
+  function automatic apb_op_t random_apb_op(bit counters);
+    apb_op_t op;
+    op.write = rng.chance(40);
+    op.wdata = 32'(rng.next64());
+    case (rng.below(counters ? 6 : 5))
+      0:       op.address = REG_ID;
+      1, 2:    op.address = REG_CTRL;
+      3:       op.address = REG_STATUS;
+      4:       op.address = UNMAPPED[rng.below(4)];
+      default: op.address = COUNTERS[rng.below(4)];
+    endcase
+    return op;
+  endfunction
+
+  function automatic void check_apb_op(apb_op_t op, string where);
+    logic [31:0] data;
+    bit          mapped;
+
+    mapped = 1'b1;
+    case (op.address)
+      REG_ID:         data = ID_VALUE;
+      REG_CTRL:       data = {31'b0, expected_ctrl};
+      REG_STATUS:     data = {30'b0, expected_l2_error, 1'b0};
+      REG_WALKS:      data = 32'(walks_since_reset);
+      REG_FAULTS:     data = 32'(faults_since_reset);
+      REG_LLB_HITS:   data = expected_hits;
+      REG_SHOOTDOWNS: data = 32'(shootdowns_since_reset);
+      default: begin
+        data = '0;
+        mapped = 1'b0;
+      end
+    endcase
+    if (op.write && op.slverr != !mapped) begin
+      fail($sformatf("%s: write of %h gave pslverr %0d", where, op.address, op.slverr));
+    end
+    if (!op.write && (op.slverr != !mapped || op.rdata != data)) begin
+      fail($sformatf("%s: read of %h gave %h pslverr %0d, expected %h pslverr %0d", where, op.address, op.rdata,
+                     op.slverr, data, !mapped));
+    end
+
+    if (op.write && op.address == REG_CTRL) begin
+      expected_ctrl = op.wdata[0];
+    end
+    if (op.write && op.address == REG_STATUS && op.wdata[1]) begin
+      expected_l2_error = 1'b0;
+    end
+  endfunction
+
+  // A walk through a fill error sets L2_ERROR. Each call takes a region of
+  // its own, so that no cached level spares the L2 read.
+  task automatic raise_l2_error(int index);
+    longint faults;
+
+    faults = bus_faults;
+    l2_error_percent = 100;
+    request(rng.below(CORES), page_vpn(region_in(1, 64'h6900 + index), 0), 1);
+    wait_idle();
+    l2_error_percent = 0;
+    if (bus_faults == faults) begin
+      fail("a walk through a fill error did not end with a bus error");
+    end
+    repeat (4) @(posedge pclk);
+    expected_l2_error = 1'b1;
+    apb_read(REG_LLB_HITS, expected_hits);
+  endtask
+
+  task automatic test_apb_b2b();
+    localparam int BURSTS [3] = '{60, 40, 30};
+    apb_op_t ops [$];
+    longint  region;
+    real     nominal_ns;
+    bit      aborted;
+    int      raised;
+    int      transfers;
+    int      back_to_back;
+    longint  minimum_waits;
+
+    region = region_in(1, 64'h6800);
+    for (int p = 0; p < 16; p++) begin
+      void'(model.map(1, page_vpn(region, p), PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(model.map(1, page_vpn(region_in(1, 64'h6900 + i), 0), PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    end
+    board.fence_all();
+    set_ready(100);
+    set_issue(100);
+    for (int p = 0; p < 16; p++) begin
+      request(p % CORES, page_vpn(region, p), 1);
+    end
+    wait_idle();
+
+    // Walks idle, walks running, then clk slowed to the pclk period
+    nominal_ns = period_ns;
+    raised = 0;
+    transfers = 0;
+    back_to_back = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase == 1) begin
+        for (int i = 0; i < 400; i++) begin
+          request(rng.below(CORES), page_vpn(region, rng.below(16)), 1, rng.chance(30) ? STORE : 3'b000);
+        end
+      end
+      if (phase == 2) begin
+        wait_idle();
+        raise_l2_error(raised++);
+        @(negedge clk);
+        period_ns = PCLK_PERIOD;
+      end
+
+      for (int burst = 0; burst < BURSTS[phase]; burst++) begin
+        if (phase == 0 && burst % 20 == 0) begin
+          raise_l2_error(raised++);
+        end
+        ops = {};
+        repeat (rng.range(2, 8)) begin
+          ops.push_back(random_apb_op(phase != 1));
+        end
+        repeat (rng.below(4)) @(negedge pclk);
+        apb_burst(ops, aborted);
+        if (aborted) begin
+          return;
+        end
+
+        foreach (ops[i]) begin
+          string where;
+          where = $sformatf("clk %0.3f ns, burst %0d transfer %0d", period_ns, burst, i);
+          check_apb_op(ops[i], where);
+          if (i > 0 && ops[i].gap != 1) begin
+            fail($sformatf("%s: setup phase %0d edges after the previous transfer", where, ops[i].gap));
+          end
+
+          // Taken three edges after the previous transfer at the earliest,
+          // then completed four edges after it is taken
+          minimum_waits = 3 + (ops[i].gap < 3 ? 3 - ops[i].gap : 0);
+          if (ops[i].waits < minimum_waits || (3.0 * period_ns < PCLK_PERIOD && ops[i].waits != minimum_waits)) begin
+            fail($sformatf("%s: %0d wait states %0d edges after the previous transfer, expected %0d", where,
+                           ops[i].waits, ops[i].gap, minimum_waits));
+          end
+          transfers++;
+          back_to_back += i > 0;
+        end
+      end
+
+      if (phase == 1) begin
+        wait_idle();
+        repeat (4) @(posedge pclk);
+        apb_read(REG_LLB_HITS, expected_hits);
+      end
+    end
+
+    @(negedge clk);
+    period_ns = nominal_ns;
+    apb_write(REG_CTRL, 32'h1);
+    $display("APB bursts: %0d transfers, %0d back to back", transfers, back_to_back);
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -2626,9 +2886,13 @@ module korat_ptw_tb;
       "update":      test_update();
       "shootdown":   test_shootdown();
       "corner":      test_corner(count);
-      "registers":   test_registers();
+      "registers": begin
+        test_registers();
+        test_apb_b2b();
+      end
       "reset_clk":   test_reset_clk();
       "reset_apb":   test_reset_apb();
+      "apb_b2b":     test_apb_b2b();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
