@@ -23,10 +23,10 @@ ci: lint bench $(FLOW_CI_TARGETS) early
 lint:
 	verilator --lint-only -Wall lint/waivers.vlt $(ALL_RTL) tb/models/*.sv --top-module korat_ptw
 
-# Mutants run once both benches pass; misses stand in signoff/pending
+# Coverage runs from RTL freeze on, mutants once both benches pass
 bench:
-	$(SIGNOFF) run signoff/ptw_slice.toml --only lock,design,bench,mutants -j $(THREADS)
-	$(SIGNOFF) run signoff/korat_ptw.toml --only lock,design,bench,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/ptw_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/korat_ptw.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 early: place-slice views-slice place-top
 	$(SIGNOFF) run signoff/ptw_slice.toml --early $(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_5_place_dp.def
@@ -37,10 +37,21 @@ early: place-slice views-slice place-top
 # Sign-off of every level
 # ============================================================================
 # Both levels from RTL to GDS, the sign-off command at each level, slice
-# first because the top's levels check reads its run, then the own checks.
-.PHONY: signoff
+# first because the top's levels check reads its run, then the own checks
+# and the layout pictures. The flow keeps THREADS, since its results repeat
+# only at a fixed count, while the sign-off runs may take more.
+SIGNOFF_JOBS ?= $(THREADS)
+PICTURES      = $(PROJECT_ROOT)/build/pictures
+
+.PHONY: signoff pictures
 signoff:
 	$(MAKE) final-top abstract-slice views-slice
-	$(SIGNOFF) run signoff/ptw_slice.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/korat_ptw.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/ptw_slice.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/korat_ptw.toml --record -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks-slice own-checks-top
+	$(MAKE) pictures
+
+pictures:
+	mkdir -p $(PICTURES)
+	python3 scripts/layout_picture.py top $(PICTURES)/layout_top.png
+	python3 scripts/layout_picture.py slice $(PICTURES)/layout_slice.png
