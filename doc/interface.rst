@@ -57,7 +57,7 @@ l2_fill_valid        in   1      fill valid, always accepted
 l2_fill_id           in   4      ID of the request filled
 l2_fill_data         in   256    sector PA[51:5], word w in bits [64w +: 64]
 l2_fill_error        in   1      bus error on this fill
-l2_fill_poison       in   1      poisoned data, unused in A0
+l2_fill_poison       in   1      poisoned data, ignored in A0, used in A1
 inv_req_valid        in   1      shootdown valid
 inv_req_ready        out  1      shootdown ready
 inv_req_kind         in   2      shootdown kind
@@ -169,7 +169,7 @@ Bit    Name   Use
 5      A      accessed, set by the block on a leaf
 6      D      dirty, set by the block on a leaf for a write
 7      PS     leaf at level 3 or 2, ignored at levels 4 and 1
-9      SH     shared, stored in the PDE cache tag, unused in A0
+9      SH     shared, stored in the PDE cache tag, used in A1
 51:12  ADDR   PPN of the next table or of the page
 63     XD     execute disable
 =====  =====  ===========================================================
@@ -209,6 +209,9 @@ Value  size        fault
 3      unused      unused
 =====  ==========  ===============================================
 
+In A1 fault 2 also ends a walk that uses a poisoned fill, as section
+Metal-only respin (A1) states.
+
 Shootdown kinds
 ---------------
 
@@ -223,6 +226,9 @@ Kind   Name              Entries invalidated
 2      by ASID and VA    entries of ``inv_req_asid`` that cover ``inv_req_vpn``
 3      by VA             entries of any ASID that cover ``inv_req_vpn``
 =====  ================  =================================================
+
+In A1 a shared PDE-cache entry counts as an entry of every ASID for kinds 1 and
+2 (section Metal-only respin (A1)).
 
 =========
 Operation
@@ -244,6 +250,8 @@ A response with a fault carries 0 in ``core_rsp_ppn``, ``core_rsp_size`` and
 A walk ends with a page fault at the first entry that is not present, or at a
 leaf that fails the permission check. It ends with a bus error at the first
 fill that the walk uses with ``l2_fill_error`` set, which also sets STATUS bit 1.
+In A1 a fill with ``l2_fill_poison`` set ends the walk in the same way and
+sets STATUS bit 0 (section Metal-only respin (A1)).
 The outcome of an access is that of a walk of the tables as they stand in the
 L2, except that upper levels and leaf sectors can come from the caches until
 the next shootdown that covers them. A request that merges into a running walk
@@ -305,10 +313,12 @@ that cycle.
 A request merges only into a current entry. An entry is current from its
 allocation until the next shootdown is accepted. The bit is kept per entry
 because a single epoch bit would alias across two shootdowns, making an entry
-allocated before both look current again. The order rule below does not depend
-on this check, because the drain also waits for every request merged into an
-older walk. The check bounds the time a shootdown waits, since requests that
-arrive after it never join the walks it waits for.
+allocated before both look current again. The order rule below depends on
+this check. A request accepted after the shootdown that merged into a walk
+dispatched before it could receive tables older than the shootdown, as the
+protocol model shows when the check is removed. The check also bounds the
+time a shootdown waits, since requests that arrive after it never join the
+walks it waits for.
 
 The order rule holds per level. Every translation that a core accepts uses, at
 each level, an entry that the L2 held at some time after the last completed
@@ -411,13 +421,62 @@ wrap at 2^32 and lag their events by a few clk cycles. L2_ERROR is set by a
 bus error and cleared by writing 1 to bit 1. An error in the same cycle as the
 clear leaves the bit set.
 
-An access is carried into the clk domain by a handshake, so ``apb_pready``
-stays low for a number of wait states that is not fixed. A read returns the
-register as it stood in one clk cycle during the access.
-
 While CTRL bit 0 is 0 every level-2 and level-1 read goes to the L2 and no
 sector is filled. A walk whose read meets the write of CTRL can use either
 setting.
+
+APB slave
+---------
+
+The APB slave passes each transfer to the registers in the clk domain by a
+four-phase handshake. It takes a transfer on the first rising ``pclk`` edge at
+which ``apb_psel`` is high and the handshake is idle, and registers
+``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata[1:0]`` on that edge. The request
+crosses into the clk domain through a two-flop synchronizer, the register side
+performs the access and raises an acknowledge, and the acknowledge returns
+through a second two-flop synchronizer. ``apb_pready`` is then high for one
+``pclk`` cycle, in which ``apb_prdata`` and ``apb_pslverr`` are valid. A read
+returns the register as it stood in one clk cycle during the access.
+
+``apb_penable`` is not read, so the slave relies on the master to keep to the
+following rules of the APB protocol:
+
+* ``apb_psel`` rises only at the start of a setup phase, and stays high with
+  ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata`` stable until the cycle in
+  which ``apb_pready`` is high.
+* The setup phase lasts one ``pclk`` cycle. A setup phase of five cycles or
+  more can receive ``apb_pready``.
+* ``apb_psel`` falls before ``apb_pready`` only when ``presetn`` is asserted.
+
+The slave has no protocol check of its own, and a transfer that breaks these
+rules has an undefined result. In return the slave guarantees the following:
+
+* ``apb_pready`` is high only in an access phase, with ``apb_psel`` and
+  ``apb_penable`` both high, and for one cycle in each transfer.
+* Every transfer has at least three wait states.
+
+The register side answers within three clk cycles of the request. While three
+clk periods are shorter than one ``pclk`` period (3.5 ns against 10 ns at the
+nominal clocks), the answer is complete before the next ``pclk`` edge. That
+edge and the one after it pass the acknowledge through the synchronizer, the
+third raises ``apb_pready`` and the master samples it on the fourth. The
+release of the handshake takes the same path, and the next transfer can be
+taken from the third edge after the one on which the previous transfer
+completed. The wait states therefore depend only on the idle cycles between
+the previous transfer and the setup phase, as the following table gives.
+
+===================================  =============  ===========
+Setup phase                          Taken on edge  Wait states
+===================================  =============  ===========
+In the cycle after the last access   setup + 2      5
+After one idle cycle                 setup + 1      4
+After two or more idle cycles        setup          3
+===================================  =============  ===========
+
+A slower clk adds the ``pclk`` cycles that the three clk cycles span in each
+direction, as in the shift mode where both clocks run at 10 ns, and the table
+then gives minimums. While a reset is asserted the rules of section Resets
+apply.
 
 ========================
 Ordering and collisions
@@ -578,7 +637,8 @@ Slice caches
 Two walkers that fill one PDE set at once fill it one after the other in the
 fill slot, so every way keeps its own tag and pointer. A fill whose tag is
 already present is dropped. A lookup in the same cycle as a fill of its set
-sees the set before or after the fill, order free.
+sees the set before or after the fill, order free. In A1 a shared entry is
+present for a fill of any ASID (section Shared PDE entries).
 
 ======
 Resets
@@ -637,3 +697,375 @@ sides of the handshake are running again.
 In the slice, ``rst_n`` clears the walkers and the ULC and starts the 128-cycle
 sweep that writes every PDE tag row invalid, with ``req_ready`` low until it
 ends.
+
+======================
+Metal-only respin (A1)
+======================
+
+A1 is A0 with the two changes described here, and everything that this section
+does not state is as in A0. Change 1 lets a shared PDE-cache entry match a
+lookup of any ASID. Change 2 ends a walk that uses a poisoned fill with fault
+2 and records the event in STATUS. Either change can be present without the
+other. The implementation is given in the Korat-PTW block specification,
+section Metal-only respin (A1).
+
+Differences at the ports
+------------------------
+
+A1 adds, removes and moves no port of ``korat_ptw`` or ``ptw_slice``, and the
+widths and pin order are those of A0. ``l2_fill_poison`` is a port of A0 that
+must be connected there but is not read. The ports and registers differ as
+listed below.
+
+============================  ===========================  ===============================
+Port or register              A0                           A1
+============================  ===========================  ===============================
+``l2_fill_poison``            ignored                      ends the walk that uses it
+``core_rsp_fault`` value 2    bus error                    bus error or poisoned fill
+STATUS bit 0                  reads 0, writes ignored      POISON, write 1 to clear
+STATUS bit 1                  L2_ERROR                     L2_ERROR, not set by poison
+ID                            0x4B505701                   0x4B505701
+PDE hit for a level-1 read    entry of the request's ASID  also a shared entry of any ASID
+============================  ===========================  ===============================
+
+The ID register is the same in both, so software cannot tell A1 from A0 by a
+register.
+
+Shared PDE entries
+------------------
+
+A PDE-cache entry holds the ASID of the walk that filled it and the SH bit
+(bit 9) of the level-2 entry that it caches. In A1 an entry with SH set
+matches a lookup of any ASID, while an entry with SH clear matches its own
+ASID only, as in A0. The ULC keeps the exact ASID compare of A0, so a walk
+that misses the PDE cache reads levels 4 and 3 of the tables of its ASID or
+uses ULC entries of that ASID.
+
+A hit on a shared entry is used like any PDE hit. The level-1 read takes the
+entry's table pointer and the permissions accumulated down to the PDE in the
+tables of the ASID that filled it, with ``pte_req_cached`` set. An ASID whose
+own tables do not map the region is translated through the shared entry as
+well. A page fault of such a walk is retried once from the root of the
+request's tables with ``req_nocache`` set (section Retries).
+
+A fill compares its tag in the same way, with the ASID of the walk that fills.
+Where a lookup or a fill matches two ways, the lowest-numbered way is used, and
+a nocache fill rewrites that way only. How A0 makes these selections is given
+in the Korat-PTW block specification, section Metal-only respin (A1).
+
+SH makes a region global on the cluster. A 2 MB region R is shared while any
+address space that runs on the cluster maps it with SH set in its level-2
+entry. While R is shared, every address space on the cluster can be
+translated through the shared entry, whether its own tables map R or not, so
+software must keep to the following rules:
+
+* Every address space that maps R maps it through the same level-1 table T,
+  with the same W, U and XD at levels 4, 3 and 2. Its own level-2 entry of R
+  may have SH set or clear.
+* No address space maps R through another table or with other permissions,
+  and none unmaps R. Before either change, software clears SH in the level-2
+  entry of R in every address space and issues a shootdown that removes the
+  shared entry (section Shootdowns against shared entries). The change is
+  made after ``inv_done``.
+* A change of T, or of W, U or XD above it, is made in every address space
+  that maps R and is then covered by a shootdown, as in A0. Until
+  ``inv_done`` a walk of R may use the old or the new entries.
+
+The outcomes in a set of the PDE cache under these rules are as follows, for
+an entry of ASID 7 with SH clear and a shared entry filled under ASID 5, both
+of region R and both pointing to T.
+
++------------------------------------------+---------------------------------------------------+
+| Case                                     | Outcome                                           |
++==========================================+===================================================+
+| Lookup of ASID 7 that matches its own    | The lowest-numbered way is used (ways 0 to 3),    |
+| entry and the shared entry               | and the pseudo-LRU is updated for it. Both        |
+|                                          | entries hold T and the same permissions, so the   |
+|                                          | level-1 read is the same whichever way is lower.  |
++------------------------------------------+---------------------------------------------------+
+| Lookup of ASID 5, or of an ASID with no  | hit on the shared entry                           |
+| entry of R held                          |                                                   |
++------------------------------------------+---------------------------------------------------+
+| Ordinary fill of ASID 7 while the shared | dropped, the shared entry stays                   |
+| entry is held                            |                                                   |
++------------------------------------------+---------------------------------------------------+
+| Fill of a shared PDE under ASID 5 while  | no match, the fill takes a free way or the        |
+| only the entry of ASID 7 is held         | pseudo-LRU victim, and both entries are then held |
+|                                          | (first case)                                      |
++------------------------------------------+---------------------------------------------------+
+| Fill of a shared PDE under ASID 5 while  | dropped, the entry held keeps its SH bit          |
+| an entry of ASID 5 or a shared entry of  |                                                   |
+| R is held                                |                                                   |
++------------------------------------------+---------------------------------------------------+
+| Nocache fill of ASID 7 while one or more | The lowest matching way is rewritten with ASID 7  |
+| ways match                               | and the SH bit, pointer and permissions that the  |
+|                                          | walk read. Other matching ways stay, so two ways  |
+|                                          | can hold ASID 7 with one tag, and the lower one   |
+|                                          | is used.                                          |
++------------------------------------------+---------------------------------------------------+
+| Second shared entry of R                 | Arises only from a nocache fill with SH set that  |
+|                                          | rewrites a lower way than the shared entry, such  |
+|                                          | as the entry of ASID 7 in way 0 while way 1 holds |
+|                                          | the shared entry. Both then match every ASID, and |
+|                                          | the lower one is used. An ordinary fill never     |
+|                                          | adds one, because it matches the first.           |
++------------------------------------------+---------------------------------------------------+
+
+Mixed private and shared mappings of one region are outside these rules, and
+their results depend on the order of the walks and on the ways that the
+entries take. The outcomes below follow from the A0 structure and are given
+so that a test can check it. They are not part of the contract. ASID 5 maps R
+with SH set through T, and ASID 7 maps R privately through another table T'.
+
++------------------------------------------+---------------------------------------------------+
+| Case                                     | Outcome                                           |
++==========================================+===================================================+
+| Lookup of ASID 7 while only the shared   | Hit on the shared entry. The level-1 read goes    |
+| entry is held                            | through T with the permissions of the tables of   |
+|                                          | ASID 5, so ASID 7 receives the translation of     |
+|                                          | ASID 5. Only a page fault of that walk leads to   |
+|                                          | the nocache retry, which reads T' and rewrites    |
+|                                          | the shared way with ASID 7, SH clear and T'.      |
++------------------------------------------+---------------------------------------------------+
+| Lookup of ASID 7 while its own entry of  | the lower of the two ways decides, T' or T        |
+| T' and the shared entry are held         |                                                   |
++------------------------------------------+---------------------------------------------------+
+| ASID 7 unmaps R at level 2 or above      | lookups of ASID 7 still hit the shared entry and  |
+|                                          | translate through T                               |
++------------------------------------------+---------------------------------------------------+
+| Shootdown of kind 2 for ASID 7 with the  | Removes the shared entry, and the walks after     |
+| VA in R, after ASID 7 maps or unmaps R   | ``inv_done`` decide. Until a walk of ASID 5 fills |
+|                                          | the shared entry again, ASID 7 walks its own      |
+|                                          | tables. From then on ASID 7 uses T as before,     |
+|                                          | unless its own entry of T' lies in a lower way    |
+|                                          | (second case).                                    |
++------------------------------------------+---------------------------------------------------+
+
+Shootdowns against shared entries
+---------------------------------
+
+For shootdowns, a shared entry counts as an entry of every ASID. Kind 1
+therefore removes it whatever ASID it names, and kind 2 removes it whenever
+``inv_req_vpn`` lies in its region. The slices remove more than that (section
+Operation, Slice). Kinds 0 and 1 write all PDE rows invalid in all four
+slices, and kinds 2 and 3 write row VPN[17:11] invalid in all four slices,
+whatever ASID the command names or the entries hold. The outcomes for the
+shared entry of region R, filled under ASID 5, are listed below for commands
+that name ASID 9.
+
++------------------------------------------+---------------------------------------------------+
+| Shootdown                                | Outcome after ``inv_done``                        |
++==========================================+===================================================+
+| Kind 0                                   | removed, with every other PDE-cache and ULC entry |
++------------------------------------------+---------------------------------------------------+
+| Kind 1, ASID 9                           | removed, with every other PDE-cache entry. ULC    |
+|                                          | entries of ASID 9 are removed, those of ASID 5    |
+|                                          | stay.                                             |
++------------------------------------------+---------------------------------------------------+
+| Kind 2, ASID 9, VA in R                  | removed, with the other ways of its set in every  |
+|                                          | slice. ULC entries of ASID 9 that cover the VA    |
+|                                          | are removed, those of ASID 5 stay.                |
++------------------------------------------+---------------------------------------------------+
+| Kind 2, ASID 9, VA outside R with the    | removed (more than required)                      |
+| same VPN[17:11]                          |                                                   |
++------------------------------------------+---------------------------------------------------+
+| Kind 3, VA in R or with the same         | removed, with ULC entries of every ASID that      |
+| VPN[17:11]                               | cover the VA                                      |
++------------------------------------------+---------------------------------------------------+
+| Kind 2 or 3 with a different VPN[17:11]  | stays                                             |
++------------------------------------------+---------------------------------------------------+
+
+After a shootdown that removed it, the first lookup of R by any ASID misses
+the PDE cache, so its walk reads the level-2 entry again, from the deepest ULC
+entry of its ASID or from the root.
+
+Poisoned fills
+--------------
+
+``l2_fill_poison`` is sampled with ``l2_fill_valid``, like ``l2_fill_error``,
+and a fill with it set is poisoned. A poisoned fill that a walk uses ends that
+walk with fault 2, whatever the level of the read, with the effects below.
+
+* Every requester of the MST entry receives fault 2 with its own ID, and 0 in
+  ``core_rsp_ppn``, ``core_rsp_size`` and ``core_rsp_perm``.
+* The walk is not retried, also when a request merged into it after dispatch
+  or when the read came from a cached level.
+* The line is not written into the LLB, and no ULC or PDE-cache entry is
+  filled from it.
+* No compare-and-update is issued on the poisoned word.
+* POISON is set. L2_ERROR is set only when ``l2_fill_error`` is set as well.
+* WALKS and FAULTS count the responses as in A0.
+
+A fill is used only when its ID is outstanding, which means that the memory
+queue entry of that ID is waiting for its fill. A poisoned fill whose ID is
+not outstanding is dropped. It ends no walk, is not written into the LLB and
+sets neither POISON nor L2_ERROR. This holds for a fill of a read issued
+before a ``rst_n`` reset, for a second fill of one read, and for a fill of a
+read that the memory queue has discarded and not yet sent again.
+
+A poisoned fill that the memory queue discards because its check stage is
+busy (section L2 link) ends no walk, is not written into the LLB and does not
+set POISON. The read is sent again, and the fill of the repeated read decides
+the walk. If the discarded fill has ``l2_fill_error`` set as well, L2_ERROR is
+set, as in A0.
+
+The PS bit lies in the poisoned word, so the block does not decode it, and a
+leaf and a non-leaf entry end the same way. The outcome at each read of a walk
+is as follows.
+
++------------------------------------------+---------------------------------------------------+
+| Poisoned read                            | Outcome                                           |
++==========================================+===================================================+
+| Level 4, 3 or 2                          | Fault 2. The walker receives the result with      |
+|                                          | ``pte_rsp_done`` set and reads no further level.  |
+|                                          | A large-page leaf at level 3 or 2 ends the same   |
+|                                          | way.                                              |
++------------------------------------------+---------------------------------------------------+
+| Level 1, from a walker or after a PDE    | fault 2, not retried even with ``pte_req_cached`` |
+| hit                                      | set                                               |
++------------------------------------------+---------------------------------------------------+
+| Plain read of a leaf whose A, or D for a | fault 2, no compare-and-update is issued and the  |
+| write, is clear                          | L2 is not written                                 |
++------------------------------------------+---------------------------------------------------+
+| Compare-and-update                       | Fault 2 without a reread. The L2 may have set A   |
+|                                          | (and D) or not. The sector was invalidated in the |
+|                                          | LLB when the update was issued.                   |
++------------------------------------------+---------------------------------------------------+
+| Reread after a compare-and-update that   | fault 2                                           |
+| found a changed word                     |                                                   |
++------------------------------------------+---------------------------------------------------+
+| Reread of an LLB entry that was not      | fault 2                                           |
+| present or failed the check              |                                                   |
++------------------------------------------+---------------------------------------------------+
+| Fill with ``l2_fill_error`` and          | Fault 2. POISON and L2_ERROR are both set,        |
+| ``l2_fill_poison`` set                   | L2_ERROR two cycles after POISON (section POISON  |
+|                                          | status bit).                                      |
++------------------------------------------+---------------------------------------------------+
+
+A poisoned completion reaches the MST like any other, and the rules of section
+Merges in the miss-status table decide which requests receive it.
+
++------------------------------------------+---------------------------------------------------+
+| Case                                     | Outcome                                           |
++==========================================+===================================================+
+| Entry that merged requests of several    | each core receives fault 2 with its ID, and the   |
+| cores                                    | entry is freed when the last response has been    |
+|                                          | written                                           |
++------------------------------------------+---------------------------------------------------+
+| Request merged after the entry was       | fault 2, no retry                                 |
+| dispatched                               |                                                   |
++------------------------------------------+---------------------------------------------------+
+| Request meeting the poisoned completion  | merges and receives fault 2, or allocates a new   |
+|                                          | entry whose walk reads the L2 again, order free   |
++------------------------------------------+---------------------------------------------------+
+| Same page with another ASID or access    | separate walk, decided by the fills it reads      |
+| type                                     |                                                   |
++------------------------------------------+---------------------------------------------------+
+
+The LLB holds only lines of fills that had neither ``l2_fill_error`` nor
+``l2_fill_poison`` set. A fill reaches other reads only through its write into
+the LLB at the end of cycle F+1, where F is the cycle in which the fill is on
+``l2_fill_valid``. The LLB forwards no fill to a lookup, and it shares no
+outstanding fill between reads, because every lookup that misses sends a read
+of its own. The cases are as follows.
+
++------------------------------------------+---------------------------------------------------+
+| Case                                     | Outcome                                           |
++==========================================+===================================================+
+| Poisoned fill of a level-2 or level-1    | tag, data and valid bit of the index unchanged,   |
+| read that allocated a sector             | and a sector that the index held before stays     |
+|                                          | valid                                             |
++------------------------------------------+---------------------------------------------------+
+| Lookup of the same sector taken from its | Sees the LLB as it stood before the fill. It      |
+| request slot in cycle F, F+1 or F+2      | misses and sends an L2 read of its own, or is     |
+|                                          | served from a copy of the sector that an earlier  |
+|                                          | clean fill wrote and that is still valid. A       |
+|                                          | lookup in F+1 that needs the tag SRAM waits at    |
+|                                          | least one cycle, because every fill holds the tag |
+|                                          | port in F+1.                                      |
++------------------------------------------+---------------------------------------------------+
+| Clean fill of the same sector, for       | Written at the end of F+1. A lookup from F+2 on,  |
+| comparison (A0)                          | and one in F+1 that needs the tag SRAM, is served |
+|                                          | from the LLB. One in F, or one in F+1 that needs  |
+|                                          | no tag read, sees the LLB as it stood before the  |
+|                                          | fill.                                             |
++------------------------------------------+---------------------------------------------------+
+| Later lookup of the same sector          | misses and reads the L2 again, unless a fill of   |
+|                                          | that sector without poison or error has been      |
+|                                          | written since                                     |
++------------------------------------------+---------------------------------------------------+
+| Read of the same sector from another     | Misses and sends a separate L2 read, whose fill   |
+| slice while the poisoned fill is         | decides its walk. A clean fill is written and     |
+| outstanding                              | serves later lookups. A poisoned one ends that    |
+|                                          | walk with fault 2 as well.                        |
++------------------------------------------+---------------------------------------------------+
+| Poisoned fill discarded by the busy      | Not written. The repeated read writes nothing     |
+| check stage                              | into the LLB, whatever its fill holds, because    |
+|                                          | the memory queue clears the fill flag of its      |
+|                                          | entry when it discards a fill.                    |
++------------------------------------------+---------------------------------------------------+
+| Clean fill discarded by the busy check   | Written at the end of F+1 if its read allocated a |
+| stage, as in A0                          | sector. The repeated read writes nothing.         |
++------------------------------------------+---------------------------------------------------+
+
+POISON status bit
+-----------------
+
+In A1 STATUS has the fields below. Its address, access and reset value are
+those of A0.
+
+=====  ========  ======  ====================================================
+Bit    Name      Reset   Function
+=====  ========  ======  ====================================================
+0      POISON    0       a walk used a poisoned fill, write 1 to clear
+1      L2_ERROR  0       a fill had ``l2_fill_error`` set, write 1 to clear
+31:2   none      0       read 0, writes ignored
+=====  ========  ======  ====================================================
+
+POISON is a flop in the clk domain. It is 0 from the first clk edge at which
+``rst_n`` is low, and ``presetn`` does not affect it. Let F be the clk
+cycle in which a poisoned fill that a walk uses is on ``l2_fill_valid``.
+POISON is set at the end of cycle F+1 and reads 1 from cycle F+2, which is
+before the fault response of that walk appears on ``core_rsp_valid``.
+
+An APB access is performed in one clk cycle A, which lies between the ``pclk``
+edge at which ``apb_psel`` is first seen high and the ``pclk`` edge at which
+``apb_pready`` rises. A read returns STATUS as it stood in cycle A. The word
+crosses to ``pclk`` held in the response register of the handshake, so it
+needs no synchronizer and POISON and L2_ERROR come from the same cycle. When
+the fill also has ``l2_fill_error`` set, L2_ERROR is set through two further
+register stages at the end of cycle F+3, so a read with A equal to F+2 or F+3
+returns POISON set and L2_ERROR clear. A write with ``apb_pwdata[0]`` set
+clears POISON at the end of cycle A. The outcomes are as follows.
+
++------------------------------------------+---------------------------------------------------+
+| Case                                     | Outcome                                           |
++==========================================+===================================================+
+| Read with A at or after F+2              | bit 0 reads 1, unless a clear performed after F+1 |
+|                                          | and before A, or an assertion of ``rst_n`` after  |
+|                                          | F+1, has cleared it                               |
++------------------------------------------+---------------------------------------------------+
+| Read with A at or before F+1, POISON     | bit 0 reads 0                                     |
+| clear until then                         |                                                   |
++------------------------------------------+---------------------------------------------------+
+| Read whose ``apb_psel`` rises after the  | bit 0 reads 1, unless a clear was performed or    |
+| core has accepted the fault response     | ``rst_n`` was asserted since                      |
++------------------------------------------+---------------------------------------------------+
+| Read that overlaps the poisoned fill     | bit 0 reads 0 or 1, order free                    |
++------------------------------------------+---------------------------------------------------+
+| Clear with A equal to F+1                | the set wins and POISON stays 1, as for L2_ERROR  |
++------------------------------------------+---------------------------------------------------+
+| Clear with A after F+1                   | POISON is 0 from cycle A+1                        |
++------------------------------------------+---------------------------------------------------+
+| Clear with A before F+1                  | POISON is 1 from cycle F+2                        |
++------------------------------------------+---------------------------------------------------+
+| Clear whose ``apb_pready`` rises before  | POISON is 1 after the fill                        |
+| cycle F                                  |                                                   |
++------------------------------------------+---------------------------------------------------+
+| Clear whose ``apb_psel`` rises after     | POISON is 0 after the write, until a later        |
+| cycle F+2                                | poisoned fill                                     |
++------------------------------------------+---------------------------------------------------+
+| Write with only ``apb_pwdata[1]`` set    | POISON unchanged                                  |
++------------------------------------------+---------------------------------------------------+
+| Write with ``apb_pwdata[1:0]`` = 3       | POISON and L2_ERROR cleared                       |
++------------------------------------------+---------------------------------------------------+

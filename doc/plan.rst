@@ -304,30 +304,53 @@ level.
 The four slices are stacked north to south, east of a column that holds the
 top's own logic and SRAMs. The outline height is four slice heights, three
 channels and the core margins, and its width is the column width plus the slice
-width. The slice height is chosen first so that the outline comes out near
-1.3:1, and the slice width then follows from the slice's core area. The column
-width follows from the top's own core area less the channels and margins
-beside the slices.
+width. Three figures fix the outline together: 56% at both levels, a top of
+1.3:1, and the die-area goals of 9,450 um2 for the slice and 59,500 um2 for the
+top. They leave about 1% of room, so the sizes are derived on the grids that
+the layout keeps rather than by trial. Macro edges lie on multiples of 2.16 um
+(eight rows), which puts every M4 pin on a track and on a row boundary, and
+widths are whole sites of 0.054 um. Every die is inset by 1.08 um to its core.
+
+The derivation runs as follows.
+
+1. The slice's routed layout holds 4,939 um2 of cells, taps and SRAMs
+   (2,727 um2 of cells with spares, tree and repair buffers, 45 um2 of taps,
+   2,167 um2 of SRAMs), so its core needs 8,820 um2 at 56%.
+2. The top's own content is 11,373 um2 (7,819 um2 of cells, 81 um2 of taps,
+   3,473 um2 of LLB SRAMs), so the core outside the slices needs 20,310 um2.
+3. Four slice dies of about 9,360 um2 and the column make a top core of about
+   57,750 um2. A die 1.3 times as wide as it is tall then needs a core about
+   210.6 um tall.
+4. Channels of 2.16 um carry supply and clock only. With three of them, a
+   slice die 49.68 um tall stacks to 205.2 um and leaves 5.4 um for the
+   margins. The next heights on the grid would leave 14 um of empty margin
+   (47.52 um) or stack to 213.84 um with no margin (51.84 um), which is
+   taller than 1.3:1 allows at 56%.
+5. The slice core is then 47.52 um tall (176 rows) and 186.246 um wide
+   (3,449 sites), 8,850 um2 at 55.8%.
+6. The top core is 210.6 um tall (780 rows), with a margin of 1.08 um below
+   the slices and 4.32 um above them, and 274.428 um wide (5,082 sites). The
+   column is the core width less the slice die width.
+
+The resulting sizes are given in the following table.
 
 =====================  ==========================  ============================================
 Region                 Size (um)                   Derivation
 =====================  ==========================  ============================================
-Slice die              181.224 x 51.84             core 179.064 x 49.68 (184 rows of 0.27 um),
-                                                   4,981 um2 of cells, taps and SRAMs at 56%
-Channel                2.16                        three channels, power and clock only
-Top column width       86.886                      11,384 um2 of the top's own cells, taps and
-                                                   SRAMs at 56%, less the channels and margins
-Top die                270.27 x 218.16             four slices, three channels, 1.08 um margins
+Slice core             186.246 x 47.52             4,939 um2 of cells, taps and SRAMs at 55.8%
+Slice die              188.406 x 49.68             9,360 um2, goal 9,450 um2
+Channel                2.16                        three channels, supply and clock only
+Top margins            1.08 south, 4.32 north      rest of the 210.6 um core height
+Top column width       86.022                      core width less the slice die width
+Top core               274.428 x 210.6             20,355 um2 outside the slices, 11,373 um2
+                                                   of the top's own content at 55.9%
+Top die                276.588 x 212.76            58,847 um2 at 1.300:1, goal 59,500 um2
 =====================  ==========================  ============================================
 
-The slice height is chosen so that the outline comes out near 1.3:1. With the
-height set by the stacked slices and the width by the column's area, 56%
-gives 1.24:1, and a wider outline would lower the utilization. The slices
-are placed at x = 87.966 um, at y = 2.16, 56.16, 110.16 and 164.16 um
-(``u_slice3`` to ``u_slice0``). The final layouts read 55.5% in the slice and
-55.9% in the top's own core.
-
-The channels are well under the 10 um allowed.
+The slices are placed at x = 87.102 um, at y = 2.16, 54.0, 105.84 and
+157.68 um (``u_slice3`` to ``u_slice0``), all unrotated. The channels are
+well under the 10 um allowed. The floorplan check in CI holds the top's
+ratio to 1.27 to 1.33, every channel to 10 um and each die to its goal.
 
 Placement
 ---------
@@ -473,37 +496,182 @@ Metal-only respin (A1)
 ==========================
 
 A0 tapes out first. A1 makes two changes with spare cells and metal only. No
-placement changes and no layer below M1 differs from A0. Each change is a
-script on the A0 routed database, proved equivalent to the patched RTL and
-signed off at the A0 limits. A0 carries the following provisions for them.
+cell moves, and no layer below M1 differs from A0. Change 1 is made once in
+the slice database, which the four slice instances share, and change 2 in the
+top database. Either change can be made without the other. The behaviour of
+A1 at the ports is given in the Korat-PTW interface specification, section
+Metal-only respin (A1).
 
-======  ================================  ===========================================  =========
-Change  Function                          A0 provision                                 Gates
-======  ================================  ===========================================  =========
-1       shared PDE entries match any      ``way_asid_match[w]`` in ``ptw_pde_cache``   4 per
-        ASID                              kept as its own net, shared bit read with    slice,
-                                          the tag, spare group beside the hit logic,   16 on
-                                          150 ps setup slack at the hit-vector         the die
-                                          registers
-2       poisoned leaf line ends the walk  ``l2_fill_poison`` registered with the       about 8
-        with fault 2 and sets a sticky    fill (``fill_poison`` in ``ptw_memq``,
-        status bit                        kept) and left unread, STATUS bit 0 reads 0
-======  ================================  ===========================================  =========
+Each change is first written as a patch of the RTL. The patches are kept in
+``eco/`` and are applied to a copy of the frozen RTL, so ``rtl/`` stays the A0
+source and is not edited for A1. An ECO script then edits the A0 routed
+database of the level. The edited netlist must pass the equivalence check
+against synthesis of the patched copy and sign-off at the A0 limits, and an
+XOR of the A0 and A1 GDS must show no difference below M1. The runs record the
+spare cells that each change uses.
 
-Change 1 ORs the shared bit into each way's ASID match in the PDE hit term of
-all four slices. It is made once in the slice database. An OR2 placed 25 um
-from its loads costs about 100 ps at SS, which the 150 ps of slack covers. The
+The two changes need the cells below, against the limit of 30 gates each.
+
+======  ================================  ============================  ===============
+Change  RTL patch                         Netlist edit                  Cells
+======  ================================  ============================  ===============
+1       ``ptw_pde_cache``, hit term       one OR2 per way               4 per slice,
+                                                                        16 on the die
+2       ``ptw_memq``, ``ptw_regs``, one   two spare flops, ten gates,   12 to 15
+        new signal through the top        up to three buffers
+======  ================================  ============================  ===============
+
+Change 1, shared PDE entries
+----------------------------
+
+The ASID compare of each PDE way also accepts the stored shared bit. Bit 30 of
+a tag way is the SH bit (PTE bit 9) of the level-2 entry that filled it.
+
+::
+
+   way_hit[w] = way_valid[w] & (way_asid_match[w] | way_tag[w][30]) & way_key_match[w]
+
+The ULC keeps its exact ASID compare. A fill in S2 uses the same hit vector
+with the ASID of the filling walk, so a fill also finds a shared entry filled
+under another ASID. An ordinary fill is then dropped, and a nocache fill
+rewrites the lowest matching way.
+
+With the change, a lookup can hit two ways of one set, for example an entry of
+its own ASID with SH clear and a shared entry filled under another ASID. A0
+already resolves any hit vector by priority, so the change adds no select
+logic. The hit vector is registered in S2 (``hit_vec``), and in S3
+``first_hit = hit_vec & (~hit_vec + 1)`` keeps only its lowest set bit. The
+pointer and permissions are an AND-OR of the four pointer words under this
+one-hot vector, so two pointers are never combined. The encoded way
+``first_hit_way`` is both the way whose pseudo-LRU bits a lookup updates
+(``touch_way``) and the victim of a fill that hits (``victim``). A nocache
+fill therefore writes one way only, which is one pointer SRAM (``ptr_we``) and
+one half of its tag row, and the other half is written back with the tag word
+that the fill read in S2. An ordinary fill that hits is dropped and changes
+neither the SRAMs nor the pseudo-LRU, and a nocache lookup does not update the
+pseudo-LRU.
+
+The outcomes for two hits are listed below. Pseudo-LRU bit 0 selects the half
+that holds the next victim, bit 1 the way in ways 0 and 1, and bit 2 the way
+in ways 2 and 3. Bit 2 keeps its value in every case shown, so the next
+victim lies in ways 2 and 3. A nocache fill sets the same bits as a lookup of
+the way that it rewrites.
+
+=========  ===========  ====================  ==================================
+Ways hit   Lookup uses  Pseudo-LRU after      Nocache fill rewrites
+=========  ===========  ====================  ==================================
+0 and 1    way 0        bit 0 = 1, bit 1 = 1  way 0 (``u_pde_tag0`` bits 31:0,
+                                              ``u_pde_ptr0``), way 1 unchanged
+1 and 2    way 1        bit 0 = 1, bit 1 = 0  way 1 (``u_pde_tag0`` bits 63:32,
+                                              ``u_pde_ptr1``), way 2 unchanged
+0 and 3    way 0        bit 0 = 1, bit 1 = 1  way 0 (``u_pde_tag0`` bits 31:0,
+                                              ``u_pde_ptr0``), way 3 unchanged
+=========  ===========  ====================  ==================================
+
+A0 keeps ``way_asid_match[w]`` as a separate net with one load, the gate that
+forms ``way_hit[w]``. The ECO inserts an OR2 into that connection. Its second
+input is the tag SRAM output that already feeds the fill word register, bits
+30 and 62 of ``u_pde_tag0`` for ways 0 and 1 and the same bits of
+``u_pde_tag1`` for ways 2 and 3. Five spare OR2 cells lie within 15 um of the
+compare. An OR2 placed 25 um from its loads costs about 100 ps at SS, and the
 routed slice has +484.6 ps at the hit-vector registers in its final extracted
-timing. The change itself has not been run yet. It
-waits on the operating-system vendor's approval.
+timing. The change has not been run. It waits on the operating-system vendor's
+approval.
 
-Change 2 gates the LLB write of a poisoned leaf line, forces fault 2 on the
-walk, and sets STATUS bit 0 through a spare flop with write-one-to-clear. It is
-made in the top database.
+Change 2, poisoned fills
+------------------------
 
-Both changes use only spare cells within 25 um of their loads. An XOR of the
-A0 and A1 GDS must show no difference below M1, and the runs record the spare
-cells that each change used.
+The fill check treats a poisoned fill as a bus error, and a sticky status bit
+records it. The patched RTL differs from A0 as follows.
+
+* ``ptw_memq`` registers ``l2_fill_poison`` with the fill (``fill_poison``)
+  and forms ``fill_bad = fill_error_q | fill_poison``. ``fill_bad`` already
+  gates the LLB write (``fill_write``) and becomes ``result_error``, so the
+  leaf check gives fault 2 at any level, updates nothing and asks for no
+  retry. ``fill_write`` is the only way in which fill data reaches another
+  read. The fill register ``fill_line`` feeds the LLB data SRAMs and the word
+  select of the read that owns the fill, and the LLB has no bypass from a fill
+  to a lookup, so no other signal needs the gate.
+* ``ptw_memq`` sends ``ev_poison = fill_accept & fill_poison`` to the
+  registers without a register stage. ``fill_accept`` requires ``fill_hit``,
+  which is set only when the entry of the fill's ID waits for its fill, so a
+  fill whose ID is not outstanding sets nothing. ``ev_l2_error`` still takes
+  ``fill_error_q`` alone, so STATUS bit 1 keeps its A0 meaning.
+* ``ptw_regs`` holds POISON in a ``clk`` flop that ``rst_n_sync`` clears.
+  ``ev_poison`` sets it, and a STATUS write with ``hold_wdata[0]`` set clears
+  it in its access cycle (``access & hold_write & (hold_addr == 0x008) &
+  hold_wdata[0]``). A set in the cycle of a clear wins, as for L2_ERROR. The
+  STATUS read word becomes {30'b0, l2_error, poison}.
+* ``ptw_backend`` and ``korat_ptw`` carry ``ev_poison`` from the memory queue
+  to the registers.
+
+Three choices follow from the existing structure. The fault code is 2, because
+``result_error`` is the only input of the leaf check for a bad fill, and a
+separate code would need poison carried through the check stage in a further
+flop. Poison ends the walk at every level, because the PS bit that marks a
+leaf lies in the poisoned word. ``ev_poison`` is taken from ``fill_accept``,
+so a fill that the busy check stage discards and reads again sets nothing,
+like its fault. L2_ERROR behaves differently, because A0 forms
+``ev_l2_error`` from ``fill_hit``, and a discarded fill with ``l2_fill_error``
+set still sets it.
+
+A discarded fill is handled by A0 state that the change leaves as it is.
+``fill_write`` does not depend on ``fill_accept``, so a discarded fill is
+written into the LLB when its read allocated a sector and ``fill_bad`` is
+clear. The discard clears the fill flag of the entry (``entry_fill``), as the
+reissue of an update does, so the fill of a repeated read is never written.
+With the change, a poisoned fill that is discarded is not written because of
+``fill_bad``, and its repeated read writes nothing, whatever its fill holds.
+
+POISON uses the existing crossings of STATUS. A read captures the bit in
+``response_hold`` in the access cycle, and the word is held until the
+acknowledge returns, so no synchronizer is added. A write reaches the ``clk``
+domain as the held request field ``hold_wdata[0]``, which is stable from the
+request edge on.
+
+The A0 netlist holds no ``fill_poison`` flop. Synthesis removed it because it
+has no load, and the ``l2_fill_poison`` pin on the south edge (x = 87.85 um)
+drives no cell. Change 2 therefore takes two spare flops. The cells are listed
+below with the RTL names of the nets that they use.
+
+=======  ============  ==============================================================
+Cells    Type          Use
+=======  ============  ==============================================================
+1        SDFHx1        ``fill_poison``, D from the ``l2_fill_poison`` pin
+1        NAND2         ``fill_bad`` from the QN of ``fill_error_q`` and of
+                       ``fill_poison``, to the ``fill_write`` term and the
+                       ``result_error`` input
+1        NOR2          ``ev_poison`` from the inverted ``fill_accept`` and the QN of
+                       ``fill_poison``
+3        OR2, OR2,     clear from the inverted STATUS decode, the inverted
+         NOR2          ``access`` and the QN of ``request_hold`` bits 14 and 0
+3        NOR2          next state of POISON from hold, set and reset
+1        SDFHx1        POISON
+2        NOR2, OR2     POISON into ``read_data[0]``, ahead of the enable of
+                       ``response_hold[0]``
+0 to 3   BUFx2         ``ev_poison`` over about 170 um, hold on the poison input
+=======  ============  ==============================================================
+
+Both flops must be spare SDFHx1 cells whose CLK is on a leaf of the ungated
+``clk`` tree and which sit in a ``clk`` scan chain. A flop below a clock gate
+would miss fills and hold off the reset of POISON, and one on a ``pclk`` leaf
+would sample in the other clock domain. The spare flops are connected to
+``clk`` ahead of the clock tree, so the tree builder puts them on leaves of
+the ungated tree. In the routed A0 top all 171 spare flops have their CLK on
+a ``clknet_leaf_*_clk`` net, driven by a ``clkbuf_leaf_*_clk`` buffer (BUFx12
+or BUFx8) ten buffers below the ``clk`` port with no ICG on the way, and all
+sit in chains ``scan_in[23:16]``. The ECO script picks the two flops by this
+rule first and by location second, and checks the rule in the netlist before
+it edits. Because both flops then capture logic rather than a tied 0, the scan
+patterns of A1 are generated again.
+
+The ``fill_poison`` flop is taken from the spare group beside the fill-write
+logic, so that the wire from the pin lies on the input path, which has 706 ps
+after its input delay of 470 ps. The NAND2 takes the place of an inverter on
+the path from ``fill_error_q`` to the write enable of the LLB SRAMs, whose
+slack at SS has to be checked after the edit. The POISON flop is taken from a
+spare group beside ``u_regs``. ``ev_poison`` starts at flops, so it has the
+whole cycle for the 170 um from the memory queue. The change has not been run.
 
 ==========
 RTL freeze
