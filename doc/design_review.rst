@@ -18,7 +18,9 @@ and the changes to the shootdown, accessed and dirty, retry and reset rules
 were reviewed again. Each fault below was shown with a failing case and
 changed the design as stated. Rows R1 to R12 come from the plan review, S1 to
 S5 from the second review, and M1 and M2 are counterexamples found by the
-protocol model of walks and shootdowns.
+protocol model of walks and shootdowns. F1 to F6 come from a review of the
+landed A0 work, and A1-1 to A1-7 from the review of the A1 specification,
+which was given with the requirements to a reviewer who had no part in it.
 
 Runs are named by testbench and plusarg (``korat_ptw_tb`` for the top,
 ``ptw_slice_tb`` for the slice). The status column says which covers pass
@@ -191,6 +193,114 @@ now. A cover that is not marked as passing has not been run to a pass.
        after a fault completion that triggers a retry)
      - passing
 
+   * - F1
+     - The RTL is frozen, but CI measures no coverage, so a change to the
+       benches could drop coverage unseen until a whole sign-off.
+     - minor
+     - CI's bench runs of both levels include coverage.
+     - CI, ``make bench``
+     - passing
+   * - F2
+     - The layout branch of the top's functional SDC gives ``scan_en`` an
+       eight-cycle multicycle with a reason but no check, so a tester that
+       clocks within eight ``clk`` periods of a ``scan_en`` edge is not
+       caught.
+     - serious
+     - The scan shift simulation applies a capture and fails any ``clk`` edge
+       within 9,408 ps of a ``scan_en`` edge. The rule for the tester is in
+       the integration notes, section Scan.
+     - scan shift simulation, run C2 (fails at 2,352 and 9,407 ps)
+     - passing
+   * - F3
+     - The protocol model dispatches older entries during a drain, while the
+       RTL holds every undispatched entry until ``inv_done``, so the RTL's
+       rule is not model-checked. A copy without the hold also passed the
+       model's order check.
+     - serious
+     - The model follows the RTL's rule and checks that a request made during
+       a shootdown gets tables from after it.
+     - ``make model`` (13,363,570 states, no error)
+     - passing
+   * - F4
+     - ``apb_penable`` is not read, so a setup phase held for five ``pclk``
+       cycles would receive ``apb_pready`` outside an access phase.
+     - minor
+     - The rule is stated in the interface specification, section APB slave.
+       The bench checks ``apb_pready`` against ``apb_psel`` and
+       ``apb_penable`` in every run.
+     - ``korat_ptw_tb`` every run, ``test=registers`` (back-to-back
+       transfers)
+     - passing
+   * - F5
+     - The make rules of the four-state reset check ignore the script's exit
+       status and share one log folder, and have never been seen to fail.
+     - serious
+     - Exit status, time-out and a missing simulator fail the check. Each
+       level runs its own bench and logs.
+     - run C2 (unreset state, error before the verdict, hung bench, no
+       simulator)
+     - passing
+   * - F6
+     - The layout picture draws the top's column as one fill, so its cells
+       and macros cannot be read.
+     - minor
+     - Cells are drawn by kind at cell resolution, SRAMs and slices are
+       outlined and named, and the slice has a picture of its own.
+     - ``make pictures``
+     - passing
+   * - A1-1
+     - ASID 7 maps a region privately that ASID 5 maps with SH set. After the
+       shootdown, ASID 5's walk fills the shared entry and ASID 7 is
+       translated through ASID 5's table.
+     - serious
+     - SH makes a region global on the cluster. Mapping it otherwise needs SH
+       cleared everywhere and a shootdown first. Mixed use is outside the
+       contract, with its outcome stated.
+     - A1 top bench (eco patch of change 1)
+     - open
+   * - A1-2
+     - Two ways hit after change 1. If the way select, LRU update or nocache
+       rewrite were not priority selects, a wrong pointer would be returned.
+     - serious
+     - A0 selects, updates and rewrites the lowest hitting way. The outcomes
+       for hits in ways (0,1), (1,2) and (0,3) are given.
+     - A1 slice bench (eco patch of change 1)
+     - open
+   * - A1-3
+     - A spare flop on a gated leaf or a ``pclk`` leaf would miss the poison
+       bit or cross domains unsynchronized.
+     - serious
+     - Both flops of change 2 must sit on ungated ``clk`` leaves in ``clk``
+       chains, and the ECO checks this before it edits.
+     - ECO of change 2
+     - open
+   * - A1-4
+     - A lookup in the cycle of a poisoned fill of its sector could be served
+       from the fill.
+     - minor
+     - A0 has no fill bypass. The change gates ``fill_write``, and lookups in
+       cycles F to F+2 see the buffer as before the fill.
+     - A1 top bench (eco patch of change 2)
+     - open
+   * - A1-5
+     - A poisoned fill for an ID that is not outstanding has no stated effect
+       on STATUS.
+     - minor
+     - Such a fill is dropped and sets nothing.
+     - A1 top bench (eco patch of change 2)
+     - open
+   * - A1-6
+     - The STATUS table gives two results for a read after a clear.
+     - minor
+     - Each read row carries the exceptions for a clear and for ``rst_n``.
+     - A1 top bench (eco patch of change 2)
+     - open
+   * - A1-7
+     - The row for a discarded poisoned fill relies on an unstated A0 rule.
+     - minor
+     - The A0 rule that a repeated read never writes the LLB is stated.
+     - A1 top bench (eco patch of change 2)
+     - open
 
 The top testbench's random run also passes with seeds 1 and 2, and with seed
 4 with the LLB off, and its corner run with seed 5. The slice testbench passes ``hits``
