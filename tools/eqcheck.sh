@@ -3,6 +3,9 @@
 # eqcheck.sh  Prove a placed netlist equal to the RTL
 # =============================================================================
 # Usage: tools/eqcheck.sh TOP STAGE_ODB STAGES_DIR WORK_DIR RTL_FILES...
+# EQCHECK_BLOCK_LIBS names the Liberty views of hardened blocks, which both
+# sides then take as boxes. EQCHECK_CLOCKS lists the clocks (default clk),
+# and EQCHECK_EXTRA adds lines to the job, such as the resets of the top.
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real work folder with its inputs one level down.
 set -euo pipefail
@@ -22,6 +25,7 @@ gatesyn ref --top "$top" \
   --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
   --lib "$lib_dir/fakeram7_128x64.lib" \
   --lib "$lib_dir/fakeram7_64x256.lib" \
+  $(for block in ${EQCHECK_BLOCK_LIBS:-}; do echo "--lib $block"; done) \
   --remove-port scan_out \
   --findings in/reference.findings \
   -o in/reference.v \
@@ -35,15 +39,14 @@ import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r",\s*scan_out\)", ")", text, count=1)
 text = re.sub(r"\bscan_out,\s*", "", text, count=1)
-text = re.sub(r"^\s*output \[\d+:0\] scan_out;\n", "", text, flags=re.M)
-text = re.sub(r"^\s*assign scan_out\[\d+\] = .*;\n", "", text, flags=re.M)
+text = re.sub(r"^(\s*)output (\[\d+:0\]) scan_out;", r"\1wire \2 scan_out;", text, flags=re.M)
 open(sys.argv[2], "w").write(text)
 PY
 rm -rf in/stages
 cp -r "$stages" in/stages
 
 liberty=$(ls "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_nldm_*.lib* "$lib_dir"/fakeram7_128x64.lib \
-  "$lib_dir"/fakeram7_64x256.lib | sed "s/.*/'&'/" | paste -sd, -)
+  "$lib_dir"/fakeram7_64x256.lib ${EQCHECK_BLOCK_LIBS:-} | sed "s/.*/'&'/" | paste -sd, -)
 cat > job.yaml <<YAML
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -54,8 +57,9 @@ liberty_files: [$liberty]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [${EQCHECK_CLOCKS:-clk}]
 constants: {scan_en: 0}
+${EQCHECK_EXTRA:-}
 hints: ['in/stages']
 threads: ${THREADS:-8}
 budget_wall_s: 1800

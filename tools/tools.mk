@@ -180,6 +180,7 @@ $(SLICE_VIEWS)/views.done: $(SLICE_VIEWS)/views.sum
 include $(PROJECT_ROOT)/tools/top.mk
 
 include $(PROJECT_ROOT)/tools/slice.mk
+include $(PROJECT_ROOT)/tools/eco.mk
 
 # =============================================================================
 # Targets for continuous integration
