@@ -5,7 +5,9 @@
 PROJECT_ROOT := $(abspath .)
 SIGNOFF      ?= signoff
 
+include eco/eco.mk
 include tools/tools.mk
+include tools/handoff.mk
 include model/model.mk
 include scripts/own_checks.mk
 
@@ -55,3 +57,11 @@ pictures:
 	mkdir -p $(PICTURES)
 	python3 scripts/layout_picture.py top $(PICTURES)/layout_top.png
 	python3 scripts/layout_picture.py slice $(PICTURES)/layout_slice.png
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# Views of both levels, A0 and A1, in build/handoff. A level whose final
+# folder is incomplete fails the target rather than being left out.
+.PHONY: handoff
+handoff: handoff-a0 handoff-a1

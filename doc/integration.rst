@@ -16,7 +16,7 @@ Block
 ``korat_ptw`` is delivered as one hard macro per four-core cluster. It contains
 four instances of the hardened slice ``ptw_slice`` and the top's own logic and
 SRAMs, about 118,000 placed cells (4 x 16,706 in the slices and 50,971 at the
-top) and 27 SRAMs in all. The outline is 270.27 x 218.16 um (1.24:1). The core links are on the north
+top) and 27 SRAMs in all. The outline is 276.588 x 212.76 um (1.30:1). The core links are on the north
 edge, the L2 link on the south edge, and invalidation, APB, scan, clocks and
 resets on the west edge. The east edge has no pins.
 
@@ -100,23 +100,130 @@ the logic power of the throughput workload.
 Hand-off views
 ===============
 
-The Makefile of the repository builds the views below for both A0 and A1 from
-the signed-off routed database.
+The views of both levels and both revisions are built by ``make handoff``
+from the final folders of the routed layouts. They are not kept in the
+repository. Each revision and level is written to a separate folder, such as
+``build/handoff/a1/korat_ptw/``, and ``make handoff-a0``, ``handoff-a1``,
+``handoff-a0-slice``, ``handoff-a1-top`` and the like build a part. An input
+that is missing or empty fails the target. The target does not run sign-off,
+so views are released only together with the sign-off record of the same
+layouts. The views of ``korat_ptw`` are those for the chip, and the slice's
+views serve the top and its sign-off.
 
-=========  ==================================================================
-View       Contents
-=========  ==================================================================
-GDS        full layout, both slices merged into the top
-LEF        outline, pins, M7 power straps as pins, obstructions up to M7
-Liberty    timing model of the block at the SS and FF corners
-Netlist    Verilog, hierarchical, four instances of ``ptw_slice``
-SPEF       parasitics of the top and of the slice
-SDC        constraints of the ``func`` and ``shift`` modes
-=========  ==================================================================
+The files of a level are listed below, with LEVEL for ``ptw_slice`` or
+``korat_ptw``, CORNER for the corner and MODE for ``func`` or ``shift``.
 
-The pin order and pin positions are the same in A0 and A1. The timing figures
-of the SRAMs rest on a single typical view of each macro, so the Liberty
-model's paths through them are estimates.
+==========================  ==========  =====================================================
+File                        Corners     Contents and use
+==========================  ==========  =====================================================
+``LEVEL.gds``               none        layout, the top with the four slices merged
+``LEVEL.lef``               none        abstract for floorplanning and routing
+``LEVEL_CORNER.lib``        SS, TT, FF  timing model for static timing analysis
+``LEVEL.v``                 none        gate netlist of the routed layout
+``LEVEL_CORNER.spef``       SS, TT, FF  extracted parasitics
+``LEVEL_CORNER.MODE.sdc``   SS, TT, FF  constraints of one mode at one corner
+``LEVEL.pins.csv``          none        pin order, edge and position of each signal pin
+==========================  ==========  =====================================================
+
+The corners are those of the ASAP7 libraries. The files name them as follows.
+
+=======  ======  ======  ===========
+Name     Corner  Supply  Temperature
+=======  ======  ======  ===========
+slow     SS      0.63 V  100 C
+typical  TT      0.70 V  25 C
+fast     FF      0.77 V  0 C
+=======  ======  ======  ===========
+
+Layout and netlist
+------------------
+
+The kit has no layout of its SRAMs, so their cells are empty in both GDS
+files. The top's netlist instantiates ``ptw_slice`` four times and takes the
+slice's netlist for its contents. The abstract holds the outline, the signal
+pins, the power straps as ``VDD`` and ``VSS`` pins (M6 in the slice and M7 at
+the top) and an obstruction over the whole outline on each layer that the
+block uses (M1 to M6 in the slice and M1 to M7 at the top).
+
+Timing model
+------------
+
+Each Liberty file is written in a session that loads one corner only, from the
+functional constraints. The constraints are read without driving cells, so the
+user's drivers count in full, and with ``scan_en`` timed as an input, so the
+model keeps the arcs of ``scan_en`` as single-cycle checks. Each port is
+registered inside the block, so the model holds setup and hold checks and
+clock-to-output arcs and no combinational arc. The top's model is written with
+the slice's model of the same corner. Inputs that the block does not read have
+no arcs. These are ``apb_penable``, ``apb_pwdata[31:2]`` and
+``l2_fill_poison`` at the top in A0, and ``inv_vpn[10:0]`` and 19 bits of
+``pte_rsp_data`` in the slice. The router leaves out exceptions given with
+``-to`` or ``-through`` when it writes a model, so the top's checks of
+``scan_en`` against ``pclk`` are tighter than in the block.
+
+Parasitics and constraints
+--------------------------
+
+The kit has one set of RC rules for all corners, so the three SPEF files of
+a level hold the same extraction under each corner's name. The top's SPEF
+covers the nets of the top level, and each slice instance takes the slice's
+SPEF.
+
+The constraints are the functional and shift constraints of the level, read
+on the final layout as sign-off reads them. Each input is driven by a BUFx4
+cell, and ``scan_en`` is held low in the functional mode and high in the
+shift mode. The port budgets count from the register whose clock arrival is
+nearest the mean at the corner, and this register differs between corners,
+so each corner has its own file. The files name registers of the netlist and
+apply to it only.
+
+Pin order
+---------
+
+The pin order file has one row for each bit of each signal port, with the
+columns below. Power pins are left out. It is written from the final DEF and
+checked against the abstract, and each pin must sit on one edge only.
+
+=====================  ==============================================================
+Column                 Meaning
+=====================  ==============================================================
+pin                    port bit
+direction              INPUT or OUTPUT
+edge                   north, east, south or west
+order                  place along the edge, from 1 at the west end of the north and
+                       south edges and at the south end of the east and west edges
+layer                  metal layer of the pin
+x_um, y_um             centre of the pin from the lower-left corner of the outline
+width_um, height_um    size of the pin
+=====================  ==============================================================
+
+The slice has 306 signal pins, all on its west edge. The top has 1,252, of
+which 616 are on the north edge, 447 on the south edge and 189 on the west
+edge.
+
+Estimates and rules
+-------------------
+
+For the SRAMs (``fakeram7_128x64`` and ``fakeram7_64x256``) the kit has a
+typical Liberty view only. All corners time them with that view and a 10%
+derate each way, so the paths through the SRAMs in the SS and FF models
+rest on an estimate. The power and IR-drop figures of section Power use
+assumed SRAM power and are estimates for the same reason.
+
+The reset rules of section Clocks and resets and the scan rules of section
+Scan hold for the views unchanged. The settling time of ``scan_en`` is not in
+the timing model and must be set in the user's constraints.
+
+A1 views
+--------
+
+A1 differs from A0 only by the two functional changes of section Metal-only
+respin (A1), which the Korat-PTW interface specification, section Metal-only
+respin (A1), gives at the ports. Its ports, pin order and pin positions are
+those of A0, and the target fails if the A1 pin order file differs from the
+A0 one. The outline and power grid are also those of A0. In A1
+``l2_fill_poison`` is read and has arcs in the model. The A1 top is timed with
+the A1 slice, so the views of one revision must not be mixed with the other's.
 
 ====
 Scan

@@ -1,5 +1,5 @@
 # =============================================================================
-# slice_views.tcl  Routed slice abstract and one timing view
+# slice_views.tcl  Routed block abstract and one timing view
 # =============================================================================
 # A session loads one corner only. With several loaded, every view takes the
 # slow clock-to-output, which hides hold misses at the top. The constraints
@@ -19,10 +19,24 @@ foreach vt {R L SL} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
 }
-read_liberty $lib_dir/fakeram7_128x64.lib
+
+set macros fakeram7_128x64
+if {[info exists ::env(VIEW_MACROS)]} {
+  set macros $::env(VIEW_MACROS)
+}
+foreach macro $macros {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Hard blocks by their own view of this corner
+if {[info exists ::env(VIEW_BLOCKS)]} {
+  foreach block $::env(VIEW_BLOCKS) {
+    read_liberty ${block}_$corner.lib
+  }
+}
 
 # -----------------------------------------------------------------------------
-# Routed slice
+# Routed block
 # -----------------------------------------------------------------------------
 read_db  $::env(VIEW_ODB)
 set ::clock_tree_built 1
