@@ -65,3 +65,28 @@ pictures:
 # folder is incomplete fails the target rather than being left out.
 .PHONY: handoff
 handoff: handoff-a0 handoff-a1
+
+# ============================================================================
+# A1 metal-only respin
+# ============================================================================
+# Both changes on the A0 databases of this build folder, the sign-off of
+# both A1 levels, the own checks on the A1 layouts and the GDS comparison
+# below M1. The A0 sign-off must have run first.
+OWN_A1 = OWN_BUILD=$(PROJECT_ROOT)/build/own_checks_a1 \
+  OWN_SLICE_FINAL=$(SLICE_A1_FINAL) OWN_TOP_FINAL=$(TOP_A1_FINAL) OWN_TOP_VIEWS=$(SLICE_A1_FINAL) \
+  XCHECK_SLICE_LIST=build/eco/a1/src/xcheck_slice.f XCHECK_TOP_LIST=build/eco/a1/src/xcheck_top.f
+
+.PHONY: signoff-a1 gds-xor
+signoff-a1:
+	$(MAKE) eco-copies eco-slice views-slice-a1 synth-slice-a1 eqcheck-slice-a1 eco-top synth-top-a1 eqcheck-top-a1
+	$(SIGNOFF) run signoff/ptw_slice_a1.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/korat_ptw_a1.toml --record -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks-slice own-checks-top $(OWN_A1)
+	$(MAKE) gds-xor
+
+gds-xor:
+	mkdir -p build/gds_xor
+	python3 scripts/gds_xor.py $(SLICE_FINAL)/ptw_slice.gds $(SLICE_A1_FINAL)/ptw_slice.gds \
+	  > build/gds_xor/ptw_slice.txt; status=$$?; cat build/gds_xor/ptw_slice.txt; exit $$status
+	python3 scripts/gds_xor.py $(TOP_FINAL)/korat_ptw.gds $(TOP_A1_FINAL)/korat_ptw.gds \
+	  > build/gds_xor/korat_ptw.txt; status=$$?; cat build/gds_xor/korat_ptw.txt; exit $$status

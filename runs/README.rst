@@ -24,6 +24,11 @@ T3     83d8a6f   top      GDS             +43.5       0       +4.8       0      
 T4     a06ba6f   top      GDS, sign-off   +139.7      0       +5.9       0          0      7,819   top_route.rst
 T5     a06ba6f   top      sign-off PASS   +139.7      0       +5.9       0          0      7,819   signoff_top.rst
 C1     a06ba6f   both     own checks      +51.1       0       +5.7       -          -      -       own_checks.rst
+S6     d5045ad   slice    sign-off slack  +52.7       0       +7.8       0          0      2,729   outline_13.rst
+T6     d5045ad   top      flat timing     +123.7      0       -4.2       0          0      7,932   outline_13.rst
+T7     d5045ad   top      global route    -           -       -          1          -      8,266   outline_13.rst
+T8     414c68b   top      sign-off, ir    +69.9       0       +4.3       0          0      8,015   outline_13.rst
+T9     1afa970   top      sign-off ir     +69.6       0       +3.9       1 (free)   0      7,953   outline_13.rst
 =====  ========  =======  ==============  ==========  ======  =========  =========  =====  ======  ===========================
 
 Figures that rest on the SRAMs' typical-only Liberty view are estimates,
