@@ -25,10 +25,14 @@ ci: lint bench $(FLOW_CI_TARGETS) early
 lint:
 	verilator --lint-only -Wall lint/waivers.vlt $(ALL_RTL) tb/models/*.sv --top-module korat_ptw
 
-# Coverage runs from RTL freeze on, mutants once both benches pass
+# Coverage runs from RTL freeze on, mutants once both benches pass. Coverage
+# has a run of its own, since building its benches beside the mutants' once
+# stopped a mutant bench with "Text file busy".
 bench:
-	$(SIGNOFF) run signoff/ptw_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
-	$(SIGNOFF) run signoff/korat_ptw.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/ptw_slice.toml --only lock,design,bench,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/ptw_slice.toml --only coverage -j $(THREADS) --out build/signoff/ptw_slice_coverage
+	$(SIGNOFF) run signoff/korat_ptw.toml --only lock,design,bench,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/korat_ptw.toml --only coverage -j $(THREADS) --out build/signoff/korat_ptw_coverage
 
 early: place-slice views-slice place-top
 	$(SIGNOFF) run signoff/ptw_slice.toml --early $(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_5_place_dp.def

@@ -574,9 +574,11 @@ input is the tag SRAM output that already feeds the fill word register, bits
 30 and 62 of ``u_pde_tag0`` for ways 0 and 1 and the same bits of
 ``u_pde_tag1`` for ways 2 and 3. Five spare OR2 cells lie within 15 um of the
 compare. An OR2 placed 25 um from its loads costs about 100 ps at SS, and the
-routed slice has +484.6 ps at the hit-vector registers in its final extracted
-timing. The change has not been run. It waits on the operating-system vendor's
-approval.
+A0 slice keeps +463.2 ps at the hit-vector registers in its final extracted
+timing. The ECO script (``flow/scripts/eco_shared_pde.tcl``) takes the free
+spare OR2 nearest each load. On the layouts of commit 1afa970 it used four
+OR2 cells 5 to 15 um from their loads, and the hit-vector slack fell to
++390.7 ps. The change waits on the operating-system vendor's approval.
 
 Change 2, poisoned fills
 ------------------------
@@ -671,7 +673,7 @@ after its input delay of 470 ps. The NAND2 takes the place of an inverter on
 the path from ``fill_error_q`` to the write enable of the LLB SRAMs, whose
 slack at SS has to be checked after the edit. The POISON flop is taken from a
 spare group beside ``u_regs``. ``ev_poison`` starts at flops, so it has the
-whole cycle for the 170 um from the memory queue. The change has not been run.
+whole cycle for the 170 um from the memory queue.
 
 ==========
 RTL freeze
@@ -684,3 +686,12 @@ layout and decks. Any later change to ``rtl/`` must name in its commit the
 report, review finding or failing test that calls for it. The A1 changes
 are made as ECO scripts on the A0 databases and leave the frozen RTL as it
 is.
+
+===========
+A0 database
+===========
+
+A0 is the database that ``make signoff`` builds from a clean checkout of
+commit 1afa970. Its RTL is that of commit 0269ec8, and its layouts follow
+the outline of section Outline. A1 starts from that database, and later
+commits change nothing that it is built from.
