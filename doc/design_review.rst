@@ -256,51 +256,54 @@ now. A cover that is not marked as passing has not been run to a pass.
      - SH makes a region global on the cluster. Mapping it otherwise needs SH
        cleared everywhere and a shootdown first. Mixed use is outside the
        contract, with its outcome stated.
-     - A1 top bench (eco patch of change 1)
-     - open
+     - A1 top bench ``test=corner`` (mixed private and shared mappings),
+       slice bench ``test=random +seed=3 +shared``
+     - passing
    * - A1-2
      - Two ways hit after change 1. If the way select, LRU update or nocache
        rewrite were not priority selects, a wrong pointer would be returned.
      - serious
      - A0 selects, updates and rewrites the lowest hitting way. The outcomes
        for hits in ways (0,1), (1,2) and (0,3) are given.
-     - A1 slice bench (eco patch of change 1)
-     - open
+     - A1 slice bench ``test=shared`` (hits in ways 0 and 1, 1 and 2, 0 and
+       3, for lookups and nocache fills)
+     - passing
    * - A1-3
      - A spare flop on a gated leaf or a ``pclk`` leaf would miss the poison
        bit or cross domains unsynchronized.
      - serious
      - Both flops of change 2 must sit on ungated ``clk`` leaves in ``clk``
        chains, and the ECO checks this before it edits.
-     - ECO of change 2
-     - open
+     - ECO of change 2 (``eco_poison.tcl`` takes spare flops only on ungated
+       ``clk`` leaves), run E2
+     - passing
    * - A1-4
      - A lookup in the cycle of a poisoned fill of its sector could be served
        from the fill.
      - minor
      - A0 has no fill bypass. The change gates ``fill_write``, and lookups in
        cycles F to F+2 see the buffer as before the fill.
-     - A1 top bench (eco patch of change 2)
-     - open
+     - A1 top bench ``test=update``, ``test=registers`` and ``test=reset_apb``
+     - passing
    * - A1-5
      - A poisoned fill for an ID that is not outstanding has no stated effect
        on STATUS.
      - minor
      - Such a fill is dropped and sets nothing.
-     - A1 top bench (eco patch of change 2)
-     - open
+     - A1 top bench ``test=update``, ``test=registers`` and ``test=reset_apb``
+     - passing
    * - A1-6
      - The STATUS table gives two results for a read after a clear.
      - minor
      - Each read row carries the exceptions for a clear and for ``rst_n``.
-     - A1 top bench (eco patch of change 2)
-     - open
+     - A1 top bench ``test=update``, ``test=registers`` and ``test=reset_apb``
+     - passing
    * - A1-7
      - The row for a discarded poisoned fill relies on an unstated A0 rule.
      - minor
      - The A0 rule that a repeated read never writes the LLB is stated.
-     - A1 top bench (eco patch of change 2)
-     - open
+     - A1 top bench ``test=update``, ``test=registers`` and ``test=reset_apb``
+     - passing
 
 The top testbench's random run also passes with seeds 1 and 2, and with seed
 4 with the LLB off, and its corner run with seed 5. The slice testbench passes ``hits``

@@ -1,28 +1,28 @@
 name,figure,value
 korat_ptw,bench_walks_per_100_cycles,200
-korat_ptw,cell_area_um2,7818.67
-korat_ptw,core_area_um2,18650.7
-korat_ptw,die_area_um2,58962.1
+korat_ptw,cell_area_um2,7953.45
+korat_ptw,core_area_um2,57794.5
+korat_ptw,die_area_um2,58846.9
 korat_ptw,excepted_endpoints,344
 korat_ptw,exceptions,14
-korat_ptw,hold_slack_ns,0.005892
+korat_ptw,hold_slack_ns,0.001109
 korat_ptw,max_delays_ns,11.176
 korat_ptw,period_ns,1.176
-korat_ptw,power_mw,129.386
-korat_ptw,setup_slack_ns,0.139661
-korat_ptw,synth_cells,37878
-korat_ptw,timed_endpoints,43906
-korat_ptw,wire_length_um,463364
+korat_ptw,power_mw,129.405
+korat_ptw,setup_slack_ns,0.081828
+korat_ptw,synth_cells,38044
+korat_ptw,timed_endpoints,43924
+korat_ptw,wire_length_um,462873
 ptw_slice,bench_pde_hit_cycles,4
-ptw_slice,cell_area_um2,2727.28
-ptw_slice,core_area_um2,8895.9
-ptw_slice,die_area_um2,9394.65
+ptw_slice,cell_area_um2,2729.17
+ptw_slice,core_area_um2,8850.41
+ptw_slice,die_area_um2,9360.01
 ptw_slice,excepted_endpoints,0
 ptw_slice,exceptions,2
-ptw_slice,hold_slack_ns,0.006717
+ptw_slice,hold_slack_ns,0.007828
 ptw_slice,period_ns,1.176
-ptw_slice,power_mw,25.5226
-ptw_slice,setup_slack_ns,0.059743
+ptw_slice,power_mw,25.5236
+ptw_slice,setup_slack_ns,0.052656
 ptw_slice,synth_cells,12565
 ptw_slice,timed_endpoints,17008
-ptw_slice,wire_length_um,125542
+ptw_slice,wire_length_um,128736

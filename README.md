@@ -9,33 +9,29 @@ cache, upper-level cache and four walkers, and the top `korat_ptw` with the
 miss-status table, the leaf-line buffer, the memory queue, the shootdown
 sequencer and the APB registers. It holds 27 SRAM macros.
 
-![Routed top level: west column with the three LLB SRAMs, four slices stacked east of it](runs/layout_top.png)
+![Routed top level: west column with its cells and the three LLB SRAMs, four slices stacked east of it](runs/layout_top.png)
 
-A0 has passed sign-off at both levels: the slice and the top each gave
-SIGNOFF PASS in a whole run of the sign-off command on the current layouts,
-and the project's own checks pass. Those runs were made stage by stage, not
-yet by one `make signoff` from a clean checkout, and the A1 metal-only
-changes and the hand-off views are not done, so the release is **not signed
-off**. The figures below come from the layouts built from commit a06ba6f
-with the RTL of commit 0269ec8, and from the runs named in the last column
-(the runs table is in runs/README.rst).
+A0 is signed off. One `make signoff` from a clean checkout of commit 1afa970
+(run C3, runs/signoff_a0.rst) rebuilt both levels from RTL to GDS and gave
+SIGNOFF PASS at the slice and at the top, and the project's own checks passed.
+That database is A0. The A1 metal-only changes are built and partly checked,
+but A1 is **not signed off**, and release 1.0 has not been made. The figures
+below come from run C3 unless the last column names another run (the runs
+table is in runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 at 850 MHz | slice +59.7 ps, top +139.7 ps | S5, T5 sign-off |
-| Hold, SS and FF, 8 ps | slack >= 0 | slice +6.7 ps, top +5.9 ps (FF) | S5, T5 sign-off |
-| Flat timing across the hierarchy | slack >= 0 | setup +51.1 ps (SS), hold +5.7 ps (FF), both modes | C1, own script |
-| Port budgets | core 588 ps, L2 470 ps, invalidation 530 ps, APB 4.0 ns | met (sdc and slack checks) | T5 sign-off |
-| SLVT share | at most 28% of cells | slice 1.3%, top 2.4%, block 1.3% | own script |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.44%, top 1.73% (estimates) | S5, T5 sign-off |
-| Utilization | 56%, spares included | slice 55.5%, top 55.9% | S5, T4 |
-| Spare cells | >= 3% of cell area, within 25 um | slice 3.27% and 10.0 um, top 3.20% and 9.2 um | floorplan check |
+| Setup, SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 at 850 MHz | slice +52.7 ps, top +81.8 ps | C3 sign-off |
+| Hold, SS and FF, 8 ps | slack >= 0 | slice +7.8 ps, top +1.1 ps (FF) | C3 sign-off |
+| Flat timing across the hierarchy | slack >= 0 | setup +60.9 ps (SS), hold +3.9 ps (FF), both modes | C3, own script |
+| SLVT share | at most 28% of cells | slice 0.7%, top and block 3.0% | C3, own script |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.44%, top 1.27% (estimates) | C3 sign-off |
+| Utilization | 56% within one point, spares included | slice 55.3%, top 56.1% | S6, T9 |
+| Die area goal | slice at most 9,450 um2, top at most 59,500 um2 | 9,360 um2, 58,847 um2 | C3 sign-off |
+| Outline | about 1.3:1, channels at most 10 um | 276.588 x 212.76 um, 1.300:1, 2.16 um channels | C3 |
 | PDE hit latency | at most 5 cycles | 4 cycles (`pde_hit_cycles`) | slice bench |
 | Throughput | up to two walks a cycle | 200 walks per 100 cycles (goal 190) | top bench, workload |
-| Outline | about 1.3:1, channels at most 10 um | 270.27 x 218.16 um, 1.24:1, 2.16 um channels | T4 |
-| Routing layers | M1 to M6 in slices, M7 at the top | met (routing check) | S5, T5 sign-off |
-| Size | about 105,000 cells, 27 SRAMs | 4 x 16,706 + 50,971 = 117,795 placed cells, 27 SRAMs | S5, T4 |
-| Metal-only A1 respin | two ECOs, at most 30 gates each | not started | |
+| Metal-only A1 respin | two ECOs, at most 30 gates each | change 1: 4 OR2 a slice; change 2: 15 cells (10 gates, 2 flops, 3 buffers); GDS equal below M1 at both levels | E1, E2 (runs/a1_eco.rst) |
 
 The planned split of the size was 22,000 cells a slice and 17,000 at the top.
 The slice synthesizes to 12,565 cells with the largest upper-level cache the
@@ -45,20 +41,23 @@ than planned. The plan is corrected in the specification.
 
 ## Status
 
-Closed: the specification, interface and review table; the protocol model;
-the reference model and both testbenches (20 runs, coverage 99.7% of lines at
-the top and 100% in the slice, mutants 29 of 30 at the top and 26 of 30 in
-the slice); the RTL, frozen at commit 148caf6 with one later change whose
-reason is in its commit; constraints for both modes; both levels from
-synthesis to GDS; the whole sign-off of the slice and of the top (SIGNOFF
-PASS at each); the project's own checks (scan shift through all 25 chains,
-flat timing, SLVT share, floorplan, four-state reset).
+Closed: both outlines re-derived for a 1.30:1 top; the six findings F1 to F6
+of the review of the landed work (coverage in CI, scan_en spacing checked in
+the scan shift simulation, protocol model on the RTL's drain rule, APB
+handshake check and back-to-back test, four-state reset wrapper seen to fail,
+readable layout pictures); the clean `make signoff` of A0 (run C3); the A1
+specification with its review (rows A1-1 to A1-7); the A1 patches in eco/,
+whose benches pass at both levels; both ECO scripts; the A1 slice proved
+equal to its patched RTL (frozen, equiv and slack pass); the GDS comparison
+below M1 (passes at both levels); the hand-off views target (`make handoff`).
 
-Open: one `make signoff` from a clean checkout; the top's longest scan chain
-(1,256 flops against the planned 1,000); hold at FF is thin (+5.7 ps flat);
-the poison input is unread in the A0 netlist, so the A1 change 2 must connect
-the port itself. Not started: the A1 metal-only ECOs, the hand-off views
-target of the Makefile, and the release run.
+Open: the A1 top's equivalence check (the job needed resets and had not
+ended when this was written); the whole sign-off of the A1 slice failed only
+its record check, because the A1 figures were not yet recorded; the whole
+sign-off of the A1 top and the own checks on A1 were not run; release 1.0
+(`--release` on all four configurations from one clean run) was not made.
+Noticed: the top's hold at FF is thin (+1.1 ps at sign-off); the longest
+top scan chain has 1,257 flops against the planned 1,000.
 
 Figures that rest on the SRAMs' typical-only Liberty view (power, IR drop,
 SRAM path timing) are estimates.
@@ -77,6 +76,9 @@ Test command: `make ci`
 |---|---|
 | `make ci` | lint, both testbenches and their mutants under sign-off, slice through placement with its equivalence check, top through placement, constraint checks of both levels |
 | `make -f tools/tools.mk final-top` | both levels from RTL to GDS |
+| `make signoff` | both levels to GDS, sign-off of each level, own checks, pictures |
+| `make signoff-a1` | both A1 changes, their equivalence and sign-off, own checks on A1, GDS comparison |
+| `make handoff` | hand-off views of A0 and A1 in build/handoff |
 | `make own-checks-slice own-checks-top` | the project's own sign-off scripts |
 | `make model` | protocol model (outside CI, needs the rumur package) |
 
