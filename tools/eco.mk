@@ -157,15 +157,18 @@ $(TOP_A1_DIR)/final.done: $(TOP_A1_DIR)/eco.sum
 # -----------------------------------------------------------------------------
 # Equivalence of the A1 top to the patched RTL
 # -----------------------------------------------------------------------------
+# The routed netlist is the A0 synthesis plus the ECO, so the A0 stages guide
+# the search beside the A1 ones. With two clocks the pulse guard is off, so
+# glitches and crossings are left to the sign-off command's crossings check.
 eqcheck-top-a1: $(TOP_A1_DIR)/eqcheck.done
 
 $(TOP_A1_DIR)/eqcheck.sum: $(TOP_A1_DIR)/final.done $(TOP_A1_DIR)/synth/korat_ptw.v FORCE
-	$(call content_stamp,$(TOP_A1_DIR)/eco.sum $(TOP_A1_DIR)/synth.sum tools/eqcheck.sh,)
+	$(call content_stamp,$(TOP_A1_DIR)/eco.sum $(TOP_A1_DIR)/synth.sum $(TOP_DIR)/synth.sum tools/eqcheck.sh,)
 
 $(TOP_A1_DIR)/eqcheck.done: $(TOP_A1_DIR)/eqcheck.sum
 	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) LAYPNR=$(LAYPNR) THREADS=$(THREADS) \
 	  EQCHECK_BLOCK_LIBS=$(SLICE_A1_FINAL)/ptw_slice_slow.lib EQCHECK_CLOCKS="clk, pclk" \
-	  EQCHECK_EXTRA="$$(printf 'reset: {rst_n: 0, presetn: 0}\nreset_cycles: 40\ncrossings: best_effort')" \
+	  EQCHECK_EXTRA="control_rule: off" EQCHECK_HINTS=$(TOP_DIR)/synth/stages \
 	  tools/eqcheck.sh korat_ptw $(TOP_A1_RESULTS)/6_final.odb \
 	  $(TOP_A1_DIR)/synth/stages $(TOP_A1_DIR)/eqcheck $(patsubst $(PROJECT_ROOT)/%,%,$(A1_TOP_RTL))
 	touch $@

@@ -5,7 +5,8 @@
 # Usage: tools/eqcheck.sh TOP STAGE_ODB STAGES_DIR WORK_DIR RTL_FILES...
 # EQCHECK_BLOCK_LIBS names the Liberty views of hardened blocks, which both
 # sides then take as boxes. EQCHECK_CLOCKS lists the clocks (default clk),
-# and EQCHECK_EXTRA adds lines to the job, such as the resets of the top.
+# EQCHECK_EXTRA adds lines to the job, and EQCHECK_HINTS adds stage folders
+# of another synthesis, such as that of the database an ECO started from.
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real work folder with its inputs one level down.
 set -euo pipefail
@@ -42,8 +43,15 @@ text = re.sub(r"\bscan_out,\s*", "", text, count=1)
 text = re.sub(r"^(\s*)output (\[\d+:0\]) scan_out;", r"\1wire \2 scan_out;", text, flags=re.M)
 open(sys.argv[2], "w").write(text)
 PY
-rm -rf in/stages
+rm -rf in/stages in/hints_*
 cp -r "$stages" in/stages
+hints="'in/stages'"
+count=0
+for folder in ${EQCHECK_HINTS:-}; do
+  count=$((count + 1))
+  cp -r "$folder" "in/hints_$count"
+  hints="$hints, 'in/hints_$count'"
+done
 
 liberty=$(ls "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_nldm_*.lib* "$lib_dir"/fakeram7_128x64.lib \
   "$lib_dir"/fakeram7_64x256.lib ${EQCHECK_BLOCK_LIBS:-} | sed "s/.*/'&'/" | paste -sd, -)
@@ -60,7 +68,7 @@ coarse_cells: true
 clock: [${EQCHECK_CLOCKS:-clk}]
 constants: {scan_en: 0}
 ${EQCHECK_EXTRA:-}
-hints: ['in/stages']
+hints: [$hints]
 threads: ${THREADS:-8}
 budget_wall_s: 1800
 report_json: report.json
