@@ -42,25 +42,81 @@ early: place-slice views-slice place-top
 # ============================================================================
 # Sign-off of every level
 # ============================================================================
-# Both levels from RTL to GDS, the sign-off command at each level, slice
-# first because the top's levels check reads its run, then the own checks
-# and the layout pictures. The flow keeps THREADS, since its results repeat
-# only at a fixed count, while the sign-off runs may take more.
-SIGNOFF_JOBS ?= $(THREADS)
+# A0 of both levels from RTL to GDS, then two lanes side by side. The first
+# runs the sign-off command at the release bars on A0 and A1 of both levels,
+# one whole run at a time and each slice ahead of its top, since the top's
+# levels check reads the slice's run. The second builds A1 and runs the own
+# checks of A0 and A1, the GDS comparison, the hand-off views and the
+# pictures. The flow keeps THREADS, since its results repeat only at a fixed
+# count, and the sign-off runs take the cores that are left.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_ARGS ?= --release --record
 PICTURES      = $(PROJECT_ROOT)/build/pictures
 
-.PHONY: signoff pictures
+OWN_A1 = OWN_BUILD=$(PROJECT_ROOT)/build/own_checks_a1 \
+  OWN_SLICE_FINAL=$(SLICE_A1_FINAL) OWN_TOP_FINAL=$(TOP_A1_FINAL) OWN_TOP_VIEWS=$(SLICE_A1_FINAL) \
+  XCHECK_SLICE_LIST=build/eco/a1/src/xcheck_slice.f XCHECK_TOP_LIST=build/eco/a1/src/xcheck_top.f
+
+A1_STAGES = eco-copies eco-slice views-slice-a1 synth-slice-a1 eqcheck-slice-a1 \
+  eco-top synth-top-a1 eqcheck-top-a1
+
+# Each step leaves its log and exit status in build/release, and the summary
+# fails on a status that is not zero or is missing, so that one failure stops
+# no other step of the run.
+RELEASE       = $(PROJECT_ROOT)/build/release
+RELEASE_STEPS = signoff_ptw_slice signoff_korat_ptw signoff_ptw_slice_a1 signoff_korat_ptw_a1 \
+  a1_stages own_checks_a0 own_checks_a1 gds_xor handoff pictures
+
+# $(1): step, $(2): command
+release_step = ( $(2) ) > $(RELEASE)/$(1).log 2>&1; echo $$? > $(RELEASE)/$(1).status; \
+  echo "$(1): exit status $$(cat $(RELEASE)/$(1).status)"; tail -n 3 $(RELEASE)/$(1).log
+
+.PHONY: signoff signoff-lanes signoff-runs-a0 signoff-runs-a1 release-lane a1-stages
+.PHONY: release-summary pictures gds-xor
 signoff:
-	$(MAKE) final-top abstract-slice views-slice
-	$(SIGNOFF) run signoff/ptw_slice.toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/korat_ptw.toml --record -j $(SIGNOFF_JOBS)
-	$(MAKE) own-checks-slice own-checks-top
-	$(MAKE) pictures
+	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
+	$(MAKE) -j1 final-top abstract-slice views-slice
+	$(MAKE) -j2 signoff-lanes
+	$(MAKE) -j1 release-summary
+
+signoff-lanes: signoff-runs-a1 release-lane
+
+signoff-runs-a0:
+	$(call release_step,signoff_ptw_slice,$(SIGNOFF) run signoff/ptw_slice.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
+	$(call release_step,signoff_korat_ptw,$(SIGNOFF) run signoff/korat_ptw.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
+
+signoff-runs-a1: signoff-runs-a0 a1-stages
+	$(call release_step,signoff_ptw_slice_a1,$(SIGNOFF) run signoff/ptw_slice_a1.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
+	$(call release_step,signoff_korat_ptw_a1,$(SIGNOFF) run signoff/korat_ptw_a1.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
+
+release-lane: a1-stages
+	$(call release_step,own_checks_a0,$(MAKE) -j1 own-checks-slice own-checks-top)
+	$(call release_step,own_checks_a1,$(MAKE) -j1 own-checks-slice own-checks-top $(OWN_A1))
+	$(call release_step,gds_xor,$(MAKE) -j1 gds-xor)
+	$(call release_step,handoff,$(MAKE) -j1 handoff)
+	$(call release_step,pictures,$(MAKE) -j1 pictures)
+
+release-summary:
+	@cd $(RELEASE) && status=0; for step in $(RELEASE_STEPS); do \
+	  if [ ! -s $$step.status ]; then line="FAIL  $$step: no status"; status=1; \
+	  elif [ "$$(cat $$step.status)" = 0 ]; then line="PASS  $$step"; \
+	  else line="FAIL  $$step: exit status $$(cat $$step.status)"; status=1; fi; \
+	  echo "$$line"; done > summary.txt; cat summary.txt; exit $$status
+
+a1-stages:
+	$(call release_step,a1_stages,$(MAKE) -j1 $(A1_STAGES))
 
 pictures:
 	mkdir -p $(PICTURES)
 	python3 scripts/layout_picture.py top $(PICTURES)/layout_top.png
 	python3 scripts/layout_picture.py slice $(PICTURES)/layout_slice.png
+
+gds-xor:
+	mkdir -p build/gds_xor
+	python3 scripts/gds_xor.py $(SLICE_FINAL)/ptw_slice.gds $(SLICE_A1_FINAL)/ptw_slice.gds \
+	  > build/gds_xor/ptw_slice.txt; status=$$?; cat build/gds_xor/ptw_slice.txt; exit $$status
+	python3 scripts/gds_xor.py $(TOP_FINAL)/korat_ptw.gds $(TOP_A1_FINAL)/korat_ptw.gds \
+	  > build/gds_xor/korat_ptw.txt; status=$$?; cat build/gds_xor/korat_ptw.txt; exit $$status
 
 # ============================================================================
 # Hand-off views
@@ -69,28 +125,3 @@ pictures:
 # folder is incomplete fails the target rather than being left out.
 .PHONY: handoff
 handoff: handoff-a0 handoff-a1
-
-# ============================================================================
-# A1 metal-only respin
-# ============================================================================
-# Both changes on the A0 databases of this build folder, the sign-off of
-# both A1 levels, the own checks on the A1 layouts and the GDS comparison
-# below M1. The A0 sign-off must have run first.
-OWN_A1 = OWN_BUILD=$(PROJECT_ROOT)/build/own_checks_a1 \
-  OWN_SLICE_FINAL=$(SLICE_A1_FINAL) OWN_TOP_FINAL=$(TOP_A1_FINAL) OWN_TOP_VIEWS=$(SLICE_A1_FINAL) \
-  XCHECK_SLICE_LIST=build/eco/a1/src/xcheck_slice.f XCHECK_TOP_LIST=build/eco/a1/src/xcheck_top.f
-
-.PHONY: signoff-a1 gds-xor
-signoff-a1:
-	$(MAKE) eco-copies eco-slice views-slice-a1 synth-slice-a1 eqcheck-slice-a1 eco-top synth-top-a1 eqcheck-top-a1
-	$(SIGNOFF) run signoff/ptw_slice_a1.toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/korat_ptw_a1.toml --record -j $(SIGNOFF_JOBS)
-	$(MAKE) own-checks-slice own-checks-top $(OWN_A1)
-	$(MAKE) gds-xor
-
-gds-xor:
-	mkdir -p build/gds_xor
-	python3 scripts/gds_xor.py $(SLICE_FINAL)/ptw_slice.gds $(SLICE_A1_FINAL)/ptw_slice.gds \
-	  > build/gds_xor/ptw_slice.txt; status=$$?; cat build/gds_xor/ptw_slice.txt; exit $$status
-	python3 scripts/gds_xor.py $(TOP_FINAL)/korat_ptw.gds $(TOP_A1_FINAL)/korat_ptw.gds \
-	  > build/gds_xor/korat_ptw.txt; status=$$?; cat build/gds_xor/korat_ptw.txt; exit $$status
