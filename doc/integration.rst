@@ -256,7 +256,7 @@ hold for both.
   A0 and A1 GDS shows no difference below M1.
 * Each change uses at most 30 gates, taken from the spare groups that were
   placed in A0. Change 1 uses 4 cells in each slice (16 on the die) and change
-  2 about 8 cells at the top.
+  2 uses 15 cells at the top (10 gates, 2 flops and 3 hold buffers).
 * Each change is proved equivalent to its patched RTL and signed off at the A0
   limits. The runs record the spare cells used.
 

@@ -282,8 +282,8 @@ A read returns the 32-byte sector that holds ``l2_req_addr``. A
 compare-and-update returns the sector after the operation. Up to 16 requests
 are outstanding, one per ID, and fills can return in any order. The memory
 queue may discard a fill when its check stage is busy and issue the same read
-again, so the L2 can see a read twice. A bus error on a discarded fill has no
-effect.
+again, so the L2 can see a read twice. A bus error on a discarded fill sets
+L2_ERROR but ends no walk, and the repeated read decides the walk.
 
 The L2 must return every fill within 256 clk cycles of its request's
 handshake. A fill whose ID is not outstanding is dropped. After ``rst_n`` is

@@ -465,28 +465,32 @@ Spare cells
 ===========
 
 Spare cells are placed as groups on a grid in each slice and in the top. A
-group contains the cells below, each at its smallest drive.
+group contains the cells below at drive 1 or 2, with one TIELOx1 that holds
+their inputs low.
 
 =======================  =====  =============
 Cell                     Count  Area (um2)
 =======================  =====  =============
-NAND2xp33, NOR2xp33      2      0.117
+NAND2x1, NOR2x1          2      0.175
 AND2x2, OR2x2            2      0.175
-AOI22xp5, OAI22xp5       2      0.175
-XOR2xp5                  1      0.131
+AOI22x1, OAI22x1         2      0.292
+XOR2x1                   1      0.175
 INVx1, BUFx2             2      0.117
 SDFHx1                   1      0.365
-Group                    10     1.079
+Group                    10     1.298
 =======================  =====  =============
 
-A slice of about 2,800 um2 of standard cells needs 84 um2 of spares, or 78
-groups. The top, at about 7,200 um2, is given 3.3% (about 220 groups), because
-repair after the spares are placed adds about 3% to its cell area. On a square
-grid the worst Manhattan distance to a group equals the grid pitch, so the 25
-um reach needs a pitch of at most 25 um. The area rule gives a pitch near 10
-um, which meets the reach with margin at both levels. Each slice has one extra
+The group count is the spare share of the placed cell area divided by the
+group area, tie cell included. The slice is given 3.0% and the top 3.3%,
+because repair after the spares are placed adds about 3% to the cell area. On
+the A0 layouts of commit 1afa970 this gave 61 groups in the slice (79.2 um2,
+3.29% of 2,405.7 um2 of cells) and 180 groups at the top (233.6 um2, 3.36% of
+6,945.2 um2). On a grid the worst Manhattan distance to a group is at most
+the grid pitch, so the 25 um reach needs a pitch of at most 25 um. The slice
+grid is 15 x 4 over its 186 x 48 um core and the top grid 15 x 12 over the
+rows outside the slices, both well inside the reach. Each slice has one extra
 group within a few microns of its PDE hit logic. Every spare flop has its clock
-pin on an existing clock leaf of its region and sits in a scan chain.
+pin on an ungated clock leaf of its region and sits in a scan chain.
 
 OR2 and AND2 are included because change 1 below needs an OR per way. Built
 from NOR2 and INV it takes 32 cells on the die, above the limit of 30.
@@ -659,10 +663,10 @@ Both flops must be spare SDFHx1 cells whose CLK is on a leaf of the ungated
 would miss fills and hold off the reset of POISON, and one on a ``pclk`` leaf
 would sample in the other clock domain. The spare flops are connected to
 ``clk`` ahead of the clock tree, so the tree builder puts them on leaves of
-the ungated tree. In the routed A0 top all 171 spare flops have their CLK on
-a ``clknet_leaf_*_clk`` net, driven by a ``clkbuf_leaf_*_clk`` buffer (BUFx12
-or BUFx8) ten buffers below the ``clk`` port with no ICG on the way, and all
-sit in chains ``scan_in[23:16]``. The ECO script picks the two flops by this
+the ungated tree. In the routed A0 top of commit 1afa970 all 180 spare flops
+have their CLK on a ``clknet_leaf_*_clk`` net, driven by a
+``clkbuf_leaf_*_clk`` buffer of the ungated tree, and all sit in the chains
+of ``scan_in[23:16]``. The ECO script picks the two flops by this
 rule first and by location second, and checks the rule in the netlist before
 it edits. Because both flops then capture logic rather than a tied 0, the scan
 patterns of A1 are generated again.
