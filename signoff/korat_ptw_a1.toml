@@ -37,12 +37,12 @@ report = "build/signoff/ptw_slice_a1/report.json"
 # ============================================================================
 # Clock-domain crossings of the change
 # ============================================================================
-# The POISON register is a spare flop of the A0 layout, named spare_N_sdfhx1
-# there and u_regs.poison in the patched RTL.
+# The POISON register is the spare flop spare_135_sdfhx1 of the A0 layout,
+# u_regs.poison in the patched RTL. The check reads the routed netlist.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.request_hold"]
-to     = ["u_regs.poison", "spare_*_sdfhx1"]
+to     = ["spare_135_sdfhx1"]
 reason = "the POISON clear reads the held address, write flag and write data while the synchronized request is up, as the L2_ERROR clear does"
 
 # ============================================================================
