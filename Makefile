@@ -50,7 +50,7 @@ early: place-slice views-slice place-top
 # pictures. The flow keeps THREADS, since its results repeat only at a fixed
 # count, and the sign-off runs take the cores that are left.
 SIGNOFF_JOBS ?= 7
-SIGNOFF_ARGS ?= --release --record
+SIGNOFF_ARGS ?= --release
 PICTURES      = $(PROJECT_ROOT)/build/pictures
 
 OWN_A1 = OWN_BUILD=$(PROJECT_ROOT)/build/own_checks_a1 \
@@ -70,6 +70,16 @@ RELEASE_STEPS = signoff_ptw_slice signoff_korat_ptw signoff_ptw_slice_a1 signoff
 # $(1): step, $(2): command
 release_step = ( $(2) ) > $(RELEASE)/$(1).log 2>&1; echo $$? > $(RELEASE)/$(1).status; \
   echo "$(1): exit status $$(cat $(RELEASE)/$(1).status)"; tail -n 3 $(RELEASE)/$(1).log
+
+# A release compares its figures with runs/signoff.csv, which only a run
+# without --release may write. After a change that moves the figures, the
+# record target writes them from whole runs of all four configurations.
+.PHONY: record
+record:
+	$(SIGNOFF) run signoff/ptw_slice.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/korat_ptw.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ptw_slice_a1.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/korat_ptw_a1.toml --record -j $(SIGNOFF_JOBS)
 
 .PHONY: signoff signoff-lanes signoff-runs-a0 signoff-runs-a1 release-lane a1-stages
 .PHONY: release-summary pictures gds-xor

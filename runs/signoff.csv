@@ -13,6 +13,20 @@ korat_ptw,setup_slack_ns,0.081828
 korat_ptw,synth_cells,38044
 korat_ptw,timed_endpoints,43924
 korat_ptw,wire_length_um,462873
+korat_ptw_a1,bench_walks_per_100_cycles,200
+korat_ptw_a1,cell_area_um2,7953.45
+korat_ptw_a1,core_area_um2,57794.5
+korat_ptw_a1,die_area_um2,58846.9
+korat_ptw_a1,excepted_endpoints,348
+korat_ptw_a1,exceptions,14
+korat_ptw_a1,hold_slack_ns,0.001111
+korat_ptw_a1,max_delays_ns,11.176
+korat_ptw_a1,period_ns,1.176
+korat_ptw_a1,power_mw,129.406
+korat_ptw_a1,setup_slack_ns,0.082155
+korat_ptw_a1,synth_cells,37881
+korat_ptw_a1,timed_endpoints,43928
+korat_ptw_a1,wire_length_um,463484
 ptw_slice,bench_pde_hit_cycles,4
 ptw_slice,cell_area_um2,2729.17
 ptw_slice,core_area_um2,8850.41
@@ -26,3 +40,16 @@ ptw_slice,setup_slack_ns,0.052656
 ptw_slice,synth_cells,12565
 ptw_slice,timed_endpoints,17008
 ptw_slice,wire_length_um,128736
+ptw_slice_a1,bench_pde_hit_cycles,4
+ptw_slice_a1,cell_area_um2,2729.17
+ptw_slice_a1,core_area_um2,8850.41
+ptw_slice_a1,die_area_um2,9360.01
+ptw_slice_a1,excepted_endpoints,0
+ptw_slice_a1,exceptions,2
+ptw_slice_a1,hold_slack_ns,0.007828
+ptw_slice_a1,period_ns,1.176
+ptw_slice_a1,power_mw,25.5238
+ptw_slice_a1,setup_slack_ns,0.052683
+ptw_slice_a1,synth_cells,12768
+ptw_slice_a1,timed_endpoints,17008
+ptw_slice_a1,wire_length_um,128835

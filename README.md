@@ -77,6 +77,7 @@ Test command: `make ci`
 | `make ci` | lint, both testbenches and their mutants under sign-off, slice through placement with its equivalence check, top through placement, constraint checks of both levels |
 | `make -f tools/tools.mk final-top` | both levels from RTL to GDS |
 | `make signoff` | A0 of both levels to GDS, both A1 changes with their equivalence checks, sign-off of all four configurations at the release bars, own checks on A0 and A1, GDS comparison, hand-off views, pictures; the summary is in build/release/summary.txt |
+| `make record` | whole sign-off runs of all four configurations that write their figures to runs/signoff.csv |
 | `make a1-stages` | both A1 changes and their equivalence checks, on the A0 databases of the build folder |
 | `make handoff` | hand-off views of A0 and A1 in build/handoff |
 | `make own-checks-slice own-checks-top` | the project's own sign-off scripts |
