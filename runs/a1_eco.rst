@@ -81,20 +81,41 @@ Figure                     Slice A0        Slice A1        Top A0          Top A
 Setup WNS SS, final        +50.3 ps        +50.3 ps        +69.6 ps        +69.6 ps
 Hold WNS FF, final         +8.9 ps         +8.9 ps         +3.9 ps         +3.9 ps
 Hit-vector slack, final    +463.2 ps       +390.7 ps       -               -
-Setup WNS SS, sign-off     +52.7 ps        +52.7 ps        +81.8 ps        not run
-Hold WNS FF, sign-off      +7.8 ps         +7.8 ps         +1.1 ps         not run
+Setup WNS SS, sign-off     +52.7 ps        +52.7 ps        +81.8 ps        +82.2 ps
+Hold WNS FF, sign-off      +7.8 ps         +7.8 ps         +1.1 ps         +1.1 ps
 =========================  ==============  ==============  ==============  ==============
 
 Change 1 costs the hit-vector registers 72.5 ps of the 150 ps kept for it.
-The A1 slice passed frozen, equiv and slack in a partial sign-off run, and
-its layout was proved equal to the patched RTL by the equivalence check.
-The GDS comparison below M1 passes at both levels:
+Both A1 layouts were proved equal to their patched RTL by the equivalence
+check. The top's proof runs with both clocks and the pulse guard off, and
+takes the A0 synthesis stages as hints beside the A1 ones, because the routed
+netlist is the A0 synthesis with the change. An earlier job with resets, the
+crossing guard and the A1 stages alone ran out of its budget at 1,511 s with
+no answer, and this one ends EQUIVALENT in about four minutes.
+
+Whole sign-off runs of both A1 levels on these databases gave the figures
+that runs/signoff.csv records. The slice gave SIGNOFF PASS. The top passed
+29 checks and failed crossings alone, because its entry for the POISON
+crossing named ``u_regs.poison``, which the routed netlist calls
+``spare_135_sdfhx1``:
+
+.. code-block:: text
+
+   SIGNOFF PASS ptw_slice_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL korat_ptw_a1 (not signed off): 29 passed; failed: crossings; not applicable: antenna, rebuilt, faults, record
+   fail qualified/u_regs.request_hold#2: u_regs.poison: matches no crossing that an earlier entry has not taken
+
+With the entry naming the spare flop, crossings passed 9 of 9 in a run of
+its own. The own checks passed on both A1 layouts, with flat hold at FF of
++8.9 ps in the slice and +3.9 ps across the top, as in A0. The GDS
+comparison below M1 passes at both levels:
 
 .. code-block:: text
 
    PASS  gds xor: 16 layers below M1 identical (2 not in layer map (31/0 235/0), 6 placements of 1 cells without GDS, 23 s)
    PASS  gds xor: 16 layers below M1 identical (2 not in layer map (31/0 235/0), 27 placements of 2 cells without GDS, 96 s)
 
-It failed, as it should, against a copy of the A0 slice with one inverter
-moved by one site (differences on 14 layers below M1). Not run for A1: the
-whole sign-off of the top, the own checks, and the release run.
+The cells without GDS are the SRAM macros, for which the platform ships no
+layout, so the comparison does not reach inside them. It failed, as it should,
+against a copy of the A0 slice with one inverter moved by one site
+(differences on 14 layers below M1).
