@@ -10,26 +10,30 @@ Each run that decided something is listed below with the stage it reached.
 WNS and TNS are setup at SS, hold is at FF. Area is the standard-cell area
 of that level alone, in um2. A dash means the stage was not reached.
 
-=====  ========  =======  ==============  ==========  ======  =========  =========  =====  ======  ===========================
-Run    Commit    Level    Stage reached   WNS (ps)    TNS     Hold (ps)  Overflow   DRC    Area    Record
-=====  ========  =======  ==============  ==========  ======  =========  =========  =====  ======  ===========================
-S1     f3055ea   slice    placement       +40.1       0       -          -          -      2,102   slice_place_16.rst
-S2     a68ee4b   slice    placement       +83.1       0       -          -          -      2,497   slice_place_16.rst
-S3     b331022   slice    GDS, views      +48.6       0       +8.0       0          0      2,733   slice_route.rst
-S4     50dc9f3   slice    sign-off        +47.0       0       +9.0       0          0      2,769   slice_outline.rst
-S5     7a15bb4   slice    sign-off PASS   +59.7       0       +6.7       0          0      2,727   signoff_slice.rst
-T1     c51cac1   top      synthesis       +2 (est.)   -       -          -          -      7,250   top_synthesis.rst
-T2     96d7cfd   top      placement       +115.9      0       -          -          -      7,166   top_place.rst
-T3     83d8a6f   top      GDS             +43.5       0       +4.8       0          0      7,830   top_route.rst
-T4     a06ba6f   top      GDS, sign-off   +139.7      0       +5.9       0          0      7,819   top_route.rst
-T5     a06ba6f   top      sign-off PASS   +139.7      0       +5.9       0          0      7,819   signoff_top.rst
-C1     a06ba6f   both     own checks      +51.1       0       +5.7       -          -      -       own_checks.rst
-S6     d5045ad   slice    sign-off slack  +52.7       0       +7.8       0          0      2,729   outline_13.rst
-T6     d5045ad   top      flat timing     +123.7      0       -4.2       0          0      7,932   outline_13.rst
-T7     d5045ad   top      global route    -           -       -          1          -      8,266   outline_13.rst
-T8     414c68b   top      sign-off, ir    +69.9       0       +4.3       0          0      8,015   outline_13.rst
-T9     1afa970   top      sign-off ir     +69.6       0       +3.9       1 (free)   0      7,953   outline_13.rst
-=====  ========  =======  ==============  ==========  ======  =========  =========  =====  ======  ===========================
+=====  ========  =======  ==============  ===========  ======  ==========  =========  =====  ======  ===========================
+Run    Commit    Level    Stage reached   WNS (ps)     TNS     Hold (ps)   Overflow   DRC    Area    Record
+=====  ========  =======  ==============  ===========  ======  ==========  =========  =====  ======  ===========================
+S1     f3055ea   slice    placement       +40.1        0       -           -          -      2,102   slice_place_16.rst
+S2     a68ee4b   slice    placement       +83.1        0       -           -          -      2,497   slice_place_16.rst
+S3     b331022   slice    GDS, views      +48.6        0       +8.0        0          0      2,733   slice_route.rst
+S4     50dc9f3   slice    sign-off        +47.0        0       +9.0        0          0      2,769   slice_outline.rst
+S5     7a15bb4   slice    sign-off PASS   +59.7        0       +6.7        0          0      2,727   signoff_slice.rst
+T1     c51cac1   top      synthesis       +2 (est.)    -       -           -          -      7,250   top_synthesis.rst
+T2     96d7cfd   top      placement       +115.9       0       -           -          -      7,166   top_place.rst
+T3     83d8a6f   top      GDS             +43.5        0       +4.8        0          0      7,830   top_route.rst
+T4     a06ba6f   top      GDS, sign-off   +139.7       0       +5.9        0          0      7,819   top_route.rst
+T5     a06ba6f   top      sign-off PASS   +139.7       0       +5.9        0          0      7,819   signoff_top.rst
+C1     a06ba6f   both     own checks      +51.1        0       +5.7        -          -      -       own_checks.rst
+S6     d5045ad   slice    sign-off slack  +52.7        0       +7.8        0          0      2,729   outline_13.rst
+T6     d5045ad   top      flat timing     +123.7       0       -4.2        0          0      7,932   outline_13.rst
+T7     d5045ad   top      global route    -            -       -           1          -      8,266   outline_13.rst
+T8     414c68b   top      sign-off, ir    +69.9        0       +4.3        0          0      8,015   outline_13.rst
+T9     1afa970   top      sign-off ir     +69.6        0       +3.9        1 (free)   0      7,953   outline_13.rst
+C3     1afa970   both     sign-off PASS   +52.7/+81.8  0       +7.8/+1.1   0          0      -       signoff_a0.rst
+E1     1afa970   slice    A1 change 1     +52.7        0       +7.8        0          0      2,729   a1_eco.rst
+E2     1afa970   top      A1 change 2     +82.2        0       +1.1        0          0      7,953   a1_eco.rst
+R1     d59bc4d   all      release PASS    +52.7/+82.2  0       +7.8/+1.1   0          0      -       release_10.rst
+=====  ========  =======  ==============  ===========  ======  ==========  =========  =====  ======  ===========================
 
 Figures that rest on the SRAMs' typical-only Liberty view are estimates,
 since the kit ships no slow or fast view of the macros.

@@ -42,25 +42,25 @@ and checks each gate between them. It takes both flops from ungated ``clk``
 leaves and adds spare buffers on the poison input until its hold at the
 fast corner clears 15 ps, which took three (+27.6 ps).
 
-================  ==================  ==============  =====================================================
-Instance          Cell                Location (um)   Function
-================  ==================  ==============  =====================================================
-spare_3_sdfhx1    SDFHx1_ASAP7_75t_R  69.47, 10.12    fill_poison register, D from l2_fill_poison
-spare_47_nand2x1  NAND2x1_ASAP7_75t_R 47.84, 63.59    fill_bad, NAND of the two QN outputs
-spare_47_nor2x1   NOR2x1_ASAP7_75t_R  47.84, 62.51    ev_poison, NOR of not fill_accept and not poison
-spare_135_sdfhx1  SDFHx1_ASAP7_75t_R  14.50, 168.34   POISON register
-spare_120_or2x2   OR2x2_ASAP7_75t_R   11.39, 151.34   not access or not STATUS address
-spare_135_or2x2   OR2x2_ASAP7_75t_R   11.88, 168.34   not write or not wdata[0]
-spare_135_nor2x1  NOR2x1_ASAP7_75t_R  10.64, 168.34   poison_clear
-spare_136_nor2x1  NOR2x1_ASAP7_75t_R  29.59, 168.34   POISON kept unless cleared
-spare_136_or2x2   OR2x2_ASAP7_75t_R   29.92, 168.34   kept or ev_poison
-spare_135_and2x2  AND2x2_ASAP7_75t_R  11.56, 168.34   POISON input, cleared by reset
-spare_120_nor2x1  NOR2x1_ASAP7_75t_R  10.96, 151.34   STATUS address and POISON
-spare_105_or2x2   OR2x2_ASAP7_75t_R   10.85, 148.91   read word bit 0 or STATUS POISON
-spare_3_bufx2     BUFx2_ASAP7_75t_R   68.66, 10.12    hold delay on l2_fill_poison
-spare_4_bufx2     BUFx2_ASAP7_75t_R   82.38, 13.63    hold delay on l2_fill_poison
-spare_18_bufx2    BUFx2_ASAP7_75t_R   68.93, 27.41    hold delay on l2_fill_poison
-================  ==================  ==============  =====================================================
+================  ====================  ==============  =====================================================
+Instance          Cell                  Location (um)   Function
+================  ====================  ==============  =====================================================
+spare_3_sdfhx1    SDFHx1_ASAP7_75t_R    69.47, 10.12    fill_poison register, D from l2_fill_poison
+spare_47_nand2x1  NAND2x1_ASAP7_75t_R   47.84, 63.59    fill_bad, NAND of the two QN outputs
+spare_47_nor2x1   NOR2x1_ASAP7_75t_R    47.84, 62.51    ev_poison, NOR of not fill_accept and not poison
+spare_135_sdfhx1  SDFHx1_ASAP7_75t_R    14.50, 168.34   POISON register
+spare_120_or2x2   OR2x2_ASAP7_75t_R     11.39, 151.34   not access or not STATUS address
+spare_135_or2x2   OR2x2_ASAP7_75t_R     11.88, 168.34   not write or not wdata[0]
+spare_135_nor2x1  NOR2x1_ASAP7_75t_R    10.64, 168.34   poison_clear
+spare_136_nor2x1  NOR2x1_ASAP7_75t_R    29.59, 168.34   POISON kept unless cleared
+spare_136_or2x2   OR2x2_ASAP7_75t_R     29.92, 168.34   kept or ev_poison
+spare_135_and2x2  AND2x2_ASAP7_75t_R    11.56, 168.34   POISON input, cleared by reset
+spare_120_nor2x1  NOR2x1_ASAP7_75t_R    10.96, 151.34   STATUS address and POISON
+spare_105_or2x2   OR2x2_ASAP7_75t_R     10.85, 148.91   read word bit 0 or STATUS POISON
+spare_3_bufx2     BUFx2_ASAP7_75t_R     68.66, 10.12    hold delay on l2_fill_poison
+spare_4_bufx2     BUFx2_ASAP7_75t_R     82.38, 13.63    hold delay on l2_fill_poison
+spare_18_bufx2    BUFx2_ASAP7_75t_R     68.93, 27.41    hold delay on l2_fill_poison
+================  ====================  ==============  =====================================================
 
 That is 15 cells: 10 gates, 2 flops and 3 buffers. The nets rerouted are
 ``l2_fill_poison``, the QN nets of ``fill_error_q``, ``request_hold[0]``,

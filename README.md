@@ -11,53 +11,62 @@ sequencer and the APB registers. It holds 27 SRAM macros.
 
 ![Routed top level: west column with its cells and the three LLB SRAMs, four slices stacked east of it](runs/layout_top.png)
 
-A0 is signed off. One `make signoff` from a clean checkout of commit 1afa970
-(run C3, runs/signoff_a0.rst) rebuilt both levels from RTL to GDS and gave
-SIGNOFF PASS at the slice and at the top, and the project's own checks passed.
-That database is A0. The A1 metal-only changes are built and partly checked,
-but A1 is **not signed off**, and release 1.0 has not been made. The figures
-below come from run C3 unless the last column names another run (the runs
-table is in runs/README.rst).
+This is release 1.0, made from commit d59bc4d. One `make signoff` from a
+clean checkout of that commit with an empty build folder (run R1,
+runs/release_10.rst) rebuilt A0 of both levels from RTL to GDS, made both A1
+metal-only changes on those databases and proved each A1 layout equal to its
+patched RTL. The sign-off command gave SIGNOFF PASS at the release bars for
+all four configurations (`ptw_slice`, `korat_ptw`, `ptw_slice_a1`,
+`korat_ptw_a1`), and the own checks of A0 and A1, the GDS comparison and the
+hand-off views passed. A0 is the database of commit 1afa970, which the
+release rebuilds exactly. The figures below come from run R1 unless the last
+column names another run (the runs table is in runs/README.rst).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 at 850 MHz | slice +52.7 ps, top +81.8 ps | C3 sign-off |
-| Hold, SS and FF, 8 ps | slack >= 0 | slice +7.8 ps, top +1.1 ps (FF) | C3 sign-off |
-| Flat timing across the hierarchy | slack >= 0 | setup +60.9 ps (SS), hold +3.9 ps (FF), both modes | C3, own script |
-| SLVT share | at most 28% of cells | slice 0.7%, top and block 3.0% | C3, own script |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.44%, top 1.27% (estimates) | C3 sign-off |
-| Utilization | 56% within one point, spares included | slice 55.3%, top 56.1% | S6, T9 |
-| Die area goal | slice at most 9,450 um2, top at most 59,500 um2 | 9,360 um2, 58,847 um2 | C3 sign-off |
-| Outline | about 1.3:1, channels at most 10 um | 276.588 x 212.76 um, 1.300:1, 2.16 um channels | C3 |
-| PDE hit latency | at most 5 cycles | 4 cycles (`pde_hit_cycles`) | slice bench |
-| Throughput | up to two walks a cycle | 200 walks per 100 cycles (goal 190) | top bench, workload |
-| Metal-only A1 respin | two ECOs, at most 30 gates each | change 1: 4 OR2 a slice; change 2: 15 cells (10 gates, 2 flops, 3 buffers); GDS equal below M1 at both levels | E1, E2 (runs/a1_eco.rst) |
+| Target | Specification | A0 | A1 | Run |
+|---|---|---|---|---|
+| Setup, SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 at 850 MHz | slice +52.7 ps, top +81.8 ps | slice +52.7 ps, top +82.2 ps | R1 sign-off |
+| Hold, SS and FF, 8 ps | slack >= 0 | slice +7.8 ps, top +1.1 ps (FF) | slice +7.8 ps, top +1.1 ps (FF) | R1 sign-off |
+| Flat timing across the hierarchy | slack >= 0 | setup +60.9 ps (SS), hold +3.9 ps (FF), both modes | setup +61.0 ps (SS), hold +3.9 ps (FF), both modes | R1, own script |
+| SLVT share | at most 28% of cells | slice 0.7%, top and block 3.0% | slice 0.7%, top and block 3.0% | R1, own script |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.44%, top 1.27% (estimates) | slice 0.44%, top 1.27% (estimates) | R1 sign-off |
+| Utilization | 56% within one point, spares included | slice 55.3%, top 56.1% | unchanged | S6, T9 |
+| Die area goal | slice at most 9,450 um2, top at most 59,500 um2 | 9,360 um2, 58,847 um2 | unchanged | R1 sign-off |
+| Outline | about 1.3:1, channels at most 10 um | 276.588 x 212.76 um, 1.300:1, 2.16 um channels | unchanged | R1 |
+| PDE hit latency | at most 5 cycles | 4 cycles (`pde_hit_cycles`) | 4 cycles | slice bench |
+| Throughput | up to two walks a cycle | 200 walks per 100 cycles (goal 190) | 200 | top bench, workload |
+| Metal-only respin | at most 30 gates a change, no cell added, moved, resized or removed | - | change 1: 4 OR2 a slice; change 2: 15 cells (10 gates, 2 flops, 3 buffers); 0 cells added, removed, moved or resized | E1, E2, R1 |
+| GDS below M1 | A1 equal to A0 | - | identical on 16 layers at both levels | R1, own script |
 
 The planned split of the size was 22,000 cells a slice and 17,000 at the top.
-The slice synthesizes to 12,565 cells with the largest upper-level cache the
-specification allows (24 entries), and the top to 37,878 cells, because the
-24-entry miss-status table with two lanes and the memory queue are larger
-than planned. The plan is corrected in the specification.
+The A0 slice synthesizes to 12,565 cells with the largest upper-level cache
+the specification allows (24 entries), and the A0 top to 38,044 cells (run
+R1), because the 24-entry miss-status table with two lanes and the memory
+queue are larger than planned. The plan is corrected in the specification.
 
 ## Status
 
-Closed: both outlines re-derived for a 1.30:1 top; the six findings F1 to F6
-of the review of the landed work (coverage in CI, scan_en spacing checked in
-the scan shift simulation, protocol model on the RTL's drain rule, APB
-handshake check and back-to-back test, four-state reset wrapper seen to fail,
-readable layout pictures); the clean `make signoff` of A0 (run C3); the A1
+Closed: the A0 closure (both outlines re-derived for a 1.30:1 top, the six
+findings F1 to F6, the clean `make signoff` of A0 in run C3); the A1
 specification with its review (rows A1-1 to A1-7); the A1 patches in eco/,
-whose benches pass at both levels; both ECO scripts; the A1 slice proved
-equal to its patched RTL (frozen, equiv and slack pass); the GDS comparison
-below M1 (passes at both levels); the hand-off views target (`make handoff`).
+whose benches pass at both levels beside the unpatched A0 benches; both ECO
+scripts with every spare cell recorded (runs/a1_eco.rst); the A1 slice and
+top proved equal to their patched RTL; the GDS comparison below M1; the
+hand-off views (`make handoff`); release 1.0 (run R1).
 
-Open: the A1 top's equivalence check (the job needed resets and had not
-ended when this was written); the whole sign-off of the A1 slice failed only
-its record check, because the A1 figures were not yet recorded; the whole
-sign-off of the A1 top and the own checks on A1 were not run; release 1.0
-(`--release` on all four configurations from one clean run) was not made.
-Noticed: the top's hold at FF is thin (+1.1 ps at sign-off); the longest
-top scan chain has 1,257 flops against the planned 1,000.
+Open: no release item is open, and the pending list is empty. POISON is
+STATUS bit 0, which the A0 register map reserves for it, because bit 1 has
+been L2_ERROR since A0 (Korat-PTW Interface Specification, section 8).
+
+Noticed and left as they are: the top's hold at FF is thin (+1.1 ps at
+sign-off, +3.9 ps flat); the longest top scan chain has 1,257 flops against
+the planned 1,000; the three SPEF files of a level hold one extraction under
+each corner's name, because the kit has one set of RC rules; the GDS
+comparison does not reach inside the SRAM macros, which have no layout in
+the platform; the top's equivalence check runs with the pulse guard off, so
+glitches and crossings there rest on the sign-off command's crossings check;
+the mutation checks pass their bars with survivors that have no better test
+yet (four in the slice, one or two at the top, listed in
+runs/release_10.rst).
 
 Figures that rest on the SRAMs' typical-only Liberty view (power, IR drop,
 SRAM path timing) are estimates.
