@@ -42,6 +42,7 @@
       "+test=fill",
       "+test=replace",
       "+test=inval",
+      "+test=ulc",
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",

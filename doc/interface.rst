@@ -348,6 +348,11 @@ the ULC (levels 4 and 3) or the PDE cache (level 2) and reads the next level.
 On a result with ``pte_rsp_done`` set, the walker is released and fills
 nothing. Leaves never return with done clear, because the top completes them.
 
+A ULC fill is written into the entry that already holds its level, ASID and
+VA bits, else into the lowest-numbered free entry, else into the entry at a
+round-robin pointer. The pointer advances by one on every fill that takes a
+new entry, and an invalidation leaves it where it is.
+
 A request with ``req_nocache`` set ignores ULC and PDE cache hits and walks
 from the root. Its fills overwrite a matching entry, where an ordinary fill of
 a tag already present is dropped.

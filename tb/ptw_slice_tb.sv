@@ -1025,6 +1025,176 @@ module ptw_slice_tb;
     drain();
   endtask
 
+  // ==========================================================================
+  // Upper-level cache order
+  // ==========================================================================
+  // The ULC writes a fill into the entry that holds its key, else into the
+  // lowest free entry, else at the round-robin pointer. The pointer moves
+  // only on a fill that takes a new entry, and an invalidation leaves it
+  // where it is.
+  localparam int ULC_SIZE = 24;
+
+  bit                ulc_valid [ULC_SIZE];
+  bit                ulc_l3    [ULC_SIZE];
+  logic [ASID_W-1:0] ulc_asid  [ULC_SIZE];
+  logic [17:0]       ulc_key   [ULC_SIZE];
+  int                ulc_pointer = 0;
+
+  function automatic bit ulc_match(int entry, bit l3, logic [ASID_W-1:0] asid, logic [17:0] key);
+    return ulc_valid[entry] && ulc_l3[entry] == l3 && ulc_asid[entry] == asid && ulc_key[entry][17:9] == key[17:9]
+           && (!l3 || ulc_key[entry][8:0] == key[8:0]);
+  endfunction
+
+  function automatic void ulc_fill(bit l3, logic [ASID_W-1:0] asid, logic [17:0] key);
+    int victim;
+    victim = -1;
+    for (int entry = ULC_SIZE - 1; entry >= 0; entry--) begin
+      if (ulc_match(entry, l3, asid, key)) begin
+        victim = entry;
+      end
+    end
+    if (victim < 0) begin
+      for (int entry = ULC_SIZE - 1; entry >= 0; entry--) begin
+        if (!ulc_valid[entry]) begin
+          victim = entry;
+        end
+      end
+      if (victim < 0) begin
+        victim = ulc_pointer;
+      end
+      ulc_pointer = (ulc_pointer + 1) % ULC_SIZE;
+    end
+    ulc_valid[victim] = 1'b1;
+    ulc_l3[victim]    = l3;
+    ulc_asid[victim]  = asid;
+    ulc_key[victim]   = key;
+  endfunction
+
+  // First read level of a lookup that misses the PDE cache
+  function automatic int ulc_start(logic [ASID_W-1:0] asid, logic [VPN_W-1:0] vpn);
+    int level;
+    level = 4;
+    for (int entry = 0; entry < ULC_SIZE; entry++) begin
+      if (ulc_match(entry, 1'b1, asid, vpn[35:18])) begin
+        return 2;
+      end
+      if (ulc_match(entry, 1'b0, asid, vpn[35:18])) begin
+        level = 3;
+      end
+    end
+    return level;
+  endfunction
+
+  // A walk from level 4 fills a level-4 entry, then a level-3 entry
+  task automatic ulc_walk(logic [VPN_W-1:0] vpn, int asid, bit nocache = 1'b0);
+    int expected;
+    expected = nocache ? 4 : ulc_start(ASID_W'(asid), vpn);
+    dispatch(vpn, asid, 3'b000, nocache);
+    drain();
+    if (last_first_level != expected) begin
+      fail($sformatf("walk of vpn %h (nocache %0d) started at level %0d, the ULC order gives level %0d", vpn, nocache,
+                     last_first_level, expected));
+    end
+    if (expected == 4) begin
+      ulc_fill(1'b0, ASID_W'(asid), vpn[35:18]);
+    end
+    if (expected >= 3) begin
+      ulc_fill(1'b1, ASID_W'(asid), vpn[35:18]);
+    end
+  endtask
+
+  task automatic ulc_probe(logic [VPN_W-1:0] vpn, int asid);
+    int expected;
+    bit hit;
+    expected = ulc_start(ASID_W'(asid), vpn);
+    probe(vpn, asid, hit);
+    if (last_first_level != expected) begin
+      fail($sformatf("probe of vpn %h started at level %0d, the ULC order gives level %0d", vpn, last_first_level,
+                     expected));
+    end
+  endtask
+
+  // Three entries are taken and then refilled by a nocache walk, which must
+  // take no new entry. After a kind 0 command, 24 fills of one level-4 key
+  // and its gigabytes take the entries in order from entry 0, and the 25th
+  // replaces the entry at the pointer, which the probes of every gigabyte
+  // show. The walks use set 60 and the probes set 61, so no probe hits the
+  // PDE cache.
+  task automatic test_ulc();
+    localparam int ASID  = 15;
+    localparam int FIRST = 512 * 3;
+    localparam int BASE  = 512 * 5;
+    int     held;
+    longint start;
+    longint done_before;
+
+    for (int entry = 0; entry < ULC_SIZE; entry++) begin
+      ulc_valid[entry] = 1'b0;
+    end
+    ulc_pointer = 0;
+
+    for (int g = 0; g < 2; g++) begin
+      map_region(ASID, FIRST + g, 60, 1, USER_RW);
+      map_region(ASID, FIRST + g, 61, 1, USER_RW);
+    end
+    for (int g = 0; g <= 24; g++) begin
+      map_region(ASID, BASE + g, 60, 1, USER_RW);
+      map_region(ASID, BASE + g, 61, 1, USER_RW);
+    end
+
+    ulc_walk(region_vpn(FIRST, 60, 0), ASID);
+    ulc_walk(region_vpn(FIRST + 1, 60, 0), ASID);
+    ulc_walk(region_vpn(FIRST, 60, 0), ASID, 1'b1);
+    ulc_probe(region_vpn(FIRST, 61, 0), ASID);
+    ulc_probe(region_vpn(FIRST + 1, 61, 0), ASID);
+
+    invalidate(INV_ALL, 0, '0);
+    for (int entry = 0; entry < ULC_SIZE; entry++) begin
+      ulc_valid[entry] = 1'b0;
+    end
+
+    for (int g = 0; g < 24; g++) begin
+      ulc_walk(region_vpn(BASE + g, 60, 0), ASID);
+    end
+    for (int g = 0; g <= 24; g++) begin
+      ulc_probe(region_vpn(BASE + g, 61, 0), ASID);
+    end
+    ulc_probe(region_vpn(FIRST, 61, 0), ASID);
+
+    // A PDE hit needs no walker, so it is served while all four wait
+    map_region(ASID, BASE + 30, 60, 2, USER_RW);
+    ulc_walk(region_vpn(BASE + 30, 60, 0), ASID);
+    for (int w = 0; w < WALKERS; w++) begin
+      map_region(ASID, 512 * (10 + w), 62, 1, USER_RW);
+    end
+    hold_level = 4;
+    for (int w = 0; w < WALKERS; w++) begin
+      dispatch(region_vpn(512 * (10 + w), 62, 0), ASID);
+    end
+    start = cycle;
+    while (response_queue.size() < WALKERS && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    held = response_queue.size();
+    if (held != WALKERS) begin
+      fail($sformatf("%0d level-4 reads held, all four walkers were expected to wait", held));
+    end
+    done_before = walks_done;
+    dispatch(region_vpn(BASE + 30, 60, 256), ASID);
+    start = cycle;
+    while (walks_done == done_before && cycle - start < 40) begin
+      @(posedge clk);
+    end
+    if (walks_done == done_before) begin
+      fail("a PDE hit waited while all four walkers were busy");
+    end else if (last_first_level != 1 || last_latency > HIT_LIMIT || response_queue.size() != WALKERS) begin
+      fail($sformatf("lookup beside four busy walkers started at level %0d after %0d cycles, %0d reads still held",
+                     last_first_level, last_latency, response_queue.size()));
+    end
+    hold_level = 0;
+    drain();
+  endtask
+
   task automatic test_reset();
     for (int round = 0; round < 4; round++) begin
       map_region(7, 400 + round, 30 + round, 16, USER_RW);
@@ -1157,6 +1327,7 @@ module ptw_slice_tb;
       "large":  test_large();
       "fill":   test_fill();
       "replace": test_replace();
+      "ulc":    test_ulc();
       "inval":  test_inval();
       "inval_busy": test_inval_busy();
       "reset":  test_reset();
