@@ -104,10 +104,9 @@ Not covered
 
 Power and IR drop rest on the SRAMs' typical-only Liberty view and are
 estimates. The GDS comparison does not reach inside the SRAM macros, for which
-the platform ships no layout. The mutation checks passed their bars with
-survivors left, four in the slice and one at the top in A0 and A1 alike,
-and one more in the draw of the A1 top. They are listed below,
-and none of them had a better test at the time of this run.
+the platform ships no layout. The mutation checks passed their bars with survivors left, four in the slice
+and one at the top in A0 and A1 alike, and one more in the draw of the A1
+top. None of them had a better test at the time of this run.
 
 .. code-block:: text
 
@@ -115,5 +114,21 @@ and none of them had a better test at the time of this run.
    survivor 11 (all): rtl/ptw_slice.sv:438: s3_step[103] stuck at 1
    survivor 15 (all): rtl/ptw_ulc.sv:78: '|(request & lower)' stuck at 0, in the logic of u_ulc.victim
    survivor 29 (all): rtl/ptw_slice.sv:399: bit 1 of 'walker_level[rsp_walker]' stuck at 1, in the logic of u_ulc.fill_l3 (Yosys's $bmux, pin Y, bit 1 of 2)
-   survivor 27 (all, A1 top): rtl/ptw_mst.sv:872: the value after 'end else if (allocated) begin' stuck at 1 in 'if (!rst_n) begin', in the logic of u_mst.entry_sent
    survivor 7 (all): rtl/ptw_slice_maint.sv:63: the value after 'MODE_ROW: begin' inverted in 'if (!rst_n) begin', in the logic of u_slice0.u_maint.from_inv
+   survivor 27 (all, A1 top): rtl/ptw_mst.sv:872: the value after 'end else if (allocated) begin' stuck at 1 in 'if (!rst_n) begin', in the logic of u_mst.entry_sent
+
+After the release, the slice bench run ``test=ulc`` (commit 0fd2c8c) catches
+survivors 0, 11 and 15: a partial run of lock, design, bench and mutants on
+the slice then left survivor 29 alone. Survivors 29, 7 and 27 remain:
+
+* Survivor 29 forces bit 1 of the responding walker's level, but the ULC
+  fills only on results of levels 4 and 3, whose bit 1 is already set. By
+  reasoning, it differs only while ``scan_en`` is high, which no functional
+  run drives. No proof was run.
+* Survivor 7 makes slice 0 send an extra ``inv_ack`` at the end of its reset
+  sweep. The slice bench catches it ("inv_ack without a command"), but at
+  the top the sequencer takes acknowledges only in its slice phase, so no
+  top run has shown it. The top bench already has twelve runs, the most
+  that the sign-off command takes, so a new top test has to join an existing
+  run.
+* Survivor 27, drawn only in the patched A1 top bench, was not examined.
