@@ -1794,6 +1794,121 @@ module korat_ptw_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Requests that arrive while a shootdown runs
+  // --------------------------------------------------------------------------
+  // A response held back by core 0 keeps the shootdown open. Cores 1 to 3
+  // then offer twice as many requests as the MST has entries, so that every
+  // entry is allocated while dispatch is stopped. None of them may be walked
+  // before inv_done, because the slice caches still point at the old tables.
+  task automatic test_shootdown_arrivals();
+    localparam int ASID     = 90;
+    localparam int ID       = 40;
+    localparam int ARRIVALS = 2 * MST_ENTRIES;
+    logic [VPN_W-1:0] held_vpn;
+    logic [VPN_W-1:0] vpn      [ARRIVALS];
+    int               core     [ARRIVALS];
+    int               id       [ARRIVALS];
+    ptw_walk_t        expected;
+    int               accepted;
+    int               done;
+    int               early;
+    int               key;
+    longint           handshake;
+    longint           start;
+
+    set_ready(100);
+    set_issue(100);
+    l2_ready_percent = 90;
+    l2_latency_min = 4;
+    l2_latency_max = 24;
+
+    // Walk every page once to fill the caches
+    held_vpn = page_vpn(region_in(0, 64'h6100), 3);
+    void'(model.map(ASID, held_vpn, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    for (int k = 0; k < ARRIVALS; k++) begin
+      core[k] = 1 + k % 3;
+      id[k] = ID + k / 3;
+      vpn[k] = page_vpn(region_in(core[k], 64'h6100), 16 + k / 3);
+      void'(model.map(ASID, vpn[k], PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    end
+    board.fence_all();
+    for (int k = 0; k < ARRIVALS; k++) begin
+      request(core[k], vpn[k], ASID, LOAD, id[k]);
+    end
+    wait_idle();
+
+    // Response held in core 0's queue
+    hold_ready[0] = 1'b1;
+    request(0, held_vpn, ASID, LOAD, ID);
+    start = cycle;
+    while (core_rsp_valid[0] !== 1'b1 && cycle - start < 1000) begin
+      @(posedge clk);
+    end
+    if (core_rsp_valid[0] !== 1'b1) begin
+      fail("arrivals: the response to hold in core 0 never came");
+    end
+
+    // Tables moved, then the shootdown
+    change_begin();
+    for (int k = 0; k < ARRIVALS; k++) begin
+      move_page(ASID, vpn[k]);
+    end
+    change_end();
+    accepted = inv_accepted_at.size();
+    done = inv_done_at.size();
+    shootdown(INV_ASID, ASID, '0);
+    wait_accepted_shootdowns(accepted + 1, 500);
+    handshake = inv_accepted_at.size() > accepted ? inv_accepted_at[accepted] : cycle;
+
+    // Requests accepted after the handshake
+    for (int k = 0; k < ARRIVALS; k++) begin
+      request(core[k], vpn[k], ASID, LOAD, id[k]);
+    end
+    wait_cycles(100);
+    for (int k = 0; k < ARRIVALS; k++) begin
+      expected = model.walk(model.root(ASID), vpn[k], LOAD);
+      board.expect_exact(core[k], id[k], expected.outcome);
+      key = board.key(core[k], id[k]);
+      if (board.outstanding.exists(key) && board.outstanding[key].accept_cycle <= handshake) begin
+        fail($sformatf("arrivals: core %0d id %0d was accepted at cycle %0d, not after the handshake at %0d", core[k],
+                       id[k], board.outstanding[key].accept_cycle, handshake));
+      end
+    end
+
+    // Nothing is walked while the shootdown waits for core 0
+    wait_cycles(200);
+    if (inv_done_at.size() != done) begin
+      fail("arrivals: inv_done came while core 0 still held the response of an older walk");
+    end
+    early = 0;
+    for (int k = 0; k < ARRIVALS; k++) begin
+      key = board.key(core[k], id[k]);
+      if (!board.busy(core[k], id[k]) && answered_at.exists(key) && answered_at[key] > handshake) begin
+        early++;
+        fail($sformatf("arrivals: vpn %h, accepted after the shootdown's handshake at cycle %0d, was answered at %0d, before inv_done",
+                       vpn[k], handshake, answered_at[key]));
+      end
+    end
+    hold_ready[0] = 1'b0;
+    wait_idle();
+
+    // Answered after inv_done, with the moved tables
+    if (inv_done_at.size() == done) begin
+      fail("arrivals: the shootdown never completed");
+      return;
+    end
+    for (int k = 0; k < ARRIVALS; k++) begin
+      key = board.key(core[k], id[k]);
+      if (!answered_at.exists(key) || answered_at[key] <= inv_done_at[done]) begin
+        fail($sformatf("arrivals: vpn %h was answered at cycle %0d, not after inv_done at %0d", vpn[k],
+                       answered_at.exists(key) ? answered_at[key] : -1, inv_done_at[done]));
+      end
+    end
+    $display("arrivals: shootdown accepted %0d done %0d, %0d requests answered early", handshake, inv_done_at[done],
+             early);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Shootdowns
   // --------------------------------------------------------------------------
   task automatic test_shootdown();
@@ -1867,6 +1982,9 @@ module korat_ptw_tb;
 
     // Shootdowns under random traffic
     test_random(3000, 1'b1);
+
+    // Requests accepted while a shootdown runs
+    test_shootdown_arrivals();
   endtask
 
   // --------------------------------------------------------------------------
