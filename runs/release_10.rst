@@ -119,7 +119,8 @@ top. None of them had a better test at the time of this run.
 
 After the release, the slice bench run ``test=ulc`` (commit 0fd2c8c) catches
 survivors 0, 11 and 15: a partial run of lock, design, bench and mutants on
-the slice then left survivor 29 alone. Survivors 29, 7 and 27 remain:
+the slice then left survivor 29 alone. Survivors 29 and 7 remain without a
+better test:
 
 * Survivor 29 forces bit 1 of the responding walker's level, but the ULC
   fills only on results of levels 4 and 3, whose bit 1 is already set. By
@@ -131,4 +132,9 @@ the slice then left survivor 29 alone. Survivors 29, 7 and 27 remain:
   top run has shown it. The top bench already has twelve runs, the most
   that the sign-off command takes, so a new top test has to join an existing
   run.
-* Survivor 27, drawn only in the patched A1 top bench, was not examined.
+* Survivor 27, drawn only in the patched A1 top bench, forces the sent flag
+  of one miss-status entry to 1. A phase added after the release to the top
+  run ``test=shootdown`` (commit a7ca7a3) offers 48 requests behind a held
+  shootdown and checks that none is answered before ``inv_done`` and that
+  each gets the new translation. A partial mutants run of the A1 top then
+  caught survivor 27 with that run and left survivor 7 alone.

@@ -64,10 +64,11 @@ each corner's name, because the kit has one set of RC rules; the GDS
 comparison does not reach inside the SRAM macros, which have no layout in
 the platform; the top's equivalence check runs with the pulse guard off, so
 glitches and crossings there rest on the sign-off command's crossings check;
-the mutation checks passed their bars in run R1 with six survivors, three of
-which the slice run `test=ulc` added after the release now catches; the
-other three (one in the slice, two at the top) have no better test yet, and
-runs/release_10.rst lists all six with the reasons.
+the mutation checks passed their bars in run R1 with six survivors, four of
+which tests added after the release now catch (slice `test=ulc` and a new
+phase of top `test=shootdown`); the other two (one in the slice, one at the
+top) have no better test yet, and runs/release_10.rst lists all six with
+the reasons.
 
 Figures that rest on the SRAMs' typical-only Liberty view (power, IR drop,
 SRAM path timing) are estimates.
