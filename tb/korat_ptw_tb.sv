@@ -230,6 +230,17 @@ module korat_ptw_tb;
   int          inv_pending = 0;
   longint      inv_accept_cycle [$];
 
+  // Earliest inv_done cycle of each shootdown in progress. Every slice must
+  // acknowledge before inv_done, a slice takes a command only after its
+  // 128-cycle reset sweep, and it answers kinds 0 and 1 only once it has
+  // written all 128 PDE rows (Interface Specification, Reset and Slice). A
+  // shootdown of kind 0 or 1 therefore completes at least 128 cycles after
+  // its handshake, and one accepted during the reset sweep after that sweep
+  // and its own work.
+  localparam int SWEEP_CYCLES = 128;
+  longint      inv_earliest_done [$];
+  longint      released_at = 0;
+
   // Event times for ordering checks
   longint      answered_at       [int];
   longint      inv_accepted_at   [$];
@@ -289,6 +300,9 @@ module korat_ptw_tb;
     end else begin
       in_reset_edges <= 0;
       after_reset_edges <= after_reset_edges + 1;
+      if (after_reset_edges == 0) begin
+        released_at = cycle;
+      end
 
       // The synchronizer holds the logic in reset two more edges
       if (after_reset_edges < 2) begin
@@ -374,15 +388,24 @@ module korat_ptw_tb;
       end
 
       if (inv_req_valid && inv_req_ready) begin
+        longint work;
         board.shootdown_accepted(inv_req_kind, inv_req_asid, inv_req_vpn, cycle);
         inv_pending++;
         inv_accept_cycle.push_back(cycle);
         inv_accepted_at.push_back(cycle);
+        work = (inv_req_kind == INV_ALL || inv_req_kind == INV_ASID) ? SWEEP_CYCLES : 1;
+        inv_earliest_done.push_back(cycle - released_at < SWEEP_CYCLES ? released_at + SWEEP_CYCLES + work
+                                                                       : cycle + work);
       end
       if (inv_done === 1'b1) begin
         if (!board.shootdown_done()) begin
           fail("inv_done without a shootdown in progress");
         end else begin
+          if (cycle < inv_earliest_done[0]) begin
+            fail($sformatf("inv_done %0d cycles after the handshake at cycle %0d and %0d after the reset, before every slice can have answered",
+                           cycle - inv_accept_cycle[0], inv_accept_cycle[0], cycle - released_at));
+          end
+          void'(inv_earliest_done.pop_front());
           inv_pending--;
           void'(inv_accept_cycle.pop_front());
           inv_done_at.push_back(cycle);
@@ -575,6 +598,7 @@ module korat_ptw_tb;
     inv_queue = {};
     inv_pending = 0;
     inv_accept_cycle = {};
+    inv_earliest_done = {};
   endtask
 
   task automatic release_rst_n();
@@ -2512,6 +2536,32 @@ module korat_ptw_tb;
     shootdown(INV_ALL, 0, '0);
     release_rst_n();
     wait_idle();
+
+    // A shootdown of each kind in the first cycle that inv_req_ready allows
+    // after the reset, with requests behind it. The slices are still in
+    // their reset sweep, and inv_done must wait for every slice to finish
+    // it and the command (the earliest inv_done check above).
+    for (int kind = 0; kind < 4; kind++) begin
+      int done_before;
+      traffic_burst(40);
+      wait_idle();
+      assert_rst_n();
+      for (int c = 0; c < CORES; c++) begin
+        issue_queue[c] = {};
+      end
+      repeat (RESET_CYCLES - 2) @(negedge clk);
+      shootdown(2'(kind), 1 + kind % 2, pool_vpn[rng.below(pool_vpn.size())]);
+      for (int c = 0; c < CORES; c++) begin
+        random_request(c);
+      end
+      release_rst_n();
+      done_before = inv_done_at.size();
+      wait_idle();
+      if (inv_done_at.size() != done_before + 1 || inv_accepted_at[$] - released_at > 4) begin
+        fail($sformatf("kind %0d shootdown offered in reset: accepted %0d cycles after the release, %0d inv_done pulses",
+                       kind, inv_accepted_at[$] - released_at, inv_done_at.size() - done_before));
+      end
+    end
 
     // rst_n in every clk cycle of an APB transfer between the clocks. An
     // access that completes before the reset acts on the old registers, and
