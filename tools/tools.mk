@@ -183,7 +183,24 @@ include $(PROJECT_ROOT)/tools/slice.mk
 include $(PROJECT_ROOT)/tools/eco.mk
 
 # =============================================================================
+# Mutant proofs
+# =============================================================================
+# Each patch turns the slice RTL into a mutant that the benches do not catch.
+# The proof shows, with scan_en held at 0, that the mutant's netlist is the
+# mutant and that it equals the RTL, so that no functional test can catch it.
+MUTANT_PROOFS = survivor29
+
+.PHONY: mutant-proofs
+mutant-proofs: $(foreach mutant,$(MUTANT_PROOFS),mutant-proof-$(mutant))
+
+mutant-proof-%:
+	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) THREADS=$(THREADS) \
+	  tools/mutant_proof.sh ptw_slice $(SLICE_SDC) tests/cases/mutant_proof/$*.patch \
+	  $(FLOW_BUILD)/mutant_proof/$* $(SLICE_RTL)
+
+# =============================================================================
 # Targets for continuous integration
 # =============================================================================
-# Slice through placement and its equivalence check, top through placement
-FLOW_CI_TARGETS = place-slice eqcheck-slice place-top
+# Slice through placement and its equivalence check, top through placement,
+# and the mutant proofs
+FLOW_CI_TARGETS = place-slice eqcheck-slice place-top mutant-proofs
