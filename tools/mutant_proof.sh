@@ -5,13 +5,16 @@
 # Usage: tools/mutant_proof.sh TOP SDC PATCH WORK_DIR RTL_FILES...
 #
 # The patch (from the project's root, -p1) turns the RTL into the mutant. The
-# mutant is synthesized as the level itself is, and two proofs run on that
-# netlist, each with scan_en held at 0:
+# mutant and the unchanged RTL are synthesized as the level itself is, and
+# three proofs run, each with scan_en held at 0:
 #   synthesis  the mutant's netlist against the mutant's RTL, which shows that
 #              the netlist is the mutant
-#   rtl        the mutant's netlist against the unchanged RTL, the claim
+#   rtl        the mutant's netlist against the unchanged RTL: every run of
+#              the mutant is one of the RTL
+#   reverse    the RTL's netlist against the mutant's RTL: every run of the
+#              RTL is one of the mutant
 # Together they show that the mutant and the RTL give the same outputs in the
-# functional mode. Only exit status 0 of both proofs passes: not equivalent
+# functional mode. Only exit status 0 of every proof passes: not equivalent
 # (1), no answer (2), a refused input or a tool that can't run fail the
 # script, and so does a verdict line that is missing from a log.
 #
@@ -50,13 +53,17 @@ fi
 (cd "$work/src" && gatesyn "$PROJECT_ROOT/tools/synth.tcl" "$top" "$work/synth" \
   "$PROJECT_ROOT/$sdc" "$@") > "$work/synth.log" 2>&1 \
   || { tail -20 "$work/synth.log"; echo "FAIL  synthesis of the mutant"; exit 1; }
+(cd "$PROJECT_ROOT" && gatesyn "$PROJECT_ROOT/tools/synth.tcl" "$top" "$work/synth_rtl" \
+  "$PROJECT_ROOT/$sdc" "$@") > "$work/synth_rtl.log" 2>&1 \
+  || { tail -20 "$work/synth_rtl.log"; echo "FAIL  synthesis of the RTL"; exit 1; }
 
 liberty=$(ls "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_nldm_*.lib* "$lib_dir"/fakeram7_128x64.lib \
   "$lib_dir"/fakeram7_64x256.lib | sed "s/.*/'&'/" | paste -sd, -)
 
-# $1: proof name, $2: folder of the golden sources
+# $1: proof name, $2: folder of the golden sources, $3: synthesis folder of
+# the candidate
 prove() {
-  local name=$1 golden_root=$2 status=0
+  local name=$1 golden_root=$2 netlist=$3 status=0
   local dir=$work/$name
   mkdir -p "$dir/in"
   (cd "$golden_root" && gatesyn ref --top "$top" \
@@ -66,8 +73,8 @@ prove() {
     --findings "$dir/in/reference.findings" \
     -o "$dir/in/reference.v" "${rtl_files[@]}") > "$dir/reference.log" 2>&1 \
     || { tail -20 "$dir/reference.log"; echo "FAIL  $name: reference"; return 1; }
-  cp "$work/synth/$top.v" "$dir/in/candidate.v"
-  cp -r "$work/synth/stages" "$dir/in/stages"
+  cp "$netlist/$top.v" "$dir/in/candidate.v"
+  cp -r "$netlist/stages" "$dir/in/stages"
   cat > "$dir/job.yaml" <<YAML
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -99,8 +106,9 @@ YAML
 }
 
 result=0
-prove synthesis "$work/src" || result=1
-prove rtl "$PROJECT_ROOT" || result=1
+prove synthesis "$work/src" "$work/synth" || result=1
+prove rtl "$PROJECT_ROOT" "$work/synth" || result=1
+prove reverse "$work/src" "$work/synth_rtl" || result=1
 if [ "$result" -eq 0 ]; then
   echo "PASS  mutant $(basename "$patch_file" .patch): equal to the RTL with scan_en at 0"
 else
