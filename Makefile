@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/handoff.mk
 include model/model.mk
 include scripts/own_checks.mk
+include scripts/records.mk
 
 ALL_RTL = rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 

@@ -1,0 +1,75 @@
+# =============================================================================
+# records.mk  Worst paths and hold buffers of the release layouts
+# =============================================================================
+# The records in runs/worst_paths.rst and runs/hold_buffers.rst come from
+# these targets, run on the A0 layouts of the build folder:
+#   make path-runs      sign-off slack of both levels, each in its own folder,
+#                       and the flat timing of both levels
+#   make worst-paths    digests of the three worst paths of each report
+#   make hold-buffers   the worst paths through every hold buffer of each
+#                       level at FF and SS, and their groups
+# path-runs needs the layouts (make final-top abstract-slice views-slice).
+
+RECORDS       = $(PROJECT_ROOT)/build/records
+PATHS_SLICE   = build/signoff/paths_slice
+PATHS_TOP     = build/signoff/paths_top
+HOLD_WORK     = $(PROJECT_ROOT)/build/hold_buffers
+RECORD_SLICE  = $(PROJECT_ROOT)/build/flow/ptw_slice/final
+RECORD_TOP    = $(PROJECT_ROOT)/build/flow/korat_ptw/final
+
+.PHONY: path-runs worst-paths hold-buffers
+
+path-runs:
+	$(SIGNOFF) run signoff/ptw_slice.toml --only slack -j $(THREADS) --out $(PATHS_SLICE)
+	$(SIGNOFF) run signoff/korat_ptw.toml --only slack -j $(THREADS) --out $(PATHS_TOP)
+	$(MAKE) -j4 $(foreach level,ptw_slice korat_ptw,$(foreach check,flat_func_SS flat_func_FF,$(OWN_BUILD)/$(level)/$(check).txt))
+
+# $(1): report, $(2): record name, $(3): unit
+digest = python3 scripts/path_digest.py worst $(1) --count 3 --unit $(3) > $(RECORDS)/$(2).txt || \
+  { cat $(RECORDS)/$(2).txt; exit 1; }
+
+worst-paths:
+	mkdir -p $(RECORDS)
+	$(call digest,$(PATHS_SLICE)/timing/func/SS/setup.rpt,slice_setup_SS,ns)
+	$(call digest,$(PATHS_SLICE)/timing/func/FF/hold.rpt,slice_hold_FF,ns)
+	$(call digest,$(PATHS_TOP)/timing/func/SS/setup.rpt,top_setup_SS,ns)
+	$(call digest,$(PATHS_TOP)/timing/func/FF/hold.rpt,top_hold_FF,ns)
+	$(call digest,$(OWN_BUILD)/ptw_slice/flat/func_SS.setup.rpt,slice_flat_setup_SS,ps)
+	$(call digest,$(OWN_BUILD)/ptw_slice/flat/func_FF.hold.rpt,slice_flat_hold_FF,ps)
+	$(call digest,$(OWN_BUILD)/korat_ptw/flat/func_SS.setup.rpt,top_flat_setup_SS,ps)
+	$(call digest,$(OWN_BUILD)/korat_ptw/flat/func_FF.hold.rpt,top_flat_hold_FF,ps)
+	cd $(RECORDS) && for name in slice_setup_SS slice_hold_FF top_setup_SS top_hold_FF \
+	  slice_flat_setup_SS slice_flat_hold_FF top_flat_setup_SS top_flat_hold_FF; do \
+	  echo "== $$name"; cat $$name.txt; done
+
+# -----------------------------------------------------------------------------
+# Hold buffers
+# -----------------------------------------------------------------------------
+# One session a level, corner and delay; the top with the slices' views.
+HOLD_RUNS = $(foreach level,ptw_slice korat_ptw,$(foreach run,FF_min SS_min SS_max,$(HOLD_WORK)/$(level)/$(run).rpt))
+
+hold_view_FF = fast
+hold_view_SS = slow
+
+$(HOLD_WORK)/ptw_slice/%.rpt: own-force
+	@mkdir -p $(dir $@)
+	HB_TOP=ptw_slice HB_NETLIST=$(RECORD_SLICE)/ptw_slice.v HB_SPEF=$(RECORD_SLICE)/ptw_slice.spef \
+	  HB_SDC=constraints/ptw_slice.func.sdc HB_CORNER=$(word 1,$(subst _, ,$*)) HB_DELAY=$(word 2,$(subst _, ,$*)) \
+	  HB_OUT=$@ HB_WORK=$(dir $@) timeout 5400 sta -no_init -exit scripts/hold_buffers.tcl > $(@:.rpt=.log) 2>&1 \
+	  || { tail -3 $(@:.rpt=.log); exit 1; }
+
+$(HOLD_WORK)/korat_ptw/%.rpt: own-force
+	@mkdir -p $(dir $@)
+	HB_TOP=korat_ptw HB_NETLIST=$(RECORD_TOP)/korat_ptw.v HB_SPEF=$(RECORD_TOP)/korat_ptw.spef \
+	  HB_SDC=constraints/korat_ptw.func.sdc HB_CORNER=$(word 1,$(subst _, ,$*)) HB_DELAY=$(word 2,$(subst _, ,$*)) \
+	  HB_BLOCKS=$(RECORD_SLICE)/ptw_slice_$(hold_view_$(word 1,$(subst _, ,$*))).lib \
+	  HB_OUT=$@ HB_WORK=$(dir $@) timeout 5400 sta -no_init -exit scripts/hold_buffers.tcl > $(@:.rpt=.log) 2>&1 \
+	  || { tail -3 $(@:.rpt=.log); exit 1; }
+
+hold-buffers: $(HOLD_RUNS)
+	mkdir -p $(RECORDS)
+	for level in ptw_slice korat_ptw; do \
+	  python3 scripts/path_digest.py holds $(HOLD_WORK)/$$level/FF_min.rpt $(HOLD_WORK)/$$level/SS_min.rpt \
+	    $(HOLD_WORK)/$$level/SS_max.rpt --level $$level --tsv $(RECORDS)/hold_buffers_$$level.tsv \
+	    > $(RECORDS)/hold_buffers_$$level.txt || { cat $(RECORDS)/hold_buffers_$$level.txt; exit 1; }; \
+	  cat $(RECORDS)/hold_buffers_$$level.txt; done
