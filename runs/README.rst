@@ -33,7 +33,15 @@ C3     1afa970   both     sign-off PASS   +52.7/+81.8  0       +7.8/+1.1   0    
 E1     1afa970   slice    A1 change 1     +52.7        0       +7.8        0          0      2,729   a1_eco.rst
 E2     1afa970   top      A1 change 2     +82.2        0       +1.1        0          0      7,953   a1_eco.rst
 R1     d59bc4d   all      release PASS    +52.7/+82.2  0       +7.8/+1.1   0          0      -       release_10.rst
+B1     f684717   all      bench runs      -            -       -           -          -      -       bench_runs.rst
+M1     2fc42f1   slice    mutant proof    -            -       -           -          -      -       bench_runs.rst
+P1     4a11405   both     slack, flat     +52.7/+81.8  0       +7.8/+1.1   -          -      -       worst_paths.rst
+H1     4a11405   both     hold buffers    -            -       -           -          -      -       hold_buffers.rst
 =====  ========  =======  ==============  ===========  ======  ==========  =========  =====  ======  ===========================
+
+B1 ran the function checks of all four configurations on the benches of
+commit f684717, M1 the proof of the slice's survivor 29. P1 and H1 read the
+A0 layouts rebuilt from commit 4a11405, which are those of release 1.0.
 
 Figures that rest on the SRAMs' typical-only Liberty view are estimates,
 since the kit ships no slow or fast view of the macros.

@@ -18,6 +18,7 @@
 #   HB_BLOCKS    Liberty views of hardened blocks for this corner (optional)
 #   HB_OUT       report to write
 #   HB_WORK      folder for the Liberty copies
+#   HB_CHUNK     "K N": only every Nth buffer from the Kth (optional)
 
 set status FAIL
 if {[catch {
@@ -29,7 +30,7 @@ set hb_corner $::env(HB_CORNER)
 set hb_delay $::env(HB_DELAY)
 if {$hb_corner ni {SS FF}} { error "corner $hb_corner is neither SS nor FF" }
 if {$hb_delay ni {min max}} { error "HB_DELAY $hb_delay is neither min nor max" }
-set work $::env(HB_WORK)/liberty_${hb_corner}_$hb_delay
+set work $::env(HB_WORK)/liberty_${hb_corner}_$hb_delay[expr {[info exists ::env(HB_CHUNK)] ? "_[join $::env(HB_CHUNK) _]" : ""}]
 file mkdir $work
 
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -91,14 +92,26 @@ foreach cell $buffers {
   if {[regexp {^hold[0-9]+$} $name]} { lappend names $name }
 }
 if {![llength $names]} { error "no hold buffer in $::env(HB_TOP)" }
+set names [lsort -dictionary $names]
+
+# HB_CHUNK "K N" keeps every Nth buffer from the Kth, so that N sessions can
+# share a level; their reports are joined afterwards.
+if {[info exists ::env(HB_CHUNK)]} {
+  lassign $::env(HB_CHUNK) chunk chunks
+  set kept {}
+  for {set index $chunk} {$index < [llength $names]} {incr index $chunks} {
+    lappend kept [lindex $names $index]
+  }
+  set names $kept
+}
 
 # Each report goes to a file of its own, read back and appended behind its
 # buffer's line.
 set hb_out $::env(HB_OUT)
-set hb_one $::env(HB_WORK)/one_path_${hb_corner}_$hb_delay.rpt
+set hb_one $work/one_path.rpt
 set target [open $hb_out w]
 set missing 0
-foreach name [lsort -dictionary $names] {
+foreach name $names {
   set cell_name [get_full_name [get_lib_cells -of_objects [get_cells $name]]]
   set pin [get_pins $name/A]
   file delete $hb_one
@@ -117,6 +130,29 @@ foreach name [lsort -dictionary $names] {
 }
 close $target
 puts "[llength $names] hold buffers, $missing on no constrained path"
+
+# With hardened blocks, also the worst path into a block pin and out of one,
+# in HB_OUT.blocks.rpt, to show whether the blocks' pins need hold buffers
+if {[info exists ::env(HB_BLOCKS)] && (![info exists ::env(HB_CHUNK)] || [lindex $::env(HB_CHUNK) 0] == 0)} {
+  set blocks {}
+  set block_names {}
+  foreach library $::env(HB_BLOCKS) {
+    set source [open $library]
+    regexp {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} [read $source] -> block_name
+    close $source
+    lappend block_names $block_name
+    foreach cell [get_cells -quiet -filter "ref_name == $block_name" *] { lappend blocks $cell }
+  }
+  if {![llength $blocks]} { error "no instance of $block_names" }
+  set block_in  [get_pins -of_objects $blocks -filter "direction == input"]
+  set block_out [get_pins -of_objects $blocks -filter "direction == output"]
+  set hb_blocks $::env(HB_OUT).blocks.rpt
+  report_checks -to $block_in -path_delay $hb_delay -format full_clock_expanded \
+    -fields {slew cap input_pins} -digits 1 -group_path_count 1 > $hb_blocks
+  report_checks -from $block_out -path_delay $hb_delay -format full_clock_expanded \
+    -fields {slew cap input_pins} -digits 1 -group_path_count 1 >> $hb_blocks
+  puts "[llength $blocks] block instances, paths into and out of their pins in $hb_blocks"
+}
 set status PASS
 
 } message]} {

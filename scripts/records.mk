@@ -6,8 +6,9 @@
 #   make path-runs      sign-off slack of both levels, each in its own folder,
 #                       and the flat timing of both levels
 #   make worst-paths    digests of the three worst paths of each report
-#   make hold-buffers   the worst paths through every hold buffer of each
-#                       level at FF and SS, and their groups
+#   make -j3 hold-buffers  the worst paths through every hold buffer of
+#                       each level at FF and SS, and their groups, and the
+#                       worst hold paths into and out of the slices' pins
 # path-runs needs the layouts (make final-top abstract-slice views-slice).
 
 RECORDS       = $(PROJECT_ROOT)/build/records
@@ -45,26 +46,39 @@ worst-paths:
 # -----------------------------------------------------------------------------
 # Hold buffers
 # -----------------------------------------------------------------------------
-# One session a level, corner and delay; the top with the slices' views.
+# Each level, corner and delay runs in HOLD_CHUNKS sessions side by side,
+# each with a share of the buffers, and their reports are joined; the top is
+# timed with the slices' views. Three runs at a time (make -j3) keep twelve
+# sessions busy.
+HOLD_CHUNKS     ?= 4
+HOLD_CHUNK_LIST  = $(shell seq 0 $$(( $(HOLD_CHUNKS) - 1 )))
 HOLD_RUNS = $(foreach level,ptw_slice korat_ptw,$(foreach run,FF_min SS_min SS_max,$(HOLD_WORK)/$(level)/$(run).rpt))
 
 hold_view_FF = fast
 hold_view_SS = slow
+hold_settings_ptw_slice = HB_TOP=ptw_slice HB_NETLIST=$(RECORD_SLICE)/ptw_slice.v \
+  HB_SPEF=$(RECORD_SLICE)/ptw_slice.spef HB_SDC=constraints/ptw_slice.func.sdc
+hold_settings_korat_ptw = HB_TOP=korat_ptw HB_NETLIST=$(RECORD_TOP)/korat_ptw.v \
+  HB_SPEF=$(RECORD_TOP)/korat_ptw.spef HB_SDC=constraints/korat_ptw.func.sdc \
+  HB_BLOCKS=$(RECORD_SLICE)/ptw_slice_$(hold_view_$(1)).lib
 
-$(HOLD_WORK)/ptw_slice/%.rpt: own-force
-	@mkdir -p $(dir $@)
-	HB_TOP=ptw_slice HB_NETLIST=$(RECORD_SLICE)/ptw_slice.v HB_SPEF=$(RECORD_SLICE)/ptw_slice.spef \
-	  HB_SDC=constraints/ptw_slice.func.sdc HB_CORNER=$(word 1,$(subst _, ,$*)) HB_DELAY=$(word 2,$(subst _, ,$*)) \
-	  HB_OUT=$@ HB_WORK=$(dir $@) timeout 5400 sta -no_init -exit scripts/hold_buffers.tcl > $(@:.rpt=.log) 2>&1 \
-	  || { tail -3 $(@:.rpt=.log); exit 1; }
-
-$(HOLD_WORK)/korat_ptw/%.rpt: own-force
-	@mkdir -p $(dir $@)
-	HB_TOP=korat_ptw HB_NETLIST=$(RECORD_TOP)/korat_ptw.v HB_SPEF=$(RECORD_TOP)/korat_ptw.spef \
-	  HB_SDC=constraints/korat_ptw.func.sdc HB_CORNER=$(word 1,$(subst _, ,$*)) HB_DELAY=$(word 2,$(subst _, ,$*)) \
-	  HB_BLOCKS=$(RECORD_SLICE)/ptw_slice_$(hold_view_$(word 1,$(subst _, ,$*))).lib \
-	  HB_OUT=$@ HB_WORK=$(dir $@) timeout 5400 sta -no_init -exit scripts/hold_buffers.tcl > $(@:.rpt=.log) 2>&1 \
-	  || { tail -3 $(@:.rpt=.log); exit 1; }
+# $(1): level; the stem is CORNER_DELAY
+define hold_rule
+$$(HOLD_WORK)/$(1)/%.rpt: own-force
+	@mkdir -p $$(dir $$@)
+	@pids=""; for chunk in $$(HOLD_CHUNK_LIST); do \
+	  HB_CHUNK="$$$$chunk $$(HOLD_CHUNKS)" $$(call hold_settings_$(1),$$(word 1,$$(subst _, ,$$*))) \
+	  HB_CORNER=$$(word 1,$$(subst _, ,$$*)) HB_DELAY=$$(word 2,$$(subst _, ,$$*)) \
+	  HB_OUT=$$(@:.rpt=).$$$$chunk.rpt HB_WORK=$$(dir $$@) \
+	  timeout 5400 sta -no_init -exit scripts/hold_buffers.tcl > $$(@:.rpt=).$$$$chunk.log 2>&1 & \
+	  pids="$$$$pids $$$$!"; done; \
+	status=0; for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	for chunk in $$(HOLD_CHUNK_LIST); do tail -n 1 $$(@:.rpt=).$$$$chunk.log; done; \
+	[ $$$$status -eq 0 ] || exit 1; \
+	cat $$(foreach chunk,$$(HOLD_CHUNK_LIST),$$(@:.rpt=).$$(chunk).rpt) > $$@
+endef
+$(eval $(call hold_rule,ptw_slice))
+$(eval $(call hold_rule,korat_ptw))
 
 hold-buffers: $(HOLD_RUNS)
 	mkdir -p $(RECORDS)
@@ -73,3 +87,7 @@ hold-buffers: $(HOLD_RUNS)
 	    $(HOLD_WORK)/$$level/SS_max.rpt --level $$level --tsv $(RECORDS)/hold_buffers_$$level.tsv \
 	    > $(RECORDS)/hold_buffers_$$level.txt || { cat $(RECORDS)/hold_buffers_$$level.txt; exit 1; }; \
 	  cat $(RECORDS)/hold_buffers_$$level.txt; done
+	for run in FF_min SS_min; do \
+	  python3 scripts/path_digest.py worst $(HOLD_WORK)/korat_ptw/$$run.0.rpt.blocks.rpt --count 2 --unit ps \
+	    > $(RECORDS)/slice_pins_$$run.txt || { cat $(RECORDS)/slice_pins_$$run.txt; exit 1; }; \
+	  echo "== slice pins at the top, $$run"; cat $(RECORDS)/slice_pins_$$run.txt; done
