@@ -20,7 +20,9 @@ all four configurations (`ptw_slice`, `korat_ptw`, `ptw_slice_a1`,
 `korat_ptw_a1`), and the own checks of A0 and A1, the GDS comparison and the
 hand-off views passed. A0 is the database of commit 1afa970, which the
 release rebuilds exactly. The figures below come from run R1 unless the last
-column names another run (the runs table is in runs/README.rst).
+column names another run (the runs table is in runs/README.rst). The work
+after the release, runs B1, M1, P1 and H1, changed benches, scripts and
+records only; the release's design files are those of commit d59bc4d.
 
 | Target | Specification | A0 | A1 | Run |
 |---|---|---|---|---|
@@ -32,8 +34,9 @@ column names another run (the runs table is in runs/README.rst).
 | Utilization | 56% within one point, spares included | slice 55.3%, top 56.1% | unchanged | S6, T9 |
 | Die area goal | slice at most 9,450 um2, top at most 59,500 um2 | 9,360 um2, 58,847 um2 | unchanged | R1 sign-off |
 | Outline | about 1.3:1, channels at most 10 um | 276.588 x 212.76 um, 1.300:1, 2.16 um channels | unchanged | R1 |
-| PDE hit latency | at most 5 cycles | 4 cycles (`pde_hit_cycles`) | 4 cycles | slice bench |
-| Throughput | up to two walks a cycle | 200 walks per 100 cycles (goal 190) | 200 | top bench, workload |
+| PDE hit latency | at most 5 cycles | 4 cycles (`pde_hit_cycles`) | 4 cycles | B1, slice bench |
+| Throughput | up to two walks a cycle | 200 walks per 100 cycles (goal 190) | 200 | B1, top bench, workload |
+| Mutation checks | the sign-off bars, 85% of 30 drawn and 70% of 20 in control logic | 29 of 30 and 20 of 20 at both levels | 29 of 30 and 20 of 20 at both levels | B1 |
 | Metal-only respin | at most 30 gates a change, no cell added, moved, resized or removed | - | change 1: 4 OR2 a slice; change 2: 15 cells (10 gates, 2 flops, 3 buffers); 0 cells added, removed, moved or resized | E1, E2, R1 |
 | GDS below M1 | A1 equal to A0 | - | identical on 16 layers at both levels | R1, own script |
 
@@ -45,33 +48,54 @@ queue are larger than planned. The plan is corrected in the specification.
 
 ## Status
 
-Closed: the A0 closure (both outlines re-derived for a 1.30:1 top, the six
-findings F1 to F6, the clean `make signoff` of A0 in run C3); the A1
-specification with its review (rows A1-1 to A1-7); the A1 patches in eco/,
-whose benches pass at both levels beside the unpatched A0 benches; both ECO
-scripts with every spare cell recorded (runs/a1_eco.rst); the A1 slice and
-top proved equal to their patched RTL; the GDS comparison below M1; the
-hand-off views (`make handoff`); release 1.0 (run R1).
+Closed in release 1.0: the A0 closure (both outlines re-derived for a 1.30:1
+top, the six findings F1 to F6, the clean `make signoff` of A0 in run C3);
+the A1 specification with its review (rows A1-1 to A1-7); the A1 patches in
+eco/, whose benches pass at both levels beside the unpatched A0 benches;
+both ECO scripts with every spare cell recorded (runs/a1_eco.rst); the A1
+slice and top proved equal to their patched RTL; the GDS comparison below
+M1; the hand-off views (`make handoff`); release 1.0 (run R1).
 
-Open: no release item is open, and the pending list is empty. POISON is
-STATUS bit 0, which the A0 register map reserves for it, because bit 1 has
-been L2_ERROR since A0 (Korat-PTW Interface Specification, section 8).
+Closed after the release, with release 1.0 unchanged (no RTL, constraint or
+layout input differs from commit d59bc4d):
+
+- The benches that the next job takes are those of commit f684717. Run B1
+  (runs/bench_runs.rst) ran lock, design, bench, coverage and mutants on
+  all four configurations: all pass, 29 of 30 and 20 of 20 mutants each,
+  coverage 100% in the slice and 99.7% of lines and 99.6% of branches at
+  the top. The release's survivors 0, 11, 15 and 27 are caught.
+- Survivor 29 (slice) is proved equivalent to the RTL in the functional
+  mode, both ways with `scan_en` held low (run M1, `make mutant-proofs`,
+  part of `make ci`).
+- Survivor 7 (top) cannot be seen at the top's ports: the sequencer reads
+  slice acknowledges only while a command runs, and all four slices answer
+  the first command after reset in the same cycle (runs/bench_runs.rst
+  gives the reasoning from the RTL). The slice bench catches it. The top
+  bench gained a check that no shootdown completes before every slice can
+  have answered, and a shootdown of each kind in the first cycle after
+  reset; both stay, and both fail on the same change made in all four
+  slices.
+- The worst paths of each level (run P1, runs/worst_paths.rst) and where
+  the 14,066 hold buffers sit and why (run H1, runs/hold_buffers.rst).
+
+Open: nothing; the pending list is empty. POISON is STATUS bit 0, which the
+A0 register map reserves for it, because bit 1 has been L2_ERROR since A0
+(Korat-PTW Interface Specification, section 8).
 
 Noticed and left as they are: the top's hold at FF is thin (+1.1 ps at
-sign-off, +3.9 ps flat); the longest top scan chain has 1,257 flops against
-the planned 1,000; the three SPEF files of a level hold one extraction under
-each corner's name, because the kit has one set of RC rules; the GDS
-comparison does not reach inside the SRAM macros, which have no layout in
-the platform; the top's equivalence check runs with the pulse guard off, so
-glitches and crossings there rest on the sign-off command's crossings check;
-the mutation checks passed their bars in run R1 with six survivors, four of
-which tests added after the release now catch (slice `test=ulc` and a new
-phase of top `test=shootdown`); the other two (one in the slice, one at the
-top) have no better test yet, and runs/release_10.rst lists all six with
-the reasons.
+sign-off, +3.9 ps flat), on the LLB data SRAM's write data (run P1); the top's
+worst setup path carries four hold buffers, 155 ps at SS (run P1); the longest
+top scan chain has 1,257 flops against the planned 1,000; the three SPEF
+files of a level hold one extraction under each corner's name, because the
+kit has one set of RC rules; the GDS comparison does not reach inside the
+SRAM macros, which have no layout in the platform; the top's equivalence
+check runs with the pulse guard off, so glitches and crossings there rest on
+the sign-off command's crossings check; survivor 7 has no top test and no
+proof of the top, only the reasoning and the slice bench's test; the top
+bench has twelve runs, the most that the sign-off command takes.
 
 Figures that rest on the SRAMs' typical-only Liberty view (power, IR drop,
-SRAM path timing) are estimates.
+SRAM path timing, the SRAMs' hold times) are estimates.
 
 ## Using the repository
 
@@ -85,13 +109,16 @@ Test command: `make ci`
 
 | Target | Result |
 |---|---|
-| `make ci` | lint, both testbenches and their mutants under sign-off, slice through placement with its equivalence check, top through placement, constraint checks of both levels |
+| `make ci` | lint, both testbenches and their mutants under sign-off, slice through placement with its equivalence check, top through placement, the mutant proofs, constraint checks of both levels |
 | `make -f tools/tools.mk final-top` | both levels from RTL to GDS |
 | `make signoff` | A0 of both levels to GDS, both A1 changes with their equivalence checks, sign-off of all four configurations at the release bars, own checks on A0 and A1, GDS comparison, hand-off views, pictures; the summary is in build/release/summary.txt |
 | `make record` | whole sign-off runs of all four configurations that write their figures to runs/signoff.csv |
 | `make a1-stages` | both A1 changes and their equivalence checks, on the A0 databases of the build folder |
 | `make handoff` | hand-off views of A0 and A1 in build/handoff |
 | `make own-checks-slice own-checks-top` | the project's own sign-off scripts |
+| `make mutant-proofs` | each listed slice mutant proved equal to the RTL with `scan_en` low (also in `make ci`) |
+| `make path-runs worst-paths` | sign-off slack and flat timing of the A0 layouts, and digests of their worst paths in build/records |
+| `make -j3 hold-buffers` | the worst paths through every hold buffer of both levels, grouped, in build/records |
 | `make model` | protocol model (outside CI, needs the rumur package) |
 
 ## Documents
