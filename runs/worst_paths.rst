@@ -42,10 +42,13 @@ steps), and the port itself. *largest* names the three largest steps.
 
 The slice's mean clock arrival from the sign-off command's clocks check
 (``--only clocks``, same layout) is 271.7 ps at SS, 188.3 ps at TT and
-142.0 ps at FF, with 34.9 ps of skew. The paths' launch times above differ
-from it because the reference pin carries the derates of its edge. The
-top's clocks check had not finished when this record was written; its
-reference pin is at 501.2 ps at SS and 231.7 ps at FF in the paths above.
+142.0 ps at FF, with 34.9 ps of skew. The launch time of an input path
+below is the arrival at its reference pin as the report gives it, which is
+not the same figure (292.2 ps at SS in the slice). The cause of the
+difference was not looked into. The top's clocks check had not finished when
+this record was written. The top's reference pin is at 501.2 ps at SS in the
+setup paths below, and at 231.7 ps at FF in the hold-buffer analysis of run
+H1.
 
 Slice, setup at SS, func (sign-off)
 -----------------------------------
