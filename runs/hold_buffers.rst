@@ -149,11 +149,12 @@ slice pins, removes nearly all 279 (1,116 on the die).
 
 The three worst setup paths of the top (run P1) start at ``l2_fill_id[2]``
 and carry 155.0 ps of hold buffers at SS: three on the port's stem ahead of
-its port buffer, which every load shares, and one after it. The register
-that binds, ``fill_waiting_q``, is clocked 64 ps before the mean at SS and
-needs none of that delay for its own hold; the chain is there for the
-port's later-clocked loads. Without it the worst path would have about
-+237 ps. No hold buffer is on the three worst setup paths of the slice or of
+its port buffer, which every load shares, and one after it. The stem's
+three serve the port's late-clocked loads, such as ``fill_onehot_q[6]``,
+clocked 36 ps after the mean at FF, whose hold path keeps +19.0 ps with them
+and would miss by about 26 ps without. ``fill_waiting_q``, clocked 64 ps
+before the mean at SS, takes the same delay on its setup path. Without the
+chain the worst path would have about +237 ps. No hold buffer is on the three worst setup paths of the slice or of
 the flat timing.
 
 The 14,066 buffers are 11.8% of the block's 119,092 standard cells (fill,
