@@ -67,10 +67,10 @@ allow no minimum input delay above 0, counted from the mean clock arrival,
 and the flow lowers it by 12 ps more. The registers that capture the links
 (the core ports' skid and main registers, the memory queue's fill
 registers, the sequencer's command registers) are clocked 27 to 36 ps
-after that mean at FF. With 8 ps of uncertainty, the flop's hold time and the
-10 ps margin, each port-to-register path needs about 60 to 70 ps at FF,
-where the port buffer and the wire give 15. Almost none would meet hold
-without its chain. The cause-level change is to clock the links' capture
+after that mean at FF. With 8 ps of uncertainty and the flop's hold time,
+each port-to-register path needs about 55 ps at FF to meet hold and 65 ps to
+keep the 10 ps margin, where the port buffer, the wire and the register's
+input gate give about 30. Almost none would meet hold without its chain. The cause-level change is to clock the links' capture
 registers from an early branch of the tree, at or before the mean. The
 clocks check allows port registers 58.8 ps from the mean, and the links'
 setup can give the time back (the worst core path through these buffers has
@@ -79,8 +79,8 @@ read the inputs' hold alike, removes another buffer from most chains.
 
 **Scan connections (1,921).** Each is a Q-to-SI stitch between two clock
 leaves of gated groups, most of them among the miss-status entries and
-lanes, whose capturing leaf is 31 to 40 ps later than the launching one. One BUFx2 (18 ps
-at FF) is the usual chain. 1,258 of these paths would still meet hold
+lanes, whose capturing leaf is 31 to 40 ps later than the launching one.
+One BUFx2 (18 ps at FF) is the usual chain. 1,258 of these paths would still meet hold
 without it, but only 58 would keep the 10 ps margin, so the margin asked for
 most of them. They cost no functional setup. The change is to stitch each
 chain leaf by leaf, ordering its flops by clock leaf and entering each leaf
@@ -122,27 +122,26 @@ Register to register            4        24.4   12.4    21.6    4           1   
 Slice pins, rst_n               1        24.2   17.0    18.0    1           0            +160.5 ps, 73.0 ps
 ==============================  =======  =====  ======  ======  ==========  ===========  ===========================
 
-**Scan connections (1,472).** The same cause as at the top, between the
-gated leaves of the 24 ULC entries and the walkers, 19 to 26 ps apart. 1,382
+**Scan connections (1,472).** The cause is the top's. Most of these stitches
+run between the gated leaves of the 24 ULC entries, 19 to 26 ps apart. 1,382
 of the paths would meet hold at zero without their buffer, 199 at 10 ps:
 the margin asked for them, and the slice's worst hold at sign-off (+7.8 ps)
 is such a stitch without a buffer. Stitching leaf by leaf (334 leaves)
 removes most of them.
 
-**PDE SRAMs (255).** The cause is the top's: 50 ps of hold and a clock pin
-on its own buffer, 33 to 40 ps after the PDE cache's write registers. The
-chains are longer (67 ps) because the write data leaves its register
-through no logic. Clocking the SRAMs level with those registers is the
-change.
+**PDE SRAMs (255).** The cause is the top's. The SRAMs need 50 ps of hold,
+and each clock pin on its own buffer comes 32 to 40 ps after the PDE cache's
+write registers, so the chains are 67 ps long. Clocking the SRAMs level with
+those registers is the change.
 
 **Slice pins (279).** The slice's budget gives its inputs no minimum delay
 from its mean clock arrival, and the port's registers behind their clock
 gate are clocked 16 to 19 ps after it. These budgets are the project's own,
-not locked limits, and the top's side drives every slice input from a
-register: at the top, the worst hold path into a slice pin has +52.3 ps at
-FF with these chains inside the views. A minimum input delay of about 30 ps
-in the slice's budget, held at the top as a minimum output delay on the
-slice pins, removes nearly all 279 (1,116 on the die).
+not locked limits. A minimum input delay in the slice's budget, set to what
+the top's side guarantees and checked at the top as a minimum output delay
+on the slice pins, would remove most of the 279 (1,116 on the die). The
+room exists today: the worst hold path into a slice pin at the top has
++52.3 ps at FF with these chains inside the views.
 
 4 What they cost
 ================
@@ -154,8 +153,8 @@ three serve the port's late-clocked loads, such as ``fill_onehot_q[6]``,
 clocked 36 ps after the mean at FF, whose hold path keeps +19.0 ps with them
 and would miss by about 26 ps without. ``fill_waiting_q``, clocked 64 ps
 before the mean at SS, takes the same delay on its setup path. Without the
-chain the worst path would have about +237 ps. No hold buffer is on the three worst setup paths of the slice or of
-the flat timing.
+chain the worst path would have about +237 ps. No hold buffer is on the
+three worst setup paths of the slice or of the flat timing.
 
 The 14,066 buffers are 11.8% of the block's 119,092 standard cells (fill,
 decap and tap cells aside). By cause they split as follows: scan stitching
