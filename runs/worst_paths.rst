@@ -31,6 +31,11 @@ script on both levels. The digests below are written by ``make
 worst-paths`` (scripts/path_digest.py) and are copied here as it printed
 them; the line after each block is the analysis of what limits the paths.
 
+The digest script stops with exit status 1 on a path it cannot read. It was
+seen to do so on the slice's setup report cut after its first path's data
+(``FAIL  path digest: ...: no slack line``) and on an empty report
+(``no path``).
+
 How to read a digest: times are in ps. *launch* is the clock arrival at the
 launching register's clock pin or, for an input port, at the reference pin
 from which its budget counts (the mean clock arrival); *capture* is the
