@@ -23,13 +23,14 @@ have these SHA-256 sums:
 The sign-off runs and the flat timing ran on 2026-12-23 between 22:00 and
 22:12 UTC.
 
-The reports come from ``make path-runs`` (scripts/records.mk): the sign-off
-command's slack check on each level in a folder of its own
-(``signoff run signoff/ptw_slice.toml --only slack -j 4 --out
-build/signoff/paths_slice``, the same for the top), and the own flat timing
-script on both levels. The digests below are written by ``make
-worst-paths`` (scripts/path_digest.py) and are copied here as it printed
-them; the line after each block is the analysis of what limits the paths.
+The reports come from the sign-off command's slack check on each level, in
+a folder of its own (``signoff run signoff/ptw_slice.toml --only slack -j 4
+--out build/signoff/paths_slice``, the same for the top), and from the own
+flat timing script on both levels. These runs were started by hand; ``make
+path-runs`` (scripts/records.mk) now holds the same commands. The digests
+below are the output of ``make worst-paths`` (scripts/path_digest.py,
+commit a49c07f), copied unchanged. The paragraph after each block says what
+limits the paths.
 
 The digest script stops with exit status 1 on a path it cannot read. It was
 seen to do so on the slice's setup report cut after its first path's data
