@@ -77,8 +77,9 @@ setup can give the time back (the worst core path through these buffers has
 +126.6 ps at SS). Dropping the flow's extra 12 ps, once flat and top timing
 read the inputs' hold alike, removes another buffer from most chains.
 
-**Scan connections (1,921).** Each is a Q-to-SI stitch between two clock
-leaves of gated groups, most of them among the miss-status entries and
+**Scan connections (1,921).** No hold buffer at either level sits on a
+stitch within one clock leaf. Each of these is a Q-to-SI stitch between two
+clock leaves of gated groups, most of them among the miss-status entries and
 lanes, whose capturing leaf is 31 to 40 ps later than the launching one.
 One BUFx2 (18 ps at FF) is the usual chain. 1,258 of these paths would still meet hold
 without it, but only 58 would keep the 10 ps margin, so the margin asked for
