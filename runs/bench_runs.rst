@@ -2,9 +2,9 @@
 .. bench_runs.rst  Bench runs after release 1.0 and the last two survivors
 .. ===========================================================================
 
-==========================================================
+=============================================================
 Runs B1 and M1: the benches handed on, and survivors 29 and 7
-==========================================================
+=============================================================
 
 The benches that the next job starts from are those of commit f684717:
 the slice bench of commit 0fd2c8c (run ``test=ulc``), the top bench of
@@ -17,7 +17,7 @@ Run B1: lock, design, bench, coverage and mutants
 =================================================
 
 Each configuration ran once, on its own folder, with the benches of commit
-f684717, on 2026-12-23 between 22:12 and 22:29 UTC:
+f684717, on 2026-12-23 between 22:12 and 22:26 UTC:
 
 .. code-block:: text
 
@@ -31,14 +31,14 @@ wrote from these benches and the two change patches. Every run ended with
 SIGNOFF PARTIAL (5 passed), the verdict of an ``--only`` run in which each
 check that ran passed.
 
-============  ======  ======  ==============  ====================  ====================  ==============
-Config.       Lock    Bench   Coverage        Mutants, all          Mutants, control      Survivors
-============  ======  ======  ==============  ====================  ====================  ==============
-ptw_slice     pass    10 runs 100% / 100%     29 of 30 (bar 85%)    20 of 20 (bar 70%)    29
-ptw_slice_a1  pass    12 runs 100% / 100%     29 of 30              20 of 20              29
-korat_ptw     pass    12 runs 99.7% / 99.6%   29 of 30              20 of 20              7
-korat_ptw_a1  pass    12 runs 99.7% / 99.6%   29 of 30              20 of 20              7
-============  ======  ======  ==============  ====================  ====================  ==============
+============  ======  =======  ==============  ====================  ====================  =========
+Config.       Lock    Bench    Coverage        Mutants, all          Mutants, control      Survivor
+============  ======  =======  ==============  ====================  ====================  =========
+ptw_slice     pass    10 runs  100% / 100%     29 of 30 (bar 85%)    20 of 20 (bar 70%)    29
+ptw_slice_a1  pass    12 runs  100% / 100%     29 of 30              20 of 20              29
+korat_ptw     pass    12 runs  99.7% / 99.6%   29 of 30              20 of 20              7
+korat_ptw_a1  pass    12 runs  99.7% / 99.6%   29 of 30              20 of 20              7
+============  ======  =======  ==============  ====================  ====================  =========
 
 Coverage gives lines and branches. The top's four uncovered lines are the
 sequencer's and the APB state machine's ``default`` arms
@@ -177,9 +177,11 @@ same three early ``inv_done`` errors, while its ``test=shootdown`` passes.
 In every slice the extra acknowledge shows at the top; in slice 0 alone it
 does not. The same command on the RTL (the file list with rtl/ in place
 of the copy) ends with BENCH PASS. Without ``--x-initial 0`` the four-state
-run also reports ``core_rsp_valid`` unknown in the first reset cycle, which
-the bench's reset check reads before the reset has reached the outputs;
-the sign-off command runs the bench in two states, where it does not arise.
+run also reports ``core_rsp_valid`` unknown at the second clock edge in
+reset. The bench holds ``rst_n`` low from time 0, so the reset synchronizers
+see no falling edge and clear only at the first clock edge, one edge later
+than a real assertion would. The sign-off command runs the bench in two
+states, where this does not arise, and the bench is left as it is.
 
 What the next job inherits
 ==========================

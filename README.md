@@ -92,7 +92,10 @@ SRAM macros, which have no layout in the platform; the top's equivalence
 check runs with the pulse guard off, so glitches and crossings there rest on
 the sign-off command's crossings check; survivor 7 has no top test and no
 proof of the top, only the reasoning and the slice bench's test; the top
-bench has twelve runs, the most that the sign-off command takes.
+bench has twelve runs, the most that the sign-off command takes; run in four
+states from time 0 by the simulator, the top bench's reset check sees
+`core_rsp_valid` unknown at the second clock edge, because `rst_n` starts low
+without a falling edge (the sign-off command runs it in two states).
 
 Figures that rest on the SRAMs' typical-only Liberty view (power, IR drop,
 SRAM path timing, the SRAMs' hold times) are estimates.
