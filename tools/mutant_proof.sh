@@ -101,7 +101,12 @@ YAML
     tail -5 "$dir/run.log"
     return 1
   fi
-  echo "$name: exit status $status, $verdict"
+  case $status in
+    0) echo "$name: proved equal" ;;
+    1) echo "$name: not equal (exit status 1)" ;;
+    2) echo "$name: no answer (exit status 2)" ;;
+    *) echo "$name: could not run (exit status $status)" ;;
+  esac
   [ "$status" -eq 0 ]
 }
 

@@ -199,6 +199,29 @@ mutant-proof-%:
 	  $(FLOW_BUILD)/mutant_proof/$* $(SLICE_RTL)
 
 # =============================================================================
+# Bench cases
+# =============================================================================
+# The testbenches on the RTL and on the bad inputs of tests/cases, in the
+# simulator from a zero start. A bad input's target is expected to fail.
+.PHONY: bench-case-top bench-case-slice bench-case-shootdown-early \
+  bench-case-survivor7-top bench-case-survivor7-slice
+
+bench-case-top:
+	tools/bench_case.sh top tools/bench_top.f korat_ptw_tb +test=reset_clk
+
+bench-case-slice:
+	tools/bench_case.sh slice tools/bench_slice.f ptw_slice_tb +test=reset
+
+bench-case-shootdown-early:
+	tools/bench_case.sh shootdown_early tests/cases/shootdown_early/korat_ptw_tb.f korat_ptw_tb +test=reset_clk
+
+bench-case-survivor7-top:
+	tools/bench_case.sh survivor7_top tests/cases/survivor7_every_slice/korat_ptw_tb.f korat_ptw_tb +test=reset_clk
+
+bench-case-survivor7-slice:
+	tools/bench_case.sh survivor7_slice tests/cases/survivor7_every_slice/ptw_slice_tb.f ptw_slice_tb +test=reset
+
+# =============================================================================
 # Targets for continuous integration
 # =============================================================================
 # Slice through placement and its equivalence check, top through placement,
