@@ -34,7 +34,7 @@ E1     1afa970   slice    A1 change 1     +52.7        0       +7.8        0    
 E2     1afa970   top      A1 change 2     +82.2        0       +1.1        0          0      7,953   a1_eco.rst
 R1     d59bc4d   all      release PASS    +52.7/+82.2  0       +7.8/+1.1   0          0      -       release_10.rst
 B1     f684717   all      bench runs      -            -       -           -          -      -       bench_runs.rst
-M1     2fc42f1   slice    mutant proof    -            -       -           -          -      -       bench_runs.rst
+M1     ae9a13d   slice    mutant proof    -            -       -           -          -      -       bench_runs.rst
 P1     4a11405   both     slack, flat     +52.7/+81.8  0       +7.8/+1.1   -          -      -       worst_paths.rst
 H1     4a11405   both     hold buffers    -            -       -           -          -      -       hold_buffers.rst
 =====  ========  =======  ==============  ===========  ======  ==========  =========  =====  ======  ===========================

@@ -61,17 +61,17 @@ Survivor 29: equivalent in the functional mode (run M1)
 ``tests/cases/mutant_proof/survivor29.patch`` writes the mutant as a change
 of the source: the selected level's bit 1 is forced to 1 in the compare
 that forms ``fill_l3`` and nowhere else. ``make mutant-proofs`` (commit
-2fc42f1, ``tools/mutant_proof.sh``) synthesizes the mutant and the unchanged
+ae9a13d, ``tools/mutant_proof.sh``) synthesizes the mutant and the unchanged
 RTL as the slice is synthesized and runs three equivalence jobs, each with
 ``scan_en`` held at 0, with registers free and every power-up of the
 candidate to be matched by one of the golden:
 
 .. code-block:: text
 
-   $ make mutant-proofs THREADS=3          (22:22:16 to 22:23:59 UTC)
-   synthesis: exit status 0, Verdict: EQUIVALENT (exit 0) ... mode replace, with registers free ... scan_en=0
-   rtl: exit status 0, Verdict: EQUIVALENT (exit 0) ... mode replace, with registers free ... scan_en=0
-   reverse: exit status 0, Verdict: EQUIVALENT (exit 0) ... mode replace, with registers free ... scan_en=0
+   $ make mutant-proofs THREADS=6          (23:19 to 23:21 UTC)
+   synthesis: proved equal
+   rtl: proved equal
+   reverse: proved equal
    PASS  mutant survivor29: equal to the RTL with scan_en at 0
 
 ``synthesis`` proves the mutant's netlist equal to the mutant's RTL, ``rtl``
@@ -91,10 +91,10 @@ fails as it should:
 
 .. code-block:: text
 
-   $ make mutant-proof-bit0_visible THREADS=3    (22:23:59 to 22:24:28 UTC)
-   synthesis: exit status 0, Verdict: EQUIVALENT (exit 0) ...
-   rtl: exit status 1, Verdict: NOT-EQUIVALENT (exit 1)
-   reverse: exit status 1, Verdict: NOT-EQUIVALENT (exit 1)
+   $ make mutant-proof-bit0_visible THREADS=6
+   synthesis: proved equal
+   rtl: not equal (exit status 1)
+   reverse: not equal (exit status 1)
    FAIL  mutant bit0_visible: not proved equal to the RTL
 
 The proofs cover the slice RTL with its SRAMs as boxes compared at their
@@ -154,34 +154,39 @@ two additions (commit f684717), which stay:
 Neither catches survivor 7, as the mutants runs of B1 show. The check was
 seen to fail on ``tests/cases/shootdown_early``, a copy of the slice
 maintenance unit whose ``from_inv`` resets to 1, so that all four slices
-acknowledge at the end of the reset sweep. The simulator ran both the RTL
-and that copy from zeros (``--x-initial 0``):
+acknowledge at the end of the reset sweep. The ``bench-case`` targets run
+the benches in the simulator from a zero start, as the sign-off command's
+two-state runs start:
 
 .. code-block:: text
 
-   $ poppy sim -f tests/cases/shootdown_early/korat_ptw_tb.f --top korat_ptw_tb --seed 1 --x-initial 0 +test=reset_clk
+   $ make bench-case-shootdown-early
    ERROR cycle 7121: inv_done 130 cycles after the handshake at cycle 6991 and 133 after the reset, before every slice can have answered
    ERROR cycle 7853: inv_done 130 cycles after the handshake at cycle 7723 and 133 after the reset, before every slice can have answered
    ERROR cycle 8589: inv_done 130 cycles after the handshake at cycle 8459 and 133 after the reset, before every slice can have answered
-   BENCH FAIL (3 errors)
+   FAIL  bench case shootdown_early: BENCH FAIL (3 errors), 3 error lines, exit status 0 (tests/cases/shootdown_early/korat_ptw_tb.f +test=reset_clk)
+   $ make bench-case-top
+   PASS  bench case top: tools/bench_top.f +test=reset_clk
 
 The three are the kind-0 shootdown of the older reset phase and the kinds 0
 and 1 of the new one; kinds 2 and 3 complete one cycle after the sweep in
 the RTL too.
 
 ``tests/cases/survivor7_every_slice`` holds survivor 7 written as a source
-change of the maintenance unit, so that it acts in all four slices. The
-slice bench fails on it in ``test=reset`` ("inv_ack without a command", first
-at cycle 162), and the top bench fails on it in ``test=reset_clk`` with the
-same three early ``inv_done`` errors, while its ``test=shootdown`` passes.
-In every slice the extra acknowledge shows at the top; in slice 0 alone it
-does not. The same command on the RTL (the file list with rtl/ in place
-of the copy) ends with BENCH PASS. Without ``--x-initial 0`` the four-state
-run also reports ``core_rsp_valid`` unknown at the second clock edge in
-reset. The bench holds ``rst_n`` low from time 0, so the reset synchronizers
-see no falling edge and clear only at the first clock edge, one edge later
-than a real assertion would. The sign-off command runs the bench in two
-states, where this does not arise, and the bench is left as it is.
+change of the maintenance unit, so that it acts in all four slices. Both
+benches fail on it. ``make bench-case-survivor7-slice`` (``test=reset``)
+ends with BENCH FAIL and five "inv_ack without a command" errors, the first
+at cycle 162, and ``make bench-case-survivor7-top`` (``test=reset_clk``)
+with the same three early ``inv_done`` errors as above, while
+``make bench-case-slice`` passes on the RTL. In every slice the extra
+acknowledge shows at the top; in slice 0 alone it does not.
+
+In a four-state run from time 0 the top bench also reads ``core_rsp_valid``
+unknown at the second clock edge in reset. The bench holds ``rst_n`` low from
+time 0, so the asynchronous reset synchronizers see no falling edge and
+clear only at the first clock edge, one edge later than a real assertion
+would. The sign-off command runs the bench in two states, where this does
+not arise, and the bench is left as it is.
 
 What the next job inherits
 ==========================

@@ -122,6 +122,7 @@ Test command: `make ci`
 | `make mutant-proofs` | each listed slice mutant proved equal to the RTL with `scan_en` low (also in `make ci`) |
 | `make path-runs worst-paths` | sign-off slack and flat timing of the A0 layouts, and digests of their worst paths in build/records |
 | `make -j3 hold-buffers` | the worst paths through every hold buffer of both levels, grouped, in build/records |
+| `make bench-case-top bench-case-slice` | one run of each bench in the simulator from a zero start; `make bench-case-shootdown-early`, `bench-case-survivor7-top` and `bench-case-survivor7-slice` run the bad inputs of tests/cases and fail |
 | `make model` | protocol model (outside CI, needs the rumur package) |
 
 ## Documents
