@@ -27,8 +27,8 @@ where it starts and ends. It was FF for every buffer. The run took
 16 minutes on 2026-12-23 (22:46 to 23:03 UTC), with HOLD_CHUNKS=4.
 
 The tables give, for each group, the median *skew* (clock arrival at the
-capturing pin less that at the launching pin, or less the mean clock
-arrival from which an input's budget counts), the median *chain* (the delay
+capturing pin less that at the launching pin, or, for an input, less the
+arrival at the reference pin from which its budget counts), the median *chain* (the delay
 of the hold buffers on the worst hold path through the buffer, at FF), the
 median hold slack left on that path, and how many buffers' paths would still
 meet hold without their chain, at zero and at the flow's 10 ps (the slack
@@ -63,15 +63,19 @@ each slice pin early by that much.
 **Core, L2 and shootdown links, scan inputs (3,723).** Every input bit of
 the three links has a chain: all 396 core inputs, 263 of the 264 L2 inputs
 (``l2_fill_poison`` is unread in A0) and all 51 shootdown inputs. The limits
-allow no minimum input delay above 0, counted from the mean clock arrival,
-and the flow lowers it by 12 ps more. The registers that capture the links
-(the core ports' skid and main registers, the memory queue's fill
-registers, the sequencer's command registers) are clocked 27 to 36 ps
-after that mean at FF. With 8 ps of uncertainty and the flop's hold time,
+allow no minimum input delay above 0, counted from the budget's reference
+pin, and the flow lowers it by 12 ps more. The registers that capture the
+links (the core ports' skid and main registers, the memory queue's fill
+registers, the sequencer's command registers) are clocked 27 to 36 ps after
+that reference pin at FF. Part of this is the reference itself: at FF it
+arrives at 231.7 ps, while the clocks check gives the registers' mean as
+254.4 ps and places every port register within 15 ps of that mean (run P1).
+With 8 ps of uncertainty and the flop's hold time,
 each port-to-register path needs about 55 ps at FF to meet hold and 65 ps to
 keep the 10 ps margin, where the port buffer, the wire and the register's
-input gate give about 30. Almost none would meet hold without its chain. The cause-level change is to clock the links' capture
-registers from an early branch of the tree, at or before the mean. The
+input gate give about 30. Almost none would meet hold without its chain.
+The cause-level change is to clock the links' capture registers from an
+early branch of the tree, at or before the reference pin's arrival. The
 clocks check allows port registers 58.8 ps from the mean, and the links'
 setup can give the time back (the worst core path through these buffers has
 +126.6 ps at SS). Dropping the flow's extra 12 ps, once flat and top timing
@@ -136,8 +140,9 @@ write registers, so the chains are 67 ps long. Clocking the SRAMs level with
 those registers is the change.
 
 **Slice pins (279).** The slice's budget gives its inputs no minimum delay
-from its mean clock arrival, and the port's registers behind their clock
-gate are clocked 16 to 19 ps after it. These budgets are the project's own,
+from its reference pin, and the port's registers behind their clock gate are
+clocked 16 to 19 ps after it at FF (the reference arrives at 129.1 ps, the
+registers' mean at 142.0 ps). These budgets are the project's own,
 not locked limits. A minimum input delay in the slice's budget, set to what
 the top's side guarantees and checked at the top as a minimum output delay
 on the slice pins, would remove most of the 279 (1,116 on the die). The
@@ -151,9 +156,9 @@ The three worst setup paths of the top (run P1) start at ``l2_fill_id[2]``
 and carry 155.0 ps of hold buffers at SS: three on the port's stem ahead of
 its port buffer, which every load shares, and one after it. The stem's
 three serve the port's late-clocked loads, such as ``fill_onehot_q[6]``,
-clocked 36 ps after the mean at FF, whose hold path keeps +19.0 ps with them
+clocked 36 ps after the reference pin at FF, whose hold path keeps +19.0 ps with them
 and would miss by about 26 ps without. ``fill_waiting_q``, clocked 64 ps
-before the mean at SS, takes the same delay on its setup path. Without the
+before the reference pin at SS, takes the same delay on its setup path. Without the
 chain the worst path would have about +237 ps. No hold buffer is on the
 three worst setup paths of the slice or of the flat timing.
 

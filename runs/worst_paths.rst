@@ -39,22 +39,29 @@ seen to do so on the slice's setup report cut after its first path's data
 
 How to read a digest: times are in ps. *launch* is the clock arrival at the
 launching register's clock pin or, for an input port, at the reference pin
-from which its budget counts (the mean clock arrival); *capture* is the
+from which its budget counts; *capture* is the
 clock arrival at the capturing pin, less the period for setup. *data* splits
 the data delay by kind, with the count of cells: logic, hold buffers
 (hold<N>), other buffers (port and repair buffers), wires (input pins; the
 sign-off reports list output pins only, so their wires sit in the cells'
 steps), and the port itself. *largest* names the three largest steps.
 
-The slice's mean clock arrival from the sign-off command's clocks check
-(``--only clocks``, same layout) is 271.7 ps at SS, 188.3 ps at TT and
-142.0 ps at FF, with 34.9 ps of skew. The launch time of an input path
-below is the arrival at its reference pin as the report gives it, which is
-not the same figure (292.2 ps at SS in the slice). The cause of the
-difference was not looked into. The top's clocks check had not finished when
-this record was written. The top's reference pin is at 501.2 ps at SS in the
-setup paths below, and at 231.7 ps at FF in the hold-buffer analysis of run
-H1.
+The sign-off command's clocks check (``--only clocks``, same layouts, in
+folders of their own) gives the registers' mean clock arrival. The top's run
+took 3,551 s.
+
+=========  ==========  ==========  ==========  =======  ============================
+Level      SS          TT          FF          Skew     Port registers from the mean
+=========  ==========  ==========  ==========  =======  ============================
+Slice      271.7 ps    188.3 ps    142.0 ps    34.9 ps  at most 17.7 ps (limit 58.8)
+Top, clk   468.0 ps    332.3 ps    254.4 ps    45.8 ps  at most 15.0 ps (limit 58.8)
+=========  ==========  ==========  ==========  =======  ============================
+
+The launch time of an input path below is the arrival at the reference pin
+from which the SDC counts its budget, as the report gives it. It is not the
+check's mean: 292.2 ps at SS and 129.1 ps at FF in the slice, 501.2 ps at SS
+and 231.7 ps at FF at the top (the last from run H1). The cause of the
+difference was not looked into.
 
 Slice, setup at SS, func (sign-off)
 -----------------------------------
@@ -81,9 +88,9 @@ Slice, setup at SS, func (sign-off)
       largest  _20282_/Y AO33x2_ASAP7_75t_R 65.5, _12971_/Y AO32x2_ASAP7_75t_L 52.4, _13028_/Y AO21x1_ASAP7_75t_R 40.9
 
 Limit: the partition budget. ``pte_done_ready`` arrives 706 ps after the
-mean clock arrival (292.2 ps at the reference pin), since the top's side
+reference pin's arrival (292.2 ps), since the top's side
 takes 60% of the cycle. The walkers' state registers are clocked 46 ps before
-that mean, so with 35 ps of uncertainty and 16 ps of setup the slice keeps
+that arrival, so with 35 ps of uncertainty and 16 ps of setup the slice keeps
 373 ps for the port buffer and seven cells of logic, and uses 321. No hold
 buffer is on these paths.
 
@@ -145,8 +152,8 @@ Limit: a chain of hold buffers ahead of the logic, and clock insertion. All
 three paths start at ``l2_fill_id[2]``, whose stem carries four hold buffers
 (hold12013, hold9188 and hold9189 before the port buffer input777, hold11966
 after it): 155.0 ps of the 493 ps of data delay. The L2 link's budget gives
-the input 470 ps after the mean clock arrival (501.2 ps at SS), and the memory
-queue's registers are clocked 64 ps before that mean. Without the chain the
+the input 470 ps after the reference pin's arrival (501.2 ps at SS), and the
+memory queue's registers are clocked 64 ps before it. Without the chain the
 worst path would have about 237 ps of slack.
 
 Top, hold at FF, func (sign-off)
@@ -269,7 +276,7 @@ Slice flat, setup at SS, func (own check)
 Limit: the partition budget, as in the sign-off run (the flat run of the
 slice alone times the same paths with its own extraction, 3 ps apart). The
 third path ends at a clock gate enable, whose clock pin is 133 ps ahead of the
-mean.
+reference pin.
 
 Slice flat, hold at FF, func (own check)
 ----------------------------------------

@@ -84,7 +84,10 @@ A0 register map reserves for it, because bit 1 has been L2_ERROR since A0
 
 Noticed and left as they are: the top's hold at FF is thin (+1.1 ps at
 sign-off, +3.9 ps flat), on the LLB data SRAM's write data (run P1); the top's
-worst setup path carries four hold buffers, 155 ps at SS (run P1); the longest
+worst setup path carries four hold buffers, 155 ps at SS (run P1); the
+reference pin from which the port budgets count arrives below the registers'
+mean clock arrival (231.7 against 254.4 ps at FF at the top), which adds to
+the inputs' hold buffers, and the cause was not looked into (runs P1, H1); the longest
 top scan chain has 1,257 flops against the planned 1,000; the three SPEF
 files of a level hold one extraction under each corner's name, because the
 kit has one set of RC rules; the GDS comparison does not reach inside the
