@@ -34,7 +34,7 @@ $(SLICE_A1_DIR)/synth/ptw_slice.v: $(SLICE_A1_DIR)/synth.sum
 # The ECO reads the A0 database after fill and writes the A1 one in its
 # place, and the flow's own report and GDS steps finish it.
 SLICE_ECO = \
-  flow/ptw_slice/config.mk \
+  $(SLICE_CONFIG) \
   flow/scripts/eco_shared_pde.tcl \
   flow/scripts/slice_report.tcl \
   flow/scripts/slice_final_report.tcl
@@ -123,7 +123,7 @@ $(TOP_A1_DIR)/synth/korat_ptw.v: $(TOP_A1_DIR)/synth.sum
 # Change 2 on the routed top, with the A1 slice
 # -----------------------------------------------------------------------------
 TOP_ECO = \
-  flow/korat_ptw/config.mk \
+  $(TOP_CONFIG) \
   flow/scripts/eco_poison.tcl \
   flow/scripts/top_report.tcl \
   flow/scripts/top_final_report.tcl

@@ -5,7 +5,7 @@
 # stage is started from here. A missing or empty input fails the target, so
 # a revision whose layout has not been finished stops the hand-off.
 
-HANDOFF_DIR     ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_DIR     ?= $(PROJECT_ROOT)/build/handoff$(GRADE_TAG)
 HANDOFF_WORK     = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS  = slow typical fast
 HANDOFF_MODES    = func shift
@@ -48,7 +48,7 @@ handoff_inputs = \
   $(HANDOFF_ODB_$*_$(1)) \
   $(foreach block,$(HANDOFF_BLOCKS_$*_$(1)),$(HANDOFF_CORNERS:%=$(block)_%.lib)) \
   $(HANDOFF_SCRIPTS) \
-  $(HANDOFF_MODES:%=constraints/$(1).%.sdc)
+  $(HANDOFF_MODES:%=constraints/$(1)$(GRADE_TAG).%.sdc)
 
 handoff_outputs = \
   $(1).gds $(1).lef $(1).v $(1).pins.csv \
@@ -82,7 +82,7 @@ define handoff_sdc
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  cd $(PROJECT_ROOT) && VIEW_CORNER=$$corner VIEW_MACROS='$(HANDOFF_MACROS_$(1))' \
 	  VIEW_BLOCKS='$(HANDOFF_BLOCKS_$*_$(1))' VIEW_ODB=$(HANDOFF_ODB_$*_$(1)) \
-	  VIEW_SPEF=$(handoff_final)/$(1).spef VIEW_SDC=constraints/$(1).$$mode.sdc \
+	  VIEW_SPEF=$(handoff_final)/$(1).spef VIEW_SDC=constraints/$(1)$(GRADE_TAG).$$mode.sdc \
 	  VIEW_OUT=$(handoff_part)/$(1)_$$corner.$$mode.sdc \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/scripts/handoff_sdc.tcl \
 	  > $(HANDOFF_WORK)/$*/$(1)/sdc_$${mode}_$$corner.log 2>&1 || \
@@ -139,7 +139,7 @@ $(HANDOFF_WORK)/%/korat_ptw/handoff.done: $(HANDOFF_WORK)/%/korat_ptw/inputs.sum
 	  cd $(PROJECT_ROOT) && VIEW_CORNER=$$corner VIEW_DIR=$(call handoff_part,korat_ptw) \
 	  VIEW_MACROS='$(HANDOFF_MACROS_korat_ptw)' VIEW_BLOCKS='$(HANDOFF_BLOCKS_$*_korat_ptw)' \
 	  VIEW_ODB=$(HANDOFF_ODB_$*_korat_ptw) VIEW_SPEF=$(call handoff_final,korat_ptw)/korat_ptw.spef \
-	  VIEW_SDC=constraints/korat_ptw.func.sdc VIEW_NO_DRIVER=1 FLOW_SCAN_FREE=1 \
+	  VIEW_SDC=constraints/korat_ptw$(GRADE_TAG).func.sdc VIEW_NO_DRIVER=1 FLOW_SCAN_FREE=1 \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/scripts/slice_views.tcl \
 	  > $(HANDOFF_WORK)/$*/korat_ptw/views_$$corner.log 2>&1 || \
 	  { tail -5 $(HANDOFF_WORK)/$*/korat_ptw/views_$$corner.log; exit 1; }; \

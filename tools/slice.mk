@@ -8,23 +8,23 @@ SLICE_LOGS    = $(SLICE_DIR)/orfs/logs/asap7/ptw_slice/base
 SLICE_FINAL   = $(SLICE_DIR)/final
 
 SLICE_CTS = \
-  flow/ptw_slice/config.mk \
+  $(SLICE_CONFIG) \
   flow/scripts/slice_report.tcl \
   flow/scripts/slice_cts_pre.tcl \
   flow/scripts/slice_cts_post.tcl
 
 SLICE_GRT = \
-  flow/ptw_slice/config.mk \
+  $(SLICE_CONFIG) \
   flow/scripts/slice_report.tcl \
   flow/scripts/slice_grt_post.tcl
 
 SLICE_ROUTE = \
-  flow/ptw_slice/config.mk \
+  $(SLICE_CONFIG) \
   flow/scripts/slice_route_pre.tcl \
   flow/scripts/slice_route_post.tcl
 
 SLICE_FINISH = \
-  flow/ptw_slice/config.mk \
+  $(SLICE_CONFIG) \
   flow/scripts/slice_report.tcl \
   flow/scripts/slice_final_report.tcl
 

@@ -11,7 +11,12 @@ GATESYN      ?= gatesyn
 LAYPNR       ?= /usr/local/bin/laypnr
 EQCHECK      ?= eqcheck
 THREADS      ?= 8
-FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
+
+# Speed grade: empty for release 1.0, or the name of a grade (1ghz), whose
+# settings, constraints and build folders carry that name
+GRADE        ?=
+GRADE_TAG     = $(if $(GRADE),_$(GRADE))
+FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow$(GRADE_TAG)
 
 export FLOW_HOME
 
@@ -73,7 +78,7 @@ FORCE:
 # -----------------------------------------------------------------------------
 # $(1): level, $(2): netlist
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)$(GRADE_TAG)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
   OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(2) \
@@ -93,7 +98,8 @@ write_defs = for stage in $(2); do \
 # =============================================================================
 SLICE_DIR     = $(FLOW_BUILD)/ptw_slice
 SLICE_NETLIST = $(SLICE_DIR)/synth/ptw_slice.v
-SLICE_SDC     = constraints/ptw_slice.func.sdc
+SLICE_SDC     = constraints/ptw_slice$(GRADE_TAG).func.sdc
+SLICE_CONFIG  = flow/ptw_slice$(GRADE_TAG)/config.mk
 
 .PHONY: synth-slice place-slice eqcheck-slice
 synth-slice: $(SLICE_NETLIST)
@@ -108,14 +114,14 @@ $(SLICE_NETLIST): $(SLICE_DIR)/synth.sum
 	@grep -E "FLOW-040|FLOW-046" $(SLICE_DIR)/synth.log
 
 SLICE_FLOORPLAN = \
-  flow/ptw_slice/config.mk \
+  $(SLICE_CONFIG) \
   flow/scripts/scan_swap.tcl \
   flow/scripts/slice_macros.tcl \
   flow/scripts/taps.tcl \
   flow/scripts/slice_pdn.tcl
 
 SLICE_PLACE = \
-  flow/ptw_slice/config.mk \
+  $(SLICE_CONFIG) \
   flow/scripts/slice_pins.tcl \
   flow/scripts/post_global_place.tcl \
   flow/scripts/spares.tcl \
@@ -139,7 +145,7 @@ $(SLICE_DIR)/place.done: $(SLICE_DIR)/place.sum
 	$(call orfs,ptw_slice,$(SLICE_NETLIST)) do-place
 	$(call write_defs,ptw_slice,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp)
 	@cat $(SLICE_DIR)/orfs/reports/asap7/ptw_slice/base/place_summary.txt
-	cd $(PROJECT_ROOT) && python3 scripts/check_floorplan.py ptw_slice \
+	cd $(PROJECT_ROOT) && python3 scripts/check_floorplan.py ptw_slice$(GRADE_TAG) \
 	  $(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_5_place_dp.def
 	touch $@
 
@@ -181,6 +187,12 @@ include $(PROJECT_ROOT)/tools/top.mk
 
 include $(PROJECT_ROOT)/tools/slice.mk
 include $(PROJECT_ROOT)/tools/eco.mk
+
+# A grade's own sources and hook scripts join the stages' input lists
+ifneq ($(GRADE),)
+include $(PROJECT_ROOT)/flow/ptw_slice$(GRADE_TAG)/stages.mk
+include $(PROJECT_ROOT)/flow/korat_ptw$(GRADE_TAG)/stages.mk
+endif
 
 # =============================================================================
 # Mutant proofs

@@ -4,7 +4,8 @@
 
 TOP_DIR     = $(FLOW_BUILD)/korat_ptw
 TOP_NETLIST = $(TOP_DIR)/synth/korat_ptw.v
-TOP_SDC     = constraints/korat_ptw.func.sdc
+TOP_SDC     = constraints/korat_ptw$(GRADE_TAG).func.sdc
+TOP_CONFIG  = flow/korat_ptw$(GRADE_TAG)/config.mk
 TOP_RESULTS = $(TOP_DIR)/orfs/results/asap7/korat_ptw/base
 TOP_REPORTS = $(TOP_DIR)/orfs/reports/asap7/korat_ptw/base
 
@@ -29,14 +30,14 @@ TOP_ROUTED_VIEWS = \
   $(TOP_SLICE_ROUTED)/ptw_slice_fast.lib
 
 TOP_FLOORPLAN = \
-  flow/korat_ptw/config.mk \
+  $(TOP_CONFIG) \
   flow/scripts/scan_swap.tcl \
   flow/scripts/top_macros.tcl \
   flow/scripts/taps.tcl \
   flow/scripts/top_pdn.tcl
 
 TOP_PLACE = \
-  flow/korat_ptw/config.mk \
+  $(TOP_CONFIG) \
   flow/scripts/top_pins.tcl \
   flow/scripts/post_global_place.tcl \
   flow/scripts/spares.tcl \
@@ -83,7 +84,7 @@ $(TOP_DIR)/place.done: $(TOP_DIR)/place.sum
 	$(top_orfs) do-place
 	$(call write_defs,korat_ptw,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp)
 	@cat $(TOP_REPORTS)/place_summary.txt $(TOP_REPORTS)/top_paths.txt
-	cd $(PROJECT_ROOT) && SLICE_VIEWS=$(TOP_SLICE_VIEWS) python3 scripts/check_floorplan.py korat_ptw \
+	cd $(PROJECT_ROOT) && SLICE_VIEWS=$(TOP_SLICE_VIEWS) python3 scripts/check_floorplan.py korat_ptw$(GRADE_TAG) \
 	  $(TOP_RESULTS)/3_5_place_dp.def
 	touch $@
 
@@ -94,24 +95,24 @@ TOP_LOGS  = $(TOP_DIR)/orfs/logs/asap7/korat_ptw/base
 TOP_FINAL = $(TOP_DIR)/final
 
 TOP_CTS = \
-  flow/korat_ptw/config.mk \
+  $(TOP_CONFIG) \
   flow/scripts/top_report.tcl \
   flow/scripts/top_cts_pre.tcl \
   flow/scripts/top_cts_post.tcl
 
 TOP_GRT = \
-  flow/korat_ptw/config.mk \
+  $(TOP_CONFIG) \
   flow/scripts/top_report.tcl \
   flow/scripts/top_grt_pre.tcl \
   flow/scripts/top_grt_post.tcl
 
 TOP_ROUTE = \
-  flow/korat_ptw/config.mk \
+  $(TOP_CONFIG) \
   flow/scripts/top_route_pre.tcl \
   flow/scripts/top_route_post.tcl
 
 TOP_FINISH = \
-  flow/korat_ptw/config.mk \
+  $(TOP_CONFIG) \
   flow/scripts/top_report.tcl \
   flow/scripts/top_final_report.tcl
 
