@@ -14,14 +14,26 @@ include scripts/records.mk
 
 ALL_RTL = rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: ci lint bench early check-floorplan
+# Speed grades beside release 1.0
+GRADES = 1ghz
+
+# These targets set GRADE for their own steps
+ifneq ($(GRADE),)
+ifneq ($(filter signoff ci $(GRADES:%=signoff-%) $(GRADES:%=record-%) $(GRADES:%=ci-%),$(MAKECMDGOALS)),)
+$(error $(filter signoff ci signoff-% record-% ci-%,$(MAKECMDGOALS)) sets GRADE itself, so run it without GRADE)
+endif
+endif
+
+.PHONY: ci lint bench early check-floorplan $(GRADES:%=ci-%)
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 # Sources and benches first, then the slice through placement and its
-# equivalence check, then the constraint checks of both levels.
-ci: lint bench $(FLOW_CI_TARGETS) early
+# equivalence check, then the constraint checks of both levels. Each grade
+# follows with its own layouts and constraint checks. Its RTL and benches
+# are those of release 1.0, so it runs no benches or mutants.
+ci: lint bench $(FLOW_CI_TARGETS) early $(GRADES:%=ci-%)
 
 lint:
 	verilator --lint-only -Wall lint/waivers.vlt $(ALL_RTL) tb/models/*.sv --top-module korat_ptw
@@ -30,15 +42,21 @@ lint:
 # has a run of its own, since building its benches beside the mutants' once
 # stopped a mutant bench with "Text file busy".
 bench:
-	$(SIGNOFF) run signoff/ptw_slice.toml --only lock,design,bench,mutants -j $(THREADS)
-	$(SIGNOFF) run signoff/ptw_slice.toml --only coverage -j $(THREADS) --out build/signoff/ptw_slice_coverage
-	$(SIGNOFF) run signoff/korat_ptw.toml --only lock,design,bench,mutants -j $(THREADS)
-	$(SIGNOFF) run signoff/korat_ptw.toml --only coverage -j $(THREADS) --out build/signoff/korat_ptw_coverage
+	$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG).toml --only lock,design,bench,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG).toml --only coverage -j $(THREADS) --out build/signoff/ptw_slice$(GRADE_TAG)_coverage
+	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml --only lock,design,bench,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml --only coverage -j $(THREADS) --out build/signoff/korat_ptw$(GRADE_TAG)_coverage
 
 early: place-slice views-slice place-top
-	$(SIGNOFF) run signoff/ptw_slice.toml --early $(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_5_place_dp.def
-	$(SIGNOFF) run signoff/korat_ptw.toml -D slice_views=$(TOP_SLICE_VIEWS) \
+	$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG).toml --early $(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_5_place_dp.def
+	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml -D slice_views=$(TOP_SLICE_VIEWS) \
 	  --early $(TOP_DIR)/orfs/results/asap7/korat_ptw/base/3_5_place_dp.def
+
+# A grade's part of CI
+GRADE_CI_TARGETS = place-slice eqcheck-slice place-top early
+
+$(GRADES:%=ci-%): ci-%:
+	$(MAKE) GRADE=$* $(GRADE_CI_TARGETS)
 
 # ============================================================================
 # Sign-off of every level
@@ -50,13 +68,19 @@ early: place-slice views-slice place-top
 # checks of A0 and A1, the GDS comparison, the hand-off views and the
 # pictures. The flow keeps THREADS, since its results repeat only at a fixed
 # count, and the sign-off runs take the cores that are left.
+#
+# Each speed grade then does the same with GRADE set, in its own build
+# folders, and its steps carry its name. A grade whose A0 build fails leaves
+# its steps without a status, so the summary still covers release 1.0.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?= --release
-PICTURES      = $(PROJECT_ROOT)/build/pictures
+PICTURES      = $(PROJECT_ROOT)/build/pictures$(GRADE_TAG)
+PICTURE_FLOW  = $(if $(GRADE), --flow $(FLOW_BUILD))
+GDS_XOR       = build/gds_xor$(GRADE_TAG)
 
-OWN_A1 = OWN_BUILD=$(PROJECT_ROOT)/build/own_checks_a1 \
+OWN_A1 = OWN_BUILD=$(PROJECT_ROOT)/build/own_checks$(GRADE_TAG)_a1 \
   OWN_SLICE_FINAL=$(SLICE_A1_FINAL) OWN_TOP_FINAL=$(TOP_A1_FINAL) OWN_TOP_VIEWS=$(SLICE_A1_FINAL) \
-  XCHECK_SLICE_LIST=build/eco/a1/src/xcheck_slice.f XCHECK_TOP_LIST=build/eco/a1/src/xcheck_top.f
+  XCHECK_SLICE_LIST=$(ECO_FOLDER)/a1/src/xcheck_slice.f XCHECK_TOP_LIST=$(ECO_FOLDER)/a1/src/xcheck_top.f
 
 A1_STAGES = eco-copies eco-slice views-slice-a1 synth-slice-a1 eqcheck-slice-a1 \
   eco-top synth-top-a1 eqcheck-top-a1
@@ -68,37 +92,52 @@ RELEASE       = $(PROJECT_ROOT)/build/release
 RELEASE_STEPS = signoff_ptw_slice signoff_korat_ptw signoff_ptw_slice_a1 signoff_korat_ptw_a1 \
   a1_stages own_checks_a0 own_checks_a1 gds_xor handoff pictures
 
+# The summary of a grade alone, or of release 1.0 and every grade
+GRADE_STEPS   = $(foreach grade,$(GRADES),$(RELEASE_STEPS:%=%_$(grade)))
+SUMMARY_STEPS = $(if $(GRADE),$(RELEASE_STEPS:%=%$(GRADE_TAG)),$(RELEASE_STEPS) $(GRADE_STEPS))
+
 # $(1): step, $(2): command
-release_step = ( $(2) ) > $(RELEASE)/$(1).log 2>&1; echo $$? > $(RELEASE)/$(1).status; \
-  echo "$(1): exit status $$(cat $(RELEASE)/$(1).status)"; tail -n 3 $(RELEASE)/$(1).log
+release_step = ( $(2) ) > $(RELEASE)/$(1)$(GRADE_TAG).log 2>&1; echo $$? > $(RELEASE)/$(1)$(GRADE_TAG).status; \
+  echo "$(1)$(GRADE_TAG): exit status $$(cat $(RELEASE)/$(1)$(GRADE_TAG).status)"; tail -n 3 $(RELEASE)/$(1)$(GRADE_TAG).log
 
 # A release compares its figures with runs/signoff.csv, which only a run
 # without --release may write. After a change that moves the figures, the
 # record target writes them from whole runs of all four configurations.
-.PHONY: record
+.PHONY: record $(GRADES:%=record-%)
 record:
-	$(SIGNOFF) run signoff/ptw_slice.toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/korat_ptw.toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/ptw_slice_a1.toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/korat_ptw_a1.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG).toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG)_a1.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG)_a1.toml --record -j $(SIGNOFF_JOBS)
+
+$(GRADES:%=record-%): record-%:
+	$(MAKE) GRADE=$* record
 
 .PHONY: signoff signoff-lanes signoff-runs-a0 signoff-runs-a1 release-lane a1-stages
-.PHONY: release-summary pictures gds-xor
+.PHONY: release-summary pictures gds-xor $(GRADES:%=signoff-%)
 signoff:
 	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
 	$(MAKE) -j1 final-top abstract-slice views-slice
 	$(MAKE) -j2 signoff-lanes
+	-for grade in $(GRADES); do $(MAKE) -j1 signoff-$$grade; done
 	$(MAKE) -j1 release-summary
+
+# A grade alone, beside the steps of the last release run
+$(GRADES:%=signoff-%): signoff-%:
+	mkdir -p $(RELEASE) && rm -f $(RELEASE)/*_$*.log $(RELEASE)/*_$*.status $(RELEASE)/summary_$*.txt
+	$(MAKE) -j1 GRADE=$* final-top abstract-slice views-slice
+	$(MAKE) -j2 GRADE=$* signoff-lanes
+	$(MAKE) -j1 GRADE=$* release-summary
 
 signoff-lanes: signoff-runs-a1 release-lane
 
 signoff-runs-a0:
-	$(call release_step,signoff_ptw_slice,$(SIGNOFF) run signoff/ptw_slice.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
-	$(call release_step,signoff_korat_ptw,$(SIGNOFF) run signoff/korat_ptw.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
+	$(call release_step,signoff_ptw_slice,$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
+	$(call release_step,signoff_korat_ptw,$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
 
 signoff-runs-a1: signoff-runs-a0 a1-stages
-	$(call release_step,signoff_ptw_slice_a1,$(SIGNOFF) run signoff/ptw_slice_a1.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
-	$(call release_step,signoff_korat_ptw_a1,$(SIGNOFF) run signoff/korat_ptw_a1.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
+	$(call release_step,signoff_ptw_slice_a1,$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG)_a1.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
+	$(call release_step,signoff_korat_ptw_a1,$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG)_a1.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
 
 release-lane: a1-stages
 	$(call release_step,own_checks_a0,$(MAKE) -j1 own-checks-slice own-checks-top)
@@ -108,26 +147,26 @@ release-lane: a1-stages
 	$(call release_step,pictures,$(MAKE) -j1 pictures)
 
 release-summary:
-	@cd $(RELEASE) && status=0; for step in $(RELEASE_STEPS); do \
+	@cd $(RELEASE) && status=0; for step in $(SUMMARY_STEPS); do \
 	  if [ ! -s $$step.status ]; then line="FAIL  $$step: no status"; status=1; \
 	  elif [ "$$(cat $$step.status)" = 0 ]; then line="PASS  $$step"; \
 	  else line="FAIL  $$step: exit status $$(cat $$step.status)"; status=1; fi; \
-	  echo "$$line"; done > summary.txt; cat summary.txt; exit $$status
+	  echo "$$line"; done > summary$(GRADE_TAG).txt; cat summary$(GRADE_TAG).txt; exit $$status
 
 a1-stages:
 	$(call release_step,a1_stages,$(MAKE) -j1 $(A1_STAGES))
 
 pictures:
 	mkdir -p $(PICTURES)
-	python3 scripts/layout_picture.py top $(PICTURES)/layout_top.png
-	python3 scripts/layout_picture.py slice $(PICTURES)/layout_slice.png
+	python3 scripts/layout_picture.py top $(PICTURES)/layout_top.png$(PICTURE_FLOW)
+	python3 scripts/layout_picture.py slice $(PICTURES)/layout_slice.png$(PICTURE_FLOW)
 
 gds-xor:
-	mkdir -p build/gds_xor
+	mkdir -p $(GDS_XOR)
 	python3 scripts/gds_xor.py $(SLICE_FINAL)/ptw_slice.gds $(SLICE_A1_FINAL)/ptw_slice.gds \
-	  > build/gds_xor/ptw_slice.txt; status=$$?; cat build/gds_xor/ptw_slice.txt; exit $$status
+	  > $(GDS_XOR)/ptw_slice.txt; status=$$?; cat $(GDS_XOR)/ptw_slice.txt; exit $$status
 	python3 scripts/gds_xor.py $(TOP_FINAL)/korat_ptw.gds $(TOP_A1_FINAL)/korat_ptw.gds \
-	  > build/gds_xor/korat_ptw.txt; status=$$?; cat build/gds_xor/korat_ptw.txt; exit $$status
+	  > $(GDS_XOR)/korat_ptw.txt; status=$$?; cat $(GDS_XOR)/korat_ptw.txt; exit $$status
 
 # ============================================================================
 # Hand-off views

@@ -5,9 +5,14 @@
 # its tests, applied to a copy under build/eco: one copy a change, and the A1
 # copy with both. The copies' design files name their own sources.
 
-ECO_BUILD   = $(PROJECT_ROOT)/build/eco
+# A speed grade's copies go to a folder of their own. This file is read ahead
+# of tools.mk, so the grade's tag is spelled out here.
+ECO_GRADE   = $(if $(GRADE),_$(GRADE))
+ECO_FOLDER  = build/eco$(ECO_GRADE)
+ECO_BUILD   = $(PROJECT_ROOT)/$(ECO_FOLDER)
 ECO_PATCHES = eco/change1_shared_pde.patch eco/change2_poison.patch
-ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv designs/*.json lint/*.vlt) tools/xcheck_slice.f tools/xcheck_top.f)
+ECO_DESIGNS = designs/ptw_slice$(ECO_GRADE).json designs/korat_ptw$(ECO_GRADE).json
+ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv $(ECO_DESIGNS) lint/*.vlt) tools/xcheck_slice.f tools/xcheck_top.f)
 
 ECO_COPIES_change1 = eco/change1_shared_pde.patch
 ECO_COPIES_change2 = eco/change2_poison.patch
@@ -20,17 +25,31 @@ eco-copies: $(foreach copy,change1 change2 a1,$(ECO_BUILD)/$(copy)/copy.done)
 $(ECO_BUILD)/%/copy.sum: FORCE
 	$(call content_stamp,$(ECO_SOURCES) $(ECO_COPIES_$*),)
 
+# -----------------------------------------------------------------------------
+# Patches of a grade
+# -----------------------------------------------------------------------------
+# The patches change the release's design files. A grade's copy holds the
+# grade's own, so its patches are copies with those names put in.
+ECO_PATCH_ROOT = $(if $(GRADE),$(ECO_BUILD)/$*/patches,$(PROJECT_ROOT))
+
+eco_grade_patches = rm -rf $(ECO_BUILD)/$*/patches && mkdir -p $(ECO_BUILD)/$*/patches/eco && \
+  for patch in $(ECO_COPIES_$*); do \
+    sed -e '/^\(diff\|---\|+++\) /s\#/designs/\(ptw_slice\|korat_ptw\)\.json\#/designs/\1$(ECO_GRADE).json\#g' \
+    $$patch > $(ECO_BUILD)/$*/patches/$$patch || exit 1; \
+  done
+
 $(ECO_BUILD)/%/copy.done: $(ECO_BUILD)/%/copy.sum
 	rm -rf $(ECO_BUILD)/$*/src
 	mkdir -p $(ECO_BUILD)/$*/src
 	cd $(PROJECT_ROOT) && cp -r --parents $(ECO_SOURCES) $(ECO_BUILD)/$*/src
+	$(if $(GRADE),$(eco_grade_patches))
 	for patch in $(ECO_COPIES_$*); do \
-	  patch -d $(ECO_BUILD)/$*/src -p1 --no-backup-if-mismatch < $(PROJECT_ROOT)/$$patch || exit 1; \
+	  patch -d $(ECO_BUILD)/$*/src -p1 --no-backup-if-mismatch < $(ECO_PATCH_ROOT)/$$patch || exit 1; \
 	done
-	python3 eco/relocate.py $(ECO_BUILD)/$*/src build/eco/$*/src
+	python3 eco/relocate.py $(ECO_BUILD)/$*/src $(ECO_FOLDER)/$*/src
 	for list in tools/xcheck_slice.f tools/xcheck_top.f; do \
-	  sed -e 's#^rtl/#build/eco/$*/src/rtl/#' -e 's#^tb/#build/eco/$*/src/tb/#' \
-	      -e 's#^-y rtl#-y build/eco/$*/src/rtl#' -e 's#^-y tb/#-y build/eco/$*/src/tb/#' \
+	  sed -e 's#^rtl/#$(ECO_FOLDER)/$*/src/rtl/#' -e 's#^tb/#$(ECO_FOLDER)/$*/src/tb/#' \
+	      -e 's#^-y rtl#-y $(ECO_FOLDER)/$*/src/rtl#' -e 's#^-y tb/#-y $(ECO_FOLDER)/$*/src/tb/#' \
 	      $$list > $(ECO_BUILD)/$*/src/$$(basename $$list) || exit 1; \
 	done
 	touch $@

@@ -25,7 +25,12 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 UTILIZATION = {
     "ptw_slice": (52.3, 53.3),
     "korat_ptw": (52.0, 53.5),
+    "ptw_slice_1ghz": (52.3, 53.3),
+    "korat_ptw_1ghz": (52.0, 53.5),
 }
+
+# A speed grade is checked as its level, with its own settings and limits
+GRADES = ("_1ghz",)
 SPARE_REACH = 25.0
 SPARE_SHARE = 3.0
 
@@ -47,11 +52,22 @@ class Unchecked(Exception):
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
-def read_config(level):
-    path = os.path.join(ROOT, "flow", level, "config.mk")
+def base_level(level):
+    for grade in GRADES:
+        if level.endswith(grade):
+            return level[:-len(grade)]
+    return level
+
+
+def read_config(level, path=None):
+    path = path or os.path.join(ROOT, "flow", level, "config.mk")
     values = {}
     with open(path) as handle:
         for line in handle:
+            included = re.match(r"include\s+\$\(dir \$\(DESIGN_CONFIG\)\)/(\S+)\s*$", line)
+            if included:
+                values.update(read_config(level, os.path.join(os.path.dirname(path), included.group(1))))
+                continue
             match = re.match(r"export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 values[match.group(1)] = match.group(2)
@@ -356,10 +372,11 @@ def check_spares(design, sizes, report):
 # Main
 # -----------------------------------------------------------------------------
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in PIN_SIDES:
+    if len(sys.argv) != 3 or sys.argv[1] not in UTILIZATION:
         print(__doc__.strip())
         return 2
-    level, def_path = sys.argv[1], sys.argv[2]
+    grade_level, def_path = sys.argv[1], sys.argv[2]
+    level = base_level(grade_level)
     failures = []
 
     def report(name, passed, detail):
@@ -368,14 +385,14 @@ def main():
             failures.append(name)
 
     try:
-        config = read_config(level)
-        limits = read_limits(level)
+        config = read_config(grade_level)
+        limits = read_limits(grade_level)
         sizes = read_lef_sizes()
         design = read_def(def_path)
         design["core"] = [float(value) for value in config["CORE_AREA"].split()]
         boxes = macro_boxes(design, sizes)
         check_outline(level, design, limits, report)
-        check_utilization(level, design, sizes, report)
+        check_utilization(grade_level, design, sizes, report)
         check_keepouts(design, sizes, boxes, config, report)
         check_macros(level, design, boxes, config, report)
         check_pins(level, design, config, limits, report)

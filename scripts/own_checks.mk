@@ -2,8 +2,8 @@
 # own_checks.mk  Project checks beyond the sign-off command
 # =============================================================================
 
-OWN_BUILD        = $(PROJECT_ROOT)/build/own_checks
-OWN_FLOW         = $(PROJECT_ROOT)/build/flow
+OWN_BUILD        = $(PROJECT_ROOT)/build/own_checks$(GRADE_TAG)
+OWN_FLOW         = $(PROJECT_ROOT)/build/flow$(GRADE_TAG)
 OWN_THREADS     ?= 4
 
 OWN_SLICE_FINAL  ?= $(OWN_FLOW)/ptw_slice/final
@@ -14,6 +14,9 @@ OWN_TOP_PLACED   ?= $(OWN_FLOW)/korat_ptw/orfs/results/asap7/korat_ptw/base/3_5_
 # The top is checked with the slice's final files that it was built from.
 OWN_TOP_VIEWS    ?= $(if $(TOP_SLICE_VIEWS),$(TOP_SLICE_VIEWS),$(OWN_FLOW)/ptw_slice/views)
 OWN_TOP_SLICE    ?= $(if $(wildcard $(OWN_TOP_VIEWS)/ptw_slice.v),$(OWN_TOP_VIEWS),$(OWN_SLICE_FINAL))
+
+# A grade's scan_en rule comes from its own constraints
+OWN_SCAN_GRADE   = $(if $(GRADE), --grade $(GRADE))
 
 OWN_CHECKS = floorplan scan_shift flat_func_SS flat_func_FF flat_shift_SS flat_shift_FF vt_share xcheck
 OWN_SLICE_LINES = $(foreach check,$(OWN_CHECKS),$(OWN_BUILD)/ptw_slice/$(check).txt)
@@ -51,7 +54,7 @@ own_xcheck = sed -n 's/^\(PASS\|FAIL\) \($(1)\)\(.*\)/\1  four-state reset: \2\3
 # $(1): top, $(2): netlists, $(3): parasitics, $(4): level
 own_flat = FLAT_TOP=$(1) FLAT_NETLISTS="$(2)" FLAT_SPEF="$(3)" \
   FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-  FLAT_SDC=constraints/$(1).$(word 1,$(subst _, ,$*)).sdc FLAT_WORK=$(OWN_BUILD)/$(4)/flat \
+  FLAT_SDC=constraints/$(1)$(GRADE_TAG).$(word 1,$(subst _, ,$*)).sdc FLAT_WORK=$(OWN_BUILD)/$(4)/flat \
   timeout 3600 sta -no_init -exit scripts/flat_timing.tcl
 
 # =============================================================================
@@ -63,11 +66,11 @@ own-checks-slice: $(OWN_SLICE_LINES)
 	@! grep -q '^FAIL' $(OWN_BUILD)/ptw_slice.txt
 
 $(OWN_BUILD)/ptw_slice/floorplan.txt: own-force
-	$(call own_run,python3 scripts/check_floorplan.py ptw_slice $(OWN_SLICE_PLACED),$(own_floorplan))
+	$(call own_run,python3 scripts/check_floorplan.py ptw_slice$(GRADE_TAG) $(OWN_SLICE_PLACED),$(own_floorplan))
 
 $(OWN_BUILD)/ptw_slice/scan_shift.txt: own-force
 	$(call own_run,python3 scripts/scan_shift.py ptw_slice $(OWN_SLICE_FINAL)/ptw_slice.v \
-	  --threads $(OWN_THREADS) --work $(OWN_BUILD)/ptw_slice/scan_shift,$(own_result))
+	  --threads $(OWN_THREADS) --work $(OWN_BUILD)/ptw_slice/scan_shift$(OWN_SCAN_GRADE),$(own_result))
 
 $(OWN_BUILD)/ptw_slice/flat_%.txt: own-force
 	$(call own_run,$(call own_flat,ptw_slice,$(OWN_SLICE_FINAL)/ptw_slice.v,- $(OWN_SLICE_FINAL)/ptw_slice.spef,ptw_slice),$(own_result))
@@ -95,12 +98,12 @@ own-checks-top: $(OWN_TOP_LINES)
 	@! grep -q '^FAIL' $(OWN_BUILD)/korat_ptw.txt
 
 $(OWN_BUILD)/korat_ptw/floorplan.txt: own-force
-	$(call own_run,SLICE_VIEWS=$(OWN_TOP_VIEWS) python3 scripts/check_floorplan.py korat_ptw $(OWN_TOP_PLACED),$(own_floorplan))
+	$(call own_run,SLICE_VIEWS=$(OWN_TOP_VIEWS) python3 scripts/check_floorplan.py korat_ptw$(GRADE_TAG) $(OWN_TOP_PLACED),$(own_floorplan))
 
 $(OWN_BUILD)/korat_ptw/scan_shift.txt: own-force
 	$(call own_run,python3 scripts/scan_shift.py korat_ptw $(OWN_TOP_FINAL)/korat_ptw.v \
 	  --block $(OWN_TOP_SLICE)/ptw_slice.v --threads $(OWN_THREADS) \
-	  --work $(OWN_BUILD)/korat_ptw/scan_shift,$(own_result))
+	  --work $(OWN_BUILD)/korat_ptw/scan_shift$(OWN_SCAN_GRADE),$(own_result))
 
 $(OWN_BUILD)/korat_ptw/flat_%.txt: own-force
 	$(call own_run,$(call own_flat,korat_ptw,$(OWN_TOP_FINAL)/korat_ptw.v $(OWN_TOP_SLICE)/ptw_slice.v,$(OWN_TOP_SPEF),korat_ptw),$(own_result))

@@ -10,19 +10,20 @@
 #                       each level at FF and SS, and their groups, and the
 #                       worst hold paths into and out of the slices' pins
 # path-runs needs the layouts (make final-top abstract-slice views-slice).
+# With GRADE set, they read that grade's layouts and write to its own folders.
 
-RECORDS       = $(PROJECT_ROOT)/build/records
-PATHS_SLICE   = build/signoff/paths_slice
-PATHS_TOP     = build/signoff/paths_top
-HOLD_WORK     = $(PROJECT_ROOT)/build/hold_buffers
-RECORD_SLICE  = $(PROJECT_ROOT)/build/flow/ptw_slice/final
-RECORD_TOP    = $(PROJECT_ROOT)/build/flow/korat_ptw/final
+RECORDS       = $(PROJECT_ROOT)/build/records$(GRADE_TAG)
+PATHS_SLICE   = build/signoff/paths_slice$(GRADE_TAG)
+PATHS_TOP     = build/signoff/paths_top$(GRADE_TAG)
+HOLD_WORK     = $(PROJECT_ROOT)/build/hold_buffers$(GRADE_TAG)
+RECORD_SLICE  = $(PROJECT_ROOT)/build/flow$(GRADE_TAG)/ptw_slice/final
+RECORD_TOP    = $(PROJECT_ROOT)/build/flow$(GRADE_TAG)/korat_ptw/final
 
 .PHONY: path-runs worst-paths hold-buffers
 
 path-runs:
-	$(SIGNOFF) run signoff/ptw_slice.toml --only slack -j $(THREADS) --out $(PATHS_SLICE)
-	$(SIGNOFF) run signoff/korat_ptw.toml --only slack -j $(THREADS) --out $(PATHS_TOP)
+	$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG).toml --only slack -j $(THREADS) --out $(PATHS_SLICE)
+	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml --only slack -j $(THREADS) --out $(PATHS_TOP)
 	$(MAKE) -j4 $(foreach level,ptw_slice korat_ptw,$(foreach check,flat_func_SS flat_func_FF,$(OWN_BUILD)/$(level)/$(check).txt))
 
 # $(1): report, $(2): record name, $(3): unit
@@ -57,9 +58,9 @@ HOLD_RUNS = $(foreach level,ptw_slice korat_ptw,$(foreach run,FF_min SS_min SS_m
 hold_view_FF = fast
 hold_view_SS = slow
 hold_settings_ptw_slice = HB_TOP=ptw_slice HB_NETLIST=$(RECORD_SLICE)/ptw_slice.v \
-  HB_SPEF=$(RECORD_SLICE)/ptw_slice.spef HB_SDC=constraints/ptw_slice.func.sdc
+  HB_SPEF=$(RECORD_SLICE)/ptw_slice.spef HB_SDC=constraints/ptw_slice$(GRADE_TAG).func.sdc
 hold_settings_korat_ptw = HB_TOP=korat_ptw HB_NETLIST=$(RECORD_TOP)/korat_ptw.v \
-  HB_SPEF=$(RECORD_TOP)/korat_ptw.spef HB_SDC=constraints/korat_ptw.func.sdc \
+  HB_SPEF=$(RECORD_TOP)/korat_ptw.spef HB_SDC=constraints/korat_ptw$(GRADE_TAG).func.sdc \
   HB_BLOCKS=$(RECORD_SLICE)/ptw_slice_$(hold_view_$(1)).lib
 
 # $(1): level; the stem is CORNER_DELAY

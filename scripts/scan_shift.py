@@ -31,7 +31,7 @@ WINDOW = 128
 SHIFT_TIMEOUT = 1800
 SHIFT_PERIOD = 10000
 CAPTURE_PULSES = 2
-SCAN_EN_SDC = "constraints/korat_ptw.func.sdc"
+SCAN_EN_SDC = "constraints/korat_ptw{tag}.func.sdc"
 
 
 class CheckError(Exception):
@@ -447,15 +447,16 @@ endmodule
 # -----------------------------------------------------------------------------
 # The tester must leave the multicycle of the layout constraints between a
 # scan_en edge and the next clk edge, so it is read from there.
-def scan_en_rule():
-    path = os.path.join(ROOT, SCAN_EN_SDC)
+def scan_en_rule(tag):
+    sdc = SCAN_EN_SDC.format(tag=tag)
+    path = os.path.join(ROOT, sdc)
     if not os.path.isfile(path):
-        raise CheckError(f"constraints {SCAN_EN_SDC} are missing")
+        raise CheckError(f"constraints {sdc} are missing")
     text = open(path).read()
     period = re.search(r"^\s*set\s+clock_period\s+(\d+)\s*$", text, re.M)
     cycles = re.search(r"^\s*set_multicycle_path\s+(\d+)\s+-setup\s+-from\s+\[get_ports\s+scan_en\]", text, re.M)
     if not period or not cycles:
-        raise CheckError(f"{SCAN_EN_SDC} gives no clock_period or no setup multicycle from scan_en")
+        raise CheckError(f"{sdc} gives no clock_period or no setup multicycle from scan_en")
     return int(period.group(1)), int(cycles.group(1))
 
 
@@ -527,7 +528,7 @@ def check(options):
     clocks = [port for port in top.ports if top.direction.get(port) == "input" and re.fullmatch(r"p?clk", port)]
     if not clocks:
         raise CheckError(f"{options.top} has no clock input")
-    clock_period, scan_en_cycles = scan_en_rule()
+    clock_period, scan_en_cycles = scan_en_rule(options.tag)
     rule = clock_period * scan_en_cycles
     spacing = options.scan_en_spacing
     print(f"scan_en rule {scan_en_cycles} x {clock_period} ps = {rule} ps, applied spacing {spacing} ps")
@@ -584,10 +585,12 @@ def main():
     parser.add_argument("--work", help="build folder")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--grade", help="speed grade, such as 1ghz, whose constraints and build folder are used")
     parser.add_argument("--scan-en-spacing", type=int, default=SHIFT_PERIOD,
                         help="ps from each scan_en edge to the next clk edge in the stimulus")
     options = parser.parse_args()
-    options.work = options.work or os.path.join(ROOT, "build/own_checks/scan_shift", options.top)
+    options.tag = f"_{options.grade}" if options.grade else ""
+    options.work = options.work or os.path.join(ROOT, f"build/own_checks{options.tag}/scan_shift", options.top)
     try:
         line = check(options)
     except CheckError as error:

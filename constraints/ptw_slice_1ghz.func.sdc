@@ -1,0 +1,91 @@
+# =============================================================================
+# ptw_slice_1ghz.func.sdc  Slice constraints, functional mode, 1.0 GHz grade
+# =============================================================================
+# Units are those of the ASAP7 libraries: ps and fF.
+
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+set clock_period 1000
+
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only, so they carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+# The slice's west edge abuts the top's interface strip, so its ports see
+# a short wire and the top's own buffers.
+if {![info exists ::env(VIEW_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 3.0 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Every boundary path shares one period between the top and the slice. The
+# top gets 60% (706 ps) for its register, its arbitration and the strip, and
+# the slice 40% (470 ps) for its port logic, less uncertainty and setup.
+set outside   [at_mean_arrival clk]
+set top_share 600
+
+proc slice_budget {inputs outputs} {
+  upvar outside outside top_share top_share
+  if {[llength $inputs]} {
+    set_input_delay  {*}$outside -max $top_share [get_ports $inputs]
+    set_input_delay  {*}$outside -min 0          [get_ports $inputs]
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $top_share [get_ports $outputs]
+    set_output_delay {*}$outside -min 0          [get_ports $outputs]
+  }
+}
+
+# Reset, already synchronous to clk at the top
+slice_budget {rst_n} {}
+
+# Dispatch from the miss-status table
+slice_budget {req_valid req_tag* req_vpn* req_asid* req_root* req_access* req_nocache} \
+             {req_ready}
+
+# PTE reads to the back end and their results
+slice_budget {pte_req_ready pte_rsp_valid pte_rsp_walker* pte_rsp_data* pte_rsp_done} \
+             {pte_req_valid pte_req_tag* pte_req_walker* pte_req_level* pte_req_addr*
+              pte_req_access* pte_req_perm* pte_req_cached pte_req_nocache}
+
+# Walks that end in the slice
+slice_budget {pte_done_ready} {pte_done_valid pte_done_tag*}
+
+# Invalidation
+slice_budget {inv_valid inv_kind* inv_asid* inv_vpn*} {inv_ready inv_ack}
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+slice_budget {scan_in*} {scan_out*}
+
+# Functional mode holds the scan enable low, so every flop takes its data
+# input and the clock gates follow their own enables. The layout flow sets
+# FLOW_SCAN_FREE and times scan_en as a plain input instead, so that shift
+# paths get hold repair and the registers behind clock gates stay timed.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  slice_budget {scan_en} {}
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}

@@ -1,0 +1,73 @@
+# ============================================================================
+# korat_ptw_1ghz_a1.toml  Sign-off configuration of the 1.0 GHz A1 top
+# ============================================================================
+
+include = ["signoff/korat_ptw_1ghz.limits.toml", "signoff/korat_ptw_1ghz.common.toml"]
+design  = "build/eco_1ghz/a1/src/designs/korat_ptw_1ghz.json"
+
+# The grade's build folder. A1 is the A0 database of that folder with change 2
+# and the A1 slice.
+[vars]
+flow        = "build/flow_1ghz"
+slice_views = "build/flow_1ghz/ptw_slice/a1/final"
+
+[files]
+synth = "$flow/korat_ptw/a1/synth/korat_ptw.v"
+def   = "$flow/korat_ptw/a1/final/korat_ptw.def"
+gds   = "$flow/korat_ptw/a1/final/korat_ptw.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name   = "ptw_slice"
+lef    = "$slice_views/ptw_slice.lef"
+gds    = "$slice_views/ptw_slice.gds"
+lib    = { slow = "$slice_views/ptw_slice_slow.lib", typical = "$slice_views/ptw_slice_typical.lib", fast = "$slice_views/ptw_slice_fast.lib" }
+report = "build/signoff/ptw_slice_1ghz_a1/report.json"
+
+# ============================================================================
+# Clock-domain crossings of the change
+# ============================================================================
+# The POISON register is a spare flop of the A0 layout, u_regs.poison in the
+# patched RTL, and the check reads the routed netlist. The name below is the
+# flop of release 1.0. The grade's layout has spares of its own, so the name
+# must be replaced by the one in the grade's ECO cell report.
+# grade: POISON spare flop of the grade's A0 layout
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.request_hold"]
+to     = ["spare_135_sdfhx1"]
+reason = "the POISON clear reads the held address, write flag and write data while the synchronized request is up, as the L2_ERROR clear does"
+
+# ============================================================================
+# Metal-only change
+# ============================================================================
+[frozen]
+start  = "$flow/korat_ptw/final/korat_ptw.def"
+keep   = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "A1 change 2 reconnects spare cells of the A0 layout with metal only, and the slices are the A1 slice of the same outline and pins"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0

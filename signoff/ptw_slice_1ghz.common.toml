@@ -1,0 +1,75 @@
+# ============================================================================
+# ptw_slice_1ghz.common.toml  1.0 GHz slice settings shared by A0 and A1
+# ============================================================================
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ptw_slice_1ghz.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ptw_slice_1ghz.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every slice port faces the top's column. Of each 1,000 ps cycle the top's
+# side takes 600 ps (60%) and the slice 400 ps (40%), the split of release
+# 1.0, which holds until the grade's own is derived.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3.0
+
+# Scan shift keeps the top's tester budget of 40% of the 10 ns cycle
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["inv_vpn[0]", "inv_vpn[1]", "inv_vpn[2]", "inv_vpn[3]", "inv_vpn[4]", "inv_vpn[5]",
+          "inv_vpn[6]", "inv_vpn[7]", "inv_vpn[8]", "inv_vpn[9]", "inv_vpn[10]"]
+reason = "an invalidation matches on VPN[35:11] only, because VPN[10:9] select the slice and VPN[8:0] index the leaf table, which the slice does not cache"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pte_rsp_data[3]", "pte_rsp_data[4]", "pte_rsp_data[5]", "pte_rsp_data[6]",
+          "pte_rsp_data[7]", "pte_rsp_data[8]", "pte_rsp_data[10]", "pte_rsp_data[11]",
+          "pte_rsp_data[52]", "pte_rsp_data[53]", "pte_rsp_data[54]", "pte_rsp_data[55]",
+          "pte_rsp_data[56]", "pte_rsp_data[57]", "pte_rsp_data[58]", "pte_rsp_data[59]",
+          "pte_rsp_data[60]", "pte_rsp_data[61]", "pte_rsp_data[62]"]
+reason = "a walker keeps only P, W, U, SH, XD and the PPN of a non-leaf entry. A and D are set on leaves alone, by the top, which also flags a PS leaf on pte_rsp_done, so the other bits are ignored as the PTE layout allows"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# No sources are given. The top's M7 straps, 10.8 um apart, land on every M6
+# strap of the slice, so its M6 pins are the feed, and the drop above them
+# falls in the top's own share.

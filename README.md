@@ -119,6 +119,10 @@ Test command: `make ci`
 | `make -f tools/tools.mk final-top` | both levels from RTL to GDS |
 | `make signoff` | A0 of both levels to GDS, both A1 changes with their equivalence checks, sign-off of all four configurations at the release bars, own checks on A0 and A1, GDS comparison, hand-off views, pictures; the summary is in build/release/summary.txt |
 | `make record` | whole sign-off runs of all four configurations that write their figures to runs/signoff.csv |
+| `make signoff-1ghz` | the 1.0 GHz grade alone, as `make signoff` does it for release 1.0, with its steps in build/release and their summary in build/release/summary_1ghz.txt; `make signoff` runs it after release 1.0, and build/release/summary.txt covers both |
+| `make record-1ghz` | whole sign-off runs of the grade's four configurations that write their figures to runs/signoff.csv (also `make record GRADE=1ghz`) |
+| `make ci-1ghz` | the grade's part of `make ci`: slice through placement with its equivalence check, top through placement, constraint checks of both levels |
+| `make GRADE=1ghz` and a target | that build, check, hand-off or record target on the 1.0 GHz grade, with its own settings and constraints, in build folders that end in `_1ghz` (build/flow_1ghz, build/eco_1ghz, build/own_checks_1ghz, build/handoff_1ghz, build/records_1ghz) |
 | `make a1-stages` | both A1 changes and their equivalence checks, on the A0 databases of the build folder |
 | `make handoff` | hand-off views of A0 and A1 in build/handoff |
 | `make own-checks-slice own-checks-top` | the project's own sign-off scripts |
