@@ -3,3 +3,4 @@
 # =============================================================================
 
 TOP_FLOORPLAN += flow/korat_ptw/config.mk
+TOP_CTS += flow/scripts/cts_post_1ghz.tcl flow/scripts/scan_restitch.tcl

@@ -1,0 +1,137 @@
+# =============================================================================
+# cts_post_1ghz.tcl  SRAM clocks, scan order and repair after the tree
+# =============================================================================
+
+set level $::env(DESIGN_NAME)
+if {$level eq "ptw_slice"} {
+  source $::env(FLOW_SCRIPTS)/slice_report.tcl
+  set stage_report slice_stage_report
+} else {
+  source $::env(FLOW_SCRIPTS)/top_report.tcl
+  set stage_report top_stage_report
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# -----------------------------------------------------------------------------
+# Leaves of the free-running tree
+# -----------------------------------------------------------------------------
+set leaves {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $master]} {
+      set driver [driver_of $net]
+      if {$driver ne "NULL"} {
+        dict set leaves [[$driver getInst] getName] $driver
+      }
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+}
+if {![dict size $leaves]} {
+  utl::error FLW 941 "no leaf buffer found on the free-running clock tree"
+}
+
+# -----------------------------------------------------------------------------
+# SRAMs onto the register tree
+# -----------------------------------------------------------------------------
+# Each SRAM gets a buffer of its own on the input net of the nearest leaf,
+# placed in its pin channel.
+set sram_buffer $::env(SRAM_CLOCK_BUFFER)
+set sram_clocks [expr {$level eq "ptw_slice" ? $::slice_sram_clocks : $::top_sram_clocks}]
+foreach entry $sram_clocks {
+  lassign $entry sram_name
+  set sram_pin [[$block findInst $sram_name] findITerm clk]
+  lassign [pin_center $sram_pin] pin_x pin_y
+
+  set best ""
+  set best_distance 0
+  dict for {name driver} $leaves {
+    lassign [pin_center $driver] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+
+  set leaf [$best getInst]
+  set parent_net ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} {
+      set parent_net [$iterm getNet]
+    }
+  }
+  $sram_pin connect $parent_net
+
+  set sram_box [[$block findInst $sram_name] getBBox]
+  set side [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? -2.0 : 2.0}]
+  set location [list [expr {double($pin_x) / $dbu + $side}] [expr {double($pin_y) / $dbu}]]
+  set short_name [lindex [split $sram_name .] end-1]
+  insert_buffer -buffer_cell $sram_buffer \
+    -load_pins [get_pins $sram_name/clk] \
+    -location $location \
+    -buffer_name clkbuf_sram_$short_name \
+    -net_name clknet_sram_$short_name
+  utl::info FLW 942 [format "%s clocked from beside %s, %.1f um away" \
+    $sram_name [$leaf getName] [expr {double($best_distance) / $dbu}]]
+}
+foreach net [$block getNets] {
+  if {[string match clknet_sram_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Port budgets on the built tree
+# -----------------------------------------------------------------------------
+set ::clock_tree_built 1
+source $::env(TIMING_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+$stage_report cts_tree
+
+# -----------------------------------------------------------------------------
+# Scan order by leaf
+# -----------------------------------------------------------------------------
+source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+repair_timing_helper -hold_missed_only
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+$stage_report cts
