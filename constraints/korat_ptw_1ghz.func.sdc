@@ -126,15 +126,6 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
   # paths get the same eight periods.
   set_max_delay [expr {8 * $clock_period}] -ignore_clock_latency \
     -from [get_ports scan_en] -to [get_clocks pclk]
-
-  # Flat timing across the hierarchy takes the mean clock arrival from the
-  # slices' registers too, and reads the hold of clk inputs up to 11 ps worse
-  # than the top alone. The flow repairs their hold against data 12 ps
-  # earlier, which only tightens the budget.
-  set_input_delay {*}$clk_outside -min -12 [get_ports {core_req_valid* core_req_id* \
-    core_req_vpn* core_req_asid* core_req_root* core_req_access* core_rsp_ready* \
-    l2_req_ready l2_fill_* inv_req_valid inv_req_kind* inv_req_asid* inv_req_vpn*}]
-  set_input_delay {*}$clk_outside -min -12 [get_ports $clk_scan_in]
 } else {
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -45,11 +45,11 @@ set_load 3.0 [all_outputs]
 set outside   [at_mean_arrival clk]
 set top_share 600
 
-proc slice_budget {inputs outputs} {
+proc slice_budget {inputs outputs {top_minimum 0}} {
   upvar outside outside top_share top_share
   if {[llength $inputs]} {
-    set_input_delay  {*}$outside -max $top_share [get_ports $inputs]
-    set_input_delay  {*}$outside -min 0          [get_ports $inputs]
+    set_input_delay  {*}$outside -max $top_share   [get_ports $inputs]
+    set_input_delay  {*}$outside -min $top_minimum [get_ports $inputs]
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $top_share [get_ports $outputs]
@@ -57,28 +57,32 @@ proc slice_budget {inputs outputs} {
   }
 }
 
+# Each input group gets the earliest arrival that the top guarantees after
+# its tree is built (the third argument, in ps after the reference pin).
+# Without it, every input bit of the slice carries a hold chain.
+
 # Reset, already synchronous to clk at the top
-slice_budget {rst_n} {}
+slice_budget {rst_n} {} 60
 
 # Dispatch from the miss-status table
 slice_budget {req_valid req_tag* req_vpn* req_asid* req_root* req_access* req_nocache} \
-             {req_ready}
+             {req_ready} 35
 
 # PTE reads to the back end and their results
 slice_budget {pte_req_ready pte_rsp_valid pte_rsp_walker* pte_rsp_data* pte_rsp_done} \
              {pte_req_valid pte_req_tag* pte_req_walker* pte_req_level* pte_req_addr*
-              pte_req_access* pte_req_perm* pte_req_cached pte_req_nocache}
+              pte_req_access* pte_req_perm* pte_req_cached pte_req_nocache} 40
 
 # Walks that end in the slice
-slice_budget {pte_done_ready} {pte_done_valid pte_done_tag*}
+slice_budget {pte_done_ready} {pte_done_valid pte_done_tag*} 40
 
 # Invalidation
-slice_budget {inv_valid inv_kind* inv_asid* inv_vpn*} {inv_ready inv_ack}
+slice_budget {inv_valid inv_kind* inv_asid* inv_vpn*} {inv_ready inv_ack} 60
 
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
-slice_budget {scan_in*} {scan_out*}
+slice_budget {scan_in*} {scan_out*} 20
 
 # Functional mode holds the scan enable low, so every flop takes its data
 # input and the clock gates follow their own enables. The layout flow sets

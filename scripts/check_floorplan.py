@@ -25,8 +25,8 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 UTILIZATION = {
     "ptw_slice": (52.3, 53.3),
     "korat_ptw": (52.0, 53.5),
-    "ptw_slice_1ghz": (52.3, 53.3),
-    "korat_ptw_1ghz": (52.0, 53.5),
+    "ptw_slice_1ghz": (54.7, 55.7),
+    "korat_ptw_1ghz": (53.5, 54.5),
 }
 
 # A speed grade is checked as its level, with its own settings and limits

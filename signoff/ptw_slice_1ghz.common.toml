@@ -21,8 +21,34 @@ sdc  = ["constraints/ptw_slice_1ghz.shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 # Every slice port faces the top's column. Of each 1,000 ps cycle the top's
-# side takes 600 ps (60%) and the slice 400 ps (40%), the split of release
-# 1.0, which holds until the grade's own is derived.
+# side takes 600 ps and the slice 400 ps. In the grade's top layout the latest
+# data reaches a slice pin 536 ps after the slice's reference arrival
+# (inv_vpn, at SS). Each input group also carries the earliest arrival that
+# the top guarantees, which is the most that its minimum input delay may be.
+[[timing.port]]
+name      = ["req_valid", "req_tag*", "req_vpn*", "req_asid*", "req_root*", "req_access*", "req_nocache"]
+modes     = ["func"]
+input_ns  = [0.035, 0.600]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["pte_req_ready", "pte_rsp_*", "pte_done_ready"]
+modes     = ["func"]
+input_ns  = [0.040, 0.600]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["inv_valid", "inv_kind*", "inv_asid*", "inv_vpn*", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.060, 0.600]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.020, 0.600]
+driver    = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]

@@ -11,6 +11,19 @@ export SDC_FILE        = $(PROJECT_ROOT)/constraints/korat_ptw_1ghz.func.sdc
 export TIMING_SDC_FILE = $(SDC_FILE)
 
 # -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The top's own cells, taps and SRAMs take about 11,150 um2 without most of
+# their hold chains (grade layout with release 1.0's outline: 54.8%). Four
+# slices of 184.842 x 48.87 um with 2.16 um channels and the 4.32 um margin
+# make a core 207.36 um tall (768 rows). At 1.3:1 the die is 272.376 by
+# 209.52 um (57,068 um2), the core 270.216 um wide (5,004 sites) and the
+# column 85.374 um, which leaves 19,890 um2 of core beside the slices (56.1%).
+export TOP_COLUMN_WIDTH = 85.374
+export DIE_AREA        = 0 0 272.376 209.52
+export CORE_AREA       = 1.08 1.08 271.296 208.44
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 # SLVT buffers take about a third off the insertion delay, and with it the
@@ -22,4 +35,6 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_
 
 # Scan chains are stitched again by leaf arrival once the tree is built
 export POST_CTS_TCL      = $(FLOW_SCRIPTS)/cts_post_1ghz.tcl
-export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
+export SRAM_CLOCK_LEVELS = 1
+export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL

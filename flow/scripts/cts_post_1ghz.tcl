@@ -64,8 +64,11 @@ if {![dict size $leaves]} {
 # SRAMs onto the register tree
 # -----------------------------------------------------------------------------
 # Each SRAM gets a buffer of its own on the input net of the nearest leaf,
-# placed in its pin channel.
+# or SRAM_CLOCK_LEVELS nets above it, placed in its pin channel. The SRAM's
+# 50 ps hold time wants its clock early, and the setup of its inputs at SS
+# bounds how early.
 set sram_buffer $::env(SRAM_CLOCK_BUFFER)
+set sram_levels $::env(SRAM_CLOCK_LEVELS)
 set sram_clocks [expr {$level eq "ptw_slice" ? $::slice_sram_clocks : $::top_sram_clocks}]
 foreach entry $sram_clocks {
   lassign $entry sram_name
@@ -84,11 +87,11 @@ foreach entry $sram_clocks {
   }
 
   set leaf [$best getInst]
-  set parent_net ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isInputSignal]} {
-      set parent_net [$iterm getNet]
-    }
+  set parent_net [[$leaf findITerm A] getNet]
+  for {set level 0} {$level < $sram_levels} {incr level} {
+    set parent [driver_of $parent_net]
+    if {$parent eq "NULL" || ![regexp {^BUF} [[[$parent getInst] getMaster] getName]]} { break }
+    set parent_net [[[$parent getInst] findITerm A] getNet]
   }
   $sram_pin connect $parent_net
 
@@ -101,11 +104,33 @@ foreach entry $sram_clocks {
     -location $location \
     -buffer_name clkbuf_sram_$short_name \
     -net_name clknet_sram_$short_name
-  utl::info FLW 942 [format "%s clocked from beside %s, %.1f um away" \
-    $sram_name [$leaf getName] [expr {double($best_distance) / $dbu}]]
+  utl::info FLW 942 [format "%s clocked from %s, above %s %.1f um away" \
+    $sram_name [$parent_net getName] [$leaf getName] [expr {double($best_distance) / $dbu}]]
 }
+# -----------------------------------------------------------------------------
+# Slices level with the top's registers
+# -----------------------------------------------------------------------------
+# The tree builder clocks the slices' registers about 16 ps (FF) ahead of the
+# top's, which pulls the mean of flat timing down and costs every input of
+# the top hold margin. A buffer in front of each slice's clock pin takes it
+# back.
+if {[info exists ::env(SLICE_CLOCK_BUFFER)]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ptw_slice"} {
+      continue
+    }
+    set name [$inst getName]
+    lassign [pin_center [$inst findITerm clk]] pin_x pin_y
+    insert_buffer -buffer_cell $::env(SLICE_CLOCK_BUFFER) \
+      -load_pins [get_pins $name/clk] \
+      -location [list [expr {double($pin_x) / $dbu - 2.0}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name clkbuf_slice_$name \
+      -net_name clknet_slice_$name
+  }
+}
+
 foreach net [$block getNets] {
-  if {[string match clknet_sram_* [$net getName]]} {
+  if {[string match clknet_sram_* [$net getName]] || [string match clknet_slice_* [$net getName]]} {
     $net setSigType CLOCK
   }
 }

@@ -72,7 +72,7 @@ proc flop_center {inst} {
 # Latency of a clock pin's rising edge at one scene, midway between early
 # and late
 proc leaf_arrival {pin clock scene} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
   if {[regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
     return [expr {($early + $late) / 2}]
   }
