@@ -49,8 +49,28 @@ set outside [at_mean_arrival clk]
 set tester_share 4000
 
 set data_inputs [all_inputs -no_clocks]
-
 set_input_delay  {*}$outside -max $tester_share $data_inputs
-set_input_delay  {*}$outside -min 0             $data_inputs
+
+# The slice's inputs come from the top's registers in this mode too, so each
+# group keeps the earliest arrival that the top guarantees in the functional
+# mode (ps after the reference pin).
+set top_minimum {
+  {rst_n}                                                                            60
+  {req_valid req_tag* req_vpn* req_asid* req_root* req_access* req_nocache}          35
+  {pte_req_ready pte_rsp_valid pte_rsp_walker* pte_rsp_data* pte_rsp_done
+   pte_done_ready}                                                                   40
+  {inv_valid inv_kind* inv_asid* inv_vpn*}                                           60
+  {scan_in*}                                                                         20
+}
+set grouped {}
+foreach {ports minimum} $top_minimum {
+  set_input_delay {*}$outside -min $minimum [get_ports $ports]
+  foreach port [get_ports $ports] { lappend grouped [get_name $port] }
+}
+set others {}
+foreach port $data_inputs {
+  if {[get_name $port] ni $grouped} { lappend others $port }
+}
+set_input_delay  {*}$outside -min 0             $others
 set_output_delay {*}$outside -max $tester_share [all_outputs]
 set_output_delay {*}$outside -min 0             [all_outputs]

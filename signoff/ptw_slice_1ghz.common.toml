@@ -57,7 +57,32 @@ output_ns = [0.0, 0.600]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 3.0
 
-# Scan shift keeps the top's tester budget of 40% of the 10 ns cycle
+# Scan shift keeps the top's tester budget of 40% of the 10 ns cycle, and
+# the inputs keep the top's guaranteed earliest arrival
+[[timing.port]]
+name      = ["req_valid", "req_tag*", "req_vpn*", "req_asid*", "req_root*", "req_access*", "req_nocache"]
+modes     = ["shift"]
+input_ns  = [0.035, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["pte_req_ready", "pte_rsp_*", "pte_done_ready"]
+modes     = ["shift"]
+input_ns  = [0.040, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["inv_valid", "inv_kind*", "inv_asid*", "inv_vpn*", "rst_n"]
+modes     = ["shift"]
+input_ns  = [0.060, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.020, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
