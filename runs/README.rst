@@ -37,7 +37,20 @@ B1     f684717   all      bench runs      -            -       -           -    
 M1     ae9a13d   slice    mutant proof    -            -       -           -          -      -       bench_runs.rst
 P1     4a11405   both     slack, flat     +52.7/+81.8  0       +7.8/+1.1   -          -      -       worst_paths.rst
 H1     4a11405   both     hold buffers    -            -       -           -          -      -       hold_buffers.rst
+N1     8ecb2d0   both     GDS, 1.0 GHz    +32.4/+22.0  0       +6.1/-1.7   2/0        -      -       grade_1ghz.rst
+N2     f2ba953   both     GDS, 1.0 GHz    +31.1/+24.6  0       +7.6/+4.8   668/0      -      -       grade_1ghz.rst
+N3-N6  39524c9   both     GDS, 1.0 GHz    -            -       -           -          -      -       grade_1ghz.rst
+N7     39524c9   both     GDS, 1.0 GHz    +52.7/+18.9  0       +10.8/+7.0  748/0      -      2,620   grade_1ghz.rst
+N8     08c6f71   slice    sign-off PASS   +65.5        0       +10.7       0          0      2,619   grade_1ghz.rst
+N9     08c6f71   top      sign-off        see record   -       -           -          -      -       grade_1ghz.rst
+N10    08c6f71   top      own checks      +13.6        0       +10.6       -          -      -       grade_1ghz.rst
 =====  ========  =======  ==============  ===========  ======  ==========  =========  =====  ======  ===========================
+
+Runs N1 to N10 are the 1.0 GHz grade, built with ``make GRADE=1ghz``. Their
+figures before N8 are the flow's own (slice/top), and N3 to N6 are working
+states of commit 39524c9 whose figures are in the record. Their global
+route overflow is on edges that still have free tracks, as the flow lets
+through.
 
 B1 ran the function checks of all four configurations on the benches of
 commit f684717, M1 the proof of the slice's survivor 29. P1 and H1 read the

@@ -40,6 +40,19 @@ ptw_slice,setup_slack_ns,0.052656
 ptw_slice,synth_cells,12565
 ptw_slice,timed_endpoints,17008
 ptw_slice,wire_length_um,128736
+ptw_slice_1ghz,bench_pde_hit_cycles,4
+ptw_slice_1ghz,cell_area_um2,2619.46
+ptw_slice_1ghz,core_area_um2,8533.08
+ptw_slice_1ghz,die_area_um2,9033.23
+ptw_slice_1ghz,excepted_endpoints,0
+ptw_slice_1ghz,exceptions,2
+ptw_slice_1ghz,hold_slack_ns,0.010743
+ptw_slice_1ghz,period_ns,1
+ptw_slice_1ghz,power_mw,29.881
+ptw_slice_1ghz,setup_slack_ns,0.065529
+ptw_slice_1ghz,synth_cells,12678
+ptw_slice_1ghz,timed_endpoints,17008
+ptw_slice_1ghz,wire_length_um,159891
 ptw_slice_a1,bench_pde_hit_cycles,4
 ptw_slice_a1,cell_area_um2,2729.17
 ptw_slice_a1,core_area_um2,8850.41

@@ -1,0 +1,158 @@
+.. ===========================================================================
+.. grade_1ghz.rst  Layouts and sign-off of the 1.0 GHz grade
+.. ===========================================================================
+
+=================================================
+Runs N1 to N10: the 1.0 GHz grade of both levels
+=================================================
+
+The grade is built by ``make GRADE=1ghz final-top abstract-slice
+views-slice THREADS=8`` in ``build/flow_1ghz``, both levels from RTL to GDS
+in about three minutes. Figures in the first two tables come from the
+flow's own final reports (setup at SS, hold at FF, as the flow extracts
+them). Runs N3 to N7 are working states of the changes that commit 39524c9
+holds, built one after another. N7 is the layout of that commit.
+
+N1: release 1.0's methods at 1.000 ns
+=====================================
+
+Commit 8ecb2d0 builds the grade with release 1.0's flow settings and
+constraints at a 1,000 ps period (the slice's port budget at 600 ps). The
+flow closes setup at both levels, so the starting point is better than the
+release's slack less 176 ps: the repair steps work harder at the shorter
+period. What the grade has to fix is the hold buffers and the clock tree.
+
+.. code-block:: text
+
+   slice  Setup WNS slow (ps)  32.4   Hold WNS fast (ps)  6.1   Hold buffers  2218
+   top    Setup WNS slow (ps)  22.0   Hold WNS fast (ps) -1.7   Hold buffers  7524
+   top    Top clk mean slow (ps)  447.6   fast (ps)  231.1
+
+N2 to N7: hold buffers at their causes
+======================================
+
+Each step below was judged on a complete layout of both levels. The table
+gives the hold buffers of one slice and of the top, the block's total (the
+top and four slices) and the flow's setup slack at SS.
+
+====  =====================================================  =====  =====  ======  ======  ======
+Run   Change                                                 Slice  Top    Block   Setup   Setup
+                                                                                   slice   top
+====  =====================================================  =====  =====  ======  ======  ======
+N1    release 1.0's methods                                  2,218  7,524  16,396  +32.4   +22.0
+N2    SLVT clock tree, chains stitched by leaf arrival       589    3,558  5,914   +31.1   +24.6
+N3    SRAM clocks one level above their leaf, SLVT buffer    449    2,971  4,767   +31.2   +12.4
+N4    minimum input delay per slice pin group                155    3,212  3,832   +37.0   +21.2
+N5    outlines at 56%                                        165    4,193  4,853   +52.7   +2.6
+N6    BUFx4 (RVT) ahead of each slice clock pin, no 12 ps    165    2,751  3,411   +52.7   -16.6
+N7    the same buffer in BUFx12 SLVT                         165    2,994  3,654   +52.7   +18.9
+====  =====================================================  =====  =====  ======  ======  ======
+
+N2 built the tree from SLVT buffers and stitched each chain again once the
+tree was built, from the leaf clocked latest to the one clocked earliest
+(``flow/scripts/scan_restitch.tcl``). Chains keep their flops and lengths.
+The top's mean clock arrival fell from 447.6 to 339.8 ps at SS, and the
+release's 1,472 stitch buffers a slice and 1,921 at the top went. The new
+order costs wire: the slice's routed wire length grew from 128,736 um
+(release 1.0) to 159,891 um.
+
+N3 hangs each SRAM's clock on a BUFx12_SL one tree level above its nearest
+leaf. In the slice that clocked the PDE SRAMs' write data at 142.4 ps against
+registers at 111 ps (FF), with an RVT buffer of 27.9 ps. N4 gives each slice
+input group the earliest arrival that the top guarantees, measured on the
+N3 top with ``scripts/slice_pin_arrivals.tcl`` (earliest arrival less the
+slice clock pin's, at FF, and the slice's reference latency of about 119 ps,
+less a margin). The top rose by 241 buffers; where they went was not
+analysed.
+
+N5 derived both outlines again for 56%. The top's hold buffers rose by 981
+and its setup fell to +2.6 ps. Its worst setup path ran from
+``core_rsp_ready[2]`` to ``u_port2.out_data[34]`` through four hold buffers
+(123 ps at SS). The tree builder clocked the slices' registers 16.4 ps (FF)
+ahead of the top's, which pulls the mean of flat timing down. Release 1.0
+had answered that with 12 ps of extra hold on every top input in the flow's
+constraints. N6 put a buffer ahead of each slice's clock pin and dropped the
+12 ps. A BUFx4 (RVT) overshot to 13 ps late at FF and failed setup from a
+slice's scan output in the functional mode:
+
+.. code-block:: text
+
+   scan_out[13] (output)                 734.8  751.4  -16.6 (VIOLATED)
+
+N7 uses a BUFx12_SL, which leaves the slices 5.5 ps early at SS and 7 ps late
+at FF against the top's mean, and the top at +18.9 ps.
+
+The budgets' reference pin
+--------------------------
+
+``scripts/clock_arrivals.tcl`` measured release 1.0's top in one-corner
+sessions. The register that the budgets refer to sits 1 ps from the mean at
+FF (249.5 against 248.5 ps). The 23 ps of run H1 is the reference pin's own
+clock path at its 5% early derate against the capture register's at its 5%
+late derate. An input delay carries no reconvergence credit for the tree
+that the two share, as the hold report shows:
+
+.. code-block:: text
+
+   231.7 ^ u_backend.u_llb.g_slot[2].u_slot.head[50]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   -12.0  219.7 v input external delay
+   ...
+   263.2 ^ u_port3.main_data[76]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     0.0  271.2   clock reconvergence pessimism
+
+It is about a tenth of the insertion delay, so only the shallower tree
+reduces it (about 20 ps at the grade's 200 ps at FF). No register move was
+tried for the link inputs.
+
+N8 to N10: sign-off and own checks of N7
+========================================
+
+N8 is the whole sign-off run of ``ptw_slice_1ghz`` with ``--record`` (7.4
+minutes on 6 jobs). A first run on the same layout failed hold in the shift
+mode, because the shift constraints still gave every input a minimum delay
+of 0:
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed, 67 s
+           fail hold/shift/FF: -0.020804 ns (at least 0), inv_vpn[12] to u_maint.command_vpn[12]$_DFF_P_/D; 142 of 8424 endpoints miss, by 1.638 ns in all
+
+The slice's inputs come from the top's registers in scan shift too, so the
+shift constraints carry the same minimum per group (commit 08c6f71). The
+second run:
+
+.. code-block:: text
+
+   SIGNOFF PASS ptw_slice_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.065529 hold_slack_ns=0.010743 ...
+
+N9 is the top's sign-off. ``--only slack,electrical`` on N7 passed 42 of 42
+slack items and 13 of 13 electrical items. The whole run is listed in
+runs/README.rst with its state.
+
+N10 is the project's own checks of the grade's top (``make GRADE=1ghz
+own-checks-top``):
+
+.. code-block:: text
+
+   PASS  floorplan: 9 checks
+   PASS  scan shift: 25 chains, 26293 flops, 128 bits each, scan_en 10000 ps from clk, rule 8000 ps (244 s)
+   PASS  flat timing func SS: setup WNS 13.6 ps TNS 0.0 ps, hold WNS 27.9 ps TNS 0.0 ps
+   PASS  flat timing func FF: hold WNS 10.6 ps TNS 0.0 ps
+   PASS  flat timing shift SS: setup WNS 5505.0 ps TNS 0.0 ps, hold WNS 27.9 ps TNS 0.0 ps
+   PASS  flat timing shift FF: hold WNS 10.6 ps TNS 0.0 ps
+   PASS  SLVT share: at most 10.2% of cells, limit 28%
+   PASS  four-state reset: korat_ptw_xcheck_tb (tools/xcheck_top.f)
+
+Flat hold at FF (+10.6 ps) covers the slice pins' minimum input delays after
+N7 moved the slices' clocks later, where the estimate left about 3 ps on
+``req_*`` and ``scan_in``.
+
+Not run
+=======
+
+The hold-buffer groups of the grade (``make GRADE=1ghz hold-buffers``), the
+worst-path digests of the grade in the format of runs/worst_paths.rst, the
+count of hold buffers on the 100 worst setup paths, the clocks check's
+port-register band at 1.000 ns, both A1 changes on the grade and the
+release 1.1 run are not part of these runs.
