@@ -40,8 +40,8 @@ set_load 3.0 [all_outputs]
 # Port budgets
 # -----------------------------------------------------------------------------
 # Every boundary path shares one period between the top and the slice. The
-# top gets 60% (706 ps) for its register, its arbitration and the strip, and
-# the slice 40% (470 ps) for its port logic, less uncertainty and setup.
+# top gets 600 ps for its register, its arbitration and the strip, and the
+# slice 400 ps for its port logic, less uncertainty and setup.
 set outside   [at_mean_arrival clk]
 set top_share 600
 
@@ -82,7 +82,13 @@ slice_budget {inv_valid inv_kind* inv_asid* inv_vpn*} {inv_ready inv_ack} 60
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
-slice_budget {scan_in*} {scan_out*} 20
+# The scan inputs come from the top's scan ports, whose own budget of 530 ps
+# at the top reaches the slice pins up to about 725 ps after the reference.
+# They idle in this mode, so they get that arrival rather than the top's
+# share of the link budget.
+set_input_delay  {*}$outside -max 750 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 20  [get_ports scan_in*]
+slice_budget {} {scan_out*}
 
 # Functional mode holds the scan enable low, so every flop takes its data
 # input and the clock gates follow their own enables. The layout flow sets

@@ -18,10 +18,13 @@ export TIMING_SDC_FILE = $(SDC_FILE)
 # slices of 184.842 x 48.87 um with 2.16 um channels and the 4.32 um margin
 # make a core 207.36 um tall (768 rows). At 1.3:1 the die is 272.376 by
 # 209.52 um (57,068 um2), the core 270.216 um wide (5,004 sites) and the
-# column 85.374 um, which leaves 19,890 um2 of core beside the slices (56.1%).
+# column 85.374 um, which leaves 19,899 um2 of core beside the slices (56.0%).
 export TOP_COLUMN_WIDTH = 85.374
 export DIE_AREA        = 0 0 272.376 209.52
 export CORE_AREA       = 1.08 1.08 271.296 208.44
+
+# The M7 straps follow the grade's slice center line
+export PDN_TCL         = $(FLOW_SCRIPTS)/top_pdn_1ghz.tcl
 
 # -----------------------------------------------------------------------------
 # Clock tree

@@ -2,5 +2,5 @@
 # stages.mk  Inputs of the top's stages, 1.0 GHz grade
 # =============================================================================
 
-TOP_FLOORPLAN += flow/korat_ptw/config.mk
+TOP_FLOORPLAN += flow/korat_ptw/config.mk flow/scripts/top_pdn_1ghz.tcl
 TOP_CTS += flow/scripts/cts_post_1ghz.tcl flow/scripts/scan_restitch.tcl

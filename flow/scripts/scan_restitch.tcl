@@ -4,7 +4,8 @@
 # Each chain keeps its flops but is stitched again once the tree is built:
 # leaf by leaf, from the leaf clocked latest to the one clocked earliest, so
 # that no stitch captures on a later clock than it launches and none needs
-# a hold buffer. Flops of one leaf follow each other by distance.
+# a hold buffer. Flops of one leaf follow each other by distance, and a
+# synchronizer's second stage follows its first wherever the first lands.
 
 set block [ord::get_db_block]
 
@@ -103,9 +104,26 @@ foreach {clock first_chain chains} $::env(SCAN_GROUPS) {
       utl::error FLW 933 "scan chain $chain not found"
     }
 
+    # A synchronizer's second stage follows its first
+    set partners {}
+    set seconds {}
+    foreach flop $flops {
+      if {[regexp {^(.*)\.stage1\$} [$flop getName] -> unit]} {
+        foreach other $flops {
+          if {[string match "$unit.stage2\$*" [$other getName]]} {
+            dict set partners [$flop getName] $other
+            lappend seconds [$other getName]
+          }
+        }
+      }
+    }
+
     # Leaves by arrival, latest first
     set groups {}
     foreach flop $flops {
+      if {[$flop getName] in $seconds} {
+        continue
+      }
       set leaf [[$flop findITerm CLK] getNet]
       set leaf_name [$leaf getName]
       if {![dict exists $leaf_time $leaf_name]} {
@@ -138,6 +156,10 @@ foreach {clock first_chain chains} $::env(SCAN_GROUPS) {
         set flop [lindex $rest $best]
         set rest [lreplace $rest $best $best]
         lappend order $flop
+        if {[dict exists $partners [$flop getName]]} {
+          set flop [dict get $partners [$flop getName]]
+          lappend order $flop
+        }
         lassign [flop_center $flop] x y
       }
     }
