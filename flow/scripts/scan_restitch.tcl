@@ -108,9 +108,9 @@ foreach {clock first_chain chains} $::env(SCAN_GROUPS) {
     set partners {}
     set seconds {}
     foreach flop $flops {
-      if {[regexp {^(.*)\.stage1\$} [$flop getName] -> unit]} {
+      if {[regexp {^(.*)\.stage1(\[[0-9]+\])?\$} [$flop getName] -> unit bit]} {
         foreach other $flops {
-          if {[string match "$unit.stage2\$*" [$other getName]]} {
+          if {[string first "$unit.q$bit\$" [$other getName]] == 0} {
             dict set partners [$flop getName] $other
             lappend seconds [$other getName]
           }
@@ -190,8 +190,8 @@ foreach {clock first_chain chains} $::env(SCAN_GROUPS) {
 
     set first_leaf [dict get $leaf_time [[[[lindex $order 0] findITerm CLK] getNet] getName]]
     set last_leaf  [dict get $leaf_time [[[[lindex $order end] findITerm CLK] getNet] getName]]
-    utl::info FLW 934 [format "Scan chain %d on %s: %d flops on %d leaves, %.1f to %.1f ps" \
-      $chain $clock [llength $order] [llength $leaves] $first_leaf $last_leaf]
+    utl::info FLW 934 [format "Scan chain %d on %s: %d flops on %d leaves, %.1f to %.1f ps, %d synchronizers in order" \
+      $chain $clock [llength $order] [llength $leaves] $first_leaf $last_leaf [dict size $partners]]
     incr restitched
   }
 }
