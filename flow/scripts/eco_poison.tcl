@@ -194,11 +194,14 @@ if {$poison_port eq "NULL" || [llength [$poison_port getITerms]] != 0} {
   utl::error FLW 974 "l2_fill_poison is expected to be connected to nothing in A0"
 }
 
-# fill_error_q reaches three gates: the LLB write, the result_error register
-# and the ev_l2_error register. The first two take fill_bad in A1.
+# fill_error_q reaches the gates of the LLB write, the result_error register
+# and the ev_l2_error register, through buffers that repair may have added
+# and on more than one pin of a rebuilt gate. All but the event's gate take
+# fill_bad in A1.
 set error_loads [gate_loads [pin_net $fill_error QN] 1]
 set bad_loads {}
-set error_net ""
+set event_loads 0
+set error_nets {}
 foreach entry $error_loads {
   lassign $entry iterm inverted
   if {$inverted != 0} {
@@ -206,20 +209,24 @@ foreach entry $error_loads {
   }
   set out [[$iterm getInst] findITerm Y]
   set into_event 0
-  foreach load [[$out getNet] getITerms] {
-    if {[$load getInst] eq $ev_l2_error} { set into_event 1 }
+  foreach load [gate_loads [$out getNet]] {
+    if {[[lindex $load 0] getInst] eq $ev_l2_error} { set into_event 1 }
   }
-  if {!$into_event} { lappend bad_loads $iterm }
-  set error_net [$iterm getNet]
+  if {$into_event} {
+    incr event_loads
+  } else {
+    lappend bad_loads $iterm
+  }
+  lappend error_nets [$iterm getNet]
 }
-if {[llength $bad_loads] != [llength $error_loads] - 1} {
-  utl::error FLW 976 "fill_error_q reaches [llength $error_loads] gates, of which not exactly one sets ev_l2_error"
+if {$event_loads != 1 || ![llength $bad_loads]} {
+  utl::error FLW 976 "fill_error_q reaches [llength $error_loads] gate pins, of which $event_loads set ev_l2_error"
 }
 
 # result_error loads fill_bad under fill_accept: D = ~accept & q | err & accept
 set result_gate [[driver [pin_net $result_error D]] getInst]
 expect_cell $result_gate {AO32x*} "the result_error input gate"
-if {[pin_net $result_gate B1] ne $error_net} {
+if {[pin_net $result_gate B1] ni $error_nets} {
   utl::error FLW 977 "the result_error gate does not take fill_error_q on B1"
 }
 set not_accept [pin_net $result_gate A1]
@@ -253,13 +260,14 @@ if {[llength $clear_terms] != 2} {
 }
 lassign $clear_terms not_access not_status
 
-# The read word's bit 0 enters response_hold[0] as D = data & access | q & ~access
+# The read word's bit 0 enters response_hold[0] as D = data & access | q & ~access.
+# Where synthesis built that multiplexer otherwise, POISON joins at D, gated
+# by access, which leaves the hold term as it is.
 set read_gate [[driver [pin_net $read_bit0 D]] getInst]
-expect_cell $read_gate {AO32x*} "the response_hold[0] input gate"
-if {[pin_net $read_gate B2] ne $not_access} {
-  utl::error FLW 982 "response_hold\[0\] does not hold on ~access"
+set read_data ""
+if {[string match {AO32x*} [master_name $read_gate]] && [pin_net $read_gate B2] eq $not_access} {
+  set read_data [$read_gate findITerm A1]
 }
-set read_data [$read_gate findITerm A1]
 
 # -----------------------------------------------------------------------------
 # fill_poison register
@@ -319,16 +327,35 @@ set status_d [output_net $gated eco_poison_d]
 hook $status_flop D $status_d
 
 # STATUS bit 0 reads POISON
-set read_term [take_spare nor2x1 [center $read_gate] "STATUS match & POISON"]
-hook $read_term A $not_status
-hook $read_term B $not_status_bit
-set read_term_net [output_net $read_term eco_poison_read]
+if {$read_data ne ""} {
+  set read_term [take_spare nor2x1 [center $read_gate] "STATUS match & POISON"]
+  hook $read_term A $not_status
+  hook $read_term B $not_status_bit
+  set read_term_net [output_net $read_term eco_poison_read]
 
-set read_or [take_spare or2x2 [center $read_gate] "read word bit 0 | STATUS POISON"]
-hook $read_or A [$read_data getNet]
-hook $read_or B $read_term_net
-set read_net [output_net $read_or eco_read_bit0]
-move_load $read_data $read_net
+  set read_or [take_spare or2x2 [center $read_gate] "read word bit 0 | STATUS POISON"]
+  hook $read_or A [$read_data getNet]
+  hook $read_or B $read_term_net
+  set read_net [output_net $read_or eco_read_bit0]
+  move_load $read_data $read_net
+} else {
+  set read_mask [take_spare or2x2 [center $read_gate] "~STATUS match | ~POISON"]
+  hook $read_mask A $not_status
+  hook $read_mask B $not_status_bit
+  set read_mask_net [output_net $read_mask eco_poison_read_mask]
+
+  set read_term [take_spare nor2x1 [center $read_gate] "access & STATUS match & POISON"]
+  hook $read_term A $not_access
+  hook $read_term B $read_mask_net
+  set read_term_net [output_net $read_term eco_poison_read]
+
+  set read_d [$read_bit0 findITerm D]
+  set read_or [take_spare or2x2 [center $read_bit0] "response_hold\[0\] input | STATUS POISON"]
+  hook $read_or A [$read_d getNet]
+  hook $read_or B $read_term_net
+  set read_net [output_net $read_or eco_read_bit0]
+  move_load $read_d $read_net
+}
 
 # -----------------------------------------------------------------------------
 # Hold on the poison input
