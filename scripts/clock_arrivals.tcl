@@ -14,52 +14,11 @@ foreach name {CA_TOP CA_NETLIST CA_SPEF CA_SDC CA_CORNER CA_OUT CA_WORK} {
   if {![info exists ::env($name)]} { error "$name is not set" }
 }
 set corner $::env(CA_CORNER)
-if {$corner ni {SS FF}} { error "corner $corner is neither SS nor FF" }
-set work $::env(CA_WORK)/liberty_$corner
-file mkdir $work
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set lib_dir $flow_home/platforms/asap7/lib/NLDM
-
-# -----------------------------------------------------------------------------
-# Libraries of one corner
-# -----------------------------------------------------------------------------
-foreach vt {RVT LVT SLVT} {
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    set library $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
-    if {![file exists $library]} { error "library $library is missing" }
-    read_liberty $library
-  }
-  # The clock gate's when condition passes no edge in a static session;
-  # a copy without it keeps the gated leaves timed.
-  set library $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  set source [open $library]
-  set text [read $source]
-  close $source
-  if {[regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text] == 0} {
-    error "no clock gate condition found in $library"
-  }
-  set target [open $work/[file tail $library] w]
-  puts -nonewline $target $text
-  close $target
-  read_liberty $work/[file tail $library]
-}
-foreach macro {fakeram7_128x64 fakeram7_64x256} {
-  read_liberty $lib_dir/$macro.lib
-}
-if {[info exists ::env(CA_BLOCKS)]} {
-  foreach library $::env(CA_BLOCKS) { read_liberty $library }
-}
-
-# -----------------------------------------------------------------------------
-# Design and constraints
-# -----------------------------------------------------------------------------
-read_verilog $::env(CA_NETLIST)
-if {![link_design $::env(CA_TOP)]} { error "$::env(CA_TOP) did not link" }
-read_spef $::env(CA_SPEF)
+source [file join [file dirname [info script]] sta_corner.tcl]
+read_corner_libraries $corner $::env(CA_WORK)/liberty_$corner \
+  [expr {[info exists ::env(CA_BLOCKS)] ? $::env(CA_BLOCKS) : {}}]
 set ::env(FLOW_SCAN_FREE) 1
-set ::clock_tree_built 1
-read_sdc $::env(CA_SDC)
-set_propagated_clock [all_clocks]
+read_routed_level $::env(CA_TOP) $::env(CA_NETLIST) $::env(CA_SPEF) $::env(CA_SDC)
 
 # -----------------------------------------------------------------------------
 # Arrivals

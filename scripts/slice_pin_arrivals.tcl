@@ -17,43 +17,10 @@ foreach name {SP_NETLIST SP_SPEF SP_SDC SP_BLOCK SP_CORNER SP_DELAY SP_OUT SP_WO
 }
 set corner $::env(SP_CORNER)
 set delay $::env(SP_DELAY)
-if {$corner ni {SS FF} || $delay ni {min max}} { error "corner $corner or delay $delay unknown" }
-set work $::env(SP_WORK)/liberty_$corner
-file mkdir $work
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set lib_dir $flow_home/platforms/asap7/lib/NLDM
-
-# -----------------------------------------------------------------------------
-# Libraries of one corner
-# -----------------------------------------------------------------------------
-foreach vt {RVT LVT SLVT} {
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
-  }
-  set library $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  set source [open $library]
-  set text [read $source]
-  close $source
-  regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text
-  set target [open $work/[file tail $library] w]
-  puts -nonewline $target $text
-  close $target
-  read_liberty $work/[file tail $library]
-}
-foreach macro {fakeram7_128x64 fakeram7_64x256} {
-  read_liberty $lib_dir/$macro.lib
-}
-read_liberty $::env(SP_BLOCK)
-
-# -----------------------------------------------------------------------------
-# Design
-# -----------------------------------------------------------------------------
-read_verilog $::env(SP_NETLIST)
-if {![link_design korat_ptw]} { error "korat_ptw did not link" }
-read_spef $::env(SP_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SP_SDC)
-set_propagated_clock [all_clocks]
+if {$delay ni {min max}} { error "delay $delay is neither min nor max" }
+source [file join [file dirname [info script]] sta_corner.tcl]
+read_corner_libraries $corner $::env(SP_WORK)/liberty_$corner [list $::env(SP_BLOCK)]
+read_routed_level korat_ptw $::env(SP_NETLIST) $::env(SP_SPEF) $::env(SP_SDC)
 
 proc arrival_of {text} {
   if {[regexp {([-0-9.]+)\s+data arrival time} $text -> time]} { return $time }
