@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =================================================
-Runs N1 to N10: the 1.0 GHz grade of both levels
+Runs N1 to N19: the 1.0 GHz grade of both levels
 =================================================
 
 The grade is built by ``make GRADE=1ghz final-top abstract-slice
@@ -126,9 +126,16 @@ second run:
    SIGNOFF PASS ptw_slice_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    figures: ... setup_slack_ns=0.065529 hold_slack_ns=0.010743 ...
 
-N9 is the top's sign-off. ``--only slack,electrical`` on N7 passed 42 of 42
-slack items and 13 of 13 electrical items. The whole run is listed in
-runs/README.rst with its state.
+N9 is the top's whole sign-off on N7. It passed every check up to the drop
+analysis, among them slack (42 of 42), electrical, equivalence, crossings
+and lvs, and failed the drop on VDD in the middle of the first slice:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 719 s
+           fail drop/VDD: 2.0709 % (at most 2), 14.5 mV at u_slice0 (178.875, 179.694)
+
+It was stopped there, since the layout was to change (N11).
 
 N10 is the project's own checks of the grade's top (``make GRADE=1ghz
 own-checks-top``):
@@ -148,11 +155,101 @@ Flat hold at FF (+10.6 ps) covers the slice pins' minimum input delays after
 N7 moved the slices' clocks later, where the estimate left about 3 ps on
 ``req_*`` and ``scan_in``.
 
+N11 to N13: review fixes, the grade's A0
+========================================
+
+The review of the grade's section of the specification (rows V1 to V5 of
+the design review) showed the cause of N9's drop. The top's M7 straps kept
+release 1.0's offset of 6.417 um, set for a slice center line at
+181.305 um, while the grade's slices center at 178.875 um, so the nearest
+VDD strap lay 2.09 um from it. Commit 9c117bd derives the offset from the
+placed slice (``flow/scripts/top_pdn_1ghz.tcl``, 4.659 um), gives the
+slice's functional ``scan_in`` the arrival that the top gives it (750 ps,
+the top delivers up to 725 ps) and keeps each synchronizer's second stage
+right after its first in the re-stitched chains. That last change found no
+pair in N11, because the second stage is named ``q``, and commit 5f44ba8
+pairs ``stage1`` with ``q``. N11 was built in a folder of its own while N9
+ran, and N12 is the grade's A0, the layout of commit 5f44ba8:
+
+.. code-block:: text
+
+   [INFO FLW-0952] M7 strap offset 4.659 um for the slice center line at 178.875 um
+   [INFO FLW-0934] Scan chain 20 on clk: 1257 flops on 142 leaves, 222.9 to 209.4 ps, 2 synchronizers in order
+   [INFO FLW-0934] Scan chain 24 on pclk: 56 flops on 8 leaves, 33.9 to 33.7 ps, 2 synchronizers in order
+
+====  ==========================================  =====  =====  ======  ======  ======
+Run   Change                                      Slice  Top    Block   Setup   Setup
+                                                                        slice   top
+====  ==========================================  =====  =====  ======  ======  ======
+N7    as above                                    165    2,994  3,654   +52.7   +18.9
+N11   straps, scan_in budget, pairs (none found)  207    1,904  2,732   +36.9   +13.6
+N12   synchronizer pairs kept                     207    1,886  2,714   +36.9   +27.3
+====  ==========================================  =====  =====  ======  ======  ======
+
+The top's hold buffers fell by about 1,100 from N7 to N11. The change that
+caused it was not isolated. N12's flow figures: hold +11.7 ps (slice) and
++3.0 ps (top) at FF, utilization 56.1% and 55.6%, top clk mean 335.3 ps
+(SS) and 210.4 ps (FF), slices 1.4 to 6.1 ps early at FF and 6.7 to 13.1 ps
+early at SS against the top's mean.
+
+N13 is the slice's whole sign-off on N12:
+
+.. code-block:: text
+
+   SIGNOFF PASS ptw_slice_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... wire_length_um=1.6583e+05 power_mw=29.946 period_ns=1 setup_slack_ns=0.033038 hold_slack_ns=0.009081 ...
+
+N14 is the top's whole sign-off on N12; its state is in runs/README.rst.
+
+N15: both A1 changes on the grade
+=================================
+
+``make GRADE=1ghz a1-stages`` made both changes on the N12 databases.
+Change 1 took the four spare OR2 gates that it takes in release 1.0:
+
+.. code-block:: text
+
+   0      spare_20_or2x2           OR2x2_ASAP7_75t_R    69.34, 18.77       way_asid_match[0] | tag bit 30, to _15559_/A, 7.6 um
+   3      spare_60_or2x2           OR2x2_ASAP7_75t_R    83.70, 19.04       way_asid_match[3] | tag bit 62, to _15692_/E, 10.7 um
+
+Change 2's script stopped on the grade's netlist, whose repair had put
+``fill_error_q`` through buffers onto three pins of a rebuilt AO331 gate:
+
+.. code-block:: text
+
+   [ERROR FLW-0976] fill_error_q reaches 5 gates, of which not exactly one sets ev_l2_error
+
+The script now follows those loads through buffers, and where synthesis
+built ``response_hold[0]``'s multiplexer as an OAI21 rather than the AO32
+of release 1.0, POISON joins at the register's D, gated by access (commit
+006aaef). Release 1.0's A1 DEF files were rebuilt with it and are
+unchanged. The grade's change 2 takes 16 spare cells (11 gates, 2 flops, 3
+buffers) with POISON in ``spare_135_sdfhx1``, as in release 1.0, and the
+equivalence check proves it equal to the patched RTL:
+
+.. code-block:: text
+
+   [INFO FLW-0984] hold at spare_1_sdfhx1/D: 43.369186 ps with 3 spare buffers
+   Verdict: EQUIVALENT (exit 0)
+
+The ECO margin, from ``scripts/endpoint_slack.tcl`` on the flow's
+extraction at SS (the script fails on a group that matches no pin, as a run
+with a wrong pattern showed):
+
+======================  =========  =========  ============
+Endpoint                A0         A1         Goal
+======================  =========  =========  ============
+Hit-vector registers    341.5 ps   267.3 ps   150 ps in A0
+Fault response          422.2 ps   419.3 ps   150 ps in A0
+LLB write enables       194.2 ps   194.1 ps   150 ps in A0
+POISON register         -          420.1 ps
+fill_poison register    -          216.1 ps
+======================  =========  =========  ============
+
 Not run
 =======
 
-The hold-buffer groups of the grade (``make GRADE=1ghz hold-buffers``), the
-worst-path digests of the grade in the format of runs/worst_paths.rst, the
-count of hold buffers on the 100 worst setup paths, the clocks check's
-port-register band at 1.000 ns, both A1 changes on the grade and the
-release 1.1 run are not part of these runs.
+Items still to run on N12 are listed in runs/README.rst. The worst-path
+digests of the grade in the format of runs/worst_paths.rst, the count of
+hold buffers on the 100 worst setup paths and the release 1.1 run are not
+part of these runs.
