@@ -309,3 +309,171 @@ The top testbench's random run also passes with seeds 1 and 2, and with seed
 4 with the LLB off, and its corner run with seed 5. The slice testbench passes ``hits``
 (``pde_hit_cycles`` 4), ``replace``, ``inval``, ``inval_busy`` and
 ``random`` with seeds 1 and 2.
+
+===================
+1.0 GHz speed grade
+===================
+
+Rows G1 to G8 come from the review of the plan for the 1.0 GHz speed grade,
+with each fix given as built in run N7 (commit 39524c9) and the grade's
+figures taken from the flow's own reports. Rows V1 to V5 come from the
+review of the grade's section of the specification and its scripts, hunting
+what would fail sign-off, break a mode or break the A1 respin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 22 11
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - G1
+     - Hold repair aims at a margin below its loss to sign-off (about 9 ps in
+       release 1.0, flat timing included), so repaired paths and scan
+       stitches land below zero at FF.
+     - serious
+     - ``HOLD_SLACK_MARGIN`` stays at 10 ps, at or above the loss. Stitch
+       buffers are removed by the stitch order (G6), not by the margin. The
+       flow's final hold at FF is +10.8 ps in the slice and +7.0 ps at the
+       top.
+     - Grade sign-off hold at FF in both modes. A record of the flow's repair
+       slack against sign-off and flat hold on the same paths
+     - slice met in both modes (sign-off +10.7 ps against the flow's +10.8 ps, N8); top flat hold +10.6 ps (N10); top sign-off in N9
+   * - G2
+     - Clocking the PDE SRAMs level with their write registers moves them 32
+       to 40 ps at FF (61 to 76 ps at SS) and fails setup into the SRAM
+       inputs at 1.0 GHz.
+     - serious
+     - Each SRAM clock pin hangs on a BUFx12_SL of its own, one tree level
+       above its nearest leaf, not level with its write registers. No slice
+       path is below +52.7 ps at SS in the flow (an estimate at the SRAM
+       pins).
+     - Grade slice sign-off, setup at SS into the PDE SRAM pins and hold at
+       FF on their write data
+     - met in the slice's sign-off (setup +65.5 ps, N8)
+   * - G3
+     - Advancing the links' capture registers to the reference pin costs 50 to
+       78 ps at SS, fails setup on the core and L2 inputs and puts most of
+       the registers outside the clocks check's 50 ps band.
+     - serious
+     - The reference pin was found 1 ps from the mean. Its 23 ps in the
+       release's reports is derate without reconvergence credit, about 20 ps
+       at the grade's insertion. The capture registers stay on normal leaves
+       (open). The slices are levelled with the top, and the top's inputs
+       are repaired without the extra 12 ps. The top keeps +18.9 ps of setup
+       at SS.
+     - Grade top sign-off, setup at SS on the core and L2 inputs, the clocks
+       check's port-register band and hold at FF on the inputs
+     - top setup and hold met in sign-off's slack check (N9, slack only); the clocks check's band in N9
+   * - G4
+     - The shootdown command registers drive the slices' ``inv_*`` pins and
+       the core ports' main registers feed the MST lanes, with no logic
+       between. Clocked early, they break hold at those pins and lanes.
+     - serious
+     - Both stay on normal leaves. The slice's minimum input delay is set per
+       pin group from the grade's top after its tree (``req_*`` 35 ps,
+       ``pte_*`` 40 ps, ``inv_*`` and ``rst_n`` 60 ps, ``scan_in`` 20 ps).
+       In N7 about 3 ps of margin is left on ``req_*`` and ``scan_in``.
+     - Flat hold at FF across the slice pins. Grade top hold at FF on the
+       main-to-lane paths
+     - flat hold at FF +10.6 ps in both modes (N10)
+   * - G5
+     - A parameter cannot select grade RTL, because sign-off instantiates the
+       hardened slice with no override and the testbenches override none.
+       Synthesis would differ from the RTL that the benches and the
+       equivalence check read.
+     - serious
+     - The grade has no RTL change, and its design files list release 1.0's
+       RTL. A later grade change is selected by a define or a package file
+       that only the grade's design files list.
+     - Grade equivalence and levels checks. Release 1.0 rebuilt with
+       unchanged final DEF files
+     - slice equivalence passed (N8); release 1.0's commands unchanged (make -n); clean rebuild not run
+   * - G6
+     - The hold-buffer record of run H1 proposed entering each leaf from one
+       clocked no later, which is the direction that fails hold.
+     - minor
+     - Chains are stitched again after the tree, from the latest leaf to the
+       earliest (``flow/scripts/scan_restitch.tcl``), so a stitch that
+       crosses leaves goes from a leaf clocked no earlier to one clocked no
+       later. Membership and length are unchanged. With the SLVT tree, hold
+       buffers fell from 2,218 to 589 per slice and from 7,524 to 3,558 at
+       the top (N2).
+     - Grade sign-off hold at FF on the scan stitches
+     - slice hold met in sign-off (N8); top in N9
+   * - G7
+     - Only change 1 kept an ECO margin. The spare cells of change 2 can lie
+       far apart (its spare NOR2 sat about 140 um from the POISON flop), and
+       its endpoints had none.
+     - minor
+     - The endpoints of change 2 must keep 150 ps at SS, as the hit-vector
+       registers must. The hit-vector registers keep 350.8 ps. The endpoints
+       of change 2 have not been measured, and neither A1 change has been
+       made on the grade.
+     - Grade A1 top sign-off at 1.0 GHz
+     - A1 not made, not yet run
+   * - G8
+     - Removing hold buffers lowers utilization, so release 1.0's outlines
+       leave the band of 56% within one point.
+     - minor
+     - Outlines derived again from the grade's layout at 56% (slice 184.842 x
+       48.87 um, top 272.376 x 209.52 um). The flow sizes and places the
+       spare groups from each level's own cells and rows. The slice reaches
+       56.1% and the top 56.0%.
+     - Utilization and spare-cell checks of the grade by the project's own
+       scripts
+     - placement band and spare checks of both levels pass (N10 and the slice's own checks)
+   * - V1
+     - The top's M7 straps keep release 1.0's offset (6.417 um), which was set
+       for a slice centre line at x = 181.305 um. The grade's slices centre
+       at 178.875 um, so the nearest VDD strap is 2.09 um off (0.34 um in
+       release 1.0), and the grade's slice draws 17% more power. An offset of
+       4.05 um gave 2.3 to 2.4% in release 1.0, above the top's 2%.
+     - serious
+     - Derive the strap offset from the slice position (4.659 um puts the
+       pair 0.336 um either side of the centre line).
+     - Grade top sign-off, ir
+     - open, N9 measures it
+   * - V2
+     - The grade's slice is 48.87 um tall, off the 2.16 um grid, and the top
+       stacks the slices without snapping. The channels come out at 2.202,
+       2.154 and 2.154 um, and three slice edges lie 0.042 um off the row
+       grid.
+     - minor
+     - Channels of 2.97 um (a 51.84 um pitch), or a slice height on the
+       grid, with the outline derived again.
+     - A check of macro origins against the grid in the floorplan check
+     - open
+   * - V3
+     - Stitching by leaf arrival keeps no synchronizer's first stage next to
+       its second, although section Scan asks for it. At the top,
+       ``u_regs.u_sync_acknowledge.stage1`` drives the SI of
+       ``apb_prdata[0]``.
+     - minor
+     - Stitch each first stage and its second stage as one unit.
+     - A chain-adjacency item in the floorplan check's scan check; the top's
+       crossings check (N9)
+     - open
+   * - V4
+     - ``scan_in`` reaches the slice pins up to 725 ps after the slice's
+       reference in the functional mode, against the 600 ps that the slice
+       signs off with, and the top's placement report still counts from
+       706 ps and 1,176 ps.
+     - minor
+     - A functional maximum input delay for ``scan_in`` that the top gives,
+       and the period and share passed to the report script.
+     - Flat setup at SS (+13.6 ps, N10); the corrected placement report
+     - open
+   * - V5
+     - The reset length rule of section Resets, (N + 4) T > 40 ns, needs 37
+       cycles at 1.000 ns, and the grade keeps 32 (36 ns).
+     - minor
+     - Restate the rule from its governing path (three pclk edges, 26
+       cycles), or raise the minimum to 37 cycles.
+     - ``reset_apb`` and ``reset_clk`` at ``+period_ns=1.0`` end in BENCH
+       PASS (two bench cases of the review); a case at exactly the minimum
+       at the worst pclk phase is not written
+     - open

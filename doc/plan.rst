@@ -699,3 +699,207 @@ A0 is the database that ``make signoff`` builds from a clean checkout of
 commit 1afa970. Its RTL is that of commit 0269ec8, and its layouts follow
 the outline of section Outline. A1 starts from that database, and later
 commits change nothing that it is built from.
+
+===================
+1.0 GHz speed grade
+===================
+
+Release 1.1 adds a speed grade of the block with ``clk`` at 1.0 GHz
+(1.000 ns). The grade has the function, RTL and testbenches of release 1.0
+and its own layouts, sign-off, spare cells and A1 respin. Every other limit
+of release 1.0 applies unchanged, including the link budgets in
+picoseconds, and the die-area goals become ceilings. The SRAM power for IR
+analysis scales with the clock to 1.77 mW per 128x64 and 3.53 mW per 64x256
+(10.6 mW per slice, 8.8 mW for the top's macros).
+
+The configurations ``ptw_slice_1ghz`` and ``korat_ptw_1ghz`` (A0) and
+``ptw_slice_1ghz_a1`` and ``korat_ptw_1ghz_a1`` (A1) are built with
+``make GRADE=1ghz``, the layouts in ``build/flow_1ghz``. The flow settings
+of each level (``flow/*_1ghz/config.mk``) include those of release 1.0 and
+override the constraints (``constraints/*_1ghz.*.sdc``), the outline and the
+clock tree.
+Release 1.0's configurations and build are not changed. The grade's design
+files list the RTL of release 1.0. An RTL change for the grade alone must be
+selected by a define or a package file that only the grade's design files
+list, because the sign-off command instantiates the hardened slice without
+parameter overrides and the testbenches override none. The layouts are runs
+N1 (commit 8ecb2d0, release 1.0's methods), N2 (commit f2ba953) and N3 to N7,
+states of commit 39524c9 measured one after another. Their figures come
+from the flow's own reports, not from sign-off, and those at the SRAM pins
+are estimates.
+
+Outline
+-------
+
+Without most of its hold chains the grade fills release 1.0's outlines to
+54.0% in the slice and 54.8% in the top's own area, so the outlines are
+derived again as in section Floorplan.
+
+1. The slice holds about 4,780 um2 of cells, taps and SRAMs, which needs
+   8,534 um2 of core at 56%. The top's own content of about 11,150 um2
+   needs about 19,900 um2 beside the slices.
+2. Four slice dies, three 2.16 um channels and margins of 1.08 um (south)
+   and 4.32 um (north) set the top core's height, and 1.3:1 sets the die
+   width. Only a slice core of 173 rows puts both levels within one point
+   of 56%. At 172 rows the top would be at 57.8%, and at 174 rows at 54.4%.
+
+The resulting sizes are given in the following table.
+
+=====================  ==========================  ============================================
+Region                 Size (um)                   Derivation
+=====================  ==========================  ============================================
+Slice core             182.682 x 46.71             3,383 sites by 173 rows, 56.0%
+Slice die              184.842 x 48.87             9,033 um2, ceiling 9,450 um2
+Top column width       85.374                      core width less the slice die width
+Top core               270.216 x 207.36            5,004 sites by 768 rows, 19,899 um2 beside
+                                                   the slices at 56.0%
+Top die                272.376 x 209.52            57,068 um2 at 1.300:1, ceiling 59,500 um2
+=====================  ==========================  ============================================
+
+Run N7 reaches 56.1% in the slice and 56.0% at the top. The floorplan check
+holds placement to 54.7 to 55.7% in the slice and 53.5 to 54.5% at the top,
+because the tree, hold and repair buffers come later. The flow sizes and
+places the spare groups from each level's own cells and rows.
+
+Budgets
+-------
+
+The link budgets stay in picoseconds, because the wires and logic beyond the
+ports do not scale with this block's clock. Of each 1,000 ps period the
+block keeps 412 ps on the core links, 530 ps on the L2 link and 470 ps on
+the invalidation link.
+
+The slice pins share the period 600 ps to the top and 400 ps to the slice. In
+the top of run N3 the latest data reaches a slice pin 536 ps after the
+slice's reference arrival (``inv_vpn``, at SS) and the other groups 399 to
+492 ps (``scripts/slice_pin_arrivals.tcl``). Each input group also has a
+minimum input delay that the top guarantees once its tree is built, taken at
+FF from the earliest arrival at the group's pins less the slice's clock pin
+arrival and reference latency (about 119 ps, early), with a margin. The
+slice's constraints and sign-off ports carry the input delays below.
+
+=====================  ============  ============
+Slice input group      Maximum (ps)  Minimum (ps)
+=====================  ============  ============
+``req_*``              600           35
+``pte_*`` inputs       600           40
+``inv_*``, ``rst_n``   600           60
+``scan_in``            600           20
+=====================  ============  ============
+
+Run N7 clocks the slices about 19 ps later at FF than the layout that gave
+these values, which leaves about 3 ps of margin on ``req_*`` and
+``scan_in``. Flat timing of run N10 meets hold at FF across the slice pins
+with +10.6 ps in both modes.
+
+Clock tree
+----------
+
+Both levels build their trees from SLVT buffers (BUFx4, BUFx6f, BUFx8 and
+BUFx12, root BUFx12_SL) with a skew limit of 25 ps, and the shorter tree
+carries less OCV on every check between two branches. The top's mean arrival
+fell from 447.6 ps (N1, RVT) to 339.8 ps at SS (N2). The targets and run N7
+are compared below in ps. The FF targets are the SS ones divided by 1.61,
+the SS to FF ratio of the grade's trees.
+
+=========================================  =========  =========  =========  =========
+Clock arrival                              Target SS  N7 SS      Target FF  N7 FF
+=========================================  =========  =========  =========  =========
+Top registers, mean                        about 330  321.5      about 205  199.7
+Slice registers, slice alone, mean         about 220  201.4      about 137  125.2
+Slice registers in the top, to top mean    level      5.5 early  level      7 late
+Port registers, to the mean (sign-off)     within 50  not run    within 50  not run
+=========================================  =========  =========  =========  =========
+
+In the top the slice clock pins are reached at about 127 ps (SS) and 84 ps
+(FF), and the slice's tree adds 189.4 and 122.9 ps. The tree builder alone
+put the slices' registers 16.4 ps ahead of the top's at FF, which took hold
+margin from every top input. A BUFx12_SL placed ahead of each slice's clock
+pin levels them. A BUFx4 (RVT) there made them 13 ps late and cost the top
+-16.6 ps of setup on ``scan_out[13]`` (N6).
+
+Each SRAM clock pin hangs on a BUFx12_SL of its own, one tree level above its
+nearest leaf. The SRAMs' 50 ps hold time wants an early clock, and setup into
+their inputs at SS limits how early. Clocking the PDE SRAMs level with their
+write registers (32 to 40 ps earlier at FF) would fail that setup.
+
+Hold
+----
+
+Run N1 holds 16,396 hold buffers (2,218 per slice, 7,524 at the top) against
+a goal of at most 4,700 in the block. Five means act on the causes found in
+release 1.0, each only as far as setup at 1.0 GHz allows. Their state after
+run N7 is given below.
+
+===============================  ==============================================  =====================
+Mean                             As built                                        Status
+===============================  ==============================================  =====================
+Link capture registers early     Reference pin found 1 ps from the mean.         registers not moved,
+                                 Slices levelled with the top, no extra 12 ps    open
+                                 on the top inputs.
+Scan chains stitched by leaf     From the latest leaf to the earliest            built (N2)
+                                 (``flow/scripts/scan_restitch.tcl``).
+SRAM clocks earlier              One tree level above the nearest leaf.          built (N3)
+Slice pin minimum delays         Per pin group, section Budgets above.           built (N4), flat
+                                                                                 hold met (N10)
+Repair margin kept               ``HOLD_SLACK_MARGIN`` at 10 ps, against a       slice loss 0.1 ps
+                                 loss of 9 to 10 ps in release 1.0.              (N8), top in N9
+===============================  ==============================================  =====================
+
+Run N7 holds 165 hold buffers per slice and 2,994 at the top (3,654 in the
+block), with +52.7 ps of setup at SS and +10.8 ps of hold at FF in the slice
+and +18.9 ps and +7.0 ps at the top.
+
+The budgets count from the register that ``at_mean_arrival`` picks, the one
+nearest the mean at every corner. In release 1.0's top at FF it sits 1 ps
+from the mean (249.5 against 248.5 ps, ``scripts/clock_arrivals.tcl`` in a
+one-corner session). The release's input hold reports put it 23 ps below the
+mean (231.7 against 254.4 ps). That is the 5% early derate of its own clock
+path plus the late derate of the capture register's, which the input delay
+carries without reconvergence credit. The term is about 10% of the insertion
+delay and shrinks only with it, to about 20 ps at the grade's 200 ps at FF.
+It is not an offset in the tree and cannot be removed by moving a register.
+
+The shootdown command registers drive the slices' ``inv_*`` pins, and the
+core ports' main registers feed the MST lanes, with no logic between. They
+stay on normal leaves unless the hold downstream of them is closed with them.
+
+Threshold voltages
+------------------
+
+SLVT is used on the clock tree, the SRAM and slice clock buffers included,
+and wherever the repair steps pick it. Flops, taps, ties and spare cells stay
+RVT. The share must stay within 28% of each level's cells by the project's
+own count (``scripts/check_vt_share.py``). The top's share in run N7 is 5.2%.
+
+ECO margin
+----------
+
+Both A1 changes keep 150 ps of setup slack at SS in the grade's A0, change 1
+at the hit-vector registers and change 2 at its endpoints (the fault response
+of the fill path, the LLB write gate and the POISON flop). Change 2's spare
+cells can lie far apart, and in release 1.0 its NOR2 sat about 140 um from
+the POISON flop. Run N7 keeps 350.8 ps at the hit-vector registers.
+
+Open items
+----------
+
+The following items are open.
+
+* No link capture register is on an early branch, and the top's inputs are
+  now its largest group of hold buffers.
+* The planned 1,000 flops a chain is not met. The chains keep release 1.0's
+  lengths (up to 1,012 flops in a slice and 1,257 at the top), and 26,293
+  flops in the 25 chains that the testbenches fix cannot all stay below
+  1,000: the 24 clk chains need at least 1,094 a chain.
+* Neither A1 change has been made on the grade, and the endpoints of change
+  2 have not been measured.
+* The slice signs off (SIGNOFF PASS, run N8) and the top's own checks pass
+  (flat timing in both modes, SLVT at most 10.2% of cells, run N10). The
+  top's whole sign-off (N9) and the clocks check's port band at 1.000 ns are
+  open.
+* The review of this section found the items V1 to V5 of the Korat-PTW
+  design review, section 1.0 GHz speed grade, which are open: the top's M7
+  strap offset against the slices' new centre line, slices off the 2.16 um
+  grid, synchronizer stages apart in the re-stitched chains, the scan input
+  budget at the slice pins, and the reset length rule at 1.000 ns.

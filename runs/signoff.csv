@@ -13,6 +13,20 @@ korat_ptw,setup_slack_ns,0.081828
 korat_ptw,synth_cells,38044
 korat_ptw,timed_endpoints,43924
 korat_ptw,wire_length_um,462873
+korat_ptw_1ghz,bench_walks_per_100_cycles,200
+korat_ptw_1ghz,cell_area_um2,7583.38
+korat_ptw_1ghz,core_area_um2,56032
+korat_ptw_1ghz,die_area_um2,57068.2
+korat_ptw_1ghz,excepted_endpoints,344
+korat_ptw_1ghz,exceptions,14
+korat_ptw_1ghz,hold_slack_ns,0.005142
+korat_ptw_1ghz,max_delays_ns,11
+korat_ptw_1ghz,period_ns,1
+korat_ptw_1ghz,power_mw,151.95
+korat_ptw_1ghz,setup_slack_ns,0.042016
+korat_ptw_1ghz,synth_cells,37951
+korat_ptw_1ghz,timed_endpoints,43924
+korat_ptw_1ghz,wire_length_um,446730
 korat_ptw_a1,bench_walks_per_100_cycles,200
 korat_ptw_a1,cell_area_um2,7953.45
 korat_ptw_a1,core_area_um2,57794.5
@@ -41,18 +55,18 @@ ptw_slice,synth_cells,12565
 ptw_slice,timed_endpoints,17008
 ptw_slice,wire_length_um,128736
 ptw_slice_1ghz,bench_pde_hit_cycles,4
-ptw_slice_1ghz,cell_area_um2,2619.46
+ptw_slice_1ghz,cell_area_um2,2621.18
 ptw_slice_1ghz,core_area_um2,8533.08
 ptw_slice_1ghz,die_area_um2,9033.23
 ptw_slice_1ghz,excepted_endpoints,0
 ptw_slice_1ghz,exceptions,2
-ptw_slice_1ghz,hold_slack_ns,0.010743
+ptw_slice_1ghz,hold_slack_ns,0.009081
 ptw_slice_1ghz,period_ns,1
-ptw_slice_1ghz,power_mw,29.881
-ptw_slice_1ghz,setup_slack_ns,0.065529
+ptw_slice_1ghz,power_mw,29.9464
+ptw_slice_1ghz,setup_slack_ns,0.033038
 ptw_slice_1ghz,synth_cells,12678
 ptw_slice_1ghz,timed_endpoints,17008
-ptw_slice_1ghz,wire_length_um,159891
+ptw_slice_1ghz,wire_length_um,165826
 ptw_slice_a1,bench_pde_hit_cycles,4
 ptw_slice_a1,cell_area_um2,2729.17
 ptw_slice_a1,core_area_um2,8850.41

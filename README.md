@@ -46,6 +46,44 @@ the specification allows (24 entries), and the A0 top to 38,044 cells (run
 R1), because the 24-entry miss-status table with two lanes and the memory
 queue are larger than planned. The plan is corrected in the specification.
 
+## The 1.0 GHz grade (release 1.1, in progress)
+
+Release 1.1 adds a speed grade of the same block with `clk` at 1.0 GHz
+(specification, section 1.0 GHz speed grade). It keeps release 1.0's RTL,
+testbenches, limits and budgets in picoseconds, and has its own settings,
+constraints, outlines and build folders (`make GRADE=1ghz`, build/flow_1ghz).
+Release 1.0's configurations and commands are unchanged. The grade's figures
+below come from commit 08c6f71 (layout N7, runs/grade_1ghz.rst). Release 1.1
+is not yet made: its A1 changes and its clean `make signoff` of all eight
+configurations are open.
+
+| Target | Specification | Release 1.0 (850 MHz) | Grade A0 (1.0 GHz) | Run |
+|---|---|---|---|---|
+| Setup, SS, 5% OCV, 35 ps | slack >= 0 | slice +52.7 ps, top +81.8 ps | slice +65.5 ps (sign-off), top +18.9 ps (flow) | N8, N7 |
+| Hold, SS and FF, 8 ps | slack >= 0 | slice +7.8 ps, top +1.1 ps | slice +10.7 ps (sign-off), top +7.0 ps (flow) | N8, N7 |
+| Flat timing | slack >= 0 | setup +60.9 ps, hold +3.9 ps | setup +13.6 ps, hold +10.6 ps, both modes | N10 |
+| Sign-off | SIGNOFF PASS | PASS, all four | `ptw_slice_1ghz` PASS; `korat_ptw_1ghz` slack and electrical pass, whole run in progress | N8, N9 |
+| Hold buffers | at most 4,700 in the block (grade goal) | 14,066 | 3,654 (slice 165, top 2,994) | N7 |
+| Clock insertion, mean | top about 330 ps SS, slice about 220 ps SS | top 468.0 ps, slice 271.7 ps | top 321.5 ps, slice 201.4 ps (flow) | N7 |
+| Utilization | 56% within one point | slice 55.3%, top 56.1% | slice 56.1%, top 56.0% (flow) | N7 |
+| Outline | about 1.3:1, channels at most 10 um | 276.588 x 212.76 um | 272.376 x 209.52 um, 1.300:1, slice 184.842 x 48.87 um | N7 |
+| SLVT share | at most 28% of cells | 3.0% | at most 10.2% | N10 |
+| PDE hit latency | at most 5 cycles | 4 cycles | 4 cycles | N8 |
+
+Closed for the grade: its configurations and build targets; the clock tree
+in SLVT buffers; scan chains stitched by clock-leaf arrival; SRAM clocks one
+level earlier; a minimum input delay per slice pin group that the top
+guarantees; the slices levelled with the top's registers; outlines at 56%;
+the slice's sign-off (SIGNOFF PASS); the top's own checks.
+
+Open for the grade: the top's whole sign-off run; the link capture registers
+on an early branch (the top's inputs are its largest group of hold
+buffers); the planned 1,000 flops a chain, which 25 chains for 26,293 flops
+cannot reach (the testbenches fix the scan ports at 25 bits); both A1 changes on
+the grade, with the ECO margin at change 2's endpoints; the grade's records
+of hold-buffer groups, worst paths and the clocks check's port band; release
+1.1 from one clean run.
+
 ## Status
 
 Closed in release 1.0: the A0 closure (both outlines re-derived for a 1.30:1
@@ -117,7 +155,7 @@ Test command: `make ci`
 |---|---|
 | `make ci` | lint, both testbenches and their mutants under sign-off, slice through placement with its equivalence check, top through placement, the mutant proofs, constraint checks of both levels |
 | `make -f tools/tools.mk final-top` | both levels from RTL to GDS |
-| `make signoff` | A0 of both levels to GDS, both A1 changes with their equivalence checks, sign-off of all four configurations at the release bars, own checks on A0 and A1, GDS comparison, hand-off views, pictures; the summary is in build/release/summary.txt |
+| `make signoff` | release 1.0 and then the 1.0 GHz grade: A0 of both levels to GDS, both A1 changes with their equivalence checks, sign-off of the configurations at the release bars, own checks on A0 and A1, GDS comparison, hand-off views, pictures; the summary of all eight configurations is in build/release/summary.txt |
 | `make record` | whole sign-off runs of all four configurations that write their figures to runs/signoff.csv |
 | `make signoff-1ghz` | the 1.0 GHz grade alone, as `make signoff` does it for release 1.0, with its steps in build/release and their summary in build/release/summary_1ghz.txt; `make signoff` runs it after release 1.0, and build/release/summary.txt covers both |
 | `make record-1ghz` | whole sign-off runs of the grade's four configurations that write their figures to runs/signoff.csv (also `make record GRADE=1ghz`) |
