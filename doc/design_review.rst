@@ -341,7 +341,7 @@ what would fail sign-off, break a mode or break the A1 respin.
        top.
      - Grade sign-off hold at FF in both modes. A record of the flow's repair
        slack against sign-off and flat hold on the same paths
-     - slice met in both modes (sign-off +10.7 ps against the flow's +10.8 ps, N8); top flat hold +10.6 ps (N10); top sign-off in N9
+     - met: sign-off hold at FF +9.1 ps in the slice (flow +11.7) and +5.1 ps at the top (flow +3.0), flat +3.0 ps in both modes (N12 to N14)
    * - G2
      - Clocking the PDE SRAMs level with their write registers moves them 32
        to 40 ps at FF (61 to 76 ps at SS) and fails setup into the SRAM
@@ -353,7 +353,7 @@ what would fail sign-off, break a mode or break the A1 respin.
        pins).
      - Grade slice sign-off, setup at SS into the PDE SRAM pins and hold at
        FF on their write data
-     - met in the slice's sign-off (setup +65.5 ps, N8)
+     - met in the slice's sign-off (setup +33.0 ps, hold +9.1 ps, N13)
    * - G3
      - Advancing the links' capture registers to the reference pin costs 50 to
        78 ps at SS, fails setup on the core and L2 inputs and puts most of
@@ -367,7 +367,7 @@ what would fail sign-off, break a mode or break the A1 respin.
        at SS.
      - Grade top sign-off, setup at SS on the core and L2 inputs, the clocks
        check's port-register band and hold at FF on the inputs
-     - top setup and hold met in sign-off's slack check (N9, slack only); the clocks check's band in N9
+     - met in the top's sign-off (setup +42.0 ps, hold +5.1 ps, port registers within 11.4 ps of the mean, N14)
    * - G4
      - The shootdown command registers drive the slices' ``inv_*`` pins and
        the core ports' main registers feed the MST lanes, with no logic
@@ -379,7 +379,7 @@ what would fail sign-off, break a mode or break the A1 respin.
        In N7 about 3 ps of margin is left on ``req_*`` and ``scan_in``.
      - Flat hold at FF across the slice pins. Grade top hold at FF on the
        main-to-lane paths
-     - flat hold at FF +10.6 ps in both modes (N10)
+     - flat hold at FF +3.0 ps in both modes (N12); top hold met in sign-off (N14)
    * - G5
      - A parameter cannot select grade RTL, because sign-off instantiates the
        hardened slice with no override and the testbenches override none.
@@ -391,7 +391,7 @@ what would fail sign-off, break a mode or break the A1 respin.
        that only the grade's design files list.
      - Grade equivalence and levels checks. Release 1.0 rebuilt with
        unchanged final DEF files
-     - slice equivalence passed (N8); release 1.0's commands unchanged (make -n); clean rebuild not run
+     - equivalence of both levels and the top's levels check pass (N13, N14); release 1.0's commands unchanged (make -n) and its A1 DEF files rebuilt unchanged; clean release run open
    * - G6
      - The hold-buffer record of run H1 proposed entering each leaf from one
        clocked no later, which is the direction that fails hold.
@@ -403,7 +403,7 @@ what would fail sign-off, break a mode or break the A1 respin.
        buffers fell from 2,218 to 589 per slice and from 7,524 to 3,558 at
        the top (N2).
      - Grade sign-off hold at FF on the scan stitches
-     - slice hold met in sign-off (N8); top in N9
+     - met in both sign-offs (N13, N14)
    * - G7
      - Only change 1 kept an ECO margin. The spare cells of change 2 can lie
        far apart (its spare NOR2 sat about 140 um from the POISON flop), and
@@ -414,7 +414,7 @@ what would fail sign-off, break a mode or break the A1 respin.
        of change 2 have not been measured, and neither A1 change has been
        made on the grade.
      - Grade A1 top sign-off at 1.0 GHz
-     - A1 not made, not yet run
+     - A1 made (N15): 341.5 ps at the hit-vector registers and 194.1 ps or more at change 2's endpoints; A1 sign-off in the run records
    * - G8
      - Removing hold buffers lowers utilization, so release 1.0's outlines
        leave the band of 56% within one point.
@@ -436,7 +436,7 @@ what would fail sign-off, break a mode or break the A1 respin.
      - Derive the strap offset from the slice position (4.659 um puts the
        pair 0.336 um either side of the centre line).
      - Grade top sign-off, ir
-     - open, N9 measures it
+     - fixed (commit 9c117bd): offset 4.659 um; drop 2.07% on VDD in N9, 1.04% in N14
    * - V2
      - The grade's slice is 48.87 um tall, off the 2.16 um grid, and the top
        stacks the slices without snapping. The channels come out at 2.202,
@@ -454,9 +454,9 @@ what would fail sign-off, break a mode or break the A1 respin.
        ``apb_prdata[0]``.
      - minor
      - Stitch each first stage and its second stage as one unit.
-     - A chain-adjacency item in the floorplan check's scan check; the top's
-       crossings check (N9)
-     - open
+     - The re-stitch log (four pairs in order in N12); the top's crossings
+       check (N14)
+     - fixed (commits 9c117bd, 5f44ba8)
    * - V4
      - ``scan_in`` reaches the slice pins up to 725 ps after the slice's
        reference in the functional mode, against the 600 ps that the slice
@@ -465,8 +465,9 @@ what would fail sign-off, break a mode or break the A1 respin.
      - minor
      - A functional maximum input delay for ``scan_in`` that the top gives,
        and the period and share passed to the report script.
-     - Flat setup at SS (+13.6 ps, N10); the corrected placement report
-     - open
+     - Flat setup at SS (+38.7 ps, N12); the slice's sign-off (N13)
+     - scan_in budget fixed (commit 9c117bd); the placement report still
+       counts from release 1.0's period, open
    * - V5
      - The reset length rule of section Resets, (N + 4) T > 40 ns, needs 37
        cycles at 1.000 ns, and the grade keeps 32 (36 ns).

@@ -723,10 +723,10 @@ files list the RTL of release 1.0. An RTL change for the grade alone must be
 selected by a define or a package file that only the grade's design files
 list, because the sign-off command instantiates the hardened slice without
 parameter overrides and the testbenches override none. The layouts are runs
-N1 (commit 8ecb2d0, release 1.0's methods), N2 (commit f2ba953) and N3 to N7,
-states of commit 39524c9 measured one after another. Their figures come
-from the flow's own reports, not from sign-off, and those at the SRAM pins
-are estimates.
+N1 (commit 8ecb2d0, release 1.0's methods) to N12, whose database (commit
+5f44ba8) is the grade's A0. Figures named as the flow's come from its own
+reports, the others from the sign-off runs N13 and N14, and those at the
+SRAM pins are estimates.
 
 Outline
 -------
@@ -756,7 +756,7 @@ Top core               270.216 x 207.36            5,004 sites by 768 rows, 19,8
 Top die                272.376 x 209.52            57,068 um2 at 1.300:1, ceiling 59,500 um2
 =====================  ==========================  ============================================
 
-Run N7 reaches 56.1% in the slice and 56.0% at the top. The floorplan check
+Run N12 reaches 56.1% in the slice and 55.6% at the top (flow). The floorplan check
 holds placement to 54.7 to 55.7% in the slice and 53.5 to 54.5% at the top,
 because the tree, hold and repair buffers come later. The flow sizes and
 places the spare groups from each level's own cells and rows.
@@ -787,10 +787,12 @@ Slice input group      Maximum (ps)  Minimum (ps)
 ``scan_in``            600           20
 =====================  ============  ============
 
-Run N7 clocks the slices about 19 ps later at FF than the layout that gave
-these values, which leaves about 3 ps of margin on ``req_*`` and
-``scan_in``. Flat timing of run N10 meets hold at FF across the slice pins
-with +10.6 ps in both modes.
+Runs N7 and N12 clock the slices about 19 ps later at FF than the layout
+that gave these values, which leaves about 3 ps of margin on ``req_*`` and
+``scan_in`` by that estimate. Flat timing of N12 meets hold at FF across the
+hierarchy with +3.0 ps in both modes. The slice's ``scan_in`` also gets a
+functional maximum of 750 ps, because the top's own scan budget (530 ps at
+its ports) delivers them up to 725 ps after the slice's reference.
 
 Clock tree
 ----------
@@ -798,18 +800,24 @@ Clock tree
 Both levels build their trees from SLVT buffers (BUFx4, BUFx6f, BUFx8 and
 BUFx12, root BUFx12_SL) with a skew limit of 25 ps, and the shorter tree
 carries less OCV on every check between two branches. The top's mean arrival
-fell from 447.6 ps (N1, RVT) to 339.8 ps at SS (N2). The targets and run N7
-are compared below in ps. The FF targets are the SS ones divided by 1.61,
+fell from 447.6 ps (N1, RVT) to 339.8 ps at SS (N2). The targets and the
+sign-off clocks check of N13 and N14 are compared below in ps. The FF targets are the SS ones divided by 1.61,
 the SS to FF ratio of the grade's trees.
 
 =========================================  =========  =========  =========  =========
-Clock arrival                              Target SS  N7 SS      Target FF  N7 FF
+Clock arrival                              Target SS  Reached    Target FF  Reached
 =========================================  =========  =========  =========  =========
-Top registers, mean                        about 330  321.5      about 205  199.7
-Slice registers, slice alone, mean         about 220  201.4      about 137  125.2
-Slice registers in the top, to top mean    level      5.5 early  level      7 late
-Port registers, to the mean (sign-off)     within 50  not run    within 50  not run
+Top registers, mean                        about 330  339.6      about 205  213.5
+Slice registers, slice alone, mean         about 220  204.5      about 137  125.9
+Slice registers in the top, to top mean    level      7 to 13    level      1 to 6
+                                                      early                 early
+Top port registers, to the mean            within 50  11.4       within 50  9.7
+Slice port registers, to the mean          within 50  12.7       within 50  10.6
 =========================================  =========  =========  =========  =========
+
+The skew over all registers is 25.3 ps at the top and 30.7 ps in the slice,
+and the clock slew at typical at most 43.5 ps (limit 60). The slices' rows
+come from the flow's report of N12.
 
 In the top the slice clock pins are reached at about 127 ps (SS) and 84 ps
 (FF), and the slice's tree adds 189.4 and 122.9 ps. The tree builder alone
@@ -841,14 +849,31 @@ Scan chains stitched by leaf     From the latest leaf to the earliest           
                                  (``flow/scripts/scan_restitch.tcl``).
 SRAM clocks earlier              One tree level above the nearest leaf.          built (N3)
 Slice pin minimum delays         Per pin group, section Budgets above.           built (N4), flat
-                                                                                 hold met (N10)
-Repair margin kept               ``HOLD_SLACK_MARGIN`` at 10 ps, against a       slice loss 0.1 ps
-                                 loss of 9 to 10 ps in release 1.0.              (N8), top in N9
+                                                                                 hold met (N12)
+Repair margin kept               ``HOLD_SLACK_MARGIN`` at 10 ps, against a       loss 2.6 ps in the
+                                 loss of 9 to 10 ps in release 1.0.              slice, none at the
+                                                                                 top (N12 to N14)
 ===============================  ==============================================  =====================
 
-Run N7 holds 165 hold buffers per slice and 2,994 at the top (3,654 in the
-block), with +52.7 ps of setup at SS and +10.8 ps of hold at FF in the slice
-and +18.9 ps and +7.0 ps at the top.
+Run N12 holds 207 hold buffers per slice and 1,886 at the top (2,714 in the
+block). Sign-off gives +33.0 ps of setup at SS and +9.1 ps of hold at FF in
+the slice (N13), and +42.0 ps and +5.1 ps at the top (N14). The groups are
+given below (``make GRADE=1ghz hold-buffers``).
+
+==================================  ======  =====
+Group                               Slice   Top
+==================================  ======  =====
+Link inputs (core, L2, shootdown)   -       1,850
+Into the SRAMs                      94      -
+Slice inputs (``req_*``)            56      -
+Scan ports                          5       23
+Scan stitches                       52      13
+==================================  ======  =====
+
+Of the 100 worst setup paths at SS, six at the top carry hold buffers
+(12, on ``l2_req_ready`` and ``l2_fill_id`` paths with +38.1 to +56.7 ps
+at SS in the flow's extraction), and two in the slice (4, from ``scan_in``).
+That goal is not met.
 
 The budgets count from the register that ``at_mean_arrival`` picks, the one
 nearest the mean at every corner. In release 1.0's top at FF it sits 1 ps
@@ -870,7 +895,8 @@ Threshold voltages
 SLVT is used on the clock tree, the SRAM and slice clock buffers included,
 and wherever the repair steps pick it. Flops, taps, ties and spare cells stay
 RVT. The share must stay within 28% of each level's cells by the project's
-own count (``scripts/check_vt_share.py``). The top's share in run N7 is 5.2%.
+own count (``scripts/check_vt_share.py``). In N12 it is at most 6.0% at the
+top and 4.8% in the slice.
 
 ECO margin
 ----------
@@ -879,7 +905,17 @@ Both A1 changes keep 150 ps of setup slack at SS in the grade's A0, change 1
 at the hit-vector registers and change 2 at its endpoints (the fault response
 of the fill path, the LLB write gate and the POISON flop). Change 2's spare
 cells can lie far apart, and in release 1.0 its NOR2 sat about 140 um from
-the POISON flop. Run N7 keeps 350.8 ps at the hit-vector registers.
+the POISON flop. The grade's A0 and A1 keep these margins at SS (flow
+extraction, ``scripts/endpoint_slack.tcl``, run N15):
+
+======================  =========  =========
+Endpoint                A0         A1
+======================  =========  =========
+Hit-vector registers    341.5 ps   267.3 ps
+Fault response          422.2 ps   419.3 ps
+LLB write enables       194.2 ps   194.1 ps
+POISON register         -          420.1 ps
+======================  =========  =========
 
 Open items
 ----------
@@ -892,14 +928,12 @@ The following items are open.
   lengths (up to 1,012 flops in a slice and 1,257 at the top), and 26,293
   flops in the 25 chains that the testbenches fix cannot all stay below
   1,000: the 24 clk chains need at least 1,094 a chain.
-* Neither A1 change has been made on the grade, and the endpoints of change
-  2 have not been measured.
-* The slice signs off (SIGNOFF PASS, run N8) and the top's own checks pass
-  (flat timing in both modes, SLVT at most 10.2% of cells, run N10). The
-  top's whole sign-off (N9) and the clocks check's port band at 1.000 ns are
+* Both A1 changes are made and proved equal to their patched RTL (run
+  N15), and the A0 of both levels signs off (N13, N14). The sign-off of the
+  two A1 configurations is given in the run records.
+* Of the items V1 to V5 that the review of this section found (Korat-PTW
+  design review, section 1.0 GHz speed grade), V1, V3 and V4 are fixed. The
+  slices off the 2.16 um grid (V2) and the reset length rule at 1.000 ns
+  (V5) are open.
+* Release 1.1, one clean ``make signoff`` of all eight configurations, is
   open.
-* The review of this section found the items V1 to V5 of the Korat-PTW
-  design review, section 1.0 GHz speed grade, which are open: the top's M7
-  strap offset against the slices' new centre line, slices off the 2.16 um
-  grid, synchronizer stages apart in the re-stitched chains, the scan input
-  budget at the slice pins, and the reset length rule at 1.000 ns.

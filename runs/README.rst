@@ -42,13 +42,21 @@ N2     f2ba953   both     GDS, 1.0 GHz    +31.1/+24.6  0       +7.6/+4.8   668/0
 N3-N6  39524c9   both     GDS, 1.0 GHz    -            -       -           -          -      -       grade_1ghz.rst
 N7     39524c9   both     GDS, 1.0 GHz    +52.7/+18.9  0       +10.8/+7.0  748/0      -      2,620   grade_1ghz.rst
 N8     08c6f71   slice    sign-off PASS   +65.5        0       +10.7       0          0      2,619   grade_1ghz.rst
-N9     08c6f71   top      sign-off        see record   -       -           -          -      -       grade_1ghz.rst
+N9     08c6f71   top      sign-off, ir    met          0       met         -          -      -       grade_1ghz.rst
 N10    08c6f71   top      own checks      +13.6        0       +10.6       -          -      -       grade_1ghz.rst
+N11    9c117bd   both     GDS, 1.0 GHz    +36.9/+13.6  0       +11.7/-     -          -      -       grade_1ghz.rst
+N12    5f44ba8   both     GDS, own chks   +36.9/+27.3  0       +11.7/+3.0  -          -      2,621   grade_1ghz.rst
+N13    5f44ba8   slice    sign-off PASS   +33.0        0       +9.1        0          0      2,621   grade_1ghz.rst
+N14    5f44ba8   top      sign-off PASS   +42.0        0       +5.1        0          0      7,583   grade_1ghz.rst
+N15    006aaef   both     A1 changes      -            -       -           -          -      -       grade_1ghz.rst
+N16    006aaef   slice    A1 sign-off     +32.4        0       +9.1        0          0      2,621   grade_1ghz.rst
 =====  ========  =======  ==============  ===========  ======  ==========  =========  =====  ======  ===========================
 
-Runs N1 to N10 are the 1.0 GHz grade, built with ``make GRADE=1ghz``. Their
-figures before N8 are the flow's own (slice/top), and N3 to N6 are working
-states of commit 39524c9 whose figures are in the record. Their global
+Runs N1 to N17 are the 1.0 GHz grade, built with ``make GRADE=1ghz``. Their
+figures for N1 to N7, N11 and N12 are the flow's own (slice/top), the others
+the sign-off command's or the own scripts'. N3 to N6 are working states of
+commit 39524c9 whose figures are in the record, and N9 stopped on the drop
+analysis after its slack check passed. Their global
 route overflow is on edges that still have free tracks, as the flow lets
 through.
 

@@ -199,7 +199,56 @@ N13 is the slice's whole sign-off on N12:
    SIGNOFF PASS ptw_slice_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    figures: ... wire_length_um=1.6583e+05 power_mw=29.946 period_ns=1 setup_slack_ns=0.033038 hold_slack_ns=0.009081 ...
 
-N14 is the top's whole sign-off on N12; its state is in runs/README.rst.
+N14 is the top's whole sign-off on N12 (26 minutes on 8 jobs), with the drop
+on VDD at 1.04% where N9 had 2.07%:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 787 s
+   PASS  slack        42 of 42 items passed, 174 s
+   SIGNOFF PASS korat_ptw_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: bench_walks_per_100_cycles=200 ... setup_slack_ns=0.042016 hold_slack_ns=0.005142 ...
+
+Its clocks check holds the top's 1,637 port registers within 11.4 ps of the
+mean (limit 50 ps), with the mean at 339.6 ps (SS), 258.1 ps (TT) and
+213.5 ps (FF), 25.3 ps of skew and 43.5 ps of clock slew at TT. The slice's
+(N13) are 12.7 ps, 204.5, 153.8 and 125.9 ps, 30.7 ps and 28.5 ps.
+
+The own checks of N12 (``make GRADE=1ghz own-checks-top
+own-checks-slice``) pass:
+
+.. code-block:: text
+
+   PASS  flat timing func SS: setup WNS 38.7 ps TNS 0.0 ps, hold WNS 30.9 ps TNS 0.0 ps
+   PASS  flat timing func FF: hold WNS 3.0 ps TNS 0.0 ps
+   PASS  flat timing shift FF: hold WNS 3.0 ps TNS 0.0 ps
+   PASS  SLVT share: at most 6.0% of cells, limit 28%
+   PASS  scan shift: 25 chains, 26293 flops, 128 bits each, scan_en 10000 ps from clk, rule 8000 ps (289 s)
+
+Hold buffers of N12 by group (``make GRADE=1ghz hold-buffers``, medians in
+ps at FF):
+
+.. code-block:: text
+
+   1886 hold buffers of korat_ptw
+   group                                        buffers    FF   skew  chain  hold  setup SS chain
+   input core link (core_*)                        1092  1092   27.7   40.3  17.0   81.5     97.9
+   input L2 link (l2_*)                             608   608   27.5   28.9  15.6   38.1     62.9
+   input shootdown link (inv_*)                     150   150   29.3   45.3  16.2  208.7    111.8
+   input scan ports                                  23    23   31.9   51.5  17.7  207.1    124.5
+   scan Q to SI, two clock leaves                    11    11   28.7   15.1  22.7  767.4     35.3
+   scan Q to SI, one clock leaf                       2     2   34.3   16.0  30.6  811.5     37.2
+   207 hold buffers of ptw_slice
+   into the SRAMs                                    94    94   13.6   37.6  42.9  232.2     93.4
+   input walk requests (req_*)                       56    56   19.8   30.1  46.2  193.6     66.0
+   scan Q to SI, two clock leaves                    52    52   19.4   16.5  27.1  729.3     38.5
+   input scan ports                                  5     5   26.0   28.9  23.6   44.0     64.2
+
+The link inputs keep their chains: the capture registers sit 27 to 29 ps
+after the budgets' reference pin at FF, with 8 ps of uncertainty and the
+10 ps margin. ``scripts/hold_on_setup_paths.tcl`` finds hold buffers on
+six of the top's 100 worst setup paths at SS (all L2 inputs, +38.1 to
++56.7 ps) and on two of the slice's (``scan_in``, +61.6 and +74.0 ps).
 
 N15: both A1 changes on the grade
 =================================
@@ -246,10 +295,59 @@ POISON register         -          420.1 ps
 fill_poison register    -          216.1 ps
 ======================  =========  =========  ============
 
+N16 and N17: sign-off of A1
+===========================
+
+N16 is the whole sign-off run of ``ptw_slice_1ghz_a1`` with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS ptw_slice_1ghz_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.032418 hold_slack_ns=0.009073 ...
+
+N17 is the same for ``korat_ptw_1ghz_a1``, given in runs/README.rst. The
+GDS comparison of A0 and A1 (``make GRADE=1ghz gds-xor``) and the own checks
+of A1 pass:
+
+.. code-block:: text
+
+   PASS  gds xor: 16 layers below M1 identical (2 not in layer map (31/0 235/0), 6 placements of 1 cells without GDS, 15 s)
+   PASS  gds xor: 16 layers below M1 identical (2 not in layer map (31/0 235/0), 27 placements of 2 cells without GDS, 67 s)
+   PASS  flat timing func SS: setup WNS 38.6 ps TNS 0.0 ps, hold WNS 30.9 ps TNS 0.0 ps
+   PASS  flat timing func FF: hold WNS 2.9 ps TNS 0.0 ps
+   PASS  four-state reset: korat_ptw_xcheck_tb (build/eco_1ghz/a1/src/xcheck_top.f)
+
+Worst paths of N12
+==================
+
+Digests by ``scripts/path_digest.py worst`` of the sign-off reports of N13
+and N14 and of the own flat timing. The launch time of an input is the
+budgets' reference pin, early at FF and late at SS.
+
+.. code-block:: text
+
+   slice setup SS  +33.0 ps  pte_done_ready (input) to g_walker[0].u_walker.state[1]/D
+                   launch 221.8 ps, capture 194.7 ps, external delay 600.0 ps
+                   data 286.7 ps: port 35.1, buffer 26.7 (1), logic 224.7 (6), wire 0.1
+   slice hold FF   +9.1 ps   u_pde.write_word[17] to u_pde.u_pde_ptr0.u_macro/wd_in[17]
+                   launch 108.5 ps, capture 117.8 ps, data 70.9 ps, no hold buffer
+   top setup SS    +42.0 ps  l2_req_ready (input) to u_backend.u_memq.entry_state[2][0]/D
+                   launch 364.2 ps, capture 315.1 ps, external delay 470.0 ps
+                   data 374.6 ps: buffer 29.8 (1), logic 282.4 (8), hold buffer 60.8 (2)
+   top hold FF     +5.1 ps   scan_in[19] (input) to spare_106_sdfhx1/SI
+                   launch 199.9 ps, capture 236.2 ps, data 59.1 ps: hold buffer 43.3 (3)
+   flat setup SS   +38.7 ps  u_slice3/u_port.spare_valid to u_mst.g_slice[0].vpn_q[32]/D
+                   launch 361.6 ps, capture 314.0 ps, data 862.7 ps: logic 637.0 (16), buffer 194.7 (5)
+   flat hold FF    +3.0 ps   scan_in[19] (input) to spare_106_sdfhx1/SI, as the top's
+
+The slice's setup is its share of the partition budget. The top's setup and
+hold both come from where the link capture registers sit against the
+reference pin: an L2 input whose path carries two hold buffers (60.8 ps at
+SS), and a scan input whose first flop is clocked 36 ps after the reference
+at FF.
+
 Not run
 =======
 
-Items still to run on N12 are listed in runs/README.rst. The worst-path
-digests of the grade in the format of runs/worst_paths.rst, the count of
-hold buffers on the 100 worst setup paths and the release 1.1 run are not
-part of these runs.
+The release 1.1 run, one clean ``make signoff`` of all eight
+configurations, is not part of these runs.

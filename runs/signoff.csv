@@ -67,6 +67,19 @@ ptw_slice_1ghz,setup_slack_ns,0.033038
 ptw_slice_1ghz,synth_cells,12678
 ptw_slice_1ghz,timed_endpoints,17008
 ptw_slice_1ghz,wire_length_um,165826
+ptw_slice_1ghz_a1,bench_pde_hit_cycles,4
+ptw_slice_1ghz_a1,cell_area_um2,2621.18
+ptw_slice_1ghz_a1,core_area_um2,8533.08
+ptw_slice_1ghz_a1,die_area_um2,9033.23
+ptw_slice_1ghz_a1,excepted_endpoints,0
+ptw_slice_1ghz_a1,exceptions,2
+ptw_slice_1ghz_a1,hold_slack_ns,0.009073
+ptw_slice_1ghz_a1,period_ns,1
+ptw_slice_1ghz_a1,power_mw,29.9467
+ptw_slice_1ghz_a1,setup_slack_ns,0.032418
+ptw_slice_1ghz_a1,synth_cells,12771
+ptw_slice_1ghz_a1,timed_endpoints,17008
+ptw_slice_1ghz_a1,wire_length_um,165893
 ptw_slice_a1,bench_pde_hit_cycles,4
 ptw_slice_a1,cell_area_um2,2729.17
 ptw_slice_a1,core_area_um2,8850.41

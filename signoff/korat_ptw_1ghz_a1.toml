@@ -37,11 +37,9 @@ report = "build/signoff/ptw_slice_1ghz_a1/report.json"
 # ============================================================================
 # Clock-domain crossings of the change
 # ============================================================================
-# The POISON register is a spare flop of the A0 layout, u_regs.poison in the
-# patched RTL, and the check reads the routed netlist. The name below is the
-# flop of release 1.0. The grade's layout has spares of its own, so the name
-# must be replaced by the one in the grade's ECO cell report.
-# grade: POISON spare flop of the grade's A0 layout
+# The POISON register is the spare flop spare_135_sdfhx1 of the grade's A0
+# layout, u_regs.poison in the patched RTL, as the ECO cell report of change
+# 2 names it. The check reads the routed netlist.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.request_hold"]

@@ -52,37 +52,51 @@ Release 1.1 adds a speed grade of the same block with `clk` at 1.0 GHz
 (specification, section 1.0 GHz speed grade). It keeps release 1.0's RTL,
 testbenches, limits and budgets in picoseconds, and has its own settings,
 constraints, outlines and build folders (`make GRADE=1ghz`, build/flow_1ghz).
-Release 1.0's configurations and commands are unchanged. The grade's figures
-below come from commit 08c6f71 (layout N7, runs/grade_1ghz.rst). Release 1.1
-is not yet made: its A1 changes and its clean `make signoff` of all eight
-configurations are open.
+Release 1.0's configurations and commands are unchanged, and its A1 DEF
+files rebuild unchanged with the change-2 script that now also reads the
+grade's netlist. The grade's A0 is the database of commit 5f44ba8 (run N12,
+runs/grade_1ghz.rst), its A1 that of commit 006aaef (run N15). Release 1.1,
+one clean `make signoff` of all eight configurations, is not yet made.
+
+![Routed top of the 1.0 GHz grade](runs/layout_top_1ghz.png)
 
 | Target | Specification | Release 1.0 (850 MHz) | Grade A0 (1.0 GHz) | Run |
 |---|---|---|---|---|
-| Setup, SS, 5% OCV, 35 ps | slack >= 0 | slice +52.7 ps, top +81.8 ps | slice +65.5 ps (sign-off), top +18.9 ps (flow) | N8, N7 |
-| Hold, SS and FF, 8 ps | slack >= 0 | slice +7.8 ps, top +1.1 ps | slice +10.7 ps (sign-off), top +7.0 ps (flow) | N8, N7 |
-| Flat timing | slack >= 0 | setup +60.9 ps, hold +3.9 ps | setup +13.6 ps, hold +10.6 ps, both modes | N10 |
-| Sign-off | SIGNOFF PASS | PASS, all four | `ptw_slice_1ghz` PASS; `korat_ptw_1ghz` slack and electrical pass, whole run in progress | N8, N9 |
-| Hold buffers | at most 4,700 in the block (grade goal) | 14,066 | 3,654 (slice 165, top 2,994) | N7 |
-| Clock insertion, mean | top about 330 ps SS, slice about 220 ps SS | top 468.0 ps, slice 271.7 ps | top 321.5 ps, slice 201.4 ps (flow) | N7 |
-| Utilization | 56% within one point | slice 55.3%, top 56.1% | slice 56.1%, top 56.0% (flow) | N7 |
-| Outline | about 1.3:1, channels at most 10 um | 276.588 x 212.76 um | 272.376 x 209.52 um, 1.300:1, slice 184.842 x 48.87 um | N7 |
-| SLVT share | at most 28% of cells | 3.0% | at most 10.2% | N10 |
-| PDE hit latency | at most 5 cycles | 4 cycles | 4 cycles | N8 |
+| Sign-off | SIGNOFF PASS | all four configurations | `ptw_slice_1ghz`, `korat_ptw_1ghz` | N13, N14 |
+| Setup, SS, 5% OCV, 35 ps | slack >= 0 | slice +52.7 ps, top +81.8 ps | slice +33.0 ps, top +42.0 ps | N13, N14 |
+| Hold, SS and FF, 8 ps | slack >= 0 | slice +7.8 ps, top +1.1 ps | slice +9.1 ps, top +5.1 ps | N13, N14 |
+| Flat timing | slack >= 0 | setup +60.9 ps, hold +3.9 ps | setup +38.7 ps, hold +3.0 ps, both modes | N12, own script |
+| Hold buffers | at most 4,700 in the block (grade goal) | 14,066 | 2,714 (slice 207, top 1,886) | N12 |
+| Hold buffers on the 100 worst setup paths | none (grade goal) | - | top 12 on 6 paths, slice 4 on 2 paths | N12, own script |
+| Clock insertion, mean at SS | top about 330 ps, slice about 220 ps | top 468.0 ps, slice 271.7 ps | top 339.6 ps, slice 204.5 ps | N14, N13 |
+| Port registers from the mean | at most 50 ps at 1.0 GHz | at most 15.0 ps | top 11.4 ps, slice 12.7 ps | N14, N13 |
+| Static IR drop | 2% top, 1% slice | top 1.27%, slice 0.44% | top 1.04% (estimate) | N14 |
+| Utilization | 56% within one point | slice 55.3%, top 56.1% | slice 56.1%, top 55.6% | N12 |
+| Outline | about 1.3:1, channels at most 10 um | 276.588 x 212.76 um | 272.376 x 209.52 um, 1.300:1, slice 184.842 x 48.87 um | N12 |
+| SLVT share | at most 28% of cells | 3.0% | at most 6.0% | N12, own script |
+| ECO margin at SS | 150 ps at change 1's and change 2's endpoints | - | 341.5 ps (hit vector), 194.2 ps or more (change 2) | N15, own script |
+| A1 changes | at most 30 gates, metal only | 4 OR2; 15 cells | 4 OR2; 16 cells (11 gates, 2 flops, 3 buffers), both proved equal | N15 |
+| GDS below M1 | A1 equal to A0 | identical | identical on 16 layers at both levels | N15, own script |
+| PDE hit latency, throughput | at most 5 cycles, at least 190 | 4, 200 | 4, 200 | N13, N14 |
 
 Closed for the grade: its configurations and build targets; the clock tree
-in SLVT buffers; scan chains stitched by clock-leaf arrival; SRAM clocks one
-level earlier; a minimum input delay per slice pin group that the top
-guarantees; the slices levelled with the top's registers; outlines at 56%;
-the slice's sign-off (SIGNOFF PASS); the top's own checks.
+in SLVT buffers; scan chains stitched by clock-leaf arrival with each
+synchronizer's stages together; SRAM clocks one level earlier; a minimum
+input delay per slice pin group that the top guarantees; the slices
+levelled with the top's registers; outlines at 56%; the M7 straps on the
+grade's slices; sign-off of both A0 levels (SIGNOFF PASS); both A1 changes
+with their equivalence proofs and GDS comparison; the review of the grade's
+section (rows G1 to G8 and V1 to V5 of the design review).
 
-Open for the grade: the top's whole sign-off run; the link capture registers
-on an early branch (the top's inputs are its largest group of hold
-buffers); the planned 1,000 flops a chain, which 25 chains for 26,293 flops
-cannot reach (the testbenches fix the scan ports at 25 bits); both A1 changes on
-the grade, with the ECO margin at change 2's endpoints; the grade's records
-of hold-buffer groups, worst paths and the clocks check's port band; release
-1.1 from one clean run.
+Open for the grade: the sign-off of the two A1 configurations is given in
+runs/grade_1ghz.rst; release 1.1 from one clean run; the link capture
+registers on an early branch (the top's link inputs hold 1,850 of its
+1,886 hold buffers, and six L2 input paths among the 100 worst setup paths
+carry them); the planned 1,000 flops a chain, which 25 chains for 26,293
+flops cannot reach (the testbenches fix the scan ports at 25 bits); the
+slices off the 2.16 um grid (review row V2); the reset length rule at
+1.000 ns (review row V5); the top's placement report, which still counts
+the slice budget from release 1.0's period.
 
 ## Status
 
