@@ -414,7 +414,7 @@ what would fail sign-off, break a mode or break the A1 respin.
        of change 2 have not been measured, and neither A1 change has been
        made on the grade.
      - Grade A1 top sign-off at 1.0 GHz
-     - A1 made (N15): 341.5 ps at the hit-vector registers and 194.1 ps or more at change 2's endpoints; A1 sign-off in the run records
+     - met: A1 made (N15) with 341.5 ps at the hit-vector registers and 194.1 ps or more at change 2's endpoints; the A1 top signs off (N17)
    * - G8
      - Removing hold buffers lowers utilization, so release 1.0's outlines
        leave the band of 56% within one point.

@@ -928,9 +928,6 @@ The following items are open.
   lengths (up to 1,012 flops in a slice and 1,257 at the top), and 26,293
   flops in the 25 chains that the testbenches fix cannot all stay below
   1,000: the 24 clk chains need at least 1,094 a chain.
-* Both A1 changes are made and proved equal to their patched RTL (run
-  N15), and the A0 of both levels signs off (N13, N14). The sign-off of the
-  two A1 configurations is given in the run records.
 * Of the items V1 to V5 that the review of this section found (Korat-PTW
   design review, section 1.0 GHz speed grade), V1, V3 and V4 are fixed. The
   slices off the 2.16 um grid (V2) and the reset length rule at 1.000 ns

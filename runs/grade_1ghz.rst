@@ -305,8 +305,14 @@ N16 is the whole sign-off run of ``ptw_slice_1ghz_a1`` with ``--record``:
    SIGNOFF PASS ptw_slice_1ghz_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    figures: ... setup_slack_ns=0.032418 hold_slack_ns=0.009073 ...
 
-N17 is the same for ``korat_ptw_1ghz_a1``, given in runs/README.rst. The
-GDS comparison of A0 and A1 (``make GRADE=1ghz gds-xor``) and the own checks
+N17 is the same for ``korat_ptw_1ghz_a1``:
+
+.. code-block:: text
+
+   SIGNOFF PASS korat_ptw_1ghz_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   figures: ... setup_slack_ns=0.04292 hold_slack_ns=0.005351 ...
+
+The GDS comparison of A0 and A1 (``make GRADE=1ghz gds-xor``) and the own checks
 of A1 pass:
 
 .. code-block:: text

@@ -27,6 +27,20 @@ korat_ptw_1ghz,setup_slack_ns,0.042016
 korat_ptw_1ghz,synth_cells,37951
 korat_ptw_1ghz,timed_endpoints,43924
 korat_ptw_1ghz,wire_length_um,446730
+korat_ptw_1ghz_a1,bench_walks_per_100_cycles,200
+korat_ptw_1ghz_a1,cell_area_um2,7583.38
+korat_ptw_1ghz_a1,core_area_um2,56032
+korat_ptw_1ghz_a1,die_area_um2,57068.2
+korat_ptw_1ghz_a1,excepted_endpoints,348
+korat_ptw_1ghz_a1,exceptions,14
+korat_ptw_1ghz_a1,hold_slack_ns,0.005351
+korat_ptw_1ghz_a1,max_delays_ns,11
+korat_ptw_1ghz_a1,period_ns,1
+korat_ptw_1ghz_a1,power_mw,151.952
+korat_ptw_1ghz_a1,setup_slack_ns,0.04292
+korat_ptw_1ghz_a1,synth_cells,37890
+korat_ptw_1ghz_a1,timed_endpoints,43928
+korat_ptw_1ghz_a1,wire_length_um,447371
 korat_ptw_a1,bench_walks_per_100_cycles,200
 korat_ptw_a1,cell_area_um2,7953.45
 korat_ptw_a1,core_area_um2,57794.5

@@ -62,7 +62,7 @@ one clean `make signoff` of all eight configurations, is not yet made.
 
 | Target | Specification | Release 1.0 (850 MHz) | Grade A0 (1.0 GHz) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | all four configurations | `ptw_slice_1ghz`, `korat_ptw_1ghz` | N13, N14 |
+| Sign-off | SIGNOFF PASS | all four configurations | all four: `ptw_slice_1ghz`, `korat_ptw_1ghz`, `ptw_slice_1ghz_a1`, `korat_ptw_1ghz_a1` | N13, N14, N16, N17 |
 | Setup, SS, 5% OCV, 35 ps | slack >= 0 | slice +52.7 ps, top +81.8 ps | slice +33.0 ps, top +42.0 ps | N13, N14 |
 | Hold, SS and FF, 8 ps | slack >= 0 | slice +7.8 ps, top +1.1 ps | slice +9.1 ps, top +5.1 ps | N13, N14 |
 | Flat timing | slack >= 0 | setup +60.9 ps, hold +3.9 ps | setup +38.7 ps, hold +3.0 ps, both modes | N12, own script |
@@ -84,12 +84,13 @@ in SLVT buffers; scan chains stitched by clock-leaf arrival with each
 synchronizer's stages together; SRAM clocks one level earlier; a minimum
 input delay per slice pin group that the top guarantees; the slices
 levelled with the top's registers; outlines at 56%; the M7 straps on the
-grade's slices; sign-off of both A0 levels (SIGNOFF PASS); both A1 changes
-with their equivalence proofs and GDS comparison; the review of the grade's
+grade's slices; both A1 changes with their equivalence proofs and GDS
+comparison; SIGNOFF PASS of all four configurations of the grade, each in
+a whole run of its own (A1: setup +32.4 ps and +42.9 ps, hold +9.1 ps and
++5.4 ps); the review of the grade's
 section (rows G1 to G8 and V1 to V5 of the design review).
 
-Open for the grade: the sign-off of the two A1 configurations is given in
-runs/grade_1ghz.rst; release 1.1 from one clean run; the link capture
+Open for the grade: release 1.1 from one clean run; the link capture
 registers on an early branch (the top's link inputs hold 1,850 of its
 1,886 hold buffers, and six L2 input paths among the 100 worst setup paths
 carry them); the planned 1,000 flops a chain, which 25 chains for 26,293
