@@ -87,8 +87,8 @@ levelled with the top's registers; outlines at 56%; the M7 straps on the
 grade's slices; both A1 changes with their equivalence proofs and GDS
 comparison; SIGNOFF PASS of all four configurations of the grade, each in
 a whole run of its own (A1: setup +32.4 ps and +42.9 ps, hold +9.1 ps and
-+5.4 ps); the review of the grade's
-section (rows G1 to G8 and V1 to V5 of the design review).
++5.4 ps); the review of the grade's section (rows G1 to G8 and V1 to V5
+of the design review).
 
 Open for the grade: release 1.1 from one clean run; the link capture
 registers on an early branch (the top's link inputs hold 1,850 of its
