@@ -391,7 +391,7 @@ what would fail sign-off, break a mode or break the A1 respin.
        that only the grade's design files list.
      - Grade equivalence and levels checks. Release 1.0 rebuilt with
        unchanged final DEF files
-     - equivalence of both levels and the top's levels check pass (N13, N14); release 1.0's commands unchanged (make -n) and its A1 DEF files rebuilt unchanged; clean release run open
+     - equivalence of both levels and the top's levels check pass (N13, N14); release 1.0's final DEF files rebuilt unchanged in the clean release run R2
    * - G6
      - The hold-buffer record of run H1 proposed entering each leaf from one
        clocked no later, which is the direction that fails hold.

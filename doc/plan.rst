@@ -932,5 +932,5 @@ The following items are open.
   design review, section 1.0 GHz speed grade), V1, V3 and V4 are fixed. The
   slices off the 2.16 um grid (V2) and the reset length rule at 1.000 ns
   (V5) are open.
-* Release 1.1, one clean ``make signoff`` of all eight configurations, is
-  open.
+* Release 1.1 is made (run R2, commit bcb38ed): one clean ``make signoff``
+  gave SIGNOFF PASS for all eight configurations.

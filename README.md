@@ -11,7 +11,8 @@ sequencer and the APB registers. It holds 27 SRAM macros.
 
 ![Routed top level: west column with its cells and the three LLB SRAMs, four slices stacked east of it](runs/layout_top.png)
 
-This is release 1.0, made from commit d59bc4d. One `make signoff` from a
+Release 1.1 (see below) adds the 1.0 GHz grade beside release 1.0, which
+is unchanged. Release 1.0 was made from commit d59bc4d. One `make signoff` from a
 clean checkout of that commit with an empty build folder (run R1,
 runs/release_10.rst) rebuilt A0 of both levels from RTL to GDS, made both A1
 metal-only changes on those databases and proved each A1 layout equal to its
@@ -46,7 +47,7 @@ the specification allows (24 entries), and the A0 top to 38,044 cells (run
 R1), because the 24-entry miss-status table with two lanes and the memory
 queue are larger than planned. The plan is corrected in the specification.
 
-## The 1.0 GHz grade (release 1.1, in progress)
+## Release 1.1: the 1.0 GHz grade
 
 Release 1.1 adds a speed grade of the same block with `clk` at 1.0 GHz
 (specification, section 1.0 GHz speed grade). It keeps release 1.0's RTL,
@@ -54,15 +55,21 @@ testbenches, limits and budgets in picoseconds, and has its own settings,
 constraints, outlines and build folders (`make GRADE=1ghz`, build/flow_1ghz).
 Release 1.0's configurations and commands are unchanged, and its A1 DEF
 files rebuild unchanged with the change-2 script that now also reads the
-grade's netlist. The grade's A0 is the database of commit 5f44ba8 (run N12,
-runs/grade_1ghz.rst), its A1 that of commit 006aaef (run N15). Release 1.1,
-one clean `make signoff` of all eight configurations, is not yet made.
+grade's netlist. Release 1.1 is made from commit bcb38ed (tag release-1.1):
+one `make signoff` from a clean checkout of that commit with an empty build
+folder (run R2, runs/release_11.rst) rebuilt release 1.0 with the final DEF
+files of run P1 and the grade with those of runs N12 and N15, and gave
+SIGNOFF PASS at the release bars for all eight configurations, with the own
+checks, GDS comparisons and hand-off views of both releases passing. The
+grade's A0 is the database of commit 5f44ba8 (run N12, runs/grade_1ghz.rst),
+its A1 that of commit 006aaef (run N15). The figures below come from those
+runs unless the last column names another.
 
 ![Routed top of the 1.0 GHz grade](runs/layout_top_1ghz.png)
 
 | Target | Specification | Release 1.0 (850 MHz) | Grade A0 (1.0 GHz) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | all four configurations | all four: `ptw_slice_1ghz`, `korat_ptw_1ghz`, `ptw_slice_1ghz_a1`, `korat_ptw_1ghz_a1` | N13, N14, N16, N17 |
+| Sign-off | SIGNOFF PASS | all four configurations | all four: `ptw_slice_1ghz`, `korat_ptw_1ghz`, `ptw_slice_1ghz_a1`, `korat_ptw_1ghz_a1` | N13, N14, N16, N17, R2 |
 | Setup, SS, 5% OCV, 35 ps | slack >= 0 | slice +52.7 ps, top +81.8 ps | slice +33.0 ps, top +42.0 ps | N13, N14 |
 | Hold, SS and FF, 8 ps | slack >= 0 | slice +7.8 ps, top +1.1 ps | slice +9.1 ps, top +5.1 ps | N13, N14 |
 | Flat timing | slack >= 0 | setup +60.9 ps, hold +3.9 ps | setup +38.7 ps, hold +3.0 ps, both modes | N12, own script |
@@ -86,11 +93,11 @@ input delay per slice pin group that the top guarantees; the slices
 levelled with the top's registers; outlines at 56%; the M7 straps on the
 grade's slices; both A1 changes with their equivalence proofs and GDS
 comparison; SIGNOFF PASS of all four configurations of the grade, each in
-a whole run of its own (A1: setup +32.4 ps and +42.9 ps, hold +9.1 ps and
+a whole run of its own and again in release 1.1 (run R2) (A1: setup +32.4 ps and +42.9 ps, hold +9.1 ps and
 +5.4 ps); the review of the grade's section (rows G1 to G8 and V1 to V5
 of the design review).
 
-Open for the grade: release 1.1 from one clean run; the link capture
+Open for the grade: the link capture
 registers on an early branch (the top's link inputs hold 1,850 of its
 1,886 hold buffers, and six L2 input paths among the 100 worst setup paths
 carry them); the planned 1,000 flops a chain, which 25 chains for 26,293
