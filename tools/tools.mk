@@ -12,8 +12,8 @@ LAYPNR       ?= /usr/local/bin/laypnr
 EQCHECK      ?= eqcheck
 THREADS      ?= 8
 
-# Speed grade: empty for release 1.0, or the name of a grade (1ghz), whose
-# settings, constraints and build folders carry that name
+# Speed grade or revision: empty for release 1.0, or a name (1ghz, b0) that
+# its settings, constraints and build folders carry
 GRADE        ?=
 GRADE_TAG     = $(if $(GRADE),_$(GRADE))
 FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow$(GRADE_TAG)
@@ -55,6 +55,15 @@ TOP_RTL = \
   rtl/ptw_backend.sv \
   rtl/ptw_regs.sv \
   rtl/korat_ptw.sv
+
+# A revision lists its own copies of the modules that it changes, which take
+# the place of release 1.0's in every list
+ifneq ($(GRADE),)
+-include $(PROJECT_ROOT)/rtl/$(GRADE)/sources.mk
+endif
+
+# The A1 changes' configurations of release 1.0 and of a grade, or of B0
+A1_TAG       = $(if $(filter b0,$(GRADE)),_b1,$(GRADE_TAG)_a1)
 
 DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
