@@ -14,8 +14,8 @@ include scripts/records.mk
 
 ALL_RTL = rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# Speed grades beside release 1.0
-GRADES = 1ghz
+# Speed grades and revisions beside release 1.0
+GRADES = 1ghz b0
 
 # These targets set GRADE for their own steps
 ifneq ($(GRADE),)
@@ -107,8 +107,8 @@ release_step = ( $(2) ) > $(RELEASE)/$(1)$(GRADE_TAG).log 2>&1; echo $$? > $(REL
 record:
 	$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG).toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG)_a1.toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG)_a1.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ptw_slice$(A1_TAG).toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/korat_ptw$(A1_TAG).toml --record -j $(SIGNOFF_JOBS)
 
 $(GRADES:%=record-%): record-%:
 	$(MAKE) GRADE=$* record
@@ -136,8 +136,8 @@ signoff-runs-a0:
 	$(call release_step,signoff_korat_ptw,$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
 
 signoff-runs-a1: signoff-runs-a0 a1-stages
-	$(call release_step,signoff_ptw_slice_a1,$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG)_a1.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
-	$(call release_step,signoff_korat_ptw_a1,$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG)_a1.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
+	$(call release_step,signoff_ptw_slice_a1,$(SIGNOFF) run signoff/ptw_slice$(A1_TAG).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
+	$(call release_step,signoff_korat_ptw_a1,$(SIGNOFF) run signoff/korat_ptw$(A1_TAG).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS))
 
 release-lane: a1-stages
 	$(call release_step,own_checks_a0,$(MAKE) -j1 own-checks-slice own-checks-top)

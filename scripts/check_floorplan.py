@@ -27,16 +27,21 @@ UTILIZATION = {
     "korat_ptw": (52.0, 53.5),
     "ptw_slice_1ghz": (54.7, 55.7),
     "korat_ptw_1ghz": (53.5, 54.5),
+    "ptw_slice_b0": (54.7, 55.7),
+    "korat_ptw_b0": (53.5, 54.5),
 }
 
 # A speed grade is checked as its level, with its own settings and limits
-GRADES = ("_1ghz",)
+GRADES = ("_1ghz", "_b0")
 SPARE_REACH = 25.0
 SPARE_SHARE = 3.0
 
 # Outline of the top, width over height, and the widest channel between slices
 ASPECT = (1.27, 1.33)
 CHANNEL_LIMIT = 10.0
+
+# Slice origins on this grid put every M4 pin on a track and a row boundary
+SLICE_GRID = 2.16
 
 # Expected pin edge of each port, by name
 PIN_SIDES = {
@@ -239,6 +244,11 @@ def check_macros(level, design, boxes, config, report):
                 faults.append(f"channel between slices {upper[3] - lower[5]:.2f} um, wider than {CHANNEL_LIMIT} um")
             if upper[3] < lower[5] - 1e-3:
                 faults.append("slices overlap")
+        if "SLICE_PITCH" in config:
+            for master, orient, x0, y0, *_rest in slices:
+                steps = (y0 - die[1]) / SLICE_GRID
+                if abs(steps - round(steps)) > 1e-3:
+                    faults.append(f"slice origin y = {y0:.3f} um is off the {SLICE_GRID} um grid")
     report("macro orientation", not faults, "; ".join(faults) or f"{len(boxes)} SRAMs")
 
 
