@@ -10,13 +10,18 @@
 ECO_GRADE   = $(if $(GRADE),_$(GRADE))
 ECO_FOLDER  = build/eco$(ECO_GRADE)
 ECO_BUILD   = $(PROJECT_ROOT)/$(ECO_FOLDER)
-ECO_PATCHES = eco/change1_shared_pde.patch eco/change2_poison.patch
 ECO_DESIGNS = designs/ptw_slice$(ECO_GRADE).json designs/korat_ptw$(ECO_GRADE).json
-ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv $(ECO_DESIGNS) lint/*.vlt) tools/xcheck_slice.f tools/xcheck_top.f)
+ECO_SOURCES = $(sort $(wildcard rtl/*.sv $(if $(GRADE),rtl/$(GRADE)/*.sv) tb/*.sv tb/models/*.sv \
+  $(ECO_DESIGNS) lint/*.vlt) tools/xcheck_slice.f tools/xcheck_top.f)
 
-ECO_COPIES_change1 = eco/change1_shared_pde.patch
-ECO_COPIES_change2 = eco/change2_poison.patch
-ECO_COPIES_a1      = $(ECO_PATCHES)
+# B0 patches the module copies of its own where it has them (eco/b1)
+ECO_REVISION = $(if $(filter b0,$(GRADE)),eco/b1)
+eco_patch    = $(firstword $(wildcard $(ECO_REVISION:%=%/$(1))) eco/$(1))
+
+ECO_COPIES_change1 = $(call eco_patch,change1_shared_pde.patch)
+ECO_COPIES_change2 = $(call eco_patch,change2_poison.patch)
+ECO_COPIES_a1      = $(ECO_COPIES_change1) $(ECO_COPIES_change2)
+ECO_PATCHES        = $(ECO_COPIES_a1)
 
 .PHONY: eco-copies
 .PRECIOUS: $(ECO_BUILD)/%/copy.sum
@@ -32,8 +37,9 @@ $(ECO_BUILD)/%/copy.sum: FORCE
 # grade's own, so its patches are copies with those names put in.
 ECO_PATCH_ROOT = $(if $(GRADE),$(ECO_BUILD)/$*/patches,$(PROJECT_ROOT))
 
-eco_grade_patches = rm -rf $(ECO_BUILD)/$*/patches && mkdir -p $(ECO_BUILD)/$*/patches/eco && \
+eco_grade_patches = rm -rf $(ECO_BUILD)/$*/patches && \
   for patch in $(ECO_COPIES_$*); do \
+    mkdir -p $(ECO_BUILD)/$*/patches/$$(dirname $$patch) && \
     sed -e '/^\(diff\|---\|+++\) /s\#/designs/\(ptw_slice\|korat_ptw\)\.json\#/designs/\1$(ECO_GRADE).json\#g' \
     $$patch > $(ECO_BUILD)/$*/patches/$$patch || exit 1; \
   done

@@ -18,7 +18,8 @@ OWN_TOP_SLICE    ?= $(if $(wildcard $(OWN_TOP_VIEWS)/ptw_slice.v),$(OWN_TOP_VIEW
 # A grade's scan_en rule comes from its own constraints
 OWN_SCAN_GRADE   = $(if $(GRADE), --grade $(GRADE))
 
-OWN_CHECKS = floorplan scan_shift flat_func_SS flat_func_FF flat_shift_SS flat_shift_FF vt_share xcheck
+OWN_CHECKS = floorplan scan_shift flat_func_SS flat_func_FF flat_shift_SS flat_shift_FF vt_share xcheck \
+  gate_enables
 OWN_SLICE_LINES = $(foreach check,$(OWN_CHECKS),$(OWN_BUILD)/ptw_slice/$(check).txt)
 OWN_TOP_LINES   = $(foreach check,$(OWN_CHECKS),$(OWN_BUILD)/korat_ptw/$(check).txt)
 
@@ -78,6 +79,9 @@ $(OWN_BUILD)/ptw_slice/flat_%.txt: own-force
 $(OWN_BUILD)/ptw_slice/vt_share.txt: own-force
 	$(call own_run,python3 scripts/check_vt_share.py $(OWN_SLICE_FINAL)/ptw_slice.def,$(own_result))
 
+$(OWN_BUILD)/ptw_slice/gate_enables.txt: own-force
+	$(call own_run,python3 scripts/check_gate_enables.py $(OWN_SLICE_FINAL)/ptw_slice.v,$(own_result))
+
 # Each level runs only its own bench and keeps its logs apart, because the
 # two rules can run at once. XCHECK_SLICE_LIST and XCHECK_TOP_LIST replace
 # the file lists.
@@ -111,6 +115,22 @@ $(OWN_BUILD)/korat_ptw/flat_%.txt: own-force
 $(OWN_BUILD)/korat_ptw/vt_share.txt: own-force
 	$(call own_run,python3 scripts/check_vt_share.py $(OWN_TOP_FINAL)/korat_ptw.def $(OWN_TOP_SLICE)/ptw_slice.def,$(own_result))
 
+$(OWN_BUILD)/korat_ptw/gate_enables.txt: own-force
+	$(call own_run,python3 scripts/check_gate_enables.py $(OWN_TOP_FINAL)/korat_ptw.v,$(own_result))
+
 $(OWN_BUILD)/korat_ptw/xcheck.txt: own-force
 	$(call own_run,XCHECK_LOGS=$(OWN_BUILD)/korat_ptw/xcheck \
 	  sh tools/xcheck.sh korat_ptw,$(call own_xcheck,korat_ptw_xcheck_tb))
+
+# =============================================================================
+# Bad inputs
+# =============================================================================
+# The gate check on netlists of tests/cases: the good one must pass and
+# each of the others must fail.
+.PHONY: gate-enable-cases
+gate-enable-cases:
+	python3 scripts/check_gate_enables.py tests/cases/gate_enables/good.v
+	for case in tied_low inverted other_input no_gate; do \
+	  if python3 scripts/check_gate_enables.py tests/cases/gate_enables/$$case.v; then \
+	    echo "FAIL  gate check passed the bad input $$case.v"; exit 1; fi; \
+	done; echo "PASS  gate check rejects every bad input"

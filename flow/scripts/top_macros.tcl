@@ -45,7 +45,7 @@ foreach name {u_slice3 u_slice2 u_slice1 u_slice0} {
 
   # A pitch on the grid keeps every slice's pins on tracks, not just the first's
   if {[info exists ::env(SLICE_PITCH)]} {
-    set slice_y [expr {[[$inst getLocation] 1] / double($dbu) + $::env(SLICE_PITCH)}]
+    set slice_y [expr {[lindex [$inst getLocation] 1] / double($dbu) + $::env(SLICE_PITCH)}]
   }
 }
 
