@@ -74,12 +74,12 @@ close $table
 # -----------------------------------------------------------------------------
 # Slice boundary budgets
 # -----------------------------------------------------------------------------
-# The slice constraints give the top 706 ps of every boundary path: an
-# input of the slice must arrive by then, and the top's logic and setup
-# behind a slice output must fit in it, with the uncertainty counted on the
-# slice's side. Scan pins are left out, because the shift mode times them.
-set top_share    706
-set clock_period 1176
+# The slice constraints give the top 60% of every boundary path: an input
+# of the slice must arrive by then, and the top's logic and setup behind a
+# slice output must fit in it, with the uncertainty counted on the slice's
+# side. Scan pins are left out, because the shift mode times them.
+set clock_period [expr {round([get_property [get_clocks clk] period])}]
+set top_share    [expr {round(0.6 * $clock_period)}]
 set uncertainty  35
 
 proc worst_pin {pins property order} {
