@@ -51,6 +51,7 @@ foreach name {u_slice3 u_slice2 u_slice1 u_slice0} {
 
 # Channels wider than the slices' halos have rows of their own, and the
 # placer spreads the column's logic into them, 189 um from its neighbours.
+# The blockages are soft, because the channels' taps stand under them.
 if {[info exists ::env(SLICE_PITCH)]} {
   set core_right [$core xMax]
   set slices [lsort -integer -index 1 [lmap name {u_slice3 u_slice2 u_slice1 u_slice0} {
@@ -58,7 +59,8 @@ if {[info exists ::env(SLICE_PITCH)]} {
     list [$box xMin] [$box yMin] [$box yMax]
   }]]
   foreach lower [lrange $slices 0 end-1] upper [lrange $slices 1 end] {
-    odb::dbBlockage_create $block [lindex $lower 0] [lindex $lower 2] $core_right [lindex $upper 1]
+    set blockage [odb::dbBlockage_create $block [lindex $lower 0] [lindex $lower 2] $core_right [lindex $upper 1]]
+    $blockage setSoft
   }
 }
 
