@@ -16,14 +16,14 @@
     "rtl/ptw_sync2.sv",
     "rtl/ptw_reset_sync.sv",
     "rtl/ptw_fifo2.sv",
-    "rtl/ptw_core_port.sv",
+    "rtl/b0/ptw_core_port.sv",
     "rtl/ptw_mst_arbiter.sv",
-    "rtl/ptw_mst.sv",
+    "rtl/b0/ptw_mst.sv",
     "rtl/ptw_inv_seq.sv",
     "rtl/ptw_leaf_check.sv",
-    "rtl/ptw_llb.sv",
+    "rtl/b0/ptw_llb.sv",
     "rtl/ptw_memq.sv",
-    "rtl/ptw_completion.sv",
+    "rtl/b0/ptw_completion.sv",
     "rtl/ptw_backend.sv",
     "rtl/ptw_regs.sv",
     "rtl/korat_ptw.sv"
