@@ -14,6 +14,11 @@ include scripts/records.mk
 
 ALL_RTL = rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# A revision's own module copies take the place of release 1.0's
+ifneq ($(GRADE),)
+ALL_RTL := $(foreach file,$(ALL_RTL),$(firstword $(wildcard rtl/$(GRADE)/$(notdir $(file))) $(file)))
+endif
+
 # Speed grades and revisions beside release 1.0
 GRADES = 1ghz b0
 
@@ -33,7 +38,7 @@ endif
 # equivalence check, then the constraint checks of both levels. Each grade
 # follows with its own layouts and constraint checks. Its RTL and benches
 # are those of release 1.0, so it runs no benches or mutants.
-ci: lint bench $(FLOW_CI_TARGETS) early $(GRADES:%=ci-%)
+ci: lint bench eco-copies $(FLOW_CI_TARGETS) early $(GRADES:%=ci-%)
 
 lint:
 	verilator --lint-only -Wall lint/waivers.vlt $(ALL_RTL) tb/models/*.sv --top-module korat_ptw
@@ -52,11 +57,21 @@ early: place-slice views-slice place-top
 	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml -D slice_views=$(TOP_SLICE_VIEWS) \
 	  --early $(TOP_DIR)/orfs/results/asap7/korat_ptw/base/3_5_place_dp.def
 
-# A grade's part of CI
+# A grade's part of CI. B0 has RTL of its own, so its lint, benches and
+# mutants run too, and the A1 copies of every release are made again.
 GRADE_CI_TARGETS = place-slice eqcheck-slice place-top early
+GRADE_CI_RTL_b0  = lint bench-mutants
 
 $(GRADES:%=ci-%): ci-%:
-	$(MAKE) GRADE=$* $(GRADE_CI_TARGETS)
+	$(MAKE) GRADE=$* $(GRADE_CI_RTL_$*) eco-copies $(GRADE_CI_TARGETS)
+
+# Benches and mutants of both levels, without coverage
+.PHONY: bench-mutants
+bench-mutants:
+	$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG).toml --only lock,design,bench,mutants -j $(THREADS) \
+	  --out build/signoff/ptw_slice$(GRADE_TAG)_rtl
+	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml --only lock,design,bench,mutants -j $(THREADS) \
+	  --out build/signoff/korat_ptw$(GRADE_TAG)_rtl
 
 # ============================================================================
 # Sign-off of every level
