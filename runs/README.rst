@@ -52,6 +52,8 @@ N15    006aaef   both     A1 changes      -            -       -           -    
 N16    006aaef   slice    A1 sign-off     +32.4        0       +9.1        0          0      2,621   grade_1ghz.rst
 N17    006aaef   top      A1 sign-off     +42.9        0       +5.4        0          0      7,583   grade_1ghz.rst
 R2     bcb38ed   all      release PASS    see record   0       see record  0          0      -       release_11.rst
+W1     e94ce33   slice    power, random   -            -       -           -          -      -       power_baseline.rst
+W2     e94ce33   top      power, random   -            -       -           -          -      -       power_baseline.rst
 =====  ========  =======  ==============  ===========  ======  ==========  =========  =====  ======  ===========================
 
 Runs N1 to N17 are the 1.0 GHz grade, built with ``make GRADE=1ghz``. Their
