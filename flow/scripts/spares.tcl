@@ -61,12 +61,6 @@ foreach row [$block getRows] {
                      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
 }
 lassign $rows_box region_x region_y region_right region_top
-
-# With the channels between slices blocked, the top's groups stay in its column
-if {[info exists ::env(SLICE_PITCH)]} {
-  set region_right [expr {[[$block getCoreArea] xMin] + round($::env(TOP_COLUMN_WIDTH) * $dbu)}]
-  set rows_box [list $region_x $region_y $region_right $region_top]
-}
 set region_dx [expr {$region_right - $region_x}]
 set region_dy [expr {$region_top - $region_y}]
 set width  [expr {$region_dx / double($dbu)}]

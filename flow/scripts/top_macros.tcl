@@ -49,18 +49,26 @@ foreach name {u_slice3 u_slice2 u_slice1 u_slice0} {
   }
 }
 
-# Channels wider than the slices' halos have rows of their own, and the
-# placer spreads the column's logic into them, 189 um from its neighbours.
-# The blockages are soft, because the channels' taps stand under them.
+# Channels wider than the slices' halos would keep rows of their own, and
+# the placer would spread the column's logic into them and into the margin
+# above the last slice, up to 189 um from its neighbours. The top's rows end
+# at the column.
 if {[info exists ::env(SLICE_PITCH)]} {
-  set core_right [$core xMax]
-  set slices [lsort -integer -index 1 [lmap name {u_slice3 u_slice2 u_slice1 u_slice0} {
-    set box [[find_macro $block $name] getBBox]
-    list [$box xMin] [$box yMin] [$box yMax]
-  }]]
-  foreach lower [lrange $slices 0 end-1] upper [lrange $slices 1 end] {
-    set blockage [odb::dbBlockage_create $block [lindex $lower 0] [lindex $lower 2] $core_right [lindex $upper 1]]
-    $blockage setSoft
+  set column_right [expr {round($slice_x * $dbu)}]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] xMax] <= $column_right} {
+      continue
+    }
+    set site       [$row getSite]
+    set site_width [$site getWidth]
+    set name       [$row getName]
+    set orient     [$row getOrient]
+    lassign [$row getOrigin] row_x row_y
+    set sites [expr {($column_right - $row_x) / $site_width}]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites $site_width
+    }
   }
 }
 
