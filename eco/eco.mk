@@ -11,8 +11,9 @@ ECO_GRADE   = $(if $(GRADE),_$(GRADE))
 ECO_FOLDER  = build/eco$(ECO_GRADE)
 ECO_BUILD   = $(PROJECT_ROOT)/$(ECO_FOLDER)
 ECO_DESIGNS = designs/ptw_slice$(ECO_GRADE).json designs/korat_ptw$(ECO_GRADE).json
+ECO_XCHECK  = $(foreach level,slice top,$(firstword $(wildcard tools/xcheck_$(level)$(ECO_GRADE).f) tools/xcheck_$(level).f))
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv $(if $(GRADE),rtl/$(GRADE)/*.sv) tb/*.sv tb/models/*.sv \
-  $(ECO_DESIGNS) lint/*.vlt) tools/xcheck_slice.f tools/xcheck_top.f)
+  $(ECO_DESIGNS) lint/*.vlt) $(ECO_XCHECK))
 
 # B0 patches the module copies of its own where it has them (eco/b1)
 ECO_REVISION = $(if $(filter b0,$(GRADE)),eco/b1)
@@ -53,9 +54,9 @@ $(ECO_BUILD)/%/copy.done: $(ECO_BUILD)/%/copy.sum
 	  patch -d $(ECO_BUILD)/$*/src -p1 --no-backup-if-mismatch < $(ECO_PATCH_ROOT)/$$patch || exit 1; \
 	done
 	python3 eco/relocate.py $(ECO_BUILD)/$*/src $(ECO_FOLDER)/$*/src
-	for list in tools/xcheck_slice.f tools/xcheck_top.f; do \
+	for list in $(ECO_XCHECK); do \
 	  sed -e 's#^rtl/#$(ECO_FOLDER)/$*/src/rtl/#' -e 's#^tb/#$(ECO_FOLDER)/$*/src/tb/#' \
 	      -e 's#^-y rtl#-y $(ECO_FOLDER)/$*/src/rtl#' -e 's#^-y tb/#-y $(ECO_FOLDER)/$*/src/tb/#' \
-	      $$list > $(ECO_BUILD)/$*/src/$$(basename $$list) || exit 1; \
+	      $$list > $(ECO_BUILD)/$*/src/$$(basename $$list $(ECO_GRADE).f | sed 's/\.f$$//').f || exit 1; \
 	done
 	touch $@

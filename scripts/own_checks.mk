@@ -15,6 +15,10 @@ OWN_TOP_PLACED   ?= $(OWN_FLOW)/korat_ptw/orfs/results/asap7/korat_ptw/base/3_5_
 OWN_TOP_VIEWS    ?= $(if $(TOP_SLICE_VIEWS),$(TOP_SLICE_VIEWS),$(OWN_FLOW)/ptw_slice/views)
 OWN_TOP_SLICE    ?= $(if $(wildcard $(OWN_TOP_VIEWS)/ptw_slice.v),$(OWN_TOP_VIEWS),$(OWN_SLICE_FINAL))
 
+# A revision's own module copies come first in the four-state benches
+OWN_XCHECK_LISTS = $(if $(wildcard tools/xcheck_slice$(GRADE_TAG).f),XCHECK_SLICE_LIST=tools/xcheck_slice$(GRADE_TAG).f \
+  XCHECK_TOP_LIST=tools/xcheck_top$(GRADE_TAG).f)
+
 # A grade's scan_en rule comes from its own constraints
 OWN_SCAN_GRADE   = $(if $(GRADE), --grade $(GRADE))
 
@@ -86,7 +90,7 @@ $(OWN_BUILD)/ptw_slice/gate_enables.txt: own-force
 # two rules can run at once. XCHECK_SLICE_LIST and XCHECK_TOP_LIST replace
 # the file lists.
 $(OWN_BUILD)/ptw_slice/xcheck.txt: own-force
-	$(call own_run,XCHECK_LOGS=$(OWN_BUILD)/ptw_slice/xcheck \
+	$(call own_run,XCHECK_LOGS=$(OWN_BUILD)/ptw_slice/xcheck $(OWN_XCHECK_LISTS) \
 	  sh tools/xcheck.sh ptw_slice,$(call own_xcheck,ptw_slice_xcheck_tb))
 
 # =============================================================================
@@ -119,7 +123,7 @@ $(OWN_BUILD)/korat_ptw/gate_enables.txt: own-force
 	$(call own_run,python3 scripts/check_gate_enables.py $(OWN_TOP_FINAL)/korat_ptw.v,$(own_result))
 
 $(OWN_BUILD)/korat_ptw/xcheck.txt: own-force
-	$(call own_run,XCHECK_LOGS=$(OWN_BUILD)/korat_ptw/xcheck \
+	$(call own_run,XCHECK_LOGS=$(OWN_BUILD)/korat_ptw/xcheck $(OWN_XCHECK_LISTS) \
 	  sh tools/xcheck.sh korat_ptw,$(call own_xcheck,korat_ptw_xcheck_tb))
 
 # =============================================================================
