@@ -2,12 +2,14 @@
 # =============================================================================
 # check_gate_enables.py  Clock gates' test enables against scan_en
 # =============================================================================
-"""Usage: check_gate_enables.py NETLIST.v [PORT]
+"""Usage: check_gate_enables.py NETLIST.v [PORT] [--expect COUNT]
 
 Every clock gate's test enable must be driven from the scan enable port
 (default scan_en), directly or through buffers and an even number of
-inverters, so that every register gets its clock in scan shift. Exit 0 when every gate passes, 1 on
-a failed gate, 2 when the netlist can't be read.
+inverters, so that every register gets its clock in scan shift. With
+--expect, the netlist must hold exactly that many gates, so that a gate
+lost in synthesis fails too. Exit 0 when every gate passes, 1 on a failed
+gate or count, 2 when the netlist can't be read.
 """
 
 import re
@@ -61,7 +63,7 @@ def read_netlist(path):
     return inputs, instances
 
 
-def check(path, port):
+def check(path, port, expect):
     inputs, instances = read_netlist(path)
     if port not in inputs:
         raise Unreadable(f"no input port {port} in {path}")
@@ -105,22 +107,34 @@ def check(path, port):
             faults.append(f"{name}: SE on {pins['SE']}, not driven from {port}")
         elif inverted:
             faults.append(f"{name}: SE on {pins['SE']}, the complement of {port}")
+    if expect is not None and len(gates) != expect:
+        faults.append(f"{len(gates)} gates, expected {expect}")
     for fault in faults:
         print(f"FAIL  {fault}")
     if faults:
-        print(f"FAIL  gate test enables: {len(faults)} of {len(gates)} gates off {port}")
+        print(f"FAIL  gate test enables: {len(faults)} faults in {len(gates)} gates")
         return 1
     print(f"PASS  gate test enables: {len(gates)} of {len(gates)} gates on {port}")
     return 0
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
+    arguments = sys.argv[1:]
+    expect = None
+    if "--expect" in arguments:
+        at = arguments.index("--expect")
+        try:
+            expect = int(arguments[at + 1])
+        except (IndexError, ValueError):
+            print(__doc__.strip())
+            return 2
+        del arguments[at:at + 2]
+    if len(arguments) not in (1, 2):
         print(__doc__.strip())
         return 2
-    port = sys.argv[2] if len(sys.argv) == 3 else "scan_en"
+    port = arguments[1] if len(arguments) == 2 else "scan_en"
     try:
-        return check(sys.argv[1], port)
+        return check(arguments[0], port, expect)
     except Unreadable as error:
         print(f"FAIL  gate test enables: {error}")
         return 2

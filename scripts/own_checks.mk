@@ -19,6 +19,14 @@ OWN_TOP_SLICE    ?= $(if $(wildcard $(OWN_TOP_VIEWS)/ptw_slice.v),$(OWN_TOP_VIEW
 OWN_XCHECK_LISTS = $(if $(wildcard tools/xcheck_slice$(GRADE_TAG).f),XCHECK_SLICE_LIST=tools/xcheck_slice$(GRADE_TAG).f \
   XCHECK_TOP_LIST=tools/xcheck_top$(GRADE_TAG).f)
 
+# Clock gates of each level's RTL, which the final netlist must keep
+GATES_ptw_slice      = 39
+GATES_korat_ptw      = 86
+GATES_ptw_slice_1ghz = 39
+GATES_korat_ptw_1ghz = 86
+GATES_ptw_slice_b0   = 40
+GATES_korat_ptw_b0   = 121
+
 # A grade's scan_en rule comes from its own constraints
 OWN_SCAN_GRADE   = $(if $(GRADE), --grade $(GRADE))
 
@@ -84,7 +92,8 @@ $(OWN_BUILD)/ptw_slice/vt_share.txt: own-force
 	$(call own_run,python3 scripts/check_vt_share.py $(OWN_SLICE_FINAL)/ptw_slice.def,$(own_result))
 
 $(OWN_BUILD)/ptw_slice/gate_enables.txt: own-force
-	$(call own_run,python3 scripts/check_gate_enables.py $(OWN_SLICE_FINAL)/ptw_slice.v,$(own_result))
+	$(call own_run,python3 scripts/check_gate_enables.py $(OWN_SLICE_FINAL)/ptw_slice.v \
+	  --expect $(GATES_ptw_slice$(GRADE_TAG)),$(own_result))
 
 # Each level runs only its own bench and keeps its logs apart, because the
 # two rules can run at once. XCHECK_SLICE_LIST and XCHECK_TOP_LIST replace
@@ -120,7 +129,8 @@ $(OWN_BUILD)/korat_ptw/vt_share.txt: own-force
 	$(call own_run,python3 scripts/check_vt_share.py $(OWN_TOP_FINAL)/korat_ptw.def $(OWN_TOP_SLICE)/ptw_slice.def,$(own_result))
 
 $(OWN_BUILD)/korat_ptw/gate_enables.txt: own-force
-	$(call own_run,python3 scripts/check_gate_enables.py $(OWN_TOP_FINAL)/korat_ptw.v,$(own_result))
+	$(call own_run,python3 scripts/check_gate_enables.py $(OWN_TOP_FINAL)/korat_ptw.v \
+	  --expect $(GATES_korat_ptw$(GRADE_TAG)),$(own_result))
 
 $(OWN_BUILD)/korat_ptw/xcheck.txt: own-force
 	$(call own_run,XCHECK_LOGS=$(OWN_BUILD)/korat_ptw/xcheck $(OWN_XCHECK_LISTS) \
@@ -133,8 +143,11 @@ $(OWN_BUILD)/korat_ptw/xcheck.txt: own-force
 # each of the others must fail.
 .PHONY: gate-enable-cases
 gate-enable-cases:
-	python3 scripts/check_gate_enables.py tests/cases/gate_enables/good.v
+	python3 scripts/check_gate_enables.py tests/cases/gate_enables/good.v --expect 1
 	for case in tied_low inverted other_input no_gate; do \
 	  if python3 scripts/check_gate_enables.py tests/cases/gate_enables/$$case.v; then \
 	    echo "FAIL  gate check passed the bad input $$case.v"; exit 1; fi; \
-	done; echo "PASS  gate check rejects every bad input"
+	done
+	if python3 scripts/check_gate_enables.py tests/cases/gate_enables/good.v --expect 2; then \
+	  echo "FAIL  gate check passed a netlist short of its gates"; exit 1; fi
+	@echo "PASS  gate check rejects every bad input"
