@@ -478,3 +478,169 @@ what would fail sign-off, break a mode or break the A1 respin.
        PASS (two bench cases of the review); a case at exactly the minimum
        at the worst pclk phase is not written
      - open
+
+=====================
+B0 cost-down revision
+=====================
+
+Rows D1 to D8 come from the review of the plan for B0 and were taken into
+the specification's section B0 cost-down revision. Rows R1 to R10 come from
+the review of that section, its scripts and its RTL by a reviewer who had no
+part in them, hunting what would fail sign-off, break a mode, break B1 or
+miss a budget. Runs are named as in the run records (runs Q1 onward in
+the record of B0's layouts).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 22 11
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - D1
+     - The kit's SRAM model charges every clock edge (about 2.3 mW a macro),
+       so 10% less sign-off power cannot come from the cells, and gating
+       the SRAM clocks would save only the model's power.
+     - serious
+     - The sign-off power is a ceiling. The goal is on the cells' power,
+       summed from the per-instance report by ``scripts/cells_power.py``.
+       SRAM clocks are not gated.
+     - Power baseline (runs R2, W1, W2) and B0's sign-off power at or below
+       release 1.0's
+     - slice met (25.03 mW, Q4); top open
+   * - D2
+     - The slice's power run is ``test=hits``, in which it is idle most
+       cycles, and measures judged on the top's workload barely move it.
+     - serious
+     - Each level's power run is stated, and the breakdown and each gate's
+       closed share are taken on it and on the random runs through study
+       configurations.
+     - Power records of both runs of each bench, release 1.0 and B0
+     - release 1.0 recorded (W1, W2); B0 open
+   * - D3
+     - A gate inferred in synthesis has no RTL net for its test enable, so
+       its registers get no clock in shift and the chain drops bits.
+     - serious
+     - Every gate is a ``ptw_clock_gate`` with ``scan_en`` as its test
+       enable, none is inferred, and ``scripts/check_gate_enables.py``
+       fails on a gate whose test enable is elsewhere or on a missing gate.
+     - Own gate check on B0's final netlists (40 gates in the slice), bad
+       netlists in ``tests/cases/gate_enables``, own scan-shift check
+     - slice met; top open
+   * - D4
+     - A post-route downsizing bounded by setup alone speeds up sibling
+       sinks and eats hold and the ECO margins.
+     - serious
+     - Sizing for power stays inside the flow's repair. No post-route
+       downsizing stage is used in B0.
+     - B0 sign-off hold at FF in both modes, flat hold, endpoint slack
+     - no downsizing stage
+   * - D5
+     - A B0 change inside the lines that the A1 patches rewrite breaks the
+       patches or B1's equivalence.
+     - serious
+     - Changed modules are copies in ``rtl/b0``. The compare, hit term,
+       ``hit_vec``, ``fill_error_q``, ``fill_bad`` and ``fill_line`` are
+       untouched, and change 1 of B1 has a patch of its own for B0's PDE
+       cache. CI makes the A1 copies of all three releases.
+     - ``make eco-copies`` for release 1.0, the grade and B0 in CI; B1
+       equivalence of both levels
+     - copies made in CI; B1 open
+   * - D6
+     - Operand isolation on wide fields that change only with a transfer
+       saves nothing and adds logic on the merge path.
+     - minor
+     - Isolation only where the breakdown shows wide nets switching while
+       their valid is low.
+     - The power breakdown's largest switching nets
+     - no isolation added
+   * - D7
+     - With slice origins on the 2.16 um grid a 48.87 um slice needs a
+       51.84 um pitch and gives 58,383 um2, so 3% less top area is out of
+       reach.
+     - minor
+     - Top goal 57,900 um2. Slices at most 47.79 um tall on a 51.84 um
+       pitch, giving 57,800 um2.
+     - B0 die area in sign-off; floorplan check of slice origins on the grid
+     - met at placement (57,800 um2, origins on the grid)
+   * - D8
+     - A mutant of power-only logic that the sign-off cannot prove equal in
+       time survives and counts against the mutant bars.
+     - minor
+     - B0's mutants run in CI from its first landing, and a survivor is
+       proved or listed.
+     - ``make ci`` (``bench-mutants`` for B0)
+     - 29 of 30 and 20 of 20 at both levels; each survivor is a release one
+   * - R1
+     - Channels of 4.05 um keep seven rows each after the slices' halos,
+       with taps, rails and cells, under the channel routing blockages of
+       the top's global-route hook.
+     - serious
+     - The top's rows end at the column, so the channels and the margin
+       above the last slice hold no rows, taps, rails or cells.
+     - B0 top routing check in sign-off
+     - fixed (commit 0b8d253)
+   * - R2
+     - The margin above the last slice has rows east of the column and no
+       spare group within reach.
+     - serious
+     - As R1, no rows there. The spare check on the final DEF is not added.
+     - Floorplan check of the placed top
+     - fixed for the margin; final-DEF spare check open
+   * - R3
+     - The top is likely to end above 57% utilization.
+     - serious
+     - With R1 fixed the top places at 51.8%, and the die-area goals leave
+       it below 56% at the end instead. See the open items of section B0.
+     - Utilization of the routed B0 top
+     - open
+   * - R4
+     - B1's top configuration names the POISON flop of another layout.
+     - serious
+     - The name is taken from B0's change-2 cell report once change 2 is
+       made.
+     - B1 top crossings check
+     - open
+   * - R5
+     - Hold buffers on the 100 worst setup paths are likely again, on the
+       L2 inputs and the slice's ``scan_in``.
+     - serious
+     - Measured on B0's final layouts; no new mean.
+     - ``scripts/hold_on_setup_paths.tcl`` on B0
+     - open
+   * - R6
+     - The four-state reset benches read release 1.0's modules only.
+     - minor
+     - B0's lists put ``rtl/b0`` first, and B1's copies keep that order.
+     - Own four-state check of B0 (both benches pass on B0's modules)
+     - fixed
+   * - R7
+     - The LLB sector-valid gate's enable includes ``inval_valid``, which
+       comes through the tag compare, not from flops.
+     - minor
+     - Its enable slack at SS is read from B0's top sign-off.
+     - B0 top sign-off at SS
+     - open
+   * - R8
+     - B0 has no study configurations for the random runs, and the top's
+       estimate (1.09 mW) is short of its 1.25 mW bar.
+     - minor
+     - Study configurations of B0 in ``signoff/study``.
+     - B0's power on all four runs against release 1.0's
+     - configurations added; runs open
+   * - R9
+     - The gate check passes whatever the number of gates.
+     - minor
+     - The check takes each level's expected count and fails on another.
+     - Bad case in ``make gate-enable-cases``
+     - fixed
+   * - R10
+     - The section mixes the macros' and the SRAMs' share of the top's
+       power, and miscounts the gates with wide enables.
+     - minor
+     - Corrected in the section.
+     - This review
+     - fixed

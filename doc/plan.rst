@@ -934,3 +934,223 @@ The following items are open.
   (V5) are open.
 * Release 1.1 is made (run R2, commit bcb38ed): one clean ``make signoff``
   gave SIGNOFF PASS for all eight configurations.
+
+==========================
+B0 cost-down revision
+==========================
+
+B0 is the next tape-out of the 850 MHz block. It keeps release 1.0's
+function, clocks, modes, budgets and testbenches, and removes the hold
+buffers at their causes, shrinks both outlines and lowers the power of the
+cells. B0 keeps its spare cells, and B1 makes the two A1 changes on B0's
+routed databases with metal only, as A1 does on A0. Releases 1.0 and 1.1 are
+not changed.
+
+The configurations ``ptw_slice_b0`` and ``korat_ptw_b0`` (B0) and
+``ptw_slice_b1`` and ``korat_ptw_b1`` (B1) are built with ``make GRADE=b0``,
+the layouts in ``build/flow_b0``. The flow settings of each level
+(``flow/*_b0/config.mk``) include release 1.0's and override the
+constraints (``constraints/*_b0.*.sdc``), the outline and the clock tree,
+which follow the 1.0 GHz grade. Modules that B0 changes are copies under
+``rtl/b0`` with their release names, which only B0's design files and
+source lists (``rtl/b0/sources.mk``) name. The benches, the equivalence
+checks and the top's simulation read the same selection as synthesis.
+
+Goals
+-----
+
+B0 keeps every limit of release 1.0 and adds the goals below. The die-area
+goals and the power ceilings are in the locked limits, the others are
+checked by the project's own scripts.
+
+=====================================  ==================  =========================  =========================================
+Goal                                   Release 1.0         B0 and B1                  Reason
+=====================================  ==================  =========================  =========================================
+Slice die area                         9,360 um2           at most 9,080 um2          die cost fixes the cluster's area
+Top die area                           58,847 um2          at most 57,900 um2         a 1.30:1 top with slices on the 2.16 um
+                                                                                      grid reaches no lower (section Outline)
+Sign-off power, slice and top          25.52, 129.41 mW    no higher                  mostly the SRAMs' own model, a ceiling
+Hold buffers in the block              14,066              at most 4,700, none on     11.8% of the cells, and each costs setup
+                                                           the 100 worst setup paths  on the path that it sits on
+Cells' power, each level               measured            at least 10% lower on      the part of the power that the design
+                                                           the same runs              can change
+=====================================  ==================  =========================  =========================================
+
+Power basis
+-----------
+
+The sign-off command gives the power of the final netlist on one bench run
+at the typical corner, with extracted parasitics. The slice's figure comes
+from its first run (``test=hits``, the whole run), in which the slice is idle
+in most cycles. The top's figure comes from its workload run and counts each
+slice at the slice's own figure. Both figures are mostly SRAM. The kit's
+SRAM model charges 1.345 pJ on every clock edge whatever its enable, and the
+limits add the specification's 1.5 mW per 128x64 and 3 mW per 64x256. In
+release 1.0 the SRAMs hold 23.51 of the slice's 25.52 mW, and the 27 SRAMs
+of the block about 108.8 of the top's 129.41 mW (the slices' cells count
+among the top's 116.87 mW of macros).
+
+The cells' power is the sum over every instance but the SRAMs, and at the
+top but the slices, of the per-instance report of the same sign-off run
+(``scripts/cells_power.py``). It is taken again on the random run of each
+bench through the study configurations in ``signoff/study``. The measured
+baseline is given below in mW (runs R2, W1 and W2, Korat-PTW run records,
+power baseline).
+
+======  =================  ==========  =========  ==========  =======  ===========
+Level   Run                Flops       Tree       Other       Total    B0 at most
+======  =================  ==========  =========  ==========  =======  ===========
+Slice   ``test=hits``      1.072       0.789      0.156       2.017    1.815
+Top     workload           6.537       3.764      2.231       12.532   11.279
+Slice   random, seed 1     -           -          -           2.589    2.330
+Top     random, seed 1     -           -          -           8.673    7.806
+======  =================  ==========  =========  ==========  =======  ===========
+
+Flops and the clock tree are 92% of the slice's cells and 82% of the top's,
+and about a fifth of each level's cells' power sits in flops that hold an
+enable but no clock gate. SRAM clocks are not gated for power, because a
+compiled SRAM gates its own clock on its enable and the saving would be the
+model's alone.
+
+Outline
+-------
+
+The top stays at 1.30:1, so its area is 1.3 H squared. H is three slice
+pitches, one slice die and 7.56 um of margins. Slice origins stay on the
+2.16 um grid that puts every M4 pin on a track and a row boundary, so a
+pitch is 49.68 or 51.84 um. With a 51.84 um pitch the top stays within
+57,900 um2 only with slices at most 47.79 um (177 rows) tall. The slice
+outline is therefore derived first, from B0's own cells at 56%, and the top
+follows.
+
+1. The slice holds about 4,780 um2 of cells, taps and SRAMs without most of
+   its hold chains, which needs 8,535 um2 of core at 56%. A core of 169 rows
+   (45.63 um) is then 187.056 um wide (3,464 sites).
+2. Three 51.84 um pitches, a 47.79 um slice and margins of 2.16 um (south)
+   and 5.40 um (north) give a die 210.87 um tall. At 1.3:1 it is 274.104 um
+   wide (5,076 sites of die).
+3. The slices stand flush with the core's east edge, at x = 83.808 um and
+   y = 2.16, 54.0, 105.84 and 157.68 um, so the column is 82.728 um wide
+   and each channel 4.05 um.
+
+=====================  ==========================  ============================================
+Region                 Size (um)                   Derivation
+=====================  ==========================  ============================================
+Slice core             187.056 x 45.63             3,464 sites by 169 rows, 56% with its cells
+Slice die              189.216 x 47.79             9,043 um2, goal 9,080 um2
+Channel                4.05                        three channels, 51.84 um pitch on the grid
+Top column width       82.728                      core width less the slice die width
+Top core               271.944 x 208.71            5,036 sites by 773 rows, 20,587 um2 beside
+                                                   the slices
+Top die                274.104 x 210.87            57,800 um2 at 1.300:1, goal 57,900 um2
+=====================  ==========================  ============================================
+
+The channels are wider than the slices' halos, so the top's rows are cut
+at the column's east edge. No cell, tap or rail stands in a channel or in
+the margin above the last slice, and the spare grid, which follows the
+rows, covers the column. The M7 straps are offset from the slice's center
+line as in the 1.0 GHz grade. The floorplan check holds every slice origin
+to the 2.16 um grid.
+
+Of the 20,587 um2 beside the slices, 2,299 um2 are channels and 613 um2 the
+margin above the last slice, so the column holds the top's own content.
+Without its hold chains that content is smaller than the outline assumed.
+The top places at 51.8% (run Q6), and the die-area goals leave no smaller
+top on the grid, so it ends below 56% (section Open items below).
+
+Clock tree
+----------
+
+Both levels build their trees from SLVT buffers with a skew limit of 25 ps,
+as the 1.0 GHz grade does, which shortens the insertion delay and with it
+the OCV that every check between two branches carries. A BUFx12_SL ahead of
+each slice clock pin levels the slices' registers with the top's, and each
+SRAM clock pin hangs on a BUFx12_SL of its own one level above its nearest
+leaf. The targets are the grade's measured trees. The clocks check allows
+port registers 58.8 ps from the mean at 850 MHz.
+
+=========================================  =========  =========
+Clock arrival                              SS         FF
+=========================================  =========  =========
+Top registers, mean                        about 340  about 215
+Slice registers, slice alone, mean         about 205  about 127
+Slice registers in the top, to top mean    level      level
+Port registers, to the mean                within 58.8  within 58.8
+=========================================  =========  =========
+
+Hold
+----
+
+B0 takes the grade's means at 1.176 ns: scan chains stitched again after
+the tree by leaf arrival with each synchronizer's stages together, the
+SRAM clocks one level up, a minimum input delay per slice pin group that
+the top guarantees (``req_*`` 35 ps, ``pte_*`` 40 ps, ``inv_*`` and
+``rst_n`` 60 ps, ``scan_in`` 20 ps, both modes), the slices levelled with
+the top, and the repair margin kept at 10 ps. The goal is at most 4,700 hold
+buffers in the block and none on the 100 worst setup paths at SS of either
+level.
+
+Clock gating
+------------
+
+B0 adds 36 clock gates, each a ``ptw_clock_gate`` whose test enable is
+``scan_en``, so that every register gets its clock in scan shift. No gate is
+inferred by synthesis, and ``scripts/check_gate_enables.py`` fails on any
+gate whose test enable is not driven from ``scan_en``. Each group and its
+enable share on the power runs is given in the run record of the clock
+gating of B0.
+
+=============================  =====  =====  ==================================
+Group                          Flops  Gates  Enable
+=============================  =====  =====  ==================================
+PDE pseudo-LRU array (slice)   384    1      LRU touch or reset
+MST request IDs                576    24     a write into the entry
+Walker responses               268    4      an entry above level 1 for the
+                                             slice in a check stage
+Core port response outputs     212    4      a response in the port's queue
+LLB check stage                346    2      ``t_move``
+LLB sector valid bits          128    1      reset, flush, fill or invalidate
+=============================  =====  =====  ==================================
+
+Two gated groups take a synchronous reset, and their gates open on the
+reset, so that B0 keeps release 1.0's reset behavior. This replaces, for B0,
+the rule of section Clocking that flops with a reset sit on ungated clocks.
+Three groups (nine gates) open on a wider condition than their load, and the
+registers keep their own select below the gate, because the exact load
+condition arrives too late for a gate. Two of these enables come from flops.
+The LLB sector-valid enable includes ``inval_valid``, which comes through
+the LLB tag compare, so its enable slack is read at sign-off.
+
+Threshold voltages
+------------------
+
+SLVT is used on the clock tree, the SRAM and slice clock buffers included,
+and wherever the repair steps pick it. Flops, taps, ties and spare cells stay
+RVT. The share must stay within 28% of each level's cells by the project's
+own count.
+
+ECO margin
+----------
+
+Both B1 changes keep at least 150 ps of setup slack at SS in B0, change 1 at
+the hit-vector registers of each slice and change 2 at its endpoints (the
+fault response of the fill path, the LLB write gate and the POISON status
+flop). B0 leaves the lines that the A1 patches rewrite as they are: the
+compare, the hit term and ``hit_vec`` in the PDE cache, and ``fill_error_q``,
+``fill_bad`` and ``fill_line`` in the memory queue. Because B0 changes the PDE
+cache, B1 takes change 1 from a patch of its own (``eco/b1``) with the same
+lines against B0's copy.
+
+Open items
+----------
+
+The following items of B0 are open.
+
+* The top's utilization. The die-area goal and the 1.3:1 ratio fix the
+  top's outline, and with its hold chains gone the top's own content fills
+  53.6% of the area beside the slices (run Q7). A slice up to 189.972 um
+  wide would give about 0.3 points within its own goal, and a larger spare
+  share would add clocked spare flops to the cells' power.
+* The top's sign-off, B0's cells' power on the sign-off and random runs, the
+  hold buffers on the 100 worst setup paths, the ECO margins, the own checks
+  and B1.

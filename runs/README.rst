@@ -54,6 +54,13 @@ N17    006aaef   top      A1 sign-off     +42.9        0       +5.4        0    
 R2     bcb38ed   all      release PASS    see record   0       see record  0          0      -       release_11.rst
 W1     e94ce33   slice    power, random   -            -       -           -          -      -       power_baseline.rst
 W2     e94ce33   top      power, random   -            -       -           -          -      -       power_baseline.rst
+Q1     ccc5293   slice    placed, B0      +1.9         0       -           -          -      -       b0.rst
+Q2     3274470   top      placed, B0      -            -       -           -          -      -       b0.rst
+Q3     1dea701   both     GDS, B0         +62.6/-      0       +11.1/-     0/-        0/269  2,606   b0.rst
+Q4     1dea701   slice    sign-off        +60.0        0       +11.2       0          0      2,606   b0.rst
+Q5     1dea701   slice    sign-off PASS   +60.0        0       +11.2       0          0      2,606   b0.rst
+Q6     5d8fb09   top      tree            +114.4       0       +10.0       -          -      7,483   b0.rst
+Q7     5d8fb09   top      GDS, B0         +120.1       0       +9.1        0          0      7,569   b0.rst
 =====  ========  =======  ==============  ===========  ======  ==========  =========  =====  ======  ===========================
 
 Runs N1 to N17 are the 1.0 GHz grade, built with ``make GRADE=1ghz``. Their

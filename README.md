@@ -106,6 +106,43 @@ slices off the 2.16 um grid (review row V2); the reset length rule at
 1.000 ns (review row V5); the top's placement report, which still counts
 the slice budget from release 1.0's period.
 
+## B0: the cost-down revision of the 850 MHz block (in work)
+
+B0 keeps release 1.0's function, clocks, budgets and testbenches, removes
+the hold buffers at their causes, shrinks both outlines for the die-area
+goals of 9,080 and 57,900 um2, and gates 36 more register groups to lower
+the cells' power (specification, section B0 cost-down revision). It is built
+on its own with `make GRADE=b0` in build/flow_b0, and its changed modules are
+copies in rtl/b0 that only B0's design files list. B1, the two A1 changes on
+B0, has the configurations `ptw_slice_b1` and `korat_ptw_b1`. Releases 1.0
+and 1.1 are unchanged. The figures below come from the layouts of commit
+1dea701 (slice, runs Q3 to Q5) and commit 5d8fb09 (top, run Q7), recorded
+in runs/b0.rst, and from the release 1.0 baseline in runs/power_baseline.rst.
+
+| Target | Goal | Release 1.0 | B0 | Run |
+|---|---|---|---|---|
+| Die area | slice at most 9,080 um2, top at most 57,900 um2 | 9,360 and 58,847 um2 | 9,043 and 57,800 um2 | Q5, Q7 |
+| Slice sign-off | SIGNOFF PASS | PASS | setup +60.0 ps, hold +11.2 ps, 25.03 mW (limit 25.52) | Q4, Q5 |
+| Top sign-off | SIGNOFF PASS | PASS | not yet run; flow setup +120.1 ps, hold +9.1 ps, no router marker | Q7 |
+| Hold buffers | at most 4,700 in the block | 14,066 | 3,223 (164 a slice, 2,567 top) | Q3, Q7 |
+| Utilization | 56% within one point | 55.3% and 56.1% | slice 55.9%, top 53.6% | Q3, Q7 |
+| Clock insertion, mean | - | top 468.0 ps SS | top 323.3 ps SS, 201.6 ps FF | Q7 |
+| Cells' power | at least 10% below release 1.0 | slice 2.017 mW, top 12.532 mW | not yet measured | R2 |
+| Mutants on B0's RTL | 85% of 30, 70% of 20 | 29 and 20 | 29 of 30 and 20 of 20 at both levels | CI |
+
+Closed for B0: the locked limits copied; its configurations, constraints,
+outlines with slices on the 2.16 um grid, clock gates with their own check
+of the test enables and gate count; the power baseline of release 1.0 with
+its breakdown and the scripts that make it; the section of the
+specification with review rows D1 to D8 and R1 to R10; the slice.
+
+Open for B0: the top's sign-off; B0's power on the sign-off and random runs
+against release 1.0's; the top's utilization, which the fixed outline
+leaves at 53.6% against 56% within one point; the hold buffers on the worst
+setup paths; the own checks; B1; release 1.2. The grade's placement report
+now takes its period from its constraints. The reset length rule (review row
+V5) is not yet restated.
+
 ## Status
 
 Closed in release 1.0: the A0 closure (both outlines re-derived for a 1.30:1
