@@ -72,7 +72,32 @@ to 189.972 um wide still meets its 9,080 um2 goal and would give the top
 about 0.3 points. The rest would need more content, such as a larger spare
 share, which adds clocked spare flops to the cells' power. Neither is done.
 
-4. Not run
+4. The slice's power
+====================
+
+The slice's sign-off (Q5) gives 25.032 mW on ``test=hits`` against the
+limit of 25.52 mW. Its cells draw 1.525 mW against release 1.0's 2.017 mW
+on the same run (``scripts/cells_power.py`` with release 1.0's record as the
+baseline), 24.4% less. The breakdown is given below in mW.
+
+=============  ===========  ======  ======
+Kind           Release 1.0  B0      Change
+=============  ===========  ======  ======
+Flops          1.072        0.725   -32.4%
+Clock tree     0.789        0.637   -19.3%
+Clock gates    0.012        0.012   +4.0%
+Hold buffers   0.006        0.001   -89.9%
+Other cells    0.138        0.150   +8.9%
+Total          2.017        1.525   -24.4%
+=============  ===========  ======  ======
+
+The flops gain most from the PDE pseudo-LRU gate, which is closed in most
+cycles of the run, and the tree from the gated subtrees and the shorter
+SLVT tree.
+Leakage rises from 6.0 to 16.8 uW with the SLVT tree, which is small beside
+the saving.
+
+5. Not run
 ==========
 
 The top's sign-off, the power runs of B0 beyond the slice's sign-off, the

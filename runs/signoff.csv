@@ -107,3 +107,16 @@ ptw_slice_a1,setup_slack_ns,0.052683
 ptw_slice_a1,synth_cells,12768
 ptw_slice_a1,timed_endpoints,17008
 ptw_slice_a1,wire_length_um,128835
+ptw_slice_b0,bench_pde_hit_cycles,4
+ptw_slice_b0,cell_area_um2,2606.01
+ptw_slice_b0,core_area_um2,8535.37
+ptw_slice_b0,die_area_um2,9042.63
+ptw_slice_b0,excepted_endpoints,0
+ptw_slice_b0,exceptions,2
+ptw_slice_b0,hold_slack_ns,0.011239
+ptw_slice_b0,period_ns,1.176
+ptw_slice_b0,power_mw,25.0318
+ptw_slice_b0,setup_slack_ns,0.059964
+ptw_slice_b0,synth_cells,12735
+ptw_slice_b0,timed_endpoints,17018
+ptw_slice_b0,wire_length_um,171170

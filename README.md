@@ -122,12 +122,12 @@ in runs/b0.rst, and from the release 1.0 baseline in runs/power_baseline.rst.
 | Target | Goal | Release 1.0 | B0 | Run |
 |---|---|---|---|---|
 | Die area | slice at most 9,080 um2, top at most 57,900 um2 | 9,360 and 58,847 um2 | 9,043 and 57,800 um2 | Q5, Q7 |
-| Slice sign-off | SIGNOFF PASS | PASS | setup +60.0 ps, hold +11.2 ps, 25.03 mW (limit 25.52) | Q4, Q5 |
+| Slice sign-off | SIGNOFF PASS | PASS | SIGNOFF PASS: setup +60.0 ps, hold +11.2 ps, 25.03 mW (limit 25.52) | Q5 |
 | Top sign-off | SIGNOFF PASS | PASS | not yet run; flow setup +120.1 ps, hold +9.1 ps, no router marker | Q7 |
 | Hold buffers | at most 4,700 in the block | 14,066 | 3,223 (164 a slice, 2,567 top) | Q3, Q7 |
 | Utilization | 56% within one point | 55.3% and 56.1% | slice 55.9%, top 53.6% | Q3, Q7 |
 | Clock insertion, mean | - | top 468.0 ps SS | top 323.3 ps SS, 201.6 ps FF | Q7 |
-| Cells' power | at least 10% below release 1.0 | slice 2.017 mW, top 12.532 mW | not yet measured | R2 |
+| Cells' power | at least 10% below release 1.0 | slice 2.017 mW, top 12.532 mW | slice 1.525 mW (-24.4%) on `test=hits`; top not yet measured | R2, Q5 |
 | Mutants on B0's RTL | 85% of 30, 70% of 20 | 29 and 20 | 29 of 30 and 20 of 20 at both levels | CI |
 
 Closed for B0: the locked limits copied; its configurations, constraints,
@@ -136,8 +136,8 @@ of the test enables and gate count; the power baseline of release 1.0 with
 its breakdown and the scripts that make it; the section of the
 specification with review rows D1 to D8 and R1 to R10; the slice.
 
-Open for B0: the top's sign-off; B0's power on the sign-off and random runs
-against release 1.0's; the top's utilization, which the fixed outline
+Open for B0: the top's sign-off; B0's power on the top's workload and on
+the random runs of both benches; the top's utilization, which the fixed outline
 leaves at 53.6% against 56% within one point; the hold buffers on the worst
 setup paths; the own checks; B1; release 1.2. The grade's placement report
 now takes its period from its constraints. The reset length rule (review row
