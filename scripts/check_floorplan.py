@@ -28,7 +28,7 @@ UTILIZATION = {
     "ptw_slice_1ghz": (54.7, 55.7),
     "korat_ptw_1ghz": (53.5, 54.5),
     "ptw_slice_b0": (54.7, 55.7),
-    "korat_ptw_b0": (51.3, 52.3),
+    "korat_ptw_b0": (53.6, 54.6),
 }
 
 # A speed grade is checked as its level, with its own settings and limits

@@ -15,15 +15,16 @@ export TIMING_SDC_FILE = $(SDC_FILE)
 # -----------------------------------------------------------------------------
 # Slices of 189.216 x 47.79 um stand on a 51.84 um pitch from y = 2.16 um,
 # so every origin is on the 2.16 um grid. Three pitches, one slice and
-# 7.56 um of margins make the die 210.87 um tall (core 773 rows). At 1.3:1
-# it is 274.104 um wide (57,800 um2), the core 271.944 um (5,036 sites), and
-# the column west of the slices 82.728 um. That leaves 20,588 um2 of core
-# beside the slices, which at 56% holds the 11,150 um2 of the top's own
-# cells, taps and SRAMs without most of their hold chains.
-export TOP_COLUMN_WIDTH = 82.728
+# 7.56 um of margins make the die 210.87 um tall (core 773 rows). Without
+# its hold chains the top's own content is about 11,030 um2, which fills
+# only 53.6% of the area beside the slices at 1.30:1. At 1.28:1 the die is
+# 269.892 um wide (56,912 um2), the core 267.732 um (4,958 sites), the
+# column 78.516 um, and the 19,708 um2 beside the slices hold that content
+# at 56%.
+export TOP_COLUMN_WIDTH = 78.516
 export SLICE_PITCH      = 51.84
-export DIE_AREA        = 0 0 274.104 210.87
-export CORE_AREA       = 1.08 1.08 273.024 209.79
+export DIE_AREA        = 0 0 269.892 210.87
+export CORE_AREA       = 1.08 1.08 268.812 209.79
 
 # The M7 straps follow the slices' center line
 export PDN_TCL         = $(FLOW_SCRIPTS)/top_pdn_1ghz.tcl
