@@ -158,7 +158,8 @@ $(TOP_A1_DIR)/final.done: $(TOP_A1_DIR)/eco.sum
 # Equivalence of the A1 top to the patched RTL
 # -----------------------------------------------------------------------------
 # The routed netlist is the A0 synthesis plus the ECO, so the A0 stages guide
-# the search beside the A1 ones. With two clocks the pulse guard is off, so
+# the search beside the A1 ones, and the spare flops that the ECO took are
+# paired with their registers by the ECO's cell report. With two clocks the pulse guard is off, so
 # glitches and crossings are left to the sign-off command's crossings check.
 eqcheck-top-a1: $(TOP_A1_DIR)/eqcheck.done
 
@@ -169,6 +170,8 @@ $(TOP_A1_DIR)/eqcheck.done: $(TOP_A1_DIR)/eqcheck.sum
 	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) LAYPNR=$(LAYPNR) THREADS=$(THREADS) \
 	  EQCHECK_BLOCK_LIBS=$(SLICE_A1_FINAL)/ptw_slice_slow.lib EQCHECK_CLOCKS="clk, pclk" \
 	  EQCHECK_EXTRA="control_rule: off" EQCHECK_HINTS=$(TOP_DIR)/synth/stages \
+	  EQCHECK_REGISTERS="$$(awk '/fill_poison register/ { print $$1 "=u_backend.u_memq.fill_poison" } \
+	    / POISON register$$/ { print $$1 "=u_regs.poison" }' $(TOP_A1_FINAL)/eco_cells.txt)" \
 	  tools/eqcheck.sh korat_ptw $(TOP_A1_RESULTS)/6_final.odb \
 	  $(TOP_A1_DIR)/synth/stages $(TOP_A1_DIR)/eqcheck $(patsubst $(PROJECT_ROOT)/%,%,$(A1_TOP_RTL))
 	touch $@

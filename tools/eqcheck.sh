@@ -35,12 +35,20 @@ gatesyn ref --top "$top" \
 # Placed netlist, and a copy without the scan outputs
 STAGE_ODB=$stage_odb NETLIST=in/placed.v \
   "$LAYPNR" -exit -no_init "$PROJECT_ROOT/tools/write_netlist.tcl" > netlist.log 2>&1
-python3 - in/placed.v in/candidate.v <<'PY'
+# EQCHECK_REGISTERS pairs spare flops that an ECO took with the RTL's
+# registers (SPARE=NAME ...), because a spare's name says nothing of its use
+# and a register without partner is compared from any power-up state.
+python3 - in/placed.v in/candidate.v ${EQCHECK_REGISTERS:-} <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r",\s*scan_out\)", ")", text, count=1)
 text = re.sub(r"\bscan_out,\s*", "", text, count=1)
 text = re.sub(r"^(\s*)output (\[\d+:0\]) scan_out;", r"\1wire \2 scan_out;", text, flags=re.M)
+for pair in sys.argv[3:]:
+    spare, name = pair.split("=")
+    text, count = re.subn(r"(\s)" + re.escape(spare) + r"(\s*\()", r"\1\\" + name + r"$_DFF_P_ \2", text)
+    if count != 1:
+        sys.exit(f"{spare} is instantiated {count} times in the placed netlist")
 open(sys.argv[2], "w").write(text)
 PY
 rm -rf in/stages in/hints_*
