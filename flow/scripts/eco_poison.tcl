@@ -263,10 +263,18 @@ lassign $clear_terms not_access not_status
 # The read word's bit 0 enters response_hold[0] as D = data & access | q & ~access.
 # Where synthesis built that multiplexer otherwise, POISON joins at D, gated
 # by access, which leaves the hold term as it is.
+# The data term is the AND input that only this gate reads: A1, or A2 and
+# A3 together where synthesis put the access select on A1.
 set read_gate [[driver [pin_net $read_bit0 D]] getInst]
-set read_data ""
+set read_data {}
 if {[string match {AO32x*} [master_name $read_gate]] && [pin_net $read_gate B2] eq $not_access} {
-  set read_data [$read_gate findITerm A1]
+  set data_a1 [pin_net $read_gate A1]
+  set data_a2 [pin_net $read_gate A2]
+  if {[llength [$data_a1 getITerms]] == 2} {
+    set read_data [list [$read_gate findITerm A1]]
+  } elseif {$data_a2 eq [pin_net $read_gate A3] && [llength [$data_a2 getITerms]] == 3} {
+    set read_data [list [$read_gate findITerm A2] [$read_gate findITerm A3]]
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -327,17 +335,17 @@ set status_d [output_net $gated eco_poison_d]
 hook $status_flop D $status_d
 
 # STATUS bit 0 reads POISON
-if {$read_data ne ""} {
+if {[llength $read_data]} {
   set read_term [take_spare nor2x1 [center $read_gate] "STATUS match & POISON"]
   hook $read_term A $not_status
   hook $read_term B $not_status_bit
   set read_term_net [output_net $read_term eco_poison_read]
 
   set read_or [take_spare or2x2 [center $read_gate] "read word bit 0 | STATUS POISON"]
-  hook $read_or A [$read_data getNet]
+  hook $read_or A [[lindex $read_data 0] getNet]
   hook $read_or B $read_term_net
   set read_net [output_net $read_or eco_read_bit0]
-  move_load $read_data $read_net
+  foreach iterm $read_data { move_load $iterm $read_net }
 } else {
   set read_mask [take_spare or2x2 [center $read_gate] "~STATUS match | ~POISON"]
   hook $read_mask A $not_status
