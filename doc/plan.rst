@@ -967,8 +967,8 @@ checked by the project's own scripts.
 Goal                                   Release 1.0         B0 and B1                  Reason
 =====================================  ==================  =========================  =========================================
 Slice die area                         9,360 um2           at most 9,080 um2          die cost fixes the cluster's area
-Top die area                           58,847 um2          at most 57,900 um2         a 1.30:1 top with slices on the 2.16 um
-                                                                                      grid reaches no lower (section Outline)
+Top die area                           58,847 um2          at most 57,900 um2         slices on the 2.16 um grid at about
+                                                                                      1.3:1 (section Outline)
 Sign-off power, slice and top          25.52, 129.41 mW    no higher                  mostly the SRAMs' own model, a ceiling
 Hold buffers in the block              14,066              at most 4,700, none on     11.8% of the cells, and each costs setup
                                                            the 100 worst setup paths  on the path that it sits on
@@ -1015,22 +1015,26 @@ model's alone.
 Outline
 -------
 
-The top stays at 1.30:1, so its area is 1.3 H squared. H is three slice
-pitches, one slice die and 7.56 um of margins. Slice origins stay on the
-2.16 um grid that puts every M4 pin on a track and a row boundary, so a
-pitch is 49.68 or 51.84 um. With a 51.84 um pitch the top stays within
-57,900 um2 only with slices at most 47.79 um (177 rows) tall. The slice
-outline is therefore derived first, from B0's own cells at 56%, and the top
-follows.
+Slice origins stay on the 2.16 um grid that puts every M4 pin on a track
+and a row boundary, so a slice pitch is 49.68 or 51.84 um. The top's height
+is three pitches, one slice die and 7.56 um of margins. With a 51.84 um
+pitch the top stays within 57,900 um2 only with slices at most 47.79 um
+(177 rows) tall. The slice outline is therefore derived first, from B0's own
+cells at 56%, and the top follows.
 
 1. The slice holds about 4,780 um2 of cells, taps and SRAMs without most of
    its hold chains, which needs 8,535 um2 of core at 56%. A core of 169 rows
    (45.63 um) is then 187.056 um wide (3,464 sites).
 2. Three 51.84 um pitches, a 47.79 um slice and margins of 2.16 um (south)
-   and 5.40 um (north) give a die 210.87 um tall. At 1.3:1 it is 274.104 um
-   wide (5,076 sites of die).
-3. The slices stand flush with the core's east edge, at x = 83.808 um and
-   y = 2.16, 54.0, 105.84 and 157.68 um, so the column is 82.728 um wide
+   and 5.40 um (north) give a die 210.87 um tall.
+3. The top's own content without its hold chains is about 11,030 um2. At
+   1.30:1 (274.104 um wide) it fills 53.6% of the area beside the slices
+   (run Q7), below 56% within one point. At 1.28:1, still about 1.3:1 and
+   inside the floorplan check's 1.27 to 1.33, the die is 269.892 um wide and
+   the same content fills 56.2% (run Q8). B0 takes 1.28:1, which also gives
+   the smaller die.
+4. The slices stand flush with the core's east edge, at x = 79.596 um and
+   y = 2.16, 54.0, 105.84 and 157.68 um, so the column is 78.516 um wide
    and each channel 4.05 um.
 
 =====================  ==========================  ============================================
@@ -1039,10 +1043,10 @@ Region                 Size (um)                   Derivation
 Slice core             187.056 x 45.63             3,464 sites by 169 rows, 56% with its cells
 Slice die              189.216 x 47.79             9,043 um2, goal 9,080 um2
 Channel                4.05                        three channels, 51.84 um pitch on the grid
-Top column width       82.728                      core width less the slice die width
-Top core               271.944 x 208.71            5,036 sites by 773 rows, 20,587 um2 beside
+Top column width       78.516                      core width less the slice die width
+Top core               267.732 x 208.71            4,958 sites by 773 rows, 19,708 um2 beside
                                                    the slices
-Top die                274.104 x 210.87            57,800 um2 at 1.300:1, goal 57,900 um2
+Top die                269.892 x 210.87            56,912 um2 at 1.280:1, goal 57,900 um2
 =====================  ==========================  ============================================
 
 The channels are wider than the slices' halos, so the top's rows are cut
@@ -1051,12 +1055,6 @@ the margin above the last slice, and the spare grid, which follows the
 rows, covers the column. The M7 straps are offset from the slice's center
 line as in the 1.0 GHz grade. The floorplan check holds every slice origin
 to the 2.16 um grid.
-
-Of the 20,587 um2 beside the slices, 2,299 um2 are channels and 613 um2 the
-margin above the last slice, so the column holds the top's own content.
-Without its hold chains that content is smaller than the outline assumed.
-The top places at 51.8% (run Q6), and the die-area goals leave no smaller
-top on the grid, so it ends below 56% (section Open items below).
 
 Clock tree
 ----------
@@ -1146,11 +1144,9 @@ Open items
 
 The following items of B0 are open.
 
-* The top's utilization. The die-area goal and the 1.3:1 ratio fix the
-  top's outline, and with its hold chains gone the top's own content fills
-  53.6% of the area beside the slices (run Q7). A slice up to 189.972 um
-  wide would give about 0.3 points within its own goal, and a larger spare
-  share would add clocked spare flops to the cells' power.
-* The top's sign-off, B0's cells' power on the sign-off and random runs, the
-  hold buffers on the 100 worst setup paths, the ECO margins, the own checks
-  and B1.
+* Hold buffers on the 100 worst setup paths. The slice has none. At the top
+  55 of them carry 126 hold buffers, on ``core_rsp_ready`` into the core
+  ports' response registers and on ``l2_fill_id``, all with 128 to 153 ps of
+  setup at SS. Those inputs have no minimum input delay, and their capture
+  registers were not moved to an earlier branch.
+* Release 1.2, one clean ``make signoff`` of all twelve configurations.
