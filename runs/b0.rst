@@ -2,15 +2,16 @@
 .. b0.rst  Layouts and sign-off runs of B0
 .. ===========================================================================
 
-=================================
-Runs Q1 to Q7: B0 of both levels
-=================================
+==================================
+Runs Q1 to Q12: B0 and B1
+==================================
 
 B0 is built with ``make GRADE=b0`` in ``build/flow_b0`` at eight threads,
 with the grade's clock tree, scan re-stitch and SRAM clocking at 1.176 ns
 and the outlines of the specification's section B0 cost-down revision. The
-slice of run Q3 is B0's slice. Its sign-off (Q4, Q5) passes every check at
-the release bars. The top of run Q7 routes clean, and its sign-off is open.
+slice of run Q3 is B0's slice, and the top of run Q8 (1.28:1) B0's top.
+Run Q9 is both levels built from one commit, with the change-2 fix of
+B1, and its sign-offs are runs Q10 to Q12.
 
 1. Runs
 =======
@@ -39,6 +40,16 @@ Q7    5d8fb09   top    Routed, no router marker: setup +120.1 ps at SS, hold +9.
                        FF, 2,567 hold buffers, 48,182 cells (7,569 um2), 53.6%, clock
                        mean 323.3 ps (SS) and 201.6 ps (FF), slices 7.7 to 12.5 ps early
                        at SS.
+Q8    19e2715   top    1.28:1, routed, no router marker: setup +126.9 ps at SS, hold
+                       +6.8 ps at FF, 2,295 hold buffers, 48,232 cells (7,601 um2), 56.2%,
+                       clock mean 319.3 ps (SS) and 196.5 ps (FF).
+Q9    aa6adec   both   Both levels from one build folder and both B1 changes; the slice equals
+                       Q3 (DEF b4c6411e...), the top equals Q8 (DEF ee154e97...).
+Q10   aa6adec   top    Whole sign-off with ``--record``: SIGNOFF PASS, setup +136.5 ps,
+                       hold +6.3 ps, 126.02 mW (limit 129.41), 56,912 um2.
+Q11   aa6adec   slice  B1 whole sign-off with ``--record``: SIGNOFF PASS, setup +58.6 ps,
+                       hold +11.2 ps, 25.032 mW.
+Q12   aa6adec   top    B1 whole sign-off with ``--record`` (see section 6).
 ====  ========  =====  ===================================================================
 
 2. The top's placement
@@ -64,13 +75,10 @@ and out of the margin above the last slice (R2).
 3. Utilization
 ==============
 
-The slice ends at 55.9%. The top ends well below 56%. Its outline is fixed
-by the die-area goal and the 1.3:1 ratio, and its content shrank with its
-hold chains, from about 11,420 um2 in release 1.0 to 11,034 um2 in Q7
-(53.6% of the 20,587 um2 beside the slices, flow's figure). A slice die up
-to 189.972 um wide still meets its 9,080 um2 goal and would give the top
-about 0.3 points. The rest would need more content, such as a larger spare
-share, which adds clocked spare flops to the cells' power. Neither is done.
+The slice ends at 55.9%. At 1.30:1 the top ended at 53.6% (Q7), because
+its content shrank with its hold chains, from about 11,420 um2 in release
+1.0 to 11,034 um2. At 1.28:1 (Q8) the same content fills 56.2% of the
+19,708 um2 beside the slices, and the die shrinks to 56,912 um2.
 
 4. The slice's power
 ====================
@@ -97,12 +105,68 @@ SLVT tree.
 Leakage rises from 6.0 to 16.8 uW with the SLVT tree, which is small beside
 the saving.
 
-5. Not run
+5. Power, checks and margins
+============================
+
+The cells' power of B0 against release 1.0's on the same runs
+(``scripts/cells_power.py`` with release 1.0's records as the baseline) is
+given below in mW. W3 is the slice's random run through
+``signoff/study/ptw_slice_b0_random.toml`` on Q9's slice.
+
+=====  ==================  ===========  ======  ======
+Level  Run                 Release 1.0  B0      Change
+=====  ==================  ===========  ======  ======
+Slice  ``test=hits`` (Q5)  2.017        1.525   -24.4%
+Slice  random (W3)         2.589        2.089   -19.3%
+Top    workload (Q10)      12.532       11.107  -11.4%
+=====  ==================  ===========  ======  ======
+
+At the top the flops fall by 1.144 mW (-17.5%), the tree by 0.199 mW and
+the hold buffers by 0.089 mW, while the other buffers rise by 0.090 mW. The
+top's random run of B0 was not run.
+
+The own checks of B0 (``make GRADE=b0 own-checks-slice own-checks-top`` on
+Q9) all pass: floorplan, scan shift through 4 and 25 chains, flat timing in
+both modes (top setup +80.2 ps at SS, hold +9.9 ps at FF), SLVT at most
+2.6% and 4.2%, the four-state reset benches on B0's modules, and 40 and 121
+clock gates with their test enables on ``scan_en``.
+
+The ECO margin at SS (``scripts/endpoint_slack.tcl`` on the flow's
+extraction) is given below.
+
+======================  =========  =========  ============
+Endpoint                B0         B1         Goal
+======================  =========  =========  ============
+Hit-vector registers    492.5 ps   421.6 ps   150 ps in B0
+Fault response          538.2 ps   537.5 ps   150 ps in B0
+LLB write enables       305.8 ps   305.3 ps   150 ps in B0
+POISON register         -          641.0 ps
+fill_poison register    -          443.7 ps
+======================  =========  =========  ============
+
+Of the 100 worst setup paths at SS none carries a hold buffer in the slice.
+At the top 55 carry 126, on ``core_rsp_ready`` into the core ports'
+response registers and on ``l2_fill_id`` (+128 to +153 ps), so that goal
+is not met. The block holds 2,951 hold buffers (164 a slice, 2,295 at the
+top) against the goal of 4,700.
+
+6. B1
+=====
+
+Change 1 took four spare OR2 gates a slice and is proved equal to B1's
+patched RTL. Change 2's script first tapped the wrong input of the read
+word's AO32 on B0's top, where synthesis put the access select on A1 and
+the data term on A2 and A3. The equivalence check then failed, and the
+sign-off's gate-level STATUS reads gave 0 for POISON in ``test=registers``
+and ``test=reset_apb``. The script now takes the AND input that only the
+gate reads (commit aa6adec), the check pairs the spare flops with their
+registers from the change's cell report, and B1's top is proved equal.
+Change 2 takes 15 spare cells with POISON in ``spare_144_sdfhx1``. Release
+1.0's A0 and A1 and the grade's A1 DEF files were rebuilt with the new
+scripts and are unchanged.
+
+7. Not run
 ==========
 
-The top's sign-off, the power runs of B0 beyond the slice's sign-off, the
-own checks of B0, the hold buffers on the worst setup paths, and B1 are not
-run in these records.
-
-The block holds 3,223 hold buffers after Q3 and Q7 (164 in each slice and
-2,567 at the top), against 14,066 in release 1.0 and the goal of 4,700.
+The top's random power run of B0, the GDS comparison of B1 below M1 and
+release 1.2's clean run are not run in these records.

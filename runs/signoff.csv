@@ -55,6 +55,20 @@ korat_ptw_a1,setup_slack_ns,0.082155
 korat_ptw_a1,synth_cells,37881
 korat_ptw_a1,timed_endpoints,43928
 korat_ptw_a1,wire_length_um,463484
+korat_ptw_b0,bench_walks_per_100_cycles,200
+korat_ptw_b0,cell_area_um2,7600.48
+korat_ptw_b0,core_area_um2,16387.1
+korat_ptw_b0,die_area_um2,56912.1
+korat_ptw_b0,excepted_endpoints,344
+korat_ptw_b0,exceptions,14
+korat_ptw_b0,hold_slack_ns,0.006319
+korat_ptw_b0,max_delays_ns,11.176
+korat_ptw_b0,period_ns,1.176
+korat_ptw_b0,power_mw,126.016
+korat_ptw_b0,setup_slack_ns,0.136522
+korat_ptw_b0,synth_cells,37342
+korat_ptw_b0,timed_endpoints,43986
+korat_ptw_b0,wire_length_um,455175
 ptw_slice,bench_pde_hit_cycles,4
 ptw_slice,cell_area_um2,2729.17
 ptw_slice,core_area_um2,8850.41
@@ -120,3 +134,16 @@ ptw_slice_b0,setup_slack_ns,0.059964
 ptw_slice_b0,synth_cells,12735
 ptw_slice_b0,timed_endpoints,17018
 ptw_slice_b0,wire_length_um,171170
+ptw_slice_b1,bench_pde_hit_cycles,4
+ptw_slice_b1,cell_area_um2,2606.01
+ptw_slice_b1,core_area_um2,8535.37
+ptw_slice_b1,die_area_um2,9042.63
+ptw_slice_b1,excepted_endpoints,0
+ptw_slice_b1,exceptions,2
+ptw_slice_b1,hold_slack_ns,0.011239
+ptw_slice_b1,period_ns,1.176
+ptw_slice_b1,power_mw,25.0321
+ptw_slice_b1,setup_slack_ns,0.058558
+ptw_slice_b1,synth_cells,12740
+ptw_slice_b1,timed_endpoints,17018
+ptw_slice_b1,wire_length_um,171281

@@ -18,11 +18,11 @@ gds   = "$flow/korat_ptw/final/korat_ptw.gds"
 [power]
 workload = "test=random,seed=1"
 
-# Each slice counts with its own random run (26.105 mW). A power-only run of
+# Each slice counts with B0's own random run (25.606 mW). A power-only run of
 # the slice lists no GDS among its inputs, so the top cannot find it as a
 # level and its figure is given here.
 [power.macro_mw]
-ptw_slice = 26.105
+ptw_slice = 25.606
 
 # ============================================================================
 # Macros

@@ -116,18 +116,18 @@ on its own with `make GRADE=b0` in build/flow_b0, and its changed modules are
 copies in rtl/b0 that only B0's design files list. B1, the two A1 changes on
 B0, has the configurations `ptw_slice_b1` and `korat_ptw_b1`. Releases 1.0
 and 1.1 are unchanged. The figures below come from the layouts of commit
-1dea701 (slice, runs Q3 to Q5) and commit 5d8fb09 (top, run Q7), recorded
+1dea701 (slice, runs Q3 to Q5) and commits 19e2715 and aa6adec (top and B1, runs Q8 to Q11), recorded
 in runs/b0.rst, and from the release 1.0 baseline in runs/power_baseline.rst.
 
 | Target | Goal | Release 1.0 | B0 | Run |
 |---|---|---|---|---|
-| Die area | slice at most 9,080 um2, top at most 57,900 um2 | 9,360 and 58,847 um2 | 9,043 and 57,800 um2 | Q5, Q7 |
+| Die area | slice at most 9,080 um2, top at most 57,900 um2 | 9,360 and 58,847 um2 | 9,043 and 56,912 um2 (top 1.28:1) | Q5, Q10 |
 | Slice sign-off | SIGNOFF PASS | PASS | SIGNOFF PASS: setup +60.0 ps, hold +11.2 ps, 25.03 mW (limit 25.52) | Q5 |
-| Top sign-off | SIGNOFF PASS | PASS | not yet run; flow setup +120.1 ps, hold +9.1 ps, no router marker | Q7 |
-| Hold buffers | at most 4,700 in the block | 14,066 | 3,223 (164 a slice, 2,567 top) | Q3, Q7 |
-| Utilization | 56% within one point | 55.3% and 56.1% | slice 55.9%, top 53.6% | Q3, Q7 |
+| Top sign-off | SIGNOFF PASS | PASS | SIGNOFF PASS: setup +136.5 ps, hold +6.3 ps, 126.02 mW (limit 129.41) | Q10 |
+| Hold buffers | at most 4,700 in the block | 14,066 | 2,951 (164 a slice, 2,295 top); top 126 on its 100 worst setup paths | Q3, Q8 |
+| Utilization | 56% within one point | 55.3% and 56.1% | slice 55.9%, top 56.2% | Q3, Q8 |
 | Clock insertion, mean | - | top 468.0 ps SS | top 323.3 ps SS, 201.6 ps FF | Q7 |
-| Cells' power | at least 10% below release 1.0 | slice 2.017 mW, top 12.532 mW | slice 1.525 mW (-24.4%) on `test=hits`; top not yet measured | R2, Q5 |
+| Cells' power | at least 10% below release 1.0 | slice 2.017 mW, top 12.532 mW | slice 1.525 mW (-24.4%), top 11.107 mW (-11.4%); slice random -19.3% | Q5, Q10, W3 |
 | Mutants on B0's RTL | 85% of 30, 70% of 20 | 29 and 20 | 29 of 30 and 20 of 20 at both levels | CI |
 
 Closed for B0: the locked limits copied; its configurations, constraints,
@@ -136,10 +136,10 @@ of the test enables and gate count; the power baseline of release 1.0 with
 its breakdown and the scripts that make it; the section of the
 specification with review rows D1 to D8 and R1 to R10; the slice.
 
-Open for B0: the top's sign-off; B0's power on the top's workload and on
-the random runs of both benches; the top's utilization, which the fixed outline
-leaves at 53.6% against 56% within one point; the hold buffers on the worst
-setup paths; the own checks; B1; release 1.2. The grade's placement report
+B1: both changes made and proved equal; `ptw_slice_b1` SIGNOFF PASS
+(Q11); the sign-off of `korat_ptw_b1` (Q12) was running at this commit.
+Open for B0: the top's random power run; hold buffers on the top's 100
+worst setup paths; B1's top sign-off and GDS comparison; release 1.2. The grade's placement report
 now takes its period from its constraints. The reset length rule (review row
 V5) is not yet restated.
 
