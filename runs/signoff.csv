@@ -69,6 +69,20 @@ korat_ptw_b0,setup_slack_ns,0.136522
 korat_ptw_b0,synth_cells,37342
 korat_ptw_b0,timed_endpoints,43986
 korat_ptw_b0,wire_length_um,455175
+korat_ptw_b1,bench_walks_per_100_cycles,200
+korat_ptw_b1,cell_area_um2,7600.48
+korat_ptw_b1,core_area_um2,16387.1
+korat_ptw_b1,die_area_um2,56912.1
+korat_ptw_b1,excepted_endpoints,348
+korat_ptw_b1,exceptions,14
+korat_ptw_b1,hold_slack_ns,0.006716
+korat_ptw_b1,max_delays_ns,11.176
+korat_ptw_b1,period_ns,1.176
+korat_ptw_b1,power_mw,126.017
+korat_ptw_b1,setup_slack_ns,0.136515
+korat_ptw_b1,synth_cells,37413
+korat_ptw_b1,timed_endpoints,43990
+korat_ptw_b1,wire_length_um,455685
 ptw_slice,bench_pde_hit_cycles,4
 ptw_slice,cell_area_um2,2729.17
 ptw_slice,core_area_um2,8850.41
