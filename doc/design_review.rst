@@ -466,8 +466,9 @@ what would fail sign-off, break a mode or break the A1 respin.
      - A functional maximum input delay for ``scan_in`` that the top gives,
        and the period and share passed to the report script.
      - Flat setup at SS (+38.7 ps, N12); the slice's sign-off (N13)
-     - scan_in budget fixed (commit 9c117bd); the placement report still
-       counts from release 1.0's period, open
+     - scan_in budget fixed (commit 9c117bd); the top's placement report
+       takes its period and 60% share from the clock of its own constraints
+       (commit 69f4f1b), fixed
    * - V5
      - The reset length rule of section Resets, (N + 4) T > 40 ns, needs 37
        cycles at 1.000 ns, and the grade keeps 32 (36 ns).
@@ -476,8 +477,11 @@ what would fail sign-off, break a mode or break the A1 respin.
        cycles), or raise the minimum to 37 cycles.
      - ``reset_apb`` and ``reset_clk`` at ``+period_ns=1.0`` end in BENCH
        PASS (two bench cases of the review); a case at exactly the minimum
-       at the worst pclk phase is not written
-     - open
+       at the worst pclk phase is not written, since the locked bench fixes
+       ``RESET_CYCLES`` at 32
+     - restated from its governing path in section Resets (three edges of
+       the other side: 22 cycles at 1.176 ns, 26 at 1.000 ns, limit kept at
+       32); fixed in the text, the case at the rule's minimum stays open
 
 =====================
 B0 cost-down revision

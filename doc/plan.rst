@@ -229,23 +229,41 @@ domain's reset through ``ptw_sync2`` and clears its own half of the APB
 handshake.
 
 Each reset can be asserted alone. Its minimum length must cover the clock,
-pipeline and handshake that it clears, as listed below. A change on one side
-of the APB handshake is acted on by the other side within four of that side's
-periods (one to the first sampling edge, two synchronizer stages and the flop
-that uses it), and each side restarts its handshake two edges after its own
-reset is released. A ``clk`` reset of N cycles therefore must satisfy
-(N + 4) x 1.176 ns > 4 x 10 ns, which gives 31 cycles, and a ``pclk`` reset
-must satisfy (N + 4) x 10 ns > 4 x 1.176 ns, which holds for one cycle at 850
-MHz and for N of at least 1 when both clocks run at 10 ns in the shift mode.
-The limits below round these up.
+pipeline and handshake that it clears, as listed below. The governing path of
+each is the other side's half of the APB handshake (``ptw_regs``), which sees
+the reset through a ``ptw_sync2`` and clears its flop from the synchronizer's
+output.
+
+* ``rst_n``: its synchronizer drops ``rst_n_sync`` at once. The ``pclk``
+  side samples it at its first edge, holds it at its second, and clears
+  ``request`` at its third (``apb_run`` low), so ``request`` is low less than
+  three ``pclk`` periods, 30 ns, after the assertion. After the release the
+  ``clk`` side needs two edges in its reset synchronizer and two in
+  ``u_sync_pclk_ready`` before ``reg_run`` rises, and samples ``request``
+  first at its fifth edge, more than (N + 4) periods after an assertion of
+  N cycles. The rule is (N + 4) T >= 3 x 10 ns: 22 cycles at 1.176 ns and 26
+  cycles at 1.000 ns (the 1.0 GHz grade).
+* ``presetn``: by the same path with the sides exchanged, ``acknowledge`` is
+  low three ``clk`` edges after the assertion, less than 3.53 ns at
+  1.176 ns, and the ``pclk`` side samples it first at its fifth edge after
+  the release. The rule is (N + 4) x 10 ns >= 3 T, which holds for any N at
+  both clocks and for N of at least 1 when both clocks run at 10 ns in the
+  shift mode.
+
+The limits below keep the released figures, which stay above these rules:
+32 ``clk`` cycles is 10 cycles above the rule at 850 MHz and 6 above it at
+1.0 GHz. An earlier form of this rule counted four ``pclk`` periods for the
+``pclk`` side (one to the first sampling edge, then the two synchronizer
+stages and the flop); the first sampling edge is the synchronizer's first
+stage, so the path has three edges (Korat-PTW design review, row V5).
 
 ===========  ======  ===================  ============================================
 Reset        Domain  Minimum length       Governing path
 ===========  ======  ===================  ============================================
 ``rst_n``    clk     32 clk cycles        pclk side drops its request before the clk
-                                          side samples it again (4 pclk periods)
+                                          side samples it again (3 pclk edges)
 ``presetn``  pclk    2 pclk cycles        clk side clears its acknowledge before the
-                                          pclk side restarts (4 clk periods)
+                                          pclk side restarts (3 clk edges)
 ===========  ======  ===================  ============================================
 
 Two effects follow a release of ``rst_n``. The slices run their 128-row tag
@@ -930,8 +948,11 @@ The following items are open.
   1,000: the 24 clk chains need at least 1,094 a chain.
 * Of the items V1 to V5 that the review of this section found (Korat-PTW
   design review, section 1.0 GHz speed grade), V1, V3 and V4 are fixed. The
-  slices off the 2.16 um grid (V2) and the reset length rule at 1.000 ns
-  (V5) are open.
+  reset length rule (V5) is restated from its governing path in section
+  Resets: 26 cycles at 1.000 ns against the 32 that the limit keeps; a bench
+  case at the rule's minimum is not written, since the locked bench fixes
+  the length. The grade's slices stay off the 2.16 um grid (V2), since its
+  layout is released; B0 puts its slices on the grid.
 * Release 1.1 is made (run R2, commit bcb38ed): one clean ``make signoff``
   gave SIGNOFF PASS for all eight configurations.
 
