@@ -514,7 +514,8 @@ the record of B0's layouts).
        SRAM clocks are not gated.
      - Power baseline (runs R2, W1, W2) and B0's sign-off power at or below
        release 1.0's
-     - slice met (25.03 mW, Q4); top open
+     - met: 25.03 mW in the slice (Q5, limit 25.52) and 126.02 mW at the
+       top (Q10, limit 129.41); cells' power -24.4% and -11.4%
    * - D2
      - The slice's power run is ``test=hits``, in which it is idle most
        cycles, and measures judged on the top's workload barely move it.
@@ -523,7 +524,7 @@ the record of B0's layouts).
        closed share are taken on it and on the random runs through study
        configurations.
      - Power records of both runs of each bench, release 1.0 and B0
-     - release 1.0 recorded (W1, W2); B0 open
+     - met: release 1.0 (R2, W1, W2) and B0 (Q5, Q10, W3, W4) recorded
    * - D3
      - A gate inferred in synthesis has no RTL net for its test enable, so
        its registers get no clock in shift and the chain drops bits.
@@ -533,7 +534,8 @@ the record of B0's layouts).
        fails on a gate whose test enable is elsewhere or on a missing gate.
      - Own gate check on B0's final netlists (40 gates in the slice), bad
        netlists in ``tests/cases/gate_enables``, own scan-shift check
-     - slice met; top open
+     - met: 40 gates in the slice and 121 at the top, all on ``scan_en``
+       (own checks on Q9)
    * - D4
      - A post-route downsizing bounded by setup alone speeds up sibling
        sinks and eats hold and the ECO margins.
@@ -541,7 +543,8 @@ the record of B0's layouts).
      - Sizing for power stays inside the flow's repair. No post-route
        downsizing stage is used in B0.
      - B0 sign-off hold at FF in both modes, flat hold, endpoint slack
-     - no downsizing stage
+     - met: no downsizing stage; hold +11.2 ps and +6.3 ps at FF (Q5,
+       Q10), ECO margins 305.8 ps and more
    * - D5
      - A B0 change inside the lines that the A1 patches rewrite breaks the
        patches or B1's equivalence.
@@ -552,7 +555,8 @@ the record of B0's layouts).
        cache. CI makes the A1 copies of all three releases.
      - ``make eco-copies`` for release 1.0, the grade and B0 in CI; B1
        equivalence of both levels
-     - copies made in CI; B1 open
+     - met: copies made in CI; both B1 levels proved equal to their
+       patched RTL (Q9)
    * - D6
      - Operand isolation on wide fields that change only with a transfer
        saves nothing and adds logic on the merge path.
@@ -569,7 +573,8 @@ the record of B0's layouts).
      - Top goal 57,900 um2. Slices at most 47.79 um tall on a 51.84 um
        pitch, giving 57,800 um2.
      - B0 die area in sign-off; floorplan check of slice origins on the grid
-     - met at placement (57,800 um2, origins on the grid)
+     - met: 9,043 and 56,912 um2 (Q5, Q10; the top at 1.28:1), origins on
+       the grid
    * - D8
      - A mutant of power-only logic that the sign-off cannot prove equal in
        time survives and counts against the mutant bars.
@@ -600,21 +605,23 @@ the record of B0's layouts).
      - With R1 fixed the top places at 51.8%, and the die-area goals leave
        it below 56% at the end instead. See the open items of section B0.
      - Utilization of the routed B0 top
-     - open
+     - fixed: at 1.28:1 the routed top fills 56.2% (Q8, commit 19e2715)
    * - R4
      - B1's top configuration names the POISON flop of another layout.
      - serious
      - The name is taken from B0's change-2 cell report once change 2 is
        made.
      - B1 top crossings check
-     - open
+     - fixed: ``spare_144_sdfhx1`` from the cell report (commit e9af699);
+       SIGNOFF PASS of ``korat_ptw_b1`` (Q12)
    * - R5
      - Hold buffers on the 100 worst setup paths are likely again, on the
        L2 inputs and the slice's ``scan_in``.
      - serious
      - Measured on B0's final layouts; no new mean.
      - ``scripts/hold_on_setup_paths.tcl`` on B0
-     - open
+     - measured: none in the slice; 55 of the top's paths carry 126, on
+       ``core_rsp_ready`` and ``l2_fill_id``; open
    * - R6
      - The four-state reset benches read release 1.0's modules only.
      - minor
@@ -634,7 +641,8 @@ the record of B0's layouts).
      - minor
      - Study configurations of B0 in ``signoff/study``.
      - B0's power on all four runs against release 1.0's
-     - configurations added; runs open
+     - fixed: cells' power -24.4%, -19.3%, -11.4% and -21.3% (Q5, W3,
+       Q10, W4)
    * - R9
      - The gate check passes whatever the number of gates.
      - minor

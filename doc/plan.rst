@@ -1088,14 +1088,14 @@ SRAM clock pin hangs on a BUFx12_SL of its own one level above its nearest
 leaf. The targets are the grade's measured trees. The clocks check allows
 port registers 58.8 ps from the mean at 850 MHz.
 
-=========================================  =========  =========
-Clock arrival                              SS         FF
-=========================================  =========  =========
-Top registers, mean                        about 340  about 215
-Slice registers, slice alone, mean         about 205  about 127
-Slice registers in the top, to top mean    level      level
+=========================================  ===========  ===========
+Clock arrival                              SS           FF
+=========================================  ===========  ===========
+Top registers, mean                        about 340    about 215
+Slice registers, slice alone, mean         about 205    about 127
+Slice registers in the top, to top mean    level        level
 Port registers, to the mean                within 58.8  within 58.8
-=========================================  =========  =========
+=========================================  ===========  ===========
 
 Hold
 ----

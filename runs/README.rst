@@ -61,6 +61,18 @@ Q4     1dea701   slice    sign-off        +60.0        0       +11.2       0    
 Q5     1dea701   slice    sign-off PASS   +60.0        0       +11.2       0          0      2,606   b0.rst
 Q6     5d8fb09   top      tree            +114.4       0       +10.0       -          -      7,483   b0.rst
 Q7     5d8fb09   top      GDS, B0         +120.1       0       +9.1        0          0      7,569   b0.rst
+Q8     19e2715   top      GDS, 1.28:1     +126.9       0       +6.8        0          0      7,601   b0.rst
+Q9     aa6adec   both     GDS, B0 and B1  as Q3, Q8    0       +11.1/+6.8  0          0      -       b0.rst
+Q10    aa6adec   top      sign-off PASS   +136.5       0       +6.3        0          0      7,600   b0.rst
+Q11    aa6adec   slice    B1 PASS         +58.6        0       +11.2       0          0      2,606   b0.rst
+Q12    aa6adec   top      B1 PASS         +136.5       0       +6.7        0          0      7,600   b0.rst
+Q13    aa6adec   both     B1 GDS xor      -            -       -           -          -      -       b0.rst
+Q14    aa6adec   both     paths, holds    as Q5, Q10   0       +11.2/+6.3  -          -      -       b0_paths.rst
+Q15    f7f6a56   top      trial, GDS      +130.0       0       +7.6        -          -      7,598   b0.rst
+Q16    f7f6a56   top      trial, GDS      +118.7       0       +0.6        -          -      7,666   b0.rst
+Q17    f7f6a56   top      trial, GDS      +84.2        0       -8.0        -          -      7,664   b0.rst
+W3     aa6adec   slice    power, random   -            -       -           -          -      -       b0.rst
+W4     aa6adec   top      power, random   -            -       -           -          -      -       b0.rst
 =====  ========  =======  ==============  ===========  ======  ==========  =========  =====  ======  ===========================
 
 Runs N1 to N17 are the 1.0 GHz grade, built with ``make GRADE=1ghz``. Their
@@ -70,6 +82,13 @@ commit 39524c9 whose figures are in the record, and N9 stopped on the drop
 analysis after its slack check passed. Their global
 route overflow is on edges that still have free tracks, as the flow lets
 through.
+
+Runs Q1 to Q17, W3 and W4 are B0 and B1, built with ``make GRADE=b0``.
+Q3, Q7 and Q8 give the flow's own figures, Q4, Q5 and Q10 to Q12 the sign-off
+command's. Q9 rebuilt both levels from one commit with the DEF files of Q3's
+slice and Q8's top, and Q10 to Q14, W3 and W4 read that build. Q15 to
+Q17 are trials on the top's hold buffers, with the flow's own figures. W3 and W4 are
+power-only runs on the random benches through the study configurations.
 
 B1 ran the function checks of all four configurations on the benches of
 commit f684717, M1 the proof of the slice's survivor 29. P1 and H1 read the

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==================================
-Runs Q1 to Q12: B0 and B1
+Runs Q1 to Q17: B0 and B1
 ==================================
 
 B0 is built with ``make GRADE=b0`` in ``build/flow_b0`` at eight threads,
@@ -11,7 +11,8 @@ with the grade's clock tree, scan re-stitch and SRAM clocking at 1.176 ns
 and the outlines of the specification's section B0 cost-down revision. The
 slice of run Q3 is B0's slice, and the top of run Q8 (1.28:1) B0's top.
 Run Q9 is both levels built from one commit, with the change-2 fix of
-B1, and its sign-offs are runs Q10 to Q12.
+B1, and its sign-offs are runs Q10 to Q12. Q13 compares B1's GDS with
+B0's below M1, and W3 and W4 are the random power runs on Q9's layouts.
 
 1. Runs
 =======
@@ -49,7 +50,18 @@ Q10   aa6adec   top    Whole sign-off with ``--record``: SIGNOFF PASS, setup +13
                        hold +6.3 ps, 126.02 mW (limit 129.41), 56,912 um2.
 Q11   aa6adec   slice  B1 whole sign-off with ``--record``: SIGNOFF PASS, setup +58.6 ps,
                        hold +11.2 ps, 25.032 mW.
-Q12   aa6adec   top    B1 whole sign-off with ``--record`` (see section 6).
+Q12   aa6adec   top    B1 whole sign-off with ``--record``: SIGNOFF PASS, setup +136.5 ps,
+                       hold +6.7 ps, 126.02 mW, 56,912 um2.
+Q13   aa6adec   both   B1 GDS against B0's below M1 (``make GRADE=b0 gds-xor``): 16 layers
+                       identical at both levels.
+Q14   aa6adec   both   Worst paths, flat timing, hold-buffer groups and clocks of Q9
+                       (runs/b0_paths.rst).
+Q15   f7f6a56   top    Trial: hold repair kept off the link input port nets. 36 of the 100
+                       worst setup paths carry 71 hold buffers (Q9: 55 and 126).
+Q16   f7f6a56   top    Trial: 1,108 link capture registers one level above their leaf.
+                       3,358 hold buffers, setup +118.7 ps, hold +0.6 ps.
+Q17   f7f6a56   top    Trial: as Q16 for the 228 whose outputs keep 40 ps of hold. 3,128
+                       hold buffers, setup +84.2 ps, hold -8.0 ps.
 ====  ========  =====  ===================================================================
 
 2. The top's placement
@@ -111,7 +123,10 @@ the saving.
 The cells' power of B0 against release 1.0's on the same runs
 (``scripts/cells_power.py`` with release 1.0's records as the baseline) is
 given below in mW. W3 is the slice's random run through
-``signoff/study/ptw_slice_b0_random.toml`` on Q9's slice.
+``signoff/study/ptw_slice_b0_random.toml`` on Q9's slice (25.606 mW in
+all) and W4 the top's through ``signoff/study/korat_ptw_b0_random.toml`` on
+Q9's top (124.01 mW in all, each slice counted with W3's 25.606 mW), both
+``--only power -j 4`` in folders of their own.
 
 =====  ==================  ===========  ======  ======
 Level  Run                 Release 1.0  B0      Change
@@ -119,11 +134,14 @@ Level  Run                 Release 1.0  B0      Change
 Slice  ``test=hits`` (Q5)  2.017        1.525   -24.4%
 Slice  random (W3)         2.589        2.089   -19.3%
 Top    workload (Q10)      12.532       11.107  -11.4%
+Top    random (W4)         8.673        6.830   -21.3%
 =====  ==================  ===========  ======  ======
 
 At the top the flops fall by 1.144 mW (-17.5%), the tree by 0.199 mW and
-the hold buffers by 0.089 mW, while the other buffers rise by 0.090 mW. The
-top's random run of B0 was not run.
+the hold buffers by 0.089 mW, while the other buffers rise by 0.090 mW. On
+the random run (W4) the flops fall by 1.360 mW (-29.4%), the tree by
+0.444 mW (-14.3%) and the hold buffers by 0.044 mW, and leakage rises from
+0.035 to 0.058 mW with the SLVT tree.
 
 The own checks of B0 (``make GRADE=b0 own-checks-slice own-checks-top`` on
 Q9) all pass: floorplan, scan shift through 4 and 25 chains, flat timing in
@@ -165,8 +183,65 @@ Change 2 takes 15 spare cells with POISON in ``spare_144_sdfhx1``. Release
 1.0's A0 and A1 and the grade's A1 DEF files were rebuilt with the new
 scripts and are unchanged.
 
-7. Not run
+The pictures ``runs/layout_slice_b0.png`` and ``runs/layout_top_b0.png``
+were written by ``make GRADE=b0 pictures`` (scripts/layout_picture.py) from
+Q9's final DEF files.
+
+B1's top signed off in Q12 with the figures of B0's top but for the
+change's cells: setup +136.5 ps at SS, hold +6.7 ps at FF, 126.02 mW, 71
+more synthesis cells than B0's netlist and 348 excepted endpoints against
+344. In Q13 ``scripts/gds_xor.py`` found the 16 layers below M1 of B1's
+GDS identical to B0's at both levels, with the same SRAM placements (6 in
+the slice, 27 at the top) and the same outlines.
+
+7. Hold buffers on the top's worst setup paths
+==============================================
+
+The goal of no hold buffer on the 100 worst setup paths at SS is met in the
+slice and missed at the top, where 55 of the 100 carry 126 (Q9,
+``scripts/hold_on_setup_paths.tcl``). Timed by hand on Q9, the cause is
+where the repair puts them. The core port's ``rsp_taken`` and
+``core_rsp_valid`` registers take ``core_rsp_ready`` through one or two
+gates and would miss hold at FF by about 9 ps without buffers. The repair
+pads them at the first net of their path, the port's net before its input
+buffer, so that every path from ``core_rsp_ready`` carries the two or three
+buffers, also the ``out_data`` paths near the top's worst setup slack, whose
+own hold slack at FF is +98 ps with them. ``l2_fill_id`` into the memory
+queue's ``fill_dirty_q`` carries one for the same reason.
+
+Three trials each changed the flow after the clock tree and rebuilt both
+levels to the final DEF at eight threads. The patched script also serves
+the slice, which ended with Q3's figures each time and, in Q17, with Q3's
+DEF file. Each trial is a patch in ``runs/b0_trials`` against commit
+f7f6a56, not in the release:
+
+* Q15 (``q15_port_nets.patch``) keeps the hold repair off the nets from the
+  link input ports to their input buffers (``set_dont_touch`` around both
+  hold repairs). The buffers move one net down, behind the input buffer,
+  where they still serve every fan-out: 36 of the 100 worst paths carry 71
+  buffers, 2,313 hold buffers in all, setup +130.0 ps and hold +7.6 ps in
+  the flow's final report. Fewer, not none.
+* Q16 (``q16_link_registers.patch``) clocks each link capture register that
+  misses hold from an input at the tree's end (1,108 of them, mostly the
+  core ports' skid and main data and the fill line) from the net above its
+  leaf, as B0 does for the SRAMs. Hold buffers rise to 3,358, setup falls to
+  +118.7 ps and hold to +0.6 ps. Moved earlier, these registers launch
+  earlier into their neighbours on the same leaves, so the miss moves to
+  their outputs (by reasoning; the new buffers' paths were not grouped).
+* Q17 (``q17_link_registers_guarded.patch``) moves only the 228 of them
+  whose outputs keep at least 40 ps of hold at that point. Hold buffers rise
+  to 3,128, setup falls to +84.2 ps, and hold ends at -8.0 ps at FF in the
+  flow's report. Why the guarded move costs more than it saves was not
+  found.
+
+None reaches the goal, so it stays open with Q9's figure, 55 paths and 126
+buffers. What would reach it, by this diagnosis, is a hold repair that pads
+the branch of the register that misses rather than the shared port net.
+The repair offers no such choice, and a stage of the project's own that
+moves those buffers to their branches was not written.
+
+8. Not run
 ==========
 
-The top's random power run of B0, the GDS comparison of B1 below M1 and
-release 1.2's clean run are not run in these records.
+The hold-buffer paths of Q16 and Q17 were not grouped, and Q15 to Q17 were
+not signed off. Release 1.2's clean run is recorded in its own record.
