@@ -633,8 +633,10 @@ the record of B0's layouts).
        comes through the tag compare, not from flops.
      - minor
      - Its enable slack at SS is read from B0's top sign-off.
-     - B0 top sign-off at SS
-     - open
+     - B0 top sign-off at SS (Q10, +136.5 ps worst); the enable of
+       ``u_backend.u_llb.u_valid_gate`` timed alone at SS on Q9 with the
+       flow's extraction (``scripts/sta_corner.tcl``)
+     - measured: +318.6 ps at SS, fixed
    * - R8
      - B0 has no study configurations for the random runs, and the top's
        estimate (1.09 mW) is short of its 1.25 mW bar.
