@@ -1167,7 +1167,17 @@ The following items of B0 are open.
 
 * Hold buffers on the 100 worst setup paths. The slice has none. At the top
   55 of them carry 126 hold buffers, on ``core_rsp_ready`` into the core
-  ports' response registers and on ``l2_fill_id``, all with 128 to 153 ps of
-  setup at SS. Those inputs have no minimum input delay, and their capture
-  registers were not moved to an earlier branch.
-* Release 1.2, one clean ``make signoff`` of all twelve configurations.
+  ports' response and output registers and on ``l2_fill_id``, with 128 to
+  163 ps of setup at SS. The inputs' minimum delay is 0 from the reference
+  register, and the core port's ``rsp_taken`` and ``core_rsp_valid``
+  registers, one or two gates behind ``core_rsp_ready``, miss hold at FF by
+  about 9 ps without buffers. The repair pads them on the port's net, ahead
+  of the input buffer, so that every path from the port carries the
+  buffers. Keeping the repair off the port nets left 71 buffers on 36 of the
+  paths; clocking the link capture registers one level above their leaf
+  raised the hold buffers to 3,358, and to 3,128 when only registers with
+  40 ps of output hold moved (Korat-PTW run records, runs Q15 to Q17). A
+  repair that pads the branch of the register that misses is the means
+  left; it is not written.
+* Release 1.2, one clean ``make signoff`` of all twelve configurations, was
+  running at this revision of the section (run R3, commit 1ac1d45).
