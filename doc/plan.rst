@@ -1163,7 +1163,9 @@ lines against B0's copy.
 Open items
 ----------
 
-The following items of B0 are open.
+Release 1.2 is made (run R3, commit 1ac1d45): one clean ``make signoff``
+gave SIGNOFF PASS for all twelve configurations. The following items of B0
+are open.
 
 * Hold buffers on the 100 worst setup paths. The slice has none. At the top
   55 of them carry 126 hold buffers, on ``core_rsp_ready`` into the core
@@ -1179,5 +1181,5 @@ The following items of B0 are open.
   40 ps of output hold moved (Korat-PTW run records, runs Q15 to Q17). A
   repair that pads the branch of the register that misses is the means
   left; it is not written.
-* Release 1.2, one clean ``make signoff`` of all twelve configurations, was
-  running at this revision of the section (run R3, commit 1ac1d45).
+* The spare check on the final DEF (Korat-PTW design review, row R2) is
+  not added; the spares are checked on the placed DEF.

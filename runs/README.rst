@@ -73,6 +73,7 @@ Q16    f7f6a56   top      trial, GDS      +118.7       0       +0.6        -    
 Q17    f7f6a56   top      trial, GDS      +84.2        0       -8.0        -          -      7,664   b0.rst
 W3     aa6adec   slice    power, random   -            -       -           -          -      -       b0.rst
 W4     aa6adec   top      power, random   -            -       -           -          -      -       b0.rst
+R3     1ac1d45   all      release PASS    see record   0       see record  0          0      -       release_12.rst
 =====  ========  =======  ==============  ===========  ======  ==========  =========  =====  ======  ===========================
 
 Runs N1 to N17 are the 1.0 GHz grade, built with ``make GRADE=1ghz``. Their

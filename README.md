@@ -120,11 +120,14 @@ built on their own with `make GRADE=b0` in build/flow_b0 and build/eco_b0;
 B0's changed modules are copies in rtl/b0 that only B0's design files list.
 Releases 1.0 and 1.1 are unchanged.
 
-Release 1.2 is to be made from commit 1ac1d45: one `make signoff` from a
-clean checkout of that commit with an empty build folder (run R3) started
-at 15:05 UTC on 2026-12-24 and was still running at this commit, so release
-1.2 is not yet recorded or tagged. The commits after 1ac1d45 change records
-and documents only. B0's slice is the database of commit
+Release 1.2 is made from commit 1ac1d45 (tag release-1.2): one `make
+signoff` from a clean checkout of that commit with an empty build folder
+(run R3, runs/release_12.rst, 259 minutes) rebuilt release 1.0 with the
+final DEF files of run P1, the grade with those of runs N12 and N15, and B0
+and B1 with those of run Q9, and gave SIGNOFF PASS at the release bars for
+all twelve configurations, with the own checks, GDS comparisons, hand-off
+views and pictures of all three releases passing. The commits after 1ac1d45
+change records and documents only. B0's slice is the database of commit
 1dea701 (run Q3), its top that of commit 19e2715 (run Q8), rebuilt together
 from commit aa6adec (run Q9) and again in R3. The figures below come from
 the runs in the last column (runs/b0.rst, runs/b0_paths.rst) and from the
@@ -184,9 +187,10 @@ cycles.
 
 ## Status
 
-Latest: release 1.2 (B0 and B1) is in its release run (R3) from commit
-1ac1d45; its section above gives what is closed and open, with the run of
-each figure. Releases 1.0 and 1.1 are closed as recorded below.
+Latest: release 1.2 (B0 and B1), made from commit 1ac1d45 in run R3; its
+section above gives what is closed and open, with the run of each figure.
+Releases 1.0 and 1.1 are closed as recorded below and rebuild unchanged in
+R3.
 
 Closed in release 1.0: the A0 closure (both outlines re-derived for a 1.30:1
 top, the six findings F1 to F6, the clean `make signoff` of A0 in run C3);
