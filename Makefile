@@ -95,7 +95,7 @@ PICTURE_FLOW  = $(if $(GRADE), --flow $(FLOW_BUILD))
 GDS_XOR       = build/gds_xor$(GRADE_TAG)
 
 OWN_A1 = OWN_BUILD=$(PROJECT_ROOT)/build/own_checks$(GRADE_TAG)_a1 \
-  OWN_SLICE_FINAL=$(SLICE_A1_FINAL) OWN_TOP_FINAL=$(TOP_A1_FINAL) OWN_TOP_VIEWS=$(SLICE_A1_FINAL) \
+  OWN_SLICE_FINAL=$(SLICE_A1_FINAL) OWN_TOP_FINAL=$(TOP_A1_FINAL) OWN_TOP_VIEWS=$(SLICE_A1_FINAL) OWN_SPARE_MODE=--report \
   XCHECK_SLICE_LIST=$(ECO_FOLDER)/a1/src/xcheck_slice.f XCHECK_TOP_LIST=$(ECO_FOLDER)/a1/src/xcheck_top.f
 
 A1_STAGES = eco-copies eco-slice views-slice-a1 synth-slice-a1 eqcheck-slice-a1 \
@@ -162,9 +162,13 @@ release-lane: a1-stages
 	$(call release_step,handoff,$(MAKE) -j1 handoff)
 	$(call release_step,pictures,$(MAKE) -j1 pictures)
 
+# A step that passed with a listed miss (a MISS line of the own checks) is
+# open, with the miss as its reason, and does not fail the summary.
 release-summary:
 	@cd $(RELEASE) && status=0; for step in $(SUMMARY_STEPS); do \
 	  if [ ! -s $$step.status ]; then line="FAIL  $$step: no status"; status=1; \
+	  elif [ "$$(cat $$step.status)" = 0 ] && grep -q '^MISS ' $$step.log; then \
+	    line="OPEN  $$step: $$(sed -n 's/^MISS  \([^;]*\);.*/\1/p' $$step.log | sort -u | paste -sd, - | sed 's/,/, /g')"; \
 	  elif [ "$$(cat $$step.status)" = 0 ]; then line="PASS  $$step"; \
 	  else line="FAIL  $$step: exit status $$(cat $$step.status)"; status=1; fi; \
 	  echo "$$line"; done > summary$(GRADE_TAG).txt; cat summary$(GRADE_TAG).txt; exit $$status

@@ -30,8 +30,12 @@ GATES_korat_ptw_b0   = 121
 # A grade's scan_en rule comes from its own constraints
 OWN_SCAN_GRADE   = $(if $(GRADE), --grade $(GRADE))
 
+# A0 is judged against the spare target, with the listed misses of the
+# pending list. After the A1 changes the spares left are only reported.
+OWN_SPARE_MODE  ?= --misses signoff/pending
+
 OWN_CHECKS = floorplan scan_shift flat_func_SS flat_func_FF flat_shift_SS flat_shift_FF vt_share xcheck \
-  gate_enables
+  gate_enables spares
 OWN_SLICE_LINES = $(foreach check,$(OWN_CHECKS),$(OWN_BUILD)/ptw_slice/$(check).txt)
 OWN_TOP_LINES   = $(foreach check,$(OWN_CHECKS),$(OWN_BUILD)/korat_ptw/$(check).txt)
 
@@ -49,13 +53,16 @@ define own_run
 	@cd $(PROJECT_ROOT) && ( $(1) ) > $@.log 2>&1; status=$$?; \
 	  line=$$($(2) < $@.log | tail -n 1); \
 	  case "$$status:$$line" in \
-	    0:PASS*|*:FAIL*) ;; \
+	    0:PASS*|0:MISS*|*:FAIL*) ;; \
 	    *) line="FAIL  $(basename $(notdir $@)): exit status $$status $$line" ;; \
 	  esac; \
 	  echo "$$line" > $@; echo "$$line"
 endef
 
 own_result = grep -E '^(PASS|FAIL) '
+
+# A listed miss prints MISS, which the release summary shows as open
+own_spares = grep -E '^(PASS|FAIL|MISS) '
 
 own_floorplan = awk '/^FAIL/ && !failed { failed = $$0; sub(/^FAIL +/, "", failed); gsub(/  +/, " ", failed) } \
   /^PASS/ { passed++ } \
@@ -95,6 +102,10 @@ $(OWN_BUILD)/ptw_slice/gate_enables.txt: own-force
 	$(call own_run,python3 scripts/check_gate_enables.py $(OWN_SLICE_FINAL)/ptw_slice.v \
 	  --expect $(GATES_ptw_slice$(GRADE_TAG)),$(own_result))
 
+$(OWN_BUILD)/ptw_slice/spares.txt: own-force
+	$(call own_run,python3 scripts/check_spares.py ptw_slice $(OWN_SLICE_FINAL)/ptw_slice.def \
+	  $(OWN_SLICE_FINAL)/ptw_slice.v --config ptw_slice$(GRADE_TAG) $(OWN_SPARE_MODE),$(own_spares))
+
 # Each level runs only its own bench and keeps its logs apart, because the
 # two rules can run at once. XCHECK_SLICE_LIST and XCHECK_TOP_LIST replace
 # the file lists.
@@ -131,6 +142,11 @@ $(OWN_BUILD)/korat_ptw/vt_share.txt: own-force
 $(OWN_BUILD)/korat_ptw/gate_enables.txt: own-force
 	$(call own_run,python3 scripts/check_gate_enables.py $(OWN_TOP_FINAL)/korat_ptw.v \
 	  --expect $(GATES_korat_ptw$(GRADE_TAG)),$(own_result))
+
+$(OWN_BUILD)/korat_ptw/spares.txt: own-force
+	$(call own_run,python3 scripts/check_spares.py korat_ptw $(OWN_TOP_FINAL)/korat_ptw.def \
+	  $(OWN_TOP_FINAL)/korat_ptw.v --block $(OWN_TOP_SLICE)/ptw_slice.v --lef $(OWN_TOP_SLICE)/ptw_slice.lef \
+	  --config korat_ptw$(GRADE_TAG) $(OWN_SPARE_MODE),$(own_spares))
 
 $(OWN_BUILD)/korat_ptw/xcheck.txt: own-force
 	$(call own_run,XCHECK_LOGS=$(OWN_BUILD)/korat_ptw/xcheck $(OWN_XCHECK_LISTS) \
