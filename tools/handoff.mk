@@ -33,6 +33,7 @@ HANDOFF_MACROS_korat_ptw = fakeram7_128x64 fakeram7_64x256
 # Scripts and constraints whose content counts, beside the layouts
 HANDOFF_SCRIPTS = \
   scripts/pin_order.py \
+  scripts/check_spares.py \
   flow/scripts/handoff_sdc.tcl \
   flow/scripts/slice_views.tcl \
   /opt/signoff/sdc.tcl
@@ -51,7 +52,7 @@ handoff_inputs = \
   $(HANDOFF_MODES:%=constraints/$(1)$(GRADE_TAG).%.sdc)
 
 handoff_outputs = \
-  $(1).gds $(1).lef $(1).v $(1).pins.csv \
+  $(1).gds $(1).lef $(1).v $(1).pins.csv $(1).spares.csv \
   $(HANDOFF_CORNERS:%=$(1)_%.lib) \
   $(HANDOFF_CORNERS:%=$(1)_%.spef) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODES:%=$(1)_$(corner).%.sdc))
@@ -90,10 +91,21 @@ define handoff_sdc
 	done; done
 endef
 
+# Spare inventory for the ECO team, with the spares that the A1 change took
+handoff_spare_blocks = $(foreach block,$(HANDOFF_BLOCKS_$*_$(1)),--block $(block).v --lef $(block).lef)
+handoff_spare_changes = $(if $(filter a1,$*),--eco-cells $(handoff_final)/eco_cells.txt)
+
+define handoff_spares
+	cd $(PROJECT_ROOT) && python3 scripts/check_spares.py $(1) $(handoff_final)/$(1).def $(handoff_final)/$(1).v \
+	  $(handoff_spare_blocks) $(handoff_spare_changes) --report --inventory $(handoff_part)/$(1).spares.csv \
+	  > $(HANDOFF_WORK)/$*/$(1)/spares.log 2>&1 || { tail -3 $(HANDOFF_WORK)/$*/$(1)/spares.log; exit 1; }
+endef
+
 # Pin order, which A1 must keep from A0, and a last look at the views
 define handoff_finish
 	cd $(PROJECT_ROOT) && python3 scripts/pin_order.py $(handoff_final)/$(1).def \
 	  $(handoff_part)/$(1).lef $(handoff_part)/$(1).pins.csv
+	$(call handoff_spares,$(1))
 	$(if $(filter a1,$*),@diff -q $(HANDOFF_DIR)/a0/$(1)/$(1).pins.csv $(handoff_part)/$(1).pins.csv > /dev/null && \
 	  echo "PASS  $(1): A1 pin order as in A0" || { echo "FAIL  $(1): A1 pin order differs from A0"; exit 1; })
 	$(call handoff_need,$(addprefix $(handoff_part)/,$(handoff_outputs)),hand-off view)
