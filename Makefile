@@ -39,7 +39,7 @@ endif
 # equivalence check, then the constraint checks of both levels. Each grade
 # follows with its own layouts and constraint checks. Its RTL and benches
 # are those of release 1.0, so it runs no benches or mutants.
-ci: lint bench eco-copies gate-enable-cases power-cases $(FLOW_CI_TARGETS) early $(GRADES:%=ci-%)
+ci: lint bench eco-copies gate-enable-cases power-cases spare-cases $(FLOW_CI_TARGETS) early $(GRADES:%=ci-%)
 
 lint:
 	verilator --lint-only -Wall lint/waivers.vlt $(ALL_RTL) tb/models/*.sv --top-module korat_ptw

@@ -167,3 +167,10 @@ gate-enable-cases:
 	if python3 scripts/check_gate_enables.py tests/cases/gate_enables/good.v --expect 2; then \
 	  echo "FAIL  gate check passed a netlist short of its gates"; exit 1; fi
 	@echo "PASS  gate check rejects every bad input"
+
+# The spare check on the small layouts of tests/cases: the good one must
+# pass, each bad one fail for its own reason, and a listed miss hold only at
+# its figure.
+.PHONY: spare-cases
+spare-cases:
+	sh tests/cases/spares/run_cases.sh
