@@ -596,9 +596,11 @@ the record of B0's layouts).
      - The margin above the last slice has rows east of the column and no
        spare group within reach.
      - serious
-     - As R1, no rows there. The spare check on the final DEF is not added.
-     - Floorplan check of the placed top
-     - fixed for the margin; final-DEF spare check open
+     - As R1, no rows there. The spare check on the final DEF is added in
+       release 1.3.
+     - Floorplan check of the placed top; own spare check on B0's final
+       DEF (G1)
+     - fixed: no group out of reach on B0's final top (G1)
    * - R3
      - The top is likely to end above 57% utilization.
      - serious
@@ -658,3 +660,96 @@ the record of B0's layouts).
      - Corrected in the section.
      - This review
      - fixed
+
+========================================
+Spare cells on the final layouts
+========================================
+
+Rows K1 to K8 come from the review of the plan for measuring the spare
+target on the final layouts (release 1.3). Runs are named as in the run
+records (run G1 in the record of the spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 22 11
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - K1
+     - Release 1.0 keeps its database at an estimated 2.90% and 2.94%, so a
+       spare check in A0's own checks fails every release run at
+       ``own_checks_a0``.
+     - serious
+     - A level that misses and keeps its database is a row
+       ``spares/CONFIG`` of the pending list with its measured share and
+       run. The check prints MISS for it, fails if the share differs, and
+       the release summary shows the step as OPEN with the miss.
+     - ``make spare-cases`` (a listed miss at a changed figure fails);
+       release 1.3's clean run
+     - fixed: measured 2.900% and 2.937% (G1), listed; the clean run is
+       open
+   * - K2
+     - A re-laid grade or B0 top renumbers its groups, so the A1
+       configurations name a POISON flop that change 2 no longer takes,
+       and runs/signoff.csv no longer holds.
+     - serious
+     - The POISON name comes from change 2's cell report on the new
+       database, and runs/signoff.csv is recorded again before the release
+       run.
+     - A1 top sign-off of a re-laid design; the release run's record checks
+     - not needed: the grade and B0 meet the target, so neither is laid
+       out again (G1)
+   * - K3
+     - Counting tie cells turns a share under 3% into a pass, although a
+       tie cell can never become an ECO gate.
+     - serious
+     - The spare area is the groups' logic cells and flop, without ties.
+     - Bad case ``share_ties`` of ``make spare-cases``
+     - fixed; release 1.0's top (2.937%, 3.036% with ties) is a miss (G1)
+   * - K4
+     - A leaf that also clocks functional flops is stricter than the
+       specification's existing clock leaf, and would fail the grade's
+       margin groups whatever the count.
+     - serious
+     - A spare flop passes when only buffers and inverters lie between its
+       clock pin and ``clk``, and it is in a chain of ``clk`` flops. Groups
+       with no cell within 25 um are reported.
+     - Own spare check of every level (G1); bad cases ``gated_flop``,
+       ``pclk_flop`` and ``unchained_flop``
+     - fixed: every spare flop of every level passes (G1); the grade's top
+       has three groups out of reach in the margin, reported
+   * - K5
+     - A growth taken from the placed DEF but applied to the spare script's
+       basis aims at about 2.99%, not 3.1%.
+     - minor
+     - The growth is taken from the script's own basis to the final DEF.
+     - Final share of a re-laid design
+     - recorded: growth of every level from that basis (G1, section 3); no
+       design is laid out again
+   * - K6
+     - A new share in the base settings would change release 1.0's final
+       DEF files.
+     - minor
+     - A new share goes in the ``_1ghz`` or ``_b0`` settings only.
+     - Release 1.0's DEF sums in the release run
+     - not needed: no setting changes
+   * - K7
+     - Groups stacked by the legalizer make the distance to a grid point
+       meaningless.
+     - minor
+     - The distance to a group is the distance to its farthest cell.
+     - Own spare check
+     - fixed
+   * - K8
+     - Measuring, any re-spin and the 259-minute release run do not fit one
+       session.
+     - minor
+     - The release run runs on its own, started early, once the records
+       are in.
+     - Release 1.3's run record
+     - open: the records are in; the clean run is to come
+

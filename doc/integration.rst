@@ -123,6 +123,7 @@ File                        Corners     Contents and use
 ``LEVEL_CORNER.spef``       SS, TT, FF  extracted parasitics
 ``LEVEL_CORNER.MODE.sdc``   SS, TT, FF  constraints of one mode at one corner
 ``LEVEL.pins.csv``          none        pin order, edge and position of each signal pin
+``LEVEL.spares.csv``        none        spare cells for metal-only changes
 ==========================  ==========  =====================================================
 
 The corners are those of the ASAP7 libraries. The files name them as follows.
@@ -144,6 +145,18 @@ slice's netlist for its contents. The abstract holds the outline, the signal
 pins, the power straps as ``VDD`` and ``VSS`` pins (M6 in the slice and M7 at
 the top) and an obstruction over the whole outline on each layer that the
 block uses (M1 to M6 in the slice and M1 to M7 at the top).
+
+Spare cells
+-----------
+
+``LEVEL.spares.csv`` lists every spare cell of the level with its cell type,
+group, centre in um and state (``free`` or ``taken``). For each spare flop it
+also gives the clock leaf net, the chain by its ``scan_out`` bit, and the
+flop's position counted from ``scan_in``, the slices' flops included, with
+the chain's length. In A1 the cells that a change took are marked ``taken``
+and carry the function from that change's cell report. A gate is free while
+its inputs stay on its group's tie net and its output is open, and a flop
+while its D input does.
 
 Timing model
 ------------

@@ -508,7 +508,9 @@ the grid pitch, so the 25 um reach needs a pitch of at most 25 um. The slice
 grid is 15 x 4 over its 186 x 48 um core and the top grid 15 x 12 over the
 rows outside the slices, both well inside the reach. Each slice has one extra
 group within a few microns of its PDE hit logic. Every spare flop has its clock
-pin on an ungated clock leaf of its region and sits in a scan chain.
+pin on an ungated clock leaf of its region and sits in a scan chain. The share
+that counts is the one on the final layout, which section Spare cells on the
+final layouts gives for every release.
 
 OR2 and AND2 are included because change 1 below needs an OR per way. Built
 from NOR2 and INV it takes 32 cells on the die, above the limit of 30.
@@ -1182,4 +1184,58 @@ are open.
   repair that pads the branch of the register that misses is the means
   left; it is not written.
 * The spare check on the final DEF (Korat-PTW design review, row R2) is
-  not added; the spares are checked on the placed DEF.
+  added in release 1.3 (section Spare cells on the final layouts below).
+
+================================
+Spare cells on the final layouts
+================================
+
+The spare target holds on the database that tapes out, after timing repair,
+the clock tree and hold repair have added their cells. It is measured on the
+final DEF and netlist of each level by ``scripts/check_spares.py``, which
+the own checks of A0 and B0 run in ``make signoff``. The terms are the
+following.
+
+* The spare area is the groups' logic cells and flop (1.298 um2 a group).
+  A tie cell can never become an ECO gate, so it is not counted.
+* The cell area is every standard cell of the level except physical-only
+  cells (fillers, decaps, taps), and at the top neither the slices nor the
+  SRAMs.
+* The distance from a cell to a group is the Manhattan distance between
+  cell centres to the group's farthest cell, so that every cell type of the
+  group is within it, however the legalizer spread the group.
+* A spare flop is on an existing clock leaf when only buffers and
+  inverters of the ``clk`` tree lie between its clock pin and the port, with
+  no clock gate and no ``pclk``, and it is in a chain whose flops are all
+  clocked from ``clk``.
+
+A level passes at a share of 3.0% or more, with every cell within 25 um of
+a group and every spare flop on a leaf and in a chain. Groups with no cell
+of the level within 25 um are reported. After the A1 changes the check
+reports the spares left and judges nothing.
+
+The final layouts of the three releases give the shares below (Korat-PTW
+run records, run G1).
+
+============  ===========  ===========  =========================
+Release       Slice        Top          Result
+============  ===========  ===========  =========================
+1.0           2.900%       2.937%       both levels miss
+1.1 (grade)   3.020%       3.080%       pass
+1.2 (B0)      3.237%       3.005%       pass
+============  ===========  ===========  =========================
+
+Release 1.0's A0 is the first tape-out and keeps its database. Its two
+levels are listed misses: each stands in the pending list as
+``spares/ptw_slice`` and ``spares/korat_ptw`` with its measured share and
+run, the check prints MISS for them and fails if the share changes, and the
+release summary shows the own checks of A0 as open with the misses. The
+grade and B0 meet the target, so their layouts do not change. Where a later
+design misses, its group count is set again in its own settings, from the
+cell area that the spare script sizes from times that design's growth from
+the same basis to its final DEF, aiming at 3.1%.
+
+The hand-off lists every spare cell of each level with its group and
+location, and each flop's clock leaf and chain position. For A1 and B1 it
+marks the cells that each change took.
+

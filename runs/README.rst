@@ -74,6 +74,7 @@ Q17    f7f6a56   top      trial, GDS      +84.2        0       -8.0        -    
 W3     aa6adec   slice    power, random   -            -       -           -          -      -       b0.rst
 W4     aa6adec   top      power, random   -            -       -           -          -      -       b0.rst
 R3     1ac1d45   all      release PASS    see record   0       see record  0          0      -       release_12.rst
+G1     b68251a   all      spares, final   -            -       -           -          -      -       spares.rst
 =====  ========  =======  ==============  ===========  ======  ==========  =========  =====  ======  ===========================
 
 Runs N1 to N17 are the 1.0 GHz grade, built with ``make GRADE=1ghz``. Their
@@ -94,6 +95,9 @@ power-only runs on the random benches through the study configurations.
 B1 ran the function checks of all four configurations on the benches of
 commit f684717, M1 the proof of the slice's survivor 29. P1 and H1 read the
 A0 layouts rebuilt from commit 4a11405, which are those of release 1.0.
+
+G1 measured the spare cells of every level's final layout in the build of
+run R3, for releases 1.0 to 1.2, with the own spare check.
 
 Figures that rest on the SRAMs' typical-only Liberty view are estimates,
 since the kit ships no slow or fast view of the macros.

@@ -13,7 +13,8 @@ sequencer and the APB registers. It holds 27 SRAM macros.
 
 Release 1.1 (see below) adds the 1.0 GHz grade beside release 1.0, and
 release 1.2 adds B0, the cost-down revision of the 850 MHz block, with B1,
-its A1 changes; releases 1.0 and 1.1 are unchanged. Release 1.0 was made from commit d59bc4d. One `make signoff` from a
+its A1 changes; releases 1.0 and 1.1 are unchanged. Release 1.3 measures
+the spare target on the final layouts of all three and changes no layout. Release 1.0 was made from commit d59bc4d. One `make signoff` from a
 clean checkout of that commit with an empty build folder (run R1,
 runs/release_10.rst) rebuilt A0 of both levels from RTL to GDS, made both A1
 metal-only changes on those databases and proved each A1 layout equal to its
@@ -41,12 +42,22 @@ records only; the release's design files are those of commit d59bc4d.
 | Mutation checks | the sign-off bars, 85% of 30 drawn and 70% of 20 in control logic | 29 of 30 and 20 of 20 at both levels | 29 of 30 and 20 of 20 at both levels | B1 |
 | Metal-only respin | at most 30 gates a change, no cell added, moved, resized or removed | - | change 1: 4 OR2 a slice; change 2: 15 cells (10 gates, 2 flops, 3 buffers); 0 cells added, removed, moved or resized | E1, E2, R1 |
 | GDS below M1 | A1 equal to A0 | - | identical on 16 layers at both levels | R1, own script |
+| Spare cells on the final layout | at least 3% of cell area, every cell within 25 um of a group | slice 2.900%, top 2.937% (3.036% only with tie cells), worst distance 14.9 and 21.8 um: missed, listed | 2.888% and 2.914% left after the changes | G1, own script |
 
 The planned split of the size was 22,000 cells a slice and 17,000 at the top.
 The A0 slice synthesizes to 12,565 cells with the largest upper-level cache
 the specification allows (24 entries), and the A0 top to 38,044 cells (run
 R1), because the 24-entry miss-status table with two lanes and the memory
 queue are larger than planned. The plan is corrected in the specification.
+
+Release 1.0 misses the spare target on its final layouts (run G1,
+runs/spares.rst): the groups were sized at placement, and timing repair, the
+tree and 14,066 hold buffers added cells after them. The slice has 2.900%
+and the top 2.937% of their cell area in spare gates and flops. Every cell
+is within 25 um of a group and every spare flop is on a clk leaf and in a
+clk chain. A0 is the first tape-out and keeps its database, so both levels
+stand in signoff/pending as listed misses, and the release summary shows
+the own checks of A0 as open.
 
 ## Release 1.1: the 1.0 GHz grade
 
@@ -86,6 +97,7 @@ runs unless the last column names another.
 | A1 changes | at most 30 gates, metal only | 4 OR2; 15 cells | 4 OR2; 16 cells (11 gates, 2 flops, 3 buffers), both proved equal | N15 |
 | GDS below M1 | A1 equal to A0 | identical | identical on 16 layers at both levels | N15, own script |
 | PDE hit latency, throughput | at most 5 cycles, at least 190 | 4, 200 | 4, 200 | N13, N14 |
+| Spare cells on the final layout | at least 3%, within 25 um | 2.900% and 2.937% (missed) | slice 3.020%, top 3.080%, worst distance 15.6 and 21.5 um; one slice group and three top groups with no cell within 25 um | G1, own script |
 
 Closed for the grade: its configurations and build targets; the clock tree
 in SLVT buffers; scan chains stitched by clock-leaf arrival with each
@@ -158,6 +170,7 @@ release 1.0 baseline in runs/power_baseline.rst.
 | GDS below M1 | B1 equal to B0 | identical | identical on 16 layers at both levels | Q13, R3 |
 | Mutants on B0's RTL | 85% of 30, 70% of 20 | 29 and 20 | 29 of 30 and 20 of 20 at both levels | CI |
 | PDE hit latency, throughput | at most 5 cycles, at least 190 | 4, 200 | 4, 200 | Q5, Q10 |
+| Spare cells on the final layout | at least 3%, within 25 um | 2.900% and 2.937% (missed) | slice 3.237%, top 3.005%, worst distance 15.6 and 16.1 um, no group out of reach | G1, own script |
 
 Closed for B0 and B1: the locked limits copied; the configurations,
 constraints and outlines with slices on the 2.16 um grid; the power
@@ -180,17 +193,57 @@ ahead of the input buffer, so every path from that port carries the
 buffers. Three trials (runs Q15 to Q17, runs/b0.rst section 7) reached at
 best 71 buffers on 36 paths; none is in the release. The top's outline is
 1.28:1 against the plan's 1.30:1, which at B0's content fills only 53.6%
-(run Q7); the specification's "about 1.3:1" holds. The spare check on the
-final DEF (review row R2) is not added. A bench case at the reset rule's
-minimum length is not written, since the locked bench fixes it at 32
-cycles.
+(run Q7); the specification's "about 1.3:1" holds. A bench case at the
+reset rule's minimum length is not written, since the locked bench fixes it
+at 32 cycles. The spare check on the final DEF (review row R2) is closed in
+release 1.3.
+
+## Release 1.3: the spare target on the final layouts
+
+Every earlier release counted its spare cells on the placed DEF, where the
+group count is set. Release 1.3 measures the target on the database that
+tapes out (specification, section Spare cells on the final layouts). The
+own check `scripts/check_spares.py` reads each level's final DEF and
+netlist and gives the share of spare gates and flops without their tie
+cells, the worst distance from a cell to a group's farthest cell, the
+groups with no cell within 25 um, and the spare flops off a clk leaf or out
+of a clk chain. It runs in the own checks of every A0 and B0 level in `make
+signoff`, reports the spares left on A1 and B1, and fails in `make ci` on
+each bad layout of tests/cases/spares. The hand-off lists every spare cell
+of each level (LEVEL.spares.csv), with the cells that each A1 change took.
+
+Run G1 (runs/spares.rst) measured the final layouts of run R3 with the
+check of commit b68251a. Every final DEF had the checksum of its release
+record.
+
+| Level | Release 1.0 | Grade (1.1) | B0 (1.2) |
+|---|---|---|---|
+| Slice share | 2.900% (missed) | 3.020% | 3.237% |
+| Top share | 2.937% (missed, 3.036% with tie cells) | 3.080% | 3.005% |
+| Worst distance, slice and top | 14.9 and 21.8 um | 15.6 and 21.5 um | 15.6 and 16.1 um |
+| Groups with no cell within 25 um | none | 1 in the slice, 3 at the top | none |
+| Spare flops off a clk leaf or out of a clk chain | none | none | none |
+| Share left after the A1 changes | 2.888% and 2.914% | 3.006% and 3.055% | 3.223% and 2.981% |
+
+The grade and B0 meet the target, so neither is laid out again and every
+configuration keeps the database of its release. Release 1.0's two levels
+are listed misses.
+
+Closed in release 1.3: the check with its bad inputs, the listed misses and
+the open state of the release summary, the measurement of all twelve final
+layouts (G1), the hand-off inventory, and review rows K1 to K7 and R2 of B0.
+
+Open: the clean `make signoff` of release 1.3 (review row K8), which is to
+run in a session of its own; the tag release-1.3 follows that run. Its
+figures other than the spares are those of run R3, since no layout changes.
 
 ## Status
 
 Latest: release 1.2 (B0 and B1), made from commit 1ac1d45 in run R3; its
 section above gives what is closed and open, with the run of each figure.
 Releases 1.0 and 1.1 are closed as recorded below and rebuild unchanged in
-R3.
+R3. Release 1.3 (the spare target on the final layouts) has its check and
+measurement in (run G1); its clean release run is open.
 
 Closed in release 1.0: the A0 closure (both outlines re-derived for a 1.30:1
 top, the six findings F1 to F6, the clean `make signoff` of A0 in run C3);
@@ -222,7 +275,8 @@ layout input differs from commit d59bc4d):
 - The worst paths of each level (run P1, runs/worst_paths.rst) and where
   the 14,066 hold buffers sit and why (run H1, runs/hold_buffers.rst).
 
-Open: nothing; the pending list is empty. POISON is STATUS bit 0, which the
+Open: release 1.0's spare share on its final layouts, 2.900% in the slice and
+2.937% at the top (run G1), listed in signoff/pending; nothing else. POISON is STATUS bit 0, which the
 A0 register map reserves for it, because bit 1 has been L2_ERROR since A0
 (Korat-PTW Interface Specification, section 8).
 
@@ -269,12 +323,13 @@ Test command: `make ci`
 | `make signoff-b0`, `make record-b0`, `make ci-b0` | the same for B0 and B1 (`ci-b0` also lints B0's RTL, runs its bench mutants and makes the A1 copies); `make GRADE=b0` with a target builds B0 in folders that end in `_b0` |
 | `make GRADE=1ghz` and a target | that build, check, hand-off or record target on the 1.0 GHz grade, with its own settings and constraints, in build folders that end in `_1ghz` (build/flow_1ghz, build/eco_1ghz, build/own_checks_1ghz, build/handoff_1ghz, build/records_1ghz) |
 | `make a1-stages` | both A1 changes and their equivalence checks, on the A0 databases of the build folder |
-| `make handoff` | hand-off views of A0 and A1 in build/handoff |
+| `make handoff` | hand-off views and spare inventory of A0 and A1 in build/handoff |
 | `make own-checks-slice own-checks-top` | the project's own sign-off scripts |
 | `make mutant-proofs` | each listed slice mutant proved equal to the RTL with `scan_en` low (also in `make ci`) |
 | `make path-runs worst-paths` | sign-off slack and flat timing of the A0 layouts, and digests of their worst paths in build/records |
 | `make -j3 hold-buffers` | the worst paths through every hold buffer of both levels, grouped, in build/records |
 | `make bench-case-top bench-case-slice` | one run of each bench in the simulator from a zero start; `make bench-case-shootdown-early`, `bench-case-survivor7-top` and `bench-case-survivor7-slice` run the bad inputs of tests/cases and fail |
+| `make spare-cases` | the spare check on the good and bad layouts of tests/cases/spares (also in `make ci`) |
 | `make model` | protocol model (outside CI, needs the rumur package) |
 
 ## Documents
