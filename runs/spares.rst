@@ -80,7 +80,10 @@ The grade meets the target at both levels, so its layout does not change.
 One slice group and three top groups have no cell of their level within
 25 um. The three at the top (groups 149, 164 and 179, 42.5 to 43.1 um from
 the nearest cell) lie in the margin above the last slice, where the grid
-covers rows that hold none of the top's logic.
+covers rows that hold none of the top's logic. The slice's group 59 has
+its nearest cell 25.7 um away. The specification counts such groups in the
+share and only reports them. Left out, they would leave the grade's slice
+at 2.970% and its top at 3.029%.
 
 ========  ==========  ========  ======  ==========  ============  ========  =========  ========
 Level     Spare um2   Cell um2  Share   Worst (um)  Out of reach  Off leaf  Off chain  Verdict
