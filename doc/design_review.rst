@@ -690,8 +690,8 @@ records (run G1 in the record of the spare cells).
        the release summary shows the step as OPEN with the miss.
      - ``make spare-cases`` (a listed miss at a changed figure fails);
        release 1.3's clean run
-     - fixed: measured 2.900% and 2.937% (G1), listed; the clean run is
-       open
+     - fixed: measured 2.900% and 2.937% (G1), listed; release 1.3's
+       clean run shows the step open with both misses (R4)
    * - K2
      - A re-laid grade or B0 top renumbers its groups, so the A1
        configurations name a POISON flop that change 2 no longer takes,
@@ -751,5 +751,6 @@ records (run G1 in the record of the spare cells).
      - The release run runs on its own, started early, once the records
        are in.
      - Release 1.3's run record
-     - open: the records are in; the clean run is to come
+     - fixed: the release run started once the records were in, 267
+       minutes (R4)
 

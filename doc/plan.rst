@@ -1237,5 +1237,7 @@ the same basis to its final DEF, aiming at 3.1%.
 
 The hand-off lists every spare cell of each level with its group and
 location, and each flop's clock leaf and chain position. For A1 and B1 it
-marks the cells that each change took.
+marks the cells that each change took. Release 1.3 is made (run R4, commit
+7887acc): one clean ``make signoff`` gave SIGNOFF PASS for all twelve
+configurations with every final DEF file unchanged.
 

@@ -75,6 +75,7 @@ W3     aa6adec   slice    power, random   -            -       -           -    
 W4     aa6adec   top      power, random   -            -       -           -          -      -       b0.rst
 R3     1ac1d45   all      release PASS    see record   0       see record  0          0      -       release_12.rst
 G1     b68251a   all      spares, final   -            -       -           -          -      -       spares.rst
+R4     7887acc   all      release PASS    see record   0       see record  0          0      -       release_13.rst
 =====  ========  =======  ==============  ===========  ======  ==========  =========  =====  ======  ===========================
 
 Runs N1 to N17 are the 1.0 GHz grade, built with ``make GRADE=1ghz``. Their

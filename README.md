@@ -13,8 +13,9 @@ sequencer and the APB registers. It holds 27 SRAM macros.
 
 Release 1.1 (see below) adds the 1.0 GHz grade beside release 1.0, and
 release 1.2 adds B0, the cost-down revision of the 850 MHz block, with B1,
-its A1 changes; releases 1.0 and 1.1 are unchanged. Release 1.3 measures
-the spare target on the final layouts of all three and changes no layout. Release 1.0 was made from commit d59bc4d. One `make signoff` from a
+its A1 changes; releases 1.0 and 1.1 are unchanged. Release 1.3 (commit
+7887acc, tag release-1.3, run R4) measures the spare target on the final
+layouts of all three and changes no layout. Release 1.0 was made from commit d59bc4d. One `make signoff` from a
 clean checkout of that commit with an empty build folder (run R1,
 runs/release_10.rst) rebuilt A0 of both levels from RTL to GDS, made both A1
 metal-only changes on those databases and proved each A1 layout equal to its
@@ -229,21 +230,29 @@ The grade and B0 meet the target, so neither is laid out again and every
 configuration keeps the database of its release. Release 1.0's two levels
 are listed misses.
 
+Release 1.3 is made from commit 7887acc (tag release-1.3): one `make
+signoff` from a clean checkout of that commit with an empty build folder
+(run R4, runs/release_13.rst, 267 minutes) gave SIGNOFF PASS at the release
+bars for all twelve configurations, with every final DEF file at its run-R3
+checksum. Of the summary's 30 steps, 29 pass and release 1.0's own checks of
+A0 are open with the two listed spare misses. The commits after 7887acc
+change records and documents only. Figures other than the spares are those
+of run R3, since no layout changed.
+
 Closed in release 1.3: the check with its bad inputs, the listed misses and
 the open state of the release summary, the measurement of all twelve final
-layouts (G1), the hand-off inventory, and review rows K1 to K7 and R2 of B0.
+layouts (G1), the hand-off inventory, review rows K1 to K8 and R2 of B0, and
+the clean release run (R4).
 
-Open: the clean `make signoff` of release 1.3 (review row K8), which is to
-run in a session of its own; the tag release-1.3 follows that run. Its
-figures other than the spares are those of run R3, since no layout changes.
+Open: release 1.0's spare share (2.900% and 2.937%), kept as released.
 
 ## Status
 
 Latest: release 1.2 (B0 and B1), made from commit 1ac1d45 in run R3; its
 section above gives what is closed and open, with the run of each figure.
 Releases 1.0 and 1.1 are closed as recorded below and rebuild unchanged in
-R3. Release 1.3 (the spare target on the final layouts) has its check and
-measurement in (run G1); its clean release run is open.
+R3. Latest of all: release 1.3 (the spare target on the final layouts),
+made from commit 7887acc in run R4, with the measurement of run G1.
 
 Closed in release 1.0: the A0 closure (both outlines re-derived for a 1.30:1
 top, the six findings F1 to F6, the clean `make signoff` of A0 in run C3);
