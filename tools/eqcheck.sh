@@ -24,7 +24,7 @@ cd "$work"
 # Reference without the scan outputs
 gatesyn ref --top "$top" \
   --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
-  --lib "$lib_dir/fakeram7_128x64.lib" \
+  --lib "$lib_dir/${ARRAY_MACRO:-fakeram7_128x64}.lib" \
   --lib "$lib_dir/fakeram7_64x256.lib" \
   $(for block in ${EQCHECK_BLOCK_LIBS:-}; do echo "--lib $block"; done) \
   --remove-port scan_out \
@@ -61,7 +61,7 @@ for folder in ${EQCHECK_HINTS:-}; do
   hints="$hints, 'in/hints_$count'"
 done
 
-liberty=$(ls "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_nldm_*.lib* "$lib_dir"/fakeram7_128x64.lib \
+liberty=$(ls "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_nldm_*.lib* "$lib_dir"/${ARRAY_MACRO:-fakeram7_128x64}.lib \
   "$lib_dir"/fakeram7_64x256.lib ${EQCHECK_BLOCK_LIBS:-} | sed "s/.*/'&'/" | paste -sd, -)
 cat > job.yaml <<YAML
 input_paths:

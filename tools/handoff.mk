@@ -27,8 +27,8 @@ HANDOFF_ODB_a1_korat_ptw = $(TOP_DIR)/orfs/results/asap7/korat_ptw/a1/6_final.od
 HANDOFF_BLOCKS_a0_korat_ptw = $(TOP_SLICE_ROUTED)/ptw_slice
 HANDOFF_BLOCKS_a1_korat_ptw = $(HANDOFF_FINAL_a1_ptw_slice)/ptw_slice
 
-HANDOFF_MACROS_ptw_slice = fakeram7_128x64
-HANDOFF_MACROS_korat_ptw = fakeram7_128x64 fakeram7_64x256
+HANDOFF_MACROS_ptw_slice = $(ARRAY_MACRO)
+HANDOFF_MACROS_korat_ptw = $(ARRAY_MACRO) fakeram7_64x256
 
 # Scripts and constraints whose content counts, beside the layouts
 HANDOFF_SCRIPTS = \

@@ -28,7 +28,11 @@ foreach vt $vt_order {
 
 # Macros come last because the first file sets the time unit. A hardened
 # block enters by its slow timing view.
-lappend liberty $lib_dir/fakeram7_128x64.lib $lib_dir/fakeram7_64x256.lib
+set array_macro fakeram7_128x64
+if {[info exists ::env(ARRAY_MACRO)]} {
+  set array_macro $::env(ARRAY_MACRO)
+}
+lappend liberty $lib_dir/$array_macro.lib $lib_dir/fakeram7_64x256.lib
 if {[info exists ::env(SYNTH_BLOCK_LIBS)]} {
   lappend liberty {*}$::env(SYNTH_BLOCK_LIBS)
 }

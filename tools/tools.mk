@@ -12,7 +12,7 @@ LAYPNR       ?= /usr/local/bin/laypnr
 EQCHECK      ?= eqcheck
 THREADS      ?= 8
 
-# Speed grade or revision: empty for release 1.0, or a name (1ghz, b0) that
+# Speed grade or revision: empty for release 1.0, or a name (1ghz, b0, c0) that
 # its settings, constraints and build folders carry
 GRADE        ?=
 GRADE_TAG     = $(if $(GRADE),_$(GRADE))
@@ -63,9 +63,14 @@ ifneq ($(GRADE),)
 endif
 
 # The A1 changes' configurations of release 1.0 and of a grade, or of B0
-A1_TAG       = $(if $(filter b0,$(GRADE)),_b1,$(GRADE_TAG)_a1)
+# and C0
+A1_TAG       = $(if $(filter b0,$(GRADE)),_b1,$(if $(filter c0,$(GRADE)),_c1,$(GRADE_TAG)_a1))
 
 DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# The 128x64 arrays' macro: the SRAM up to B0, the register file in C0
+ARRAY_MACRO  = $(if $(filter c0,$(GRADE)),fakeregfile_128x64,fakeram7_128x64)
+export ARRAY_MACRO
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -184,7 +189,7 @@ $(SLICE_VIEWS)/views.sum: $(SLICE_DIR)/place.done FORCE
 
 $(SLICE_VIEWS)/views.done: $(SLICE_VIEWS)/views.sum
 	for corner in slow typical fast; do \
-	  cd $(PROJECT_ROOT) && VIEW_CORNER=$$corner VIEW_MACROS=fakeram7_128x64 VIEW_DIR=$(SLICE_VIEWS) \
+	  cd $(PROJECT_ROOT) && VIEW_CORNER=$$corner VIEW_MACROS=$(ARRAY_MACRO) VIEW_DIR=$(SLICE_VIEWS) \
 	  VIEW_ODB=$(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_place.odb VIEW_SDC=$(SLICE_SDC) \
 	  VIEW_NO_DRIVER=1 FLOW_SCAN_FREE=1 \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/scripts/write_views.tcl \
