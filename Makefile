@@ -15,13 +15,15 @@ include scripts/power.mk
 
 ALL_RTL = rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# A revision's own module copies take the place of release 1.0's
+# A revision's own module copies take the place of release 1.0's, and C0's
+# those of B0 (GRADE_BASE, eco/eco.mk)
 ifneq ($(GRADE),)
-ALL_RTL := $(foreach file,$(ALL_RTL),$(firstword $(wildcard rtl/$(GRADE)/$(notdir $(file))) $(file)))
+ALL_RTL := $(foreach file,$(ALL_RTL),$(firstword $(wildcard rtl/$(GRADE)/$(notdir $(file)) \
+  $(GRADE_BASE:%=rtl/%/$(notdir $(file)))) $(file)))
 endif
 
 # Speed grades and revisions beside release 1.0
-GRADES = 1ghz b0
+GRADES = 1ghz b0 c0
 
 # These targets set GRADE for their own steps
 ifneq ($(GRADE),)
@@ -39,7 +41,8 @@ endif
 # equivalence check, then the constraint checks of both levels. Each grade
 # follows with its own layouts and constraint checks. Its RTL and benches
 # are those of release 1.0, so it runs no benches or mutants.
-ci: lint bench eco-copies gate-enable-cases power-cases spare-cases $(FLOW_CI_TARGETS) early $(GRADES:%=ci-%)
+ci: lint bench eco-copies gate-enable-cases power-cases spare-cases regfile-model-cases $(FLOW_CI_TARGETS) early \
+  $(GRADES:%=ci-%)
 
 lint:
 	verilator --lint-only -Wall lint/waivers.vlt $(ALL_RTL) tb/models/*.sv --top-module korat_ptw
@@ -62,9 +65,16 @@ early: place-slice views-slice place-top
 # mutants run too, and the A1 copies of every release are made again.
 GRADE_CI_TARGETS = place-slice eqcheck-slice place-top early
 GRADE_CI_RTL_b0  = lint bench-mutants
+GRADE_CI_RTL_c0  = lint bench-mutants
 
 $(GRADES:%=ci-%): ci-%:
 	$(MAKE) GRADE=$* $(GRADE_CI_RTL_$*) eco-copies $(GRADE_CI_TARGETS)
+
+# The register file's model on its own cases: the good case passes, a read
+# and a write in one cycle and a wrong expectation each fail
+.PHONY: regfile-model-cases
+regfile-model-cases:
+	sh tests/cases/regfile_model/run_cases.sh
 
 # Benches and mutants of both levels, without coverage
 .PHONY: bench-mutants

@@ -12,11 +12,14 @@ ECO_FOLDER  = build/eco$(ECO_GRADE)
 ECO_BUILD   = $(PROJECT_ROOT)/$(ECO_FOLDER)
 ECO_DESIGNS = designs/ptw_slice$(ECO_GRADE).json designs/korat_ptw$(ECO_GRADE).json
 ECO_XCHECK  = $(foreach level,slice top,$(firstword $(wildcard tools/xcheck_$(level)$(ECO_GRADE).f) tools/xcheck_$(level).f))
-ECO_SOURCES = $(sort $(wildcard rtl/*.sv $(if $(GRADE),rtl/$(GRADE)/*.sv) tb/*.sv tb/models/*.sv \
+# C0 builds on B0's module copies, so its copy holds both folders
+GRADE_BASE  = $(if $(filter c0,$(GRADE)),b0)
+ECO_SOURCES = $(sort $(wildcard rtl/*.sv $(if $(GRADE),rtl/$(GRADE)/*.sv) $(GRADE_BASE:%=rtl/%/*.sv) tb/*.sv tb/models/*.sv \
   $(ECO_DESIGNS) lint/*.vlt) $(ECO_XCHECK))
 
-# B0 patches the module copies of its own where it has them (eco/b1)
-ECO_REVISION = $(if $(filter b0,$(GRADE)),eco/b1)
+# B0 patches the module copies of its own where it has them (eco/b1). C0
+# patches its own copy of the PDE cache (eco/c1) and takes B1's other patches.
+ECO_REVISION = $(if $(filter b0,$(GRADE)),eco/b1,$(if $(filter c0,$(GRADE)),eco/c1 eco/b1))
 eco_patch    = $(firstword $(wildcard $(ECO_REVISION:%=%/$(1))) eco/$(1))
 
 ECO_COPIES_change1 = $(call eco_patch,change1_shared_pde.patch)

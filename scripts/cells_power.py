@@ -20,6 +20,9 @@ LEVEL_MACROS = {
     "top": {"ptw_slice": 4, "fakeram7_64x256": 2, "fakeram7_128x64": 1},
 }
 
+# C0's register files stand where the 128x64 SRAMs stood, and count as them
+ARRAY_ALIASES = {"fakeregfile_128x64": "fakeram7_128x64"}
+
 KINDS = ["flops", "clock gates", "clock tree", "hold buffers", "other buffers", "combinational",
          "spare cells", "fillers"]
 
@@ -102,7 +105,8 @@ def read_instances(path):
 
 
 def check_macros(rows, level, path):
-    found = collections.Counter(cell for cell, _ in rows.values() if cell in LEVEL_MACROS["top"])
+    cells = (ARRAY_ALIASES.get(cell, cell) for cell, _ in rows.values())
+    found = collections.Counter(cell for cell in cells if cell in LEVEL_MACROS["top"])
     expected = LEVEL_MACROS[level]
     if found != collections.Counter(expected):
         seen = ", ".join(f"{count} {cell}" for cell, count in sorted(found.items())) or "none"
@@ -111,7 +115,7 @@ def check_macros(rows, level, path):
 
 
 def is_macro(cell):
-    return cell.startswith("fakeram7_") or cell == "ptw_slice"
+    return cell.startswith(("fakeram7_", "fakeregfile_")) or cell == "ptw_slice"
 
 
 # =============================================================================

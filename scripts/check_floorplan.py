@@ -29,10 +29,12 @@ UTILIZATION = {
     "korat_ptw_1ghz": (53.5, 54.5),
     "ptw_slice_b0": (54.7, 55.7),
     "korat_ptw_b0": (53.6, 54.6),
+    "ptw_slice_c0": (54.7, 55.7),
+    "korat_ptw_c0": (53.6, 54.6),
 }
 
 # A speed grade is checked as its level, with its own settings and limits
-GRADES = ("_1ghz", "_b0")
+GRADES = ("_1ghz", "_b0", "_c0")
 SPARE_REACH = 25.0
 SPARE_SHARE = 3.0
 
@@ -184,7 +186,7 @@ def check_utilization(level, design, sizes, report):
 def macro_boxes(design, sizes):
     boxes = {}
     for name, (master, x, y, orient) in design["components"].items():
-        if master.startswith("fakeram") or master == "ptw_slice":
+        if master.startswith("fake") or master == "ptw_slice":
             width, height = sizes[master]
             if orient in ("W", "E", "FW", "FE"):
                 width, height = height, width
@@ -233,7 +235,7 @@ def check_macros(level, design, boxes, config, report):
         slices = sorted((box for box in boxes.values() if box[0] == "ptw_slice"), key=lambda box: box[3])
         column_right = core[0] + float(config["TOP_COLUMN_WIDTH"])
         for name, (master, orient, x0, *_rest) in boxes.items():
-            if master.startswith("fakeram") and (orient != "FN" or x0 - core[0] > 0.01):
+            if master.startswith("fake") and (orient != "FN" or x0 - core[0] > 0.01):
                 faults.append(f"{name} is not against the west edge facing east")
             if master == "ptw_slice" and (orient != "N" or abs(x0 - column_right) > 0.01):
                 faults.append(f"{name} does not abut the column with its west edge")
@@ -356,7 +358,7 @@ def check_spares(design, sizes, report):
     spare_area = 0.0
     for name, (master, x, y, _) in design["components"].items():
         width, height = sizes[master]
-        if master.startswith(("fakeram", "ptw_slice", "TAPCELL", "FILLER", "DECAP")):
+        if master.startswith(("fake", "ptw_slice", "TAPCELL", "FILLER", "DECAP")):
             continue
         total += width * height
         match = re.match(r"spare_(\d+)_", name)
@@ -369,7 +371,7 @@ def check_spares(design, sizes, report):
     centers = [(sum(p[0] for p in pts) / len(pts), sum(p[1] for p in pts) / len(pts)) for pts in groups.values()]
     worst = 0.0
     for name, (master, x, y, _) in design["components"].items():
-        if master.startswith(("fakeram", "ptw_slice", "TAPCELL", "FILLER", "DECAP")):
+        if master.startswith(("fake", "ptw_slice", "TAPCELL", "FILLER", "DECAP")):
             continue
         reach = min(math.hypot(x - cx, y - cy) for cx, cy in centers)
         worst = max(worst, reach)

@@ -42,6 +42,7 @@ KIT_LEFS = [
     "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram7_128x64.lef",
     "fakeram7_64x256.lef",
+    "fakeregfile_128x64.lef",
 ]
 SHARE_LIMIT = 3.0
 DISTANCE_LIMIT = 25.0

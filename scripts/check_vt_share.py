@@ -58,7 +58,7 @@ def count(masters, levels):
                 flavors[match.group(2)] += 1
         elif master in levels:
             blocks[master] += 1
-        elif not master.startswith("fakeram"):
+        elif not master.startswith("fake"):
             raise CheckError(f"unknown master {master}")
     return flavors, blocks
 

@@ -60,7 +60,7 @@ foreach vt {RVT LVT SLVT} {
 }
 
 # The SRAMs have a typical view only, which the constraints derate.
-foreach macro {fakeram7_128x64 fakeram7_64x256} {
+foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64} {
   read_liberty $lib_dir/$macro.lib
 }
 

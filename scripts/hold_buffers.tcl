@@ -59,7 +59,7 @@ foreach vt {RVT LVT SLVT} {
   close $target
   read_liberty $work/[file tail $library]
 }
-foreach macro {fakeram7_128x64 fakeram7_64x256} {
+foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64} {
   read_liberty $lib_dir/$macro.lib
 }
 if {[info exists ::env(HB_BLOCKS)]} {

@@ -26,6 +26,8 @@ GATES_ptw_slice_1ghz = 39
 GATES_korat_ptw_1ghz = 86
 GATES_ptw_slice_b0   = 40
 GATES_korat_ptw_b0   = 121
+GATES_ptw_slice_c0   = 52
+GATES_korat_ptw_c0   = 123
 
 # A grade's scan_en rule comes from its own constraints
 OWN_SCAN_GRADE   = $(if $(GRADE), --grade $(GRADE))

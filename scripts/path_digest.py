@@ -213,7 +213,7 @@ def step_kind(step):
         return "wire"
     if cell == "out":
         return "port"
-    if cell.startswith("fakeram7"):
+    if cell.startswith(("fakeram7", "fakeregfile")):
         return "SRAM"
     if cell == "ptw_slice":
         return "slice"
@@ -300,14 +300,14 @@ def classify(ff, level):
     starts_at_port = "input port" in ff["start_kind"]
     if starts_at_port:
         return f"input {port_link(start, level)}"
-    if end_cell.startswith("fakeram7"):
+    if end_cell.startswith(("fakeram7", "fakeregfile")):
         return "into the SRAMs"
     if end_cell == "ptw_slice":
         return "into slice pins"
     if "output port" in ff["end_kind"]:
         return f"output {port_link(end, level)}"
     start_cell = next((s["cell"] for s in ff["steps"]), "")
-    if start_cell.startswith("fakeram7"):
+    if start_cell.startswith(("fakeram7", "fakeregfile")):
         return "from the SRAMs"
     if start_cell == "ptw_slice":
         return "from slice pins"

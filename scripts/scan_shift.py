@@ -25,6 +25,7 @@ OWN_MODELS = [
     "tb/models/ICGx1_ASAP7_75t_R.sv",
     "tb/models/fakeram7_128x64.sv",
     "tb/models/fakeram7_64x256.sv",
+    "tb/models/fakeregfile_128x64.sv",
 ]
 
 WINDOW = 128

@@ -30,7 +30,7 @@ proc read_corner_libraries {corner work {blocks {}}} {
     close $target
     read_liberty $work/[file tail $library]
   }
-  foreach macro {fakeram7_128x64 fakeram7_64x256} {
+  foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64} {
     read_liberty $lib_dir/$macro.lib
   }
   foreach library $blocks {

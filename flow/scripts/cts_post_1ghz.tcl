@@ -71,8 +71,15 @@ set sram_buffer $::env(SRAM_CLOCK_BUFFER)
 set sram_levels $::env(SRAM_CLOCK_LEVELS)
 set sram_clocks [expr {$level eq "ptw_slice" ? $::slice_sram_clocks : $::top_sram_clocks}]
 foreach entry $sram_clocks {
-  lassign $entry sram_name
+  lassign $entry sram_name clock_net sinks
   set sram_pin [[$block findInst $sram_name] findITerm clk]
+
+  # A register file is clocked through its gates, from its own level
+  set levels $sram_levels
+  if {$sram_pin eq "NULL"} {
+    set sram_pin [[$block findInst $sram_name] findITerm rclk]
+    set levels $::env(ARRAY_GATE_LEVELS)
+  }
   lassign [pin_center $sram_pin] pin_x pin_y
 
   set best ""
@@ -88,19 +95,40 @@ foreach entry $sram_clocks {
 
   set leaf [$best getInst]
   set parent_net [[$leaf findITerm A] getNet]
-  for {set level 0} {$level < $sram_levels} {incr level} {
+  for {set level 0} {$level < $levels} {incr level} {
     set parent [driver_of $parent_net]
     if {$parent eq "NULL" || ![regexp {^BUF} [[[$parent getInst] getMaster] getName]]} { break }
     set parent_net [[[$parent getInst] findITerm A] getNet]
   }
-  $sram_pin connect $parent_net
-
   set sram_box [[$block findInst $sram_name] getBBox]
   set side [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? -2.0 : 2.0}]
   set location [list [expr {double($pin_x) / $dbu + $side}] [expr {double($pin_y) / $dbu}]]
   set short_name [lindex [split $sram_name .] end-1]
+  if {$sinks eq ""} {
+    $sram_pin connect $parent_net
+    set sinks [list $sram_name/clk]
+  } else {
+    foreach sink $sinks {
+      lassign [split $sink /] sink_inst sink_pin
+      [[$block findInst $sink_inst] findITerm $sink_pin] connect $parent_net
+    }
+
+    # Gates beside the clock pins, one row apart. The RTL's ICGx1 takes
+    # about 190 ps at SS into a clock pin of 25 fF, so each gate is sized for
+    # its pin.
+    set offset 0
+    foreach sink $sinks {
+      set gate [$block findInst [lindex [split $sink /] 0]]
+      if {![string match ICG* [[$gate getMaster] getName]]} { continue }
+      $gate swapMaster [[ord::get_db] findMaster $::env(ARRAY_GATE_CELL)]
+      set gate_x [expr {$side < 0 ? $pin_x - 4 * $dbu : $pin_x + 3 * $dbu}]
+      $gate setLocation [expr {int($gate_x)}] [expr {int($pin_y - 0.27 * $dbu * (1 + $offset))}]
+      $gate setPlacementStatus PLACED
+      incr offset
+    }
+  }
   insert_buffer -buffer_cell $sram_buffer \
-    -load_pins [get_pins $sram_name/clk] \
+    -load_pins [get_pins $sinks] \
     -location $location \
     -buffer_name clkbuf_sram_$short_name \
     -net_name clknet_sram_$short_name

@@ -14,7 +14,7 @@ set hit_pins {}
 if {[info exists ::env(HIT_VECTOR_PATTERN)]} {
   set hit_pins [get_pins -quiet $::env(HIT_VECTOR_PATTERN)/D]
 }
-set sram_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*" *] \
+set sram_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*" *] \
   -filter "direction == input"]
 
 if {[llength $hit_pins]} {
@@ -42,7 +42,7 @@ set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+  if {[$master isBlock] && ![string match fake* [$master getName]]} {
     set block_area [expr {$block_area + $area}]
     continue
   }

@@ -20,6 +20,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [$inst findITerm clk]
+  if {$pin eq "NULL"} {
+    source $::env(FLOW_SCRIPTS)/array_clocks.tcl
+    lappend ::slice_sram_clocks [array_clock_gates_off $inst]
+    continue
+  }
   lappend ::slice_sram_clocks [list [$inst getName] [[$pin getNet] getName]]
   $pin disconnect
 }

@@ -29,7 +29,11 @@ add_pdn_connect -grid slice -layers {M5 M6}
 # -----------------------------------------------------------------------------
 # SRAM supply pins
 # -----------------------------------------------------------------------------
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 \
+set array_macro fakeram7_128x64
+if {[info exists ::env(ARRAY_MACRO)]} {
+  set array_macro $::env(ARRAY_MACRO)
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $array_macro \
   -halo {0.54 1.08 0.54 1.08}
 
 add_pdn_connect -grid sram -layers {M4 M5}

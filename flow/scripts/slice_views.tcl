@@ -21,6 +21,9 @@ foreach vt {R L SL} {
 }
 
 set macros fakeram7_128x64
+if {[info exists ::env(ARRAY_MACRO)]} {
+  set macros $::env(ARRAY_MACRO)
+}
 if {[info exists ::env(VIEW_MACROS)]} {
   set macros $::env(VIEW_MACROS)
 }

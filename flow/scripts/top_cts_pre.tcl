@@ -18,10 +18,15 @@ set block [ord::get_db_block]
 set ::top_sram_clocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || ![string match fakeram* [$master getName]]} {
+  if {![$master isBlock] || ![string match fake* [$master getName]]} {
     continue
   }
   set pin [$inst findITerm clk]
+  if {$pin eq "NULL"} {
+    source $::env(FLOW_SCRIPTS)/array_clocks.tcl
+    lappend ::top_sram_clocks [array_clock_gates_off $inst]
+    continue
+  }
   lappend ::top_sram_clocks [list [$inst getName] [[$pin getNet] getName]]
   $pin disconnect
 }

@@ -61,6 +61,10 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 # -----------------------------------------------------------------------------
 # SRAM supply pins
 # -----------------------------------------------------------------------------
+set array_macro fakeram7_128x64
+if {[info exists ::env(ARRAY_MACRO)]} {
+  set array_macro $::env(ARRAY_MACRO)
+}
 define_pdn_grid -name srams -voltage_domains CORE -macro \
-  -cells {fakeram7_128x64 fakeram7_64x256} -halo {0.54 1.08 0.54 1.08}
+  -cells [list $array_macro fakeram7_64x256] -halo {0.54 1.08 0.54 1.08}
 add_pdn_connect -grid srams -layers {M4 M5}

@@ -16,7 +16,7 @@ set top    [expr {[$die yMax] / double($dbu)}]
 set sram_top 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [string match fakeram* [$master getName]]} {
+  if {[$master isBlock] && [string match fake* [$master getName]]} {
     set sram_top [expr {max($sram_top, [[$inst getBBox] yMax] / double($dbu))}]
   }
 }

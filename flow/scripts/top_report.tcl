@@ -82,7 +82,7 @@ proc top_stage_report {stage} {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
-      if {[string match fakeram* [$master getName]]} {
+      if {[string match fake* [$master getName]]} {
         set sram_area [expr {$sram_area + $area}]
       } else {
         set slice_area [expr {$slice_area + $area}]

@@ -14,8 +14,8 @@ proc ports_of {pattern direction} {
 set slices        [get_cells -filter "ref_name == ptw_slice" *]
 set slice_inputs  [get_pins -of_objects $slices -filter "direction == input && name != clk"]
 set slice_outputs [get_pins -of_objects $slices -filter "direction == output"]
-set srams         [get_cells -filter "ref_name =~ fakeram*" *]
-set sram_inputs   [get_pins -of_objects $srams -filter "direction == input && name != clk"]
+set srams         [get_cells -filter "ref_name =~ fake*" *]
+set sram_inputs   [get_pins -of_objects $srams -filter "direction == input && name !~ *clk"]
 set sram_outputs  [get_pins -of_objects $srams -filter "direction == output"]
 
 set interfaces [list \

@@ -55,3 +55,17 @@ endmodule
 module DFFHQNx3_ASAP7_75t_R (output reg QN, input D, input CLK);
   always @(posedge CLK) QN <= ~D;
 endmodule
+
+// ----------------------------------------------------------------------------
+// Clock gates
+// ----------------------------------------------------------------------------
+// The layout sizes the register files' gates up from the RTL's ICGx1
+module ICGx4_ASAP7_75t_R (output wire GCLK, input wire ENA, input wire SE, input wire CLK);
+  reg enable_latched;
+
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+endmodule
