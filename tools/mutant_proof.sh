@@ -57,7 +57,7 @@ fi
   "$PROJECT_ROOT/$sdc" "$@") > "$work/synth_rtl.log" 2>&1 \
   || { tail -20 "$work/synth_rtl.log"; echo "FAIL  synthesis of the RTL"; exit 1; }
 
-liberty=$(ls "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_nldm_*.lib* "$lib_dir"/fakeram7_128x64.lib \
+liberty=$(ls "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_nldm_*.lib* "$lib_dir"/${ARRAY_MACRO:-fakeram7_128x64}.lib \
   "$lib_dir"/fakeram7_64x256.lib | sed "s/.*/'&'/" | paste -sd, -)
 
 # $1: proof name, $2: folder of the golden sources, $3: synthesis folder of
@@ -68,7 +68,7 @@ prove() {
   mkdir -p "$dir/in"
   (cd "$golden_root" && gatesyn ref --top "$top" \
     --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
-    --lib "$lib_dir/fakeram7_128x64.lib" \
+    --lib "$lib_dir/${ARRAY_MACRO:-fakeram7_128x64}.lib" \
     --lib "$lib_dir/fakeram7_64x256.lib" \
     --findings "$dir/in/reference.findings" \
     -o "$dir/in/reference.v" "${rtl_files[@]}") > "$dir/reference.log" 2>&1 \
