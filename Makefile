@@ -22,12 +22,16 @@ ALL_RTL := $(foreach file,$(ALL_RTL),$(firstword $(wildcard rtl/$(GRADE)/$(notdi
   $(GRADE_BASE:%=rtl/%/$(notdir $(file)))) $(file)))
 endif
 
-# Speed grades and revisions beside release 1.0
-GRADES = 1ghz b0 c0
+# Speed grades and revisions beside release 1.0. SIGNOFF_GRADES are those
+# that make signoff takes: all of them, or those of releases 1.0 to 1.3 for
+# make signoff-released.
+GRADES          = 1ghz b0 c0
+RELEASED_GRADES = 1ghz b0
+SIGNOFF_GRADES ?= $(GRADES)
 
 # These targets set GRADE for their own steps
 ifneq ($(GRADE),)
-ifneq ($(filter signoff ci $(GRADES:%=signoff-%) $(GRADES:%=record-%) $(GRADES:%=ci-%),$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-released ci $(GRADES:%=signoff-%) $(GRADES:%=record-%) $(GRADES:%=ci-%),$(MAKECMDGOALS)),)
 $(error $(filter signoff ci signoff-% record-% ci-%,$(MAKECMDGOALS)) sets GRADE itself, so run it without GRADE)
 endif
 endif
@@ -119,7 +123,7 @@ RELEASE_STEPS = signoff_ptw_slice signoff_korat_ptw signoff_ptw_slice_a1 signoff
   a1_stages own_checks_a0 own_checks_a1 gds_xor handoff pictures
 
 # The summary of a grade alone, or of release 1.0 and every grade
-GRADE_STEPS   = $(foreach grade,$(GRADES),$(RELEASE_STEPS:%=%_$(grade)))
+GRADE_STEPS   = $(foreach grade,$(SIGNOFF_GRADES),$(RELEASE_STEPS:%=%_$(grade)))
 SUMMARY_STEPS = $(if $(GRADE),$(RELEASE_STEPS:%=%$(GRADE_TAG)),$(RELEASE_STEPS) $(GRADE_STEPS))
 
 # $(1): step, $(2): command
@@ -140,13 +144,17 @@ $(GRADES:%=record-%): record-%:
 	$(MAKE) GRADE=$* record
 
 .PHONY: signoff signoff-lanes signoff-runs-a0 signoff-runs-a1 release-lane a1-stages
-.PHONY: release-summary pictures gds-xor $(GRADES:%=signoff-%)
+.PHONY: release-summary pictures gds-xor signoff-released $(GRADES:%=signoff-%)
 signoff:
 	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
 	$(MAKE) -j1 final-top abstract-slice views-slice
 	$(MAKE) -j2 signoff-lanes
-	-for grade in $(GRADES); do $(MAKE) -j1 signoff-$$grade; done
-	$(MAKE) -j1 release-summary
+	-for grade in $(SIGNOFF_GRADES); do $(MAKE) -j1 signoff-$$grade; done
+	$(MAKE) -j1 release-summary SIGNOFF_GRADES="$(SIGNOFF_GRADES)"
+
+# The twelve configurations of releases 1.0 to 1.3, without C0 and C1
+signoff-released:
+	$(MAKE) signoff SIGNOFF_GRADES="$(RELEASED_GRADES)"
 
 # A grade alone, beside the steps of the last release run
 $(GRADES:%=signoff-%): signoff-%:

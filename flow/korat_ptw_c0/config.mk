@@ -48,9 +48,11 @@ export CORE_AREA       = 1.08 1.08 259.686 203.31
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-# B0's spares grew 10.5% from the spare script's basis to the final DEF, so
-# the groups are sized for 3.1% of the final cell area.
-export SPARE_SHARE = 0.0343
+# B0's cell area grew 10.5% from the spare script's basis to the final DEF.
+# The script sizes groups with their tie cell (1.342 um2) and the share
+# counts them without it (1.298 um2), so 3.1% on the final layout needs
+# 3.1 x 1.105 x 1.342 / 1.298 = 3.54% at the basis.
+export SPARE_SHARE = 0.0354
 
 # -----------------------------------------------------------------------------
 # Clock tree

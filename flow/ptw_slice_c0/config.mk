@@ -23,7 +23,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # -----------------------------------------------------------------------------
 # B0's slice holds 4,771 um2 of cells, taps and SRAMs on its routed layout.
 # The six register files take 482 um2 less, and their write masks add about
-# 17 um2 of tie cells and their clock gates 4 um2, so at 56% the core is
+# 17 um2 of tie cells and their clock gates 3 um2, so at 56% the core is
 # about 7,700 um2. It keeps B0's 169 rows (45.63 um), so that the top keeps
 # three 49.68 um pitches on the 2.16 um grid, and is 168.696 um (3,124
 # sites) wide. The die is 170.856 by 47.79 um (8,165 um2).
@@ -36,9 +36,11 @@ export ARRAY_PIN_CLEARANCE = 1
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-# B0's spares grew 7.3% from the spare script's basis to the final DEF, so
-# the groups are sized for 3.1% of the final cell area.
-export SPARE_SHARE = 0.0333
+# B0's cell area grew 7.3% from the spare script's basis to the final DEF.
+# The script sizes groups with their tie cell (1.342 um2) and the share
+# counts them without it (1.298 um2), so 3.1% on the final layout needs
+# 3.1 x 1.073 x 1.342 / 1.298 = 3.44% at the basis.
+export SPARE_SHARE = 0.0344
 
 # -----------------------------------------------------------------------------
 # Clock tree

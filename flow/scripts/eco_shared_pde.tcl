@@ -59,10 +59,15 @@ for {set way 0} {$way < 4} {incr way} {
   }
   set load [lindex $loads 0]
 
-  # Shared bit of the way's tag word: bit 30 of its half of the tag SRAM
+  # Shared bit of the way's tag word: bit 30 of its half of the tag array,
+  # whose read data is rd_out on the SRAM and rdata_out on the register file
   set sram [$block findInst "u_pde.u_pde_tag[expr {$way / 2}].u_macro"]
   set bit  [expr {32 * ($way % 2) + 30}]
-  set shared [[$sram findITerm "rd_out\[$bit\]"] getNet]
+  set read_pin [$sram findITerm "rd_out\[$bit\]"]
+  if {$read_pin eq "NULL"} {
+    set read_pin [$sram findITerm "rdata_out\[$bit\]"]
+  }
+  set shared [$read_pin getNet]
   if {$shared eq "NULL"} {
     utl::error FLW 963 "tag SRAM bit $bit of way $way is not connected"
   }
