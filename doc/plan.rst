@@ -1241,3 +1241,375 @@ marks the cells that each change took. Release 1.3 is made (run R4, commit
 7887acc): one clean ``make signoff`` gave SIGNOFF PASS for all twelve
 configurations with every final DEF file unchanged.
 
+==============================
+C0 register-file derivative
+==============================
+
+C0 is B0 with its 25 arrays of 128 words by 64 bits moved from the SRAM
+macro ``fakeram7_128x64`` to the kit's register-file macro
+``fakeregfile_128x64``. These are the six arrays of each slice
+(``u_pde_tag0``, ``u_pde_tag1`` and ``u_pde_ptr0`` to ``u_pde_ptr3``) and
+the LLB tag ``u_llb_tag`` at the top. The two 64x256 data SRAMs of the LLB
+stay. C0 keeps B0's function, clocks (``clk`` at 1.176 ns, ``pclk`` and scan
+shift at 100 MHz), modes, budgets, testbenches, targets and spare cells. C1
+makes the two A1 changes on C0's routed databases with metal only, as B1
+does on B0's. Releases 1.0 to 1.3 are not changed and keep building to
+their recorded layouts.
+
+The configurations ``ptw_slice_c0`` and ``korat_ptw_c0`` (C0) and
+``ptw_slice_c1`` and ``korat_ptw_c1`` (C1) are built with ``make GRADE=c0``,
+the layouts in ``build/flow_c0``. The flow settings of each level
+(``flow/*_c0/config.mk``) include B0's and override the constraints, the
+macro views, the outline, the spare share and the clocking of the arrays.
+
+Macro
+-----
+
+The register file holds the same 128 words in less area. Its figures are
+compared below with the SRAM's, both read from the kit's LEF and Liberty
+views.
+
+=================  ===========================  ===============================
+Figure             ``fakeram7_128x64``          ``fakeregfile_128x64``
+=================  ===========================  ===============================
+Size               16.72 x 21.6 um              8.36 x 33.6 um
+Area (LEF)         361.2 um2                    280.9 um2
+Ports              one, read or write           one read, one write with mask
+Clock pins         ``clk``                      ``rclk`` and ``wclk``
+Clock to output    218 ps                       218 ps
+Setup and hold     50 ps                        50 ps
+Signal pins        138, M4, west edge           210, M4, west edge
+Pin pitch          0.144 um                     0.144 um
+Supply pins        M4 rails across the width    M4 rails across the width
+Clock-pin energy   1.345 pJ a rise or fall      1.345 pJ a rise or fall, each pin
+Leakage            128.9 uW                     128.9 uW
+=================  ===========================  ===============================
+
+The 25 arrays take 2,006 um2 less than B0's 12,141 um2 of macros, 482 um2
+in each slice (6 x 80.3 um2) and 80.3 um2 at the top. At 56% this is about
+3,580 um2 of die. The Liberty view gives the register file an area of
+275.2 um2. The outline uses the LEF size.
+
+C0 and C1 keep every limit of release 1.0 and have the goals below. The
+die-area goals and the power ceilings are in the locked limits, and the
+others are checked by the project's scripts. B0's figures are those of
+its sign-off and spare runs, which release 1.2 reproduced (Korat-PTW run
+records, runs R3, Q5, Q10, Q14 and G1).
+
+================================  =================  =========  ==========================
+Goal                              B0                 Run        C0 and C1
+================================  =================  =========  ==========================
+Slice die area                    9,043 um2          Q5         at most 8,350 um2
+Top die area                      56,912 um2         Q10        at most 54,300 um2
+Sign-off power, slice             25.032 mW          Q5         at most 25.52 mW
+Sign-off power, top               126.02 mW          Q10        at most 129.41 mW
+Cells' power, slice and top       1.525, 11.107 mW   Q5, Q10    no higher than B0's on
+                                                                the same runs
+Hold buffers in the block         2,951              Q14        at most 4,700
+Spares on the final layout        3.237%, 3.005%     G1         at least 3.0% at each
+                                                                level, all cells within
+                                                                25 um, no group out of
+                                                                reach
+================================  =================  =========  ==========================
+
+The power ceilings are release 1.0's figures, as in B0.
+
+Array wrapper
+-------------
+
+C0's ``ptw_sram_128x64`` keeps B0's single-port interface and adds
+``scan_en``. Both macro ports take the one address. A cycle with ``ce`` high
+is a read when ``we`` is low and a write when it is high. The two ports
+therefore never act in the same cycle. Each ``wmask_in`` bit is tied high by
+a TIEHI beside its pin, one per pin as the flow's tie repair places them,
+and a write replaces the whole row as in B0. Each clock pin has a
+``ptw_clock_gate``, an ICGx1 whose test enable is ``scan_en``. The gate of
+``rclk`` opens on the read and the gate of ``wclk`` on the write. Into a
+clock pin of 25 fF the ICGx1 takes about 190 ps at SS (run T1), so the
+layout sizes each array gate to ICGx4_ASAP7_75t_SL after the tree is built.
+The swap keeps the function, the test enable and the instance name.
+
+The wrapper's ports and the macro pins that they drive are listed below.
+
+==============  =========  ==========================================================
+Port            Direction  Macro pins
+==============  =========  ==========================================================
+``clk``         input      ``rclk`` through the read gate, ``wclk`` through the
+                           write gate
+``scan_en``     input      test enable of both gates
+``ce``, ``we``  input      ``ren_in`` (``ce`` and not ``we``) and ``wen_in``
+                           (``ce`` and ``we``), which also enable the two gates
+``addr``        input      ``raddr_in`` and ``waddr_in`` (7 bits)
+``wdata``       input      ``wdata_in`` (64 bits)
+``rdata``       output     from ``rdata_out`` (64 bits)
+tie cells       -          ``wmask_in`` (64 bits), one TIEHI per pin
+==============  =========  ==========================================================
+
+With the parameter GATE_READ at 0, ``rclk`` is taken from ``clk`` without a
+gate. Only the top's LLB tag array may use this, through the LLB's
+parameter ``LLB_TAG_GATE_READ``, and only if its read enable, which comes
+through the lane arbitration (``tag_grant``), leaves no room for the gate.
+The path report of run T4 gives the LLB tag's read gate 232.2 ps of setup
+slack at SS on its enable, so the gate is kept and the parameter stays at 1. An ungated ``rclk`` draws what B0's SRAM clock pin draws, about 2.3 mW,
+and the top has 3.39 mW of room below its ceiling (run Q10).
+
+Read data between reads
+-----------------------
+
+The macro's views do not say what ``rdata_out`` does between reads. C0
+assumes that the last word read is held through idle cycles and writes. The
+project's model of the register file (in ``tb/models``) updates
+``rdata_out`` only on a read, as the project's SRAM model does.
+
+The LLB relies on the held word. A new-sector lookup that has read its tag
+and cannot enter the check stage (``t_stuck``) leaves that tag word on
+``rdata_out``, because the check stage loads it into ``sector_tag_q`` only
+in the cycle that the lane moves (``t_move``). Until then ``tag_blocked``
+keeps any other tag read from starting, but a fill can still write the
+tag array in those cycles. The word must therefore survive both idle cycles
+and writes.
+
+A read and a write in one cycle give unknown read data in the model, and an
+assertion in the model fails on them. The wrapper never issues both. The
+equivalence check treats the macro as a black box and does not see this
+assumption. Only the benches on the model check it.
+
+Power basis
+-----------
+
+The sign-off power is taken as for B0 (section B0 cost-down revision, Power
+basis). The kit's model of the register file charges 1.345 pJ on every rise
+and fall of each clock pin, whatever its enable. The limits add the
+specification's 1.5 mW for each 128x64 macro, and the leakage equals the
+SRAM's.
+
+An ungated ``wclk`` would add 2.69 pJ a cycle, about 2.3 mW a macro, which
+B0's single clock pin does not draw. With only ``wclk`` gated, on the write,
+the slice's 128-row sweep after reset would still add two tag arrays of 128
+writes at 2.69 pJ, about 1.0 mW on the slice's 581-cycle power run
+(``test=hits``). The room between B0's 25.032 mW (run Q5) and the 25.52 mW
+ceiling is 0.49 mW. Both pins are therefore gated, each on the access of
+its port.
+
+Gating removes mostly the model's charge for idle cycles from the sign-off
+figure. A compiled array gates its clock internally on its enable. That part
+belongs to the model and is not claimed as a saving, as B0 did not claim it
+for its SRAMs. The saving over B0 is judged on the cells' power only, which
+the project's script sums from the sign-off's per-instance power on the
+same runs as B0's. The arrays' clock gates, their clock buffers and the tie
+cells count among the cells.
+
+B0's measured figures on these runs are given below in mW (Korat-PTW run
+records, runs Q5, Q10, W3 and W4).
+
+======  ==================  ===========  =============
+Level   Run                 Cells        Sign-off total
+======  ==================  ===========  =============
+Slice   ``test=hits`` (Q5)  1.525        25.032
+Slice   random (W3)         2.089        25.606
+Top     workload (Q10)      11.107       126.02
+Top     random (W4)         6.830        124.01
+======  ==================  ===========  =============
+
+C0's figures are recorded with its sign-off runs in the run records.
+
+Outline
+-------
+
+The outline is derived from C0's content at 56%, on the grids that B0
+keeps.
+
+1. B0's routed slice fills 55.9% of its 187.056 x 45.63 um core (run Q3),
+   4,771 um2. Less 482 um2 of macros, plus about 17 um2 of tie cells for the
+   384 write-mask pins and about 3 um2 for the twelve clock gates, C0's
+   slice holds about 4,310 um2, which needs about 7,700 um2 of core at 56%.
+2. The slice keeps B0's 169 rows (core 45.63 um, die 47.79 um), so that the
+   top keeps three pitches of 49.68 um (23 x 2.16 um) on the grid. The core
+   is then 168.696 um wide (3,124 sites of 0.054 um).
+3. The top's height is three pitches, one slice die and 7.56 um of
+   margins, 204.39 um (core 749 rows). The slices stand flush with the core's east
+   edge at x = 88.83 um and y = 2.16, 51.84, 101.52 and 151.2 um, with
+   channels of 1.89 um (limit 10 um).
+4. B0's top fills 56.2% of the 19,708 um2 beside its slices (run Q8), about
+   11,076 um2 of the top's content. The LLB tag array takes 80 um2 less and
+   its ties and gates add about 3 um2, so about 11,000 um2 needs 19,640 um2
+   beside the slices at 56%. The core is then 258.606 um wide (4,789
+   sites), and the column 87.75 um.
+5. The die is 260.766 x 204.39 um at 1.276:1, inside the floorplan check's
+   1.27 to 1.33. A shorter slice on a 47.52 um pitch would need a top of
+   about 1.39:1 for the same content.
+
+The resulting sizes are given in the following table.
+
+=====================  ==========================  ============================================
+Region                 Size (um)                   Derivation
+=====================  ==========================  ============================================
+Slice core             168.696 x 45.63             3,124 sites by 169 rows, 4,310 um2 at 56%
+Slice die              170.856 x 47.79             8,165 um2, goal 8,350 um2
+Channel                1.89                        three channels, 49.68 um pitch on the grid
+Top column width       87.75                       core width less the slice die width
+Top core               258.606 x 202.23            4,789 sites by 749 rows, 19,640 um2 beside
+                                                   the slices
+Top die                260.766 x 204.39            53,298 um2 at 1.276:1, goal 54,300 um2
+=====================  ==========================  ============================================
+
+The top's rows end at the column, as in B0. The first placement's
+utilization is checked against 54.7 to 55.7% in the slice and 53.6 to 54.6%
+at the top, as for B0, because the tree, hold and repair buffers come later.
+
+Placement of the arrays
+-----------------------
+
+In the slice the six arrays stand upright as three mirrored pairs along the
+north edge, west to east the two tag arrays and the four pointer arrays,
+from 9.72 um inside the core's west edge. The pin edges of each pair face a
+shared channel of at least 6.48 um, and the backs of neighbouring pairs are
+at least 1.08 um apart. The channels carry soft placement blockages for global placement,
+so that the hold buffers and tie cells of the array inputs find room there
+later. The row's south edge lies on the 2.16 um grid at y = 12.96 um, which
+puts every M4 pin on a track and leaves 11.88 um (44 rows) of cells below
+the arrays. The port registers, walkers and ULC lie to the west and below,
+and the tag compare and way select below the pairs, as in B0. No array is
+turned by 90 degrees, because that would put its M4 pins across the M4
+track direction.
+
+The register file's M4 obstruction stops 0.1 um inside its pin edge. Where
+an M5 track crosses the 0.024 um pin strip, the router reaches the pins
+from inside the outline, beside the ends of the supply rails, and the first
+routed slice (run T2) left 388 spacing markers at ``u_pde_ptr0``. Each
+array therefore moves east by sites until no M5 track crosses its pin
+strip, and the pins are reached along M4. The arrays then stand as below
+(run T3).
+
+=============  ==========  ===========  ===========================
+Array          x (um)      Orientation  Gap to the west (um)
+=============  ==========  ===========  ===========================
+u_pde_tag0     10.800      mirrored     9.72 from the core edge
+u_pde_tag1     25.650      upright      6.490, pin channel
+u_pde_ptr0     35.262      mirrored     1.252, backs
+u_pde_ptr1     50.274      upright      6.652, pin channel
+u_pde_ptr2     59.886      mirrored     1.252, backs
+u_pde_ptr3     74.898      upright      6.652, pin channel
+=============  ==========  ===========  ===========================
+
+At the top the LLB tag array stands upright at the west edge of the column,
+mirrored so that its pins face east, south of the two data SRAMs. South to
+north they are the tag array, the data SRAM for PA[11] = 1 and the data
+SRAM for PA[11] = 0. Each south edge is the first 2.16 um grid line at
+least 2.16 um above the macro below it, and the tag array's the first at
+least 23.76 um above the core's south edge, which keeps the memory queue's
+band free. The three south edges are at y = 25.92, 62.64 and 112.32 um.
+
+Power grid
+----------
+
+The arrays' supply pins are M4 rails across their width. The slice's M5
+straps (0.12 um wide, 5.4 um pitch for each net) and its M6 straps cross
+each 8.36 um array at least once per net, and a macro grid joins the M5
+straps to the array's rails by M4-M5 vias. The sign-off's macros check then
+finds each array's supply pins on the grid. The top's grid is B0's,
+with M7 straps at a 10.8 um pitch over the slices' M6 pins and the same
+macro grid on the LLB arrays.
+
+Clock tree
+----------
+
+Both levels keep B0's trees, built from SLVT buffers with a skew limit of
+25 ps, with a BUFx12_SL ahead of each slice clock pin. B0's measured trees
+are the targets. The sign-off clocks check of runs Q5 and Q10 gave the mean
+arrival at the port registers and their spread below, in ps.
+
+=====  ======  ============  ======
+Level  Corner  Mean arrival  Spread
+=====  ======  ============  ======
+Slice  SS      207.6         12.3
+Slice  FF      128.8         12.7
+Top    SS      318.6         10.5
+Top    FF      196.7         8.8
+=====  ======  ============  ======
+
+In the top of run Q8 the slice's tree adds 193.3 ps (SS) and 123.4 ps (FF)
+behind its clock pin.
+
+The two clock gates of each array stand beside its clock pins. Their clock
+pins are taken off the clock net before the tree is built and connected
+after it to one BUFx12_SL for each array, two levels above the nearest
+leaf, and the gates are sized to ICGx4_ASAP7_75t_SL. B0's SRAM clock pins
+hang one level above, and the further level makes up for the gate's delay
+ahead of the macro's pins. The level is set from setup and hold at the
+arrays' inputs at SS and FF. As for B0's SRAMs, the constraints derate the
+typical-only view's cell arcs (the 218 ps clock-to-output) by 10% each way,
+and its 50 ps setup and hold checks are taken as given. In run T3, 26 of
+the slice's 174 hold buffers drive array inputs, against 35 of B0's 164
+(run Q3). Each gate's enable must arrive before the gate's clock edge,
+which comes two tree levels ahead of the leaves.
+
+Hold
+----
+
+B0's means apply unchanged (section B0 cost-down revision, Hold), and hold
+buffers are removed at their causes. The goal is at most 4,700 in the
+block, against B0's 2,951 (run Q14). In B0, 38 of the slice's 164 hold
+buffers sit on the SRAM inputs, and the register file's inputs have the
+same 50 ps hold time.
+
+Threshold voltages
+------------------
+
+SLVT is used on the clock tree, the array and slice clock buffers and the
+arrays' clock gates included,
+and wherever the repair steps pick it. Flops, taps, ties and spare cells
+stay RVT. The share must stay within 28% of each level's cells,
+against B0's 2.6% and 4.2% (run Q9).
+
+Spare cells
+-----------
+
+The spare grid covers only the rows that hold the level's own cells. The
+share is judged on the final layout (section Spare cells on the final
+layouts). From the spare script's basis to the final DEF, B0's cell area
+grew 7.3% in the slice and 10.5% at the top (run G1). The script sizes a
+group with its tie cell (1.342 um2), while the share counts it without
+(1.298 um2), so about 3.1% on the final layout needs 3.44% of the basis in
+the slice and 3.54% at the top. The slice takes 3.44%, and its grid keeps
+65 groups, 3.23% on the final layout (run T3). At the top 3.54% gave 189
+groups and 3.19% (run T5), but the tree and repair that followed put the
+top's cells' power 0.8% over B0's. The top therefore keeps 3.43% of its
+basis, 180 groups on a 9 by 20 grid, which ended at 3.06% with its cells'
+power 0.7% below B0's (run T4).
+
+ECO margin
+----------
+
+Both C1 changes keep at least 150 ps of setup slack at SS on C0's routed
+databases, change 1 at the hit-vector registers and change 2 at its
+endpoints, as in B0. B0 keeps 492.5 ps at the hit-vector registers,
+538.2 ps at the fault response and 305.8 ps at the LLB write enables (run
+Q9, flow extraction).
+
+C1 takes C0's spare cells, at most 30 gates a change, and adds, moves,
+resizes or removes no cell. Each edited netlist is proved equal to its
+patched RTL, and C1's GDS is identical to C0's below M1. The POISON flop is
+named from change 2's cell report on C0. Change 1 comes from a patch of its
+own (``eco/c1``) against C0's copy of the PDE cache, with the same lines as
+B1's, and change 2 from the patch that B1 uses.
+
+Source files
+------------
+
+C0's modules are copies under ``rtl/c0`` with their release names, the
+wrapper ``ptw_sram_128x64``, ``ptw_pde_cache`` and ``ptw_llb``. Only C0's
+design files and source list name them, on top of B0's selection. The
+copies of ``ptw_pde_cache`` and ``ptw_llb`` change only the arrays'
+connections, which gain the scan enable, and add the LLB's
+``LLB_TAG_GATE_READ`` parameter.
+The compare, the hit term and ``hit_vec`` are as in B0.
+
+Release
+-------
+
+Release 1.4 is recorded from two clean runs of one commit, each in a session
+of its own. One signs off C0 and C1 (``make signoff-c0``). The other signs
+off the twelve configurations of releases 1.0 to 1.3, with every final DEF
+file at its recorded checksum. ``make signoff`` still builds all sixteen
+configurations.

@@ -15,9 +15,11 @@ OWN_TOP_PLACED   ?= $(OWN_FLOW)/korat_ptw/orfs/results/asap7/korat_ptw/base/3_5_
 OWN_TOP_VIEWS    ?= $(if $(TOP_SLICE_VIEWS),$(TOP_SLICE_VIEWS),$(OWN_FLOW)/ptw_slice/views)
 OWN_TOP_SLICE    ?= $(if $(wildcard $(OWN_TOP_VIEWS)/ptw_slice.v),$(OWN_TOP_VIEWS),$(OWN_SLICE_FINAL))
 
-# A revision's own module copies come first in the four-state benches
-OWN_XCHECK_LISTS = $(if $(wildcard tools/xcheck_slice$(GRADE_TAG).f),XCHECK_SLICE_LIST=tools/xcheck_slice$(GRADE_TAG).f \
-  XCHECK_TOP_LIST=tools/xcheck_top$(GRADE_TAG).f)
+# A revision's own module copies come first in the four-state benches. The
+# A1 checks name the lists of the patched copy, which come before them.
+OWN_XCHECK_LISTS = $(if $(XCHECK_SLICE_LIST),XCHECK_SLICE_LIST=$(XCHECK_SLICE_LIST) XCHECK_TOP_LIST=$(XCHECK_TOP_LIST), \
+  $(if $(wildcard tools/xcheck_slice$(GRADE_TAG).f),XCHECK_SLICE_LIST=tools/xcheck_slice$(GRADE_TAG).f \
+  XCHECK_TOP_LIST=tools/xcheck_top$(GRADE_TAG).f))
 
 # Clock gates of each level's RTL, which the final netlist must keep
 GATES_ptw_slice      = 39

@@ -92,3 +92,38 @@ hold-buffers: $(HOLD_RUNS)
 	  python3 scripts/path_digest.py worst $(HOLD_WORK)/korat_ptw/$$run.0.rpt.blocks.rpt --count 2 --unit ps \
 	    > $(RECORDS)/slice_pins_$$run.txt || { cat $(RECORDS)/slice_pins_$$run.txt; exit 1; }; \
 	  echo "== slice pins at the top, $$run"; cat $(RECORDS)/slice_pins_$$run.txt; done
+
+# -----------------------------------------------------------------------------
+# ECO margin
+# -----------------------------------------------------------------------------
+# Worst setup slack at SS on the flow's extraction at the endpoints of both
+# metal changes, on A0 and on A1 (ECO_MARGIN_DESIGN = a1). The register
+# file's write enable and write gate join the LLB write enables, since
+# fill_write, which change 2 gates, drives them too.
+ECO_MARGIN_DESIGN ?= a0
+eco_margin_slice_a0 = $(RECORD_SLICE)
+eco_margin_slice_a1 = $(SLICE_A1_FINAL)
+eco_margin_top_a0   = $(RECORD_TOP)
+eco_margin_top_a1   = $(TOP_A1_FINAL)
+
+ECO_GROUPS_SLICE = hit_vector u_pde.hit_vec*/D
+ECO_GROUPS_TOP   = fault_response u_backend.u_memq.result_error*/D \
+  llb_writes {u_backend.u_llb.u_llb_*.u_macro/we_in u_backend.u_llb.u_llb_tag.u_macro/wen_in \
+    u_backend.u_llb.u_llb_tag.u_write_gate.u_icg/ENA}
+ECO_GROUPS_TOP_a1 = poison_register $(shell awk '/ POISON register$$/ { print $$1 "/D" }' $(TOP_A1_FINAL)/eco_cells.txt 2>/dev/null) \
+  fill_poison_register $(shell awk '/fill_poison register/ { print $$1 "/D" }' $(TOP_A1_FINAL)/eco_cells.txt 2>/dev/null)
+
+.PHONY: eco-margin
+eco-margin:
+	mkdir -p $(RECORDS)
+	ES_TOP=ptw_slice ES_NETLIST=$(eco_margin_slice_$(ECO_MARGIN_DESIGN))/ptw_slice.v \
+	  ES_SPEF=$(eco_margin_slice_$(ECO_MARGIN_DESIGN))/ptw_slice.spef ES_SDC=constraints/ptw_slice$(GRADE_TAG).func.sdc \
+	  ES_GROUPS='$(ECO_GROUPS_SLICE)' ES_OUT=$(RECORDS)/eco_margin_slice_$(ECO_MARGIN_DESIGN).txt \
+	  ES_WORK=$(RECORDS)/eco_margin_work sta -no_init -exit scripts/endpoint_slack.tcl
+	ES_TOP=korat_ptw ES_NETLIST=$(eco_margin_top_$(ECO_MARGIN_DESIGN))/korat_ptw.v \
+	  ES_SPEF=$(eco_margin_top_$(ECO_MARGIN_DESIGN))/korat_ptw.spef ES_SDC=constraints/korat_ptw$(GRADE_TAG).func.sdc \
+	  ES_BLOCKS=$(eco_margin_slice_$(ECO_MARGIN_DESIGN))/ptw_slice_slow.lib \
+	  ES_GROUPS='$(ECO_GROUPS_TOP) $(if $(filter a1,$(ECO_MARGIN_DESIGN)),$(ECO_GROUPS_TOP_a1))' \
+	  ES_OUT=$(RECORDS)/eco_margin_top_$(ECO_MARGIN_DESIGN).txt \
+	  ES_WORK=$(RECORDS)/eco_margin_work sta -no_init -exit scripts/endpoint_slack.tcl
+	cat $(RECORDS)/eco_margin_slice_$(ECO_MARGIN_DESIGN).txt $(RECORDS)/eco_margin_top_$(ECO_MARGIN_DESIGN).txt
