@@ -278,3 +278,40 @@ operating-system vendor's approval and can be left out of A1 on its own.
 Change 2 ends a walk with fault 2 when a leaf line returns with
 ``l2_fill_poison`` set, and sets STATUS bit 0. The outline, pins and power
 grid are the same in A0 and A1, so the chip floorplan does not change.
+
+===========================
+C0 register-file derivative
+===========================
+
+C0 has B0's function, ports, register map, clocks, resets, interface budgets
+and modes, so the block's interface rules above hold for it unchanged. Its
+25 arrays of 128x64 are the kit's register file ``fakeregfile_128x64`` in
+place of the SRAM, and its outline is smaller. C1 is C0 with the two A1
+changes, with the outline, pins and grid of C0. The views are built by
+``make GRADE=c0 handoff`` in build/handoff_c0, with the file names given
+above.
+
+The outline and its contents are listed below.
+
+==========================  ==============================  ==============================
+Item                        C0 and C1                       B0 and B1
+==========================  ==============================  ==============================
+Top outline                 260.766 x 204.39 um, 1.276:1    269.892 x 210.87 um, 1.280:1
+Top die area                53,298 um2                      56,912 um2
+Slice outline               170.856 x 47.79 um              189.216 x 47.79 um
+Slice pitch and channels    49.68 um, 1.89 um channels      51.84 um, 4.05 um channels
+Top power pins              M7 straps, north to south       M7 straps, north to south
+128x64 arrays               25 register files, 8.36 x 33.6  25 SRAMs, 16.72 x 21.6 um
+                            um, upright
+64x256 arrays               2 SRAMs in the top's column     2 SRAMs in the top's column
+==========================  ==============================  ==============================
+
+The top's pins keep B0's edges: the core links on the north edge, the L2
+link on the south edge, and invalidation, APB, scan, clocks and resets on
+the west edge above the LLB arrays, 1,252 signal pins in all. The east edge
+has no pins. The power analysis assumes the specification's 1.5 mW per
+128x64 register file and 3 mW per 64x256 SRAM, 43.5 mW for the block as for
+B0. The kit's register file has no layout, like its SRAMs, so its cells are
+empty in the GDS. Each register file is clocked through two clock gates
+beside its clock pins, which are part of the block's netlist and of its
+timing views.

@@ -51,9 +51,9 @@ export CORE_AREA       = 1.08 1.08 259.686 203.31
 # B0's cell area grew 10.5% from the spare script's basis to the final DEF.
 # The script sizes groups with their tie cell (1.342 um2) and the share
 # counts them without it (1.298 um2), so 3.1% on the final layout would need
-# 3.54% at the basis. That count (189 groups, run T5) ended at 3.19% but put
+# 3.54% at the basis. That count (189 groups, run Z5) ended at 3.19% but put
 # the top's cells' power 0.8% over B0's, so the top keeps 3.43% (180
-# groups), which ended at 3.06% (run T4) with the cells' power 0.7% below.
+# groups), which ended at 3.06% (run Z4) with the cells' power 0.7% below.
 export SPARE_SHARE = 0.0343
 
 # -----------------------------------------------------------------------------

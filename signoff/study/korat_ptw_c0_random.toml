@@ -18,7 +18,7 @@ gds   = "$flow/korat_ptw/final/korat_ptw.gds"
 [power]
 workload = "test=random,seed=1"
 
-# Each slice counts with C0's own random run (14.682 mW, run T14). A
+# Each slice counts with C0's own random run (14.682 mW, run Z16). A
 # power-only run of the slice lists no GDS among its inputs, so the top
 # cannot find it as a level and its figure is given here.
 [power.macro_mw]
