@@ -45,8 +45,8 @@ endif
 # equivalence check, then the constraint checks of both levels. Each grade
 # follows with its own layouts and constraint checks. Its RTL and benches
 # are those of release 1.0, so it runs no benches or mutants.
-ci: lint bench eco-copies gate-enable-cases power-cases spare-cases regfile-model-cases $(FLOW_CI_TARGETS) early \
-  $(GRADES:%=ci-%)
+ci: lint bench eco-copies gate-enable-cases power-cases spare-cases regfile-model-cases regfile-wrapper-cases \
+  $(FLOW_CI_TARGETS) early $(GRADES:%=ci-%)
 
 lint:
 	verilator --lint-only -Wall lint/waivers.vlt $(ALL_RTL) tb/models/*.sv --top-module korat_ptw
@@ -79,6 +79,12 @@ $(GRADES:%=ci-%): ci-%:
 .PHONY: regfile-model-cases
 regfile-model-cases:
 	sh tests/cases/regfile_model/run_cases.sh
+
+# C0's array wrapper on its own bench: the wrapper passes, and the two
+# wrapper mutants that the locked benches leave alive each fail
+.PHONY: regfile-wrapper-cases
+regfile-wrapper-cases:
+	sh tests/cases/regfile_wrapper/run_cases.sh
 
 # Benches and mutants of both levels, without coverage
 .PHONY: bench-mutants

@@ -754,3 +754,174 @@ records (run G1 in the record of the spare cells).
      - fixed: the release run started once the records were in, 267
        minutes (R4)
 
+
+===========================
+C0 register-file derivative
+===========================
+
+Rows RF1 to RF5 come from the review of the plan for C0, in a first form
+that gated only the register file's write clock, and were taken into the
+specification's section C0 register-file derivative. Rows RV1 to RV12 come
+from the review of that section, its RTL, settings, scripts and first
+layouts by a reviewer who had no part in them, hunting what would fail
+sign-off, break a mode, break C1 or miss a budget. Runs are named as in the
+run records (runs Z1 onward in the record of C0's layouts).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 22 11
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - RF1
+     - The model charges 1.345 pJ on each edge of each clock pin. With
+       ``wclk`` gated on the write alone, the reset sweep's 256 writes add
+       about 1.0 mW to the slice's power run against 0.49 mW of room, and
+       the top, which counts each slice at its own figure, goes over its
+       ceiling.
+     - serious
+     - Each clock pin has its own clock gate on its own port's access, test
+       enable on ``scan_en``. The LLB tag's read gate stays only where its
+       enable has room. The figure's fall is reported as the model's, and
+       the saving is judged on the cells' power.
+     - C0 sign-off power of both levels; the cells' power beside B0's;
+       setup on the gate enables at SS
+     - passing: 13.493 and 78.54 mW (Z6, Z10); cells 1.486 and 11.025 mW against 1.525 and 11.107 mW; LLB read gate enable +232.2 ps (Z4)
+   * - RF2
+     - The gate's test enable needs ``scan_en``, which the wrapper lacks.
+       Tied off, the gate check fails, and wired, the PDE cache and LLB
+       change outside the wrapper.
+     - serious
+     - The wrapper gains ``scan_en``. C0 has its own copies of
+       ``ptw_pde_cache`` and ``ptw_llb`` that change only the arrays'
+       connections, listed only by C0's design files.
+     - Own gate check on C0; C0 equivalence of both levels; the locked
+       benches on C0's RTL
+     - passing: 52 and 123 gates on ``scan_en`` (Z15); equivalence and the locked benches in Z6 and Z10
+   * - RF3
+     - The A1 build for ``c0`` would miss B0's copies and apply release
+       1.0's change-1 patch to a file that C0 does not list, so C1 would
+       not be equal to its patched RTL.
+     - serious
+     - C0's selection is B0's with C0's copies on top. C1 has its own
+       change-1 patch on C0's PDE cache and takes B1's change-2 patch. The
+       A1 copies of every release are built in CI.
+     - C1 equivalence of both levels; the A1 copies in CI; releases 1.0 to
+       1.3's A1 DEF sums in the release run
+     - passing: C1 proved equal at both levels (Z11, Z12); A1 copies in ``make ci-c0``; the release run's sums are open until release 1.4
+   * - RF4
+     - The LLB reads the tag array's held output through a stalled lane
+       while a fill may write. The register file's views say nothing of
+       held data, and an equivalence check with the macro as a black box
+       never sees the assumption.
+     - minor
+     - The model updates ``rdata_out`` only on a read and holds it through
+       idle cycles and writes. The specification lists this as an
+       assumption and names the stalled lane as what relies on it.
+     - Top bench on C0 with the model; the model's read-and-write assertion
+       (``make regfile-model-cases``)
+     - passing: top bench on C0 (Z10); model cases
+   * - RF5
+     - The macro has 210 signal pins, not 212.
+     - minor
+     - Corrected.
+     - None needed
+     - fixed
+   * - RV1
+     - Change 1 reads the shared bit from the tag SRAM's ``rd_out`` pins.
+       The register file's outputs are ``rdata_out``, so the change stops
+       before any edit, and none of C1 can be built.
+     - serious
+     - The change takes ``rdata_out`` where ``rd_out`` is missing. A1's and
+       B1's path is unchanged.
+     - C1 slice change and its equivalence check; B1's slice DEF sum in the
+       release run
+     - fixed: change 1 made on C0 (Z11); A1's and B1's slices rebuilt with the changed script at their release DEF checksums
+   * - RV2
+     - C1's top configuration names B0's POISON flop, which change 2 on C0
+       does not take, so the crossings check would read the wrong flop.
+     - serious
+     - The name comes from change 2's cell report on C0's routed top.
+     - C1 top sign-off (crossings)
+     - fixed: ``spare_144_sdfhx1`` from change 2's report on C0's kept top (Z12); the crossings check of C1's top passes (Z14)
+   * - RV3
+     - With C0 among the grades, ``make signoff`` takes sixteen
+       configurations, no target signs off releases 1.0 to 1.3 alone, and
+       runs/signoff.csv has no row for C0 or C1.
+     - serious
+     - ``make signoff-released`` signs off the twelve, ``make signoff-c0``
+       C0 and C1, and ``make record-c0`` writes their rows from whole runs.
+     - Release 1.4's two clean runs
+     - fixed: both targets; rows of runs/signoff.csv from Z6, Z10, Z13 and Z14; the two release runs are open
+   * - RV4
+     - The top's LLB tag array has an M5 track over its pin strip, the
+       condition of the slice's 388 markers in run Z2.
+     - serious
+     - Move the tag array by a site, as in the slice.
+     - Detailed route of C0's top
+     - not needed: runs Z4 and Z5 routed the top with no marker
+   * - RV5
+     - The spare script sizes groups with their tie cell and the share
+       counts them without it, so 3.43% at the basis ends near 3.0% at
+       B0's growth, not 3.1%.
+     - minor
+     - The shares are 3.44% (slice) and 3.54% (top) of the basis.
+     - Own spare check on C0's final layouts
+     - fixed in the slice (3.231%, Z3); at the top 3.54% ended at 3.194% but raised the cells' power 0.8% over B0's (Z5), so 3.43% stays (3.064%, Z4)
+   * - RV6
+     - ``fill_write``, which change 2 gates, also enables the register
+       file's write gate, and the ECO margin groups were typed by hand.
+     - minor
+     - The tag array's write enable and write gate join the LLB write
+       enables, in a make target that holds the groups.
+     - ``make GRADE=c0 eco-margin``
+     - fixed: 230.1 ps on C0 and 230.4 ps on C1 (Z15)
+   * - RV7
+     - The ungated-read fallback is not wired, and the gate count of 123
+       would fail at 122.
+     - minor
+     - The count follows the kept gate, and the choice is recorded with
+       its path report.
+     - Own gate check on the top; read gate enable slack at SS
+     - passing: the read gate is kept (Z4), 123 of 123 gates on ``scan_en`` (Z15)
+   * - RV8
+     - The section did not match the layout: the gates are sized up after
+       the tree, and the pin-strip rule moves four arrays.
+     - minor
+     - The section states the gate cell, its Vt, the pin-strip rule and
+       the resulting gaps.
+     - Section against the final DEF
+     - fixed
+   * - RV9
+     - No study configuration lets C0's cells' power be compared with
+       B0's random runs.
+     - minor
+     - Study configurations for C0's random runs.
+     - ``--only power`` of C0's random runs
+     - passing: cells 2.041 and 6.674 mW against B0's 2.089 and 6.830 mW (Z16, Z17)
+   * - RV10
+     - ``-cell_delay`` derates only the register file's output arc, not its
+       50 ps setup and hold checks.
+     - minor
+     - The section states that only the cell arcs are derated, as for B0's
+       SRAMs.
+     - None needed
+     - fixed
+   * - RV11
+     - The register files' clock hook is in no stage's input list, so an
+       edit to it would not rebuild the tree.
+     - minor
+     - It is an input of the tree stage of both levels.
+     - Stage stamps
+     - fixed
+   * - RV12
+     - The mutant proof reads only the SRAM's view, so a C0 survivor can't
+       be proved.
+     - minor
+     - The proof reads the arrays' macro from ``ARRAY_MACRO``.
+     - A C0 mutant proof
+     - fixed; no C0 proof has been run

@@ -76,6 +76,23 @@ W4     aa6adec   top      power, random   -            -       -           -    
 R3     1ac1d45   all      release PASS    see record   0       see record  0          0      -       release_12.rst
 G1     b68251a   all      spares, final   -            -       -           -          -      -       spares.rst
 R4     7887acc   all      release PASS    see record   0       see record  0          0      -       release_13.rst
+Z1     b148bb0   slice    tree, C0        -            -       -           -          -      -       c0.rst
+Z2     b148bb0   slice    route, C0       +53.0 (grt)  0       +14.2 (grt) 41 (free)  388    -       c0.rst
+Z3     c6e4e84   slice    GDS, C0         +70.6        0       +12.3       342 (free) 0      2,611   c0.rst
+Z4     c6e4e84   top      GDS, C0         +118.6       0       +5.0        0          0      7,623   c0.rst
+Z5     2ae3462   top      GDS, trial      +115.4       0       +6.8        0          0      7,679   c0.rst
+Z6     2ae3462   slice    sign-off PASS   +76.0        0       +12.2       0          0      2,611   c0.rst
+Z7     2ae3462   top      sign-off, part  -            -       -           -          -      7,623   c0.rst
+Z8     2ae3462   top      sign-off, part  -            -       -           -          -      7,679   c0.rst
+Z9     5d3e884   top      GDS, as Z4      +118.6       0       +5.0        0          0      7,623   c0.rst
+Z10    5d3e884   top      sign-off PASS   +131.2       0       +5.4        0          0      7,623   c0.rst
+Z11    2ae3462   slice    C1 change 1     -            -       -           -          -      2,611   c0.rst
+Z12    5d3e884   top      C1 change 2     -            -       -           -          -      7,623   c0.rst
+Z13    5d3e884   slice    C1 PASS         +76.7        0       +12.2       0          0      2,611   c0.rst
+Z14    5d3e884   top      C1 PASS         +131.2       0       +5.7        0          0      7,623   c0.rst
+Z15    5d3e884   both     own checks      +80.0        0       +6.4        -          -      -       c0.rst
+Z16    5d3e884   slice    power, random   -            -       -           -          -      -       c0.rst
+Z17    5d3e884   top      power, random   -            -       -           -          -      -       c0.rst
 =====  ========  =======  ==============  ===========  ======  ==========  =========  =====  ======  ===========================
 
 Runs N1 to N17 are the 1.0 GHz grade, built with ``make GRADE=1ghz``. Their
@@ -99,6 +116,13 @@ A0 layouts rebuilt from commit 4a11405, which are those of release 1.0.
 
 G1 measured the spare cells of every level's final layout in the build of
 run R3, for releases 1.0 to 1.2, with the own spare check.
+
+Runs Z1 to Z17 are C0 and C1, built with ``make GRADE=c0``. Z1 to Z5 and
+Z9 give the flow's own figures (Z2's at global route, where its overflow
+is on edges with free tracks), Z6, Z10, Z13 and Z14 the sign-off command's,
+and Z15 the own checks' flat timing. Z7 and Z8 were stopped before their
+last checks. Z9 rebuilt Z4's top with the same DEF checksum, and Z10 to
+Z17 read that build.
 
 Figures that rest on the SRAMs' typical-only Liberty view are estimates,
 since the kit ships no slow or fast view of the macros.

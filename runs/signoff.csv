@@ -83,6 +83,34 @@ korat_ptw_b1,setup_slack_ns,0.136515
 korat_ptw_b1,synth_cells,37413
 korat_ptw_b1,timed_endpoints,43990
 korat_ptw_b1,wire_length_um,455685
+korat_ptw_c0,bench_walks_per_100_cycles,200
+korat_ptw_c0,cell_area_um2,7622.77
+korat_ptw_c0,core_area_um2,17745.7
+korat_ptw_c0,die_area_um2,53298
+korat_ptw_c0,excepted_endpoints,344
+korat_ptw_c0,exceptions,14
+korat_ptw_c0,hold_slack_ns,0.005408
+korat_ptw_c0,max_delays_ns,11.176
+korat_ptw_c0,period_ns,1.176
+korat_ptw_c0,power_mw,78.5403
+korat_ptw_c0,setup_slack_ns,0.131216
+korat_ptw_c0,synth_cells,37375
+korat_ptw_c0,timed_endpoints,44012
+korat_ptw_c0,wire_length_um,461138
+korat_ptw_c1,bench_walks_per_100_cycles,200
+korat_ptw_c1,cell_area_um2,7622.77
+korat_ptw_c1,core_area_um2,17745.7
+korat_ptw_c1,die_area_um2,53298
+korat_ptw_c1,excepted_endpoints,348
+korat_ptw_c1,exceptions,14
+korat_ptw_c1,hold_slack_ns,0.005706
+korat_ptw_c1,max_delays_ns,11.176
+korat_ptw_c1,period_ns,1.176
+korat_ptw_c1,power_mw,78.5411
+korat_ptw_c1,setup_slack_ns,0.131239
+korat_ptw_c1,synth_cells,37207
+korat_ptw_c1,timed_endpoints,44016
+korat_ptw_c1,wire_length_um,461678
 ptw_slice,bench_pde_hit_cycles,4
 ptw_slice,cell_area_um2,2729.17
 ptw_slice,core_area_um2,8850.41
@@ -161,3 +189,29 @@ ptw_slice_b1,setup_slack_ns,0.058558
 ptw_slice_b1,synth_cells,12740
 ptw_slice_b1,timed_endpoints,17018
 ptw_slice_b1,wire_length_um,171281
+ptw_slice_c0,bench_pde_hit_cycles,4
+ptw_slice_c0,cell_area_um2,2610.61
+ptw_slice_c0,core_area_um2,7697.6
+ptw_slice_c0,die_area_um2,8165.21
+ptw_slice_c0,excepted_endpoints,0
+ptw_slice_c0,exceptions,2
+ptw_slice_c0,hold_slack_ns,0.012164
+ptw_slice_c0,period_ns,1.176
+ptw_slice_c0,power_mw,13.4934
+ptw_slice_c0,setup_slack_ns,0.075963
+ptw_slice_c0,synth_cells,12690
+ptw_slice_c0,timed_endpoints,17126
+ptw_slice_c0,wire_length_um,137145
+ptw_slice_c1,bench_pde_hit_cycles,4
+ptw_slice_c1,cell_area_um2,2610.61
+ptw_slice_c1,core_area_um2,7697.6
+ptw_slice_c1,die_area_um2,8165.21
+ptw_slice_c1,excepted_endpoints,0
+ptw_slice_c1,exceptions,2
+ptw_slice_c1,hold_slack_ns,0.012164
+ptw_slice_c1,period_ns,1.176
+ptw_slice_c1,power_mw,13.4936
+ptw_slice_c1,setup_slack_ns,0.07667
+ptw_slice_c1,synth_cells,12768
+ptw_slice_c1,timed_endpoints,17126
+ptw_slice_c1,wire_length_um,137224

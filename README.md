@@ -15,7 +15,9 @@ Release 1.1 (see below) adds the 1.0 GHz grade beside release 1.0, and
 release 1.2 adds B0, the cost-down revision of the 850 MHz block, with B1,
 its A1 changes; releases 1.0 and 1.1 are unchanged. Release 1.3 (commit
 7887acc, tag release-1.3, run R4) measures the spare target on the final
-layouts of all three and changes no layout. Release 1.0 was made from commit d59bc4d. One `make signoff` from a
+layouts of all three and changes no layout. Release 1.4, in progress, adds
+C0, B0 with its 128x64 arrays in the register-file macro, and C1; the
+Status section says what is made and what is open. Release 1.0 was made from commit d59bc4d. One `make signoff` from a
 clean checkout of that commit with an empty build folder (run R1,
 runs/release_10.rst) rebuilt A0 of both levels from RTL to GDS, made both A1
 metal-only changes on those databases and proved each A1 layout equal to its
@@ -246,13 +248,99 @@ the clean release run (R4).
 
 Open: release 1.0's spare share (2.900% and 2.937%), kept as released.
 
+## Release 1.4: C0, the 850 MHz block with its arrays in the register-file macro, and C1
+
+C0 is B0 with its 25 arrays of 128x64 (six in each slice, the LLB tag at the
+top) in the kit's register file `fakeregfile_128x64` in place of the SRAM,
+and with outlines derived again from its content at 56% (specification,
+section C0 register-file derivative). Each register file is driven as a
+single-port array, its write mask tied high, and each of its two clock pins
+comes through a clock gate on its own port's access with `scan_en` as test
+enable. C1 makes the two A1 changes on C0's routed databases with C0's own
+spares. Both are built with `make GRADE=c0` in build/flow_c0 and
+build/eco_c0; C0's own copies of the wrapper, `ptw_pde_cache` and `ptw_llb`
+are in rtl/c0, on top of B0's selection. Releases 1.0 to 1.3 are unchanged:
+release 1.0's and B0's slices and tops and the A1 and B1 slices were
+rebuilt with the shared scripts of the working trees between commits
+c6e4e84 and 5d3e884, each at its recorded DEF checksum (runs/c0.rst,
+section 8).
+
+C0 and C1 are signed off in the development runs Z6, Z10, Z13 and Z14
+(runs/c0.rst), all four with SIGNOFF PASS and `--record`, which wrote their
+rows of runs/signoff.csv. Release 1.4 itself is not yet made: its two clean
+runs of one commit, `make signoff-c0` and `make signoff-released`, each in a
+session of its own, have not been run, and the tag release-1.4 is not set.
+The figures below come from the runs named in the last column.
+
+| Figure | C0 | B0 (release 1.2) | Goal | Run |
+|---|---|---|---|---|
+| Die area, slice and top | 8,165 and 53,298 um2 | 9,043 and 56,912 um2 | at most 8,350 and 54,300 | Z6, Z10 |
+| Top outline | 260.766 x 204.39 um, 1.276:1, 1.89 um channels | 269.892 x 210.87 um, 1.280:1 | about 1.3:1, channels at most 10 um | Z4 |
+| Utilization, slice and top | 55.8%, 56.1% | 55.9%, 56.2% | 56% within one point | Z3, Z4 |
+| Setup at SS, slice and top | +76.0, +131.2 ps | +60.0, +136.5 ps | slack >= 0 | Z6, Z10 |
+| Hold at SS and FF, slice and top | +12.2, +5.4 ps | +11.2, +6.3 ps | slack >= 0 | Z6, Z10 |
+| Flat timing across the hierarchy | setup +80.0 ps (SS), hold +6.4 ps (FF), both modes | setup +80.2, hold +9.9 ps (Q9) | slack >= 0 | Z15, own script |
+| Sign-off power, slice and top | 13.493, 78.54 mW (model's arrays 3.008 and 6.042 mW) | 25.032, 126.02 mW | at most 25.52 and 129.41 | Z6, Z10 |
+| Cells' power, slice and top | 1.486, 11.025 mW | 1.525, 11.107 mW | no higher than B0's | Z6, Z10, own script |
+| Cells' power, random runs | 2.041, 6.674 mW | 2.089, 6.830 mW | no higher than B0's | Z16, Z17 |
+| Hold buffers in the block | 2,897 (174 a slice, 2,201 top) | 2,951 | at most 4,700 | Z3, Z4 |
+| SLVT share, slice and top | 2.3%, 4.0% | 2.6%, 4.2% | at most 28% | Z15, Z4 |
+| Spares on the final layout | 3.231%, 3.064% | 3.237%, 3.005% | at least 3.0%, within 25 um | Z15 |
+| Clock arrival at the port registers, SS | slice 196.9 ps, top 309.9 ps | 207.6, 318.6 ps | port skew at most 58.8 ps | Z6, Z10 |
+| ECO margin at SS | hit vector 424.9 ps, LLB writes 230.1 ps, fault response 528.2 ps | 492.5, 305.8, 538.2 ps | at least 150 ps | Z15 |
+| Mutation checks | slice 29 of 30 and 19 of 20, top 28 of 30 and 20 of 20 | 29 of 30 and 20 of 20 at both levels | 85% and 70% | Z6, Z10 |
+| C1 changes | change 1: 4 OR2 a slice; change 2: 15 cells (11 gates, 2 flops, 2 buffers) | 4 OR2; 15 cells | at most 30 gates, no cell added, moved, resized or removed | Z11, Z12 |
+| C1 GDS below M1 | identical on 16 layers at both levels | identical | equal to C0 | Z15 |
+
+Closed in C0: the configurations, settings, constraints and design files of
+C0 and C1 (`make GRADE=c0`, `make signoff-c0`, `make record-c0`, `make
+ci-c0`), the register file's model with its cases, C0's RTL copies with the
+locked benches and mutant bars on them, the specification section and its
+two reviews (rows RF1 to RF5 and RV1 to RV12), the layouts Z3 and Z4, their
+sign-off, own checks, ECO margins and C1, and `make signoff-released` for
+the twelve configurations of releases 1.0 to 1.3.
+
+Open:
+- Release 1.4's two clean runs and its tag, each to start early in a
+  session of its own.
+- The top's cells' power is below B0's by 0.7% on the workload, a margin
+  smaller than the 1.6% by which one spare-count change moved it (runs Z4
+  and Z5); with 3.1% of spares aimed at the top, as the specification asks,
+  it was 0.8% over, so the top keeps the count that ends at 3.064%.
+- Two mutants of C0's array wrapper survive the locked benches: slice
+  mutant 109 (`ce` stuck at 1 in the read term, so an array reads on idle
+  cycles) and top mutant 4 (`we` stuck at 1 there, so one tag array never
+  reads). Neither changes what the benches can see; the wrapper's own
+  bench in tests/cases/regfile_wrapper catches both (`make
+  regfile-wrapper-cases`, in `make ci`), on the read clock's pulses and the
+  macro's read enable.
+
 ## Status
 
-Latest: release 1.2 (B0 and B1), made from commit 1ac1d45 in run R3; its
-section above gives what is closed and open, with the run of each figure.
-Releases 1.0 and 1.1 are closed as recorded below and rebuild unchanged in
-R3. Latest of all: release 1.3 (the spare target on the final layouts),
-made from commit 7887acc in run R4, with the measurement of run G1.
+The latest release of each design is listed below. Every release rebuilds
+from its commit with `make signoff`, and every final DEF file of releases
+1.0 to 1.3 has the checksum recorded in run R3.
+
+| Design | Latest release | Commit and run | State |
+|---|---|---|---|
+| A0 and A1, 850 MHz | 1.0, with the spare measurement of 1.3 | d59bc4d (R1), 7887acc (R4) | released; spare share 2.900% and 2.937%, listed misses |
+| 1.0 GHz grade and its A1 | 1.1, with the spare measurement of 1.3 | bcb38ed (R2), 7887acc (R4) | released |
+| B0 and B1, 850 MHz cost-down | 1.2, with the spare measurement of 1.3 | 1ac1d45 (R3), 7887acc (R4) | released |
+| C0 and C1, 850 MHz register-file derivative | none yet (release 1.4 in progress) | development runs Z1 to Z17 | signed off in development runs; the two clean release runs are open |
+
+Open across the project:
+- Release 1.4's two clean runs of one commit (`make signoff-c0` and `make
+  signoff-released`), each early in a session of its own, and the tag.
+- Release 1.0's spare share on its final layouts, 2.900% in the slice and
+  2.937% at the top (run G1), kept as released and listed in signoff/pending.
+- From release 1.2: hold buffers on the top's 100 worst setup paths (126 on
+  55 paths in B0), the top at 1.28:1 against the plan's 1.30:1, and no bench
+  case at the reset rule's minimum, since the locked bench fixes 32 cycles.
+- From release 1.4: C0's top cells' power is 0.7% below B0's, inside the
+  spread of one spare-count change, and C0's hold-buffer groups and
+  worst-path digests are not recorded.
+
+### Release 1.0 in detail
 
 Closed in release 1.0: the A0 closure (both outlines re-derived for a 1.30:1
 top, the six findings F1 to F6, the clean `make signoff` of A0 in run C3);
@@ -324,12 +412,16 @@ Test command: `make ci`
 |---|---|
 | `make ci` | lint, both testbenches and their mutants under sign-off, slice through placement with its equivalence check, top through placement, the mutant proofs, constraint checks of both levels |
 | `make -f tools/tools.mk final-top` | both levels from RTL to GDS |
-| `make signoff` | release 1.0, then the 1.0 GHz grade, then B0 and B1: A0 (B0) of both levels to GDS, both A1 changes (B1) with their equivalence checks, sign-off of the configurations at the release bars, own checks on A0 and A1, GDS comparison, hand-off views, pictures; the summary of all twelve configurations is in build/release/summary.txt |
+| `make signoff` | release 1.0, then the 1.0 GHz grade, B0 and B1, and C0 and C1: A0 (B0, C0) of both levels to GDS, both A1 changes (B1, C1) with their equivalence checks, sign-off of the configurations at the release bars, own checks on A0 and A1, GDS comparison, hand-off views, pictures; the summary of all sixteen configurations is in build/release/summary.txt |
 | `make record` | whole sign-off runs of all four configurations that write their figures to runs/signoff.csv |
 | `make signoff-1ghz` | the 1.0 GHz grade alone, as `make signoff` does it for release 1.0, with its steps in build/release and their summary in build/release/summary_1ghz.txt; `make signoff` runs it after release 1.0, and build/release/summary.txt covers both |
 | `make record-1ghz` | whole sign-off runs of the grade's four configurations that write their figures to runs/signoff.csv (also `make record GRADE=1ghz`) |
 | `make ci-1ghz` | the grade's part of `make ci`: slice through placement with its equivalence check, top through placement, constraint checks of both levels |
 | `make signoff-b0`, `make record-b0`, `make ci-b0` | the same for B0 and B1 (`ci-b0` also lints B0's RTL, runs its bench mutants and makes the A1 copies); `make GRADE=b0` with a target builds B0 in folders that end in `_b0` |
+| `make signoff-c0`, `make record-c0`, `make ci-c0` | the same for C0 and C1 (`ci-c0` also lints C0's RTL, runs its bench mutants and makes the A1 copies); `make GRADE=c0` with a target builds C0 in folders that end in `_c0` |
+| `make signoff-released` | `make signoff` without C0 and C1: the twelve configurations of releases 1.0 to 1.3 |
+| `make GRADE=c0 eco-margin` | worst setup slack at SS at the endpoints of both metal changes (`ECO_MARGIN_DESIGN=a1` for C1), in build/records_c0 |
+| `make regfile-model-cases`, `make regfile-wrapper-cases` | the register file's model and C0's array wrapper on their good and bad cases in tests/cases (also in `make ci`) |
 | `make GRADE=1ghz` and a target | that build, check, hand-off or record target on the 1.0 GHz grade, with its own settings and constraints, in build folders that end in `_1ghz` (build/flow_1ghz, build/eco_1ghz, build/own_checks_1ghz, build/handoff_1ghz, build/records_1ghz) |
 | `make a1-stages` | both A1 changes and their equivalence checks, on the A0 databases of the build folder |
 | `make handoff` | hand-off views and spare inventory of A0 and A1 in build/handoff |
