@@ -1325,7 +1325,7 @@ a TIEHI beside its pin, one per pin as the flow's tie repair places them,
 and a write replaces the whole row as in B0. Each clock pin has a
 ``ptw_clock_gate``, an ICGx1 whose test enable is ``scan_en``. The gate of
 ``rclk`` opens on the read and the gate of ``wclk`` on the write. Into a
-clock pin of 25 fF the ICGx1 takes about 190 ps at SS (run T1), so the
+clock pin of 25 fF the ICGx1 takes about 190 ps at SS (run Z1), so the
 layout sizes each array gate to ICGx4_ASAP7_75t_SL after the tree is built.
 The swap keeps the function, the test enable and the instance name.
 
@@ -1349,7 +1349,7 @@ With the parameter GATE_READ at 0, ``rclk`` is taken from ``clk`` without a
 gate. Only the top's LLB tag array may use this, through the LLB's
 parameter ``LLB_TAG_GATE_READ``, and only if its read enable, which comes
 through the lane arbitration (``tag_grant``), leaves no room for the gate.
-The path report of run T4 gives the LLB tag's read gate 232.2 ps of setup
+The path report of run Z4 gives the LLB tag's read gate 232.2 ps of setup
 slack at SS on its enable, so the gate is kept and the parameter stays at 1. An ungated ``rclk`` draws what B0's SRAM clock pin draws, about 2.3 mW,
 and the top has 3.39 mW of room below its ceiling (run Q10).
 
@@ -1476,10 +1476,10 @@ track direction.
 The register file's M4 obstruction stops 0.1 um inside its pin edge. Where
 an M5 track crosses the 0.024 um pin strip, the router reaches the pins
 from inside the outline, beside the ends of the supply rails, and the first
-routed slice (run T2) left 388 spacing markers at ``u_pde_ptr0``. Each
+routed slice (run Z2) left 388 spacing markers at ``u_pde_ptr0``. Each
 array therefore moves east by sites until no M5 track crosses its pin
 strip, and the pins are reached along M4. The arrays then stand as below
-(run T3).
+(run Z3).
 
 =============  ==========  ===========  ===========================
 Array          x (um)      Orientation  Gap to the west (um)
@@ -1539,9 +1539,9 @@ hang one level above, and the further level makes up for the gate's delay
 ahead of the macro's pins. The level is set from setup and hold at the
 arrays' inputs at SS and FF. As for B0's SRAMs, the constraints derate the
 typical-only view's cell arcs (the 218 ps clock-to-output) by 10% each way,
-and its 50 ps setup and hold checks are taken as given. In run T3, 26 of
-the slice's 174 hold buffers drive array inputs, against 35 of B0's 164
-(run Q3). Each gate's enable must arrive before the gate's clock edge,
+and its 50 ps setup and hold checks are taken as given. In run Z3, 39 of
+the slice's 174 hold buffers are on paths into the arrays, against 38 of
+B0's 164 (run Q14). Each gate's enable must arrive before the gate's clock edge,
 which comes two tree levels ahead of the leaves.
 
 Hold
@@ -1572,11 +1572,11 @@ grew 7.3% in the slice and 10.5% at the top (run G1). The script sizes a
 group with its tie cell (1.342 um2), while the share counts it without
 (1.298 um2), so about 3.1% on the final layout needs 3.44% of the basis in
 the slice and 3.54% at the top. The slice takes 3.44%, and its grid keeps
-65 groups, 3.23% on the final layout (run T3). At the top 3.54% gave 189
-groups and 3.19% (run T5), but the tree and repair that followed put the
+65 groups, 3.23% on the final layout (run Z3). At the top 3.54% gave 189
+groups and 3.19% (run Z5), but the tree and repair that followed put the
 top's cells' power 0.8% over B0's. The top therefore keeps 3.43% of its
 basis, 180 groups on a 9 by 20 grid, which ended at 3.06% with its cells'
-power 0.7% below B0's (run T4).
+power 0.7% below B0's (run Z4).
 
 ECO margin
 ----------
