@@ -236,17 +236,28 @@ fill data input with one hold buffer.
 ======================
 
 The shared scripts that C0 changed were checked by rebuilding, in build
-folders of their own at eight threads, release 1.0's slice and top, B0's
-slice and top, and the A1 and B1 slices, from the working trees between
-commits c6e4e84 and 5d3e884. Each final DEF file has its recorded checksum:
+folders of their own at eight threads, release 1.0's slice and top, the
+grade's slice and top, B0's slice and top, and the A1 and B1 slices, from
+the working trees between commits c6e4e84 and 28f8c41. Each final DEF file
+has its recorded checksum:
 
 .. code-block:: text
 
    release 1.0  ptw_slice 06dcf113  korat_ptw 7ca6264f  ptw_slice_a1 9880dbcc
+   grade        ptw_slice 540a2899  korat_ptw da7365a5
    B0           ptw_slice b4c6411e  korat_ptw ee154e97  ptw_slice_b1 3bd750e3
 
-The grade's layouts and the A1 and B1 tops were not rebuilt. Release 1.4's
+The grade's A1 layouts and the A1 and B1 tops were not rebuilt. Release 1.4's
 run of the twelve configurations is the full check.
+
+The A1 own checks name the patched copy's four-state file lists, but a
+setting of the own checks put the revision's A0 lists in their place
+wherever a list of that name exists. In run R4 the four-state benches of
+release 1.0's A1 and of B1 therefore ran on the A0 sources (their lines
+name ``tools/xcheck_slice.f`` and ``tools/xcheck_slice_b0.f``), and only
+the grade's ran on its A1 copy. The own checks now keep the lists that
+they are given, and the four-state benches pass on the patched copies of
+release 1.0, B1 and C1 at both levels.
 
 9. Mutants
 ==========
