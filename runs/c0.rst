@@ -235,20 +235,19 @@ fill data input with one hold buffer.
 8. Releases 1.0 to 1.3
 ======================
 
-The shared scripts that C0 changed were checked by rebuilding, in build
-folders of their own at eight threads, release 1.0's slice and top, the
-grade's slice and top, B0's slice and top, and the A1 and B1 slices, from
-the working trees between commits c6e4e84 and 28f8c41. Each final DEF file
-has its recorded checksum:
+The shared scripts that C0 changed were checked by rebuilding all twelve
+final layouts of releases 1.0 to 1.3, in build folders of their own at
+eight threads, from the working trees between commits c6e4e84 and 2bbcbbc.
+Each final DEF file has its recorded checksum:
 
 .. code-block:: text
 
-   release 1.0  ptw_slice 06dcf113  korat_ptw 7ca6264f  ptw_slice_a1 9880dbcc
-   grade        ptw_slice 540a2899  korat_ptw da7365a5
-   B0           ptw_slice b4c6411e  korat_ptw ee154e97  ptw_slice_b1 3bd750e3
+   release 1.0  ptw_slice 06dcf113  korat_ptw 7ca6264f  A1 9880dbcc  1b9bd29d
+   grade        ptw_slice 540a2899  korat_ptw da7365a5  A1 0bc08f5c  f363392c
+   B0           ptw_slice b4c6411e  korat_ptw ee154e97  B1 3bd750e3  65b8975c
 
-The grade's A1 layouts and the A1 and B1 tops were not rebuilt. Release 1.4's
-run of the twelve configurations is the full check.
+These builds ran no sign-off. Release 1.4's clean run of the twelve
+configurations is the full check.
 
 The A1 own checks name the patched copy's four-state file lists, but a
 setting of the own checks put the revision's A0 lists in their place

@@ -260,10 +260,9 @@ enable. C1 makes the two A1 changes on C0's routed databases with C0's own
 spares. Both are built with `make GRADE=c0` in build/flow_c0 and
 build/eco_c0; C0's own copies of the wrapper, `ptw_pde_cache` and `ptw_llb`
 are in rtl/c0, on top of B0's selection. Releases 1.0 to 1.3 are unchanged:
-the slices and tops of release 1.0, the grade and B0, and the A1 and B1
-slices were rebuilt with the shared scripts of the working trees between
-commits c6e4e84 and 28f8c41, each at its recorded DEF checksum (runs/c0.rst,
-section 8).
+all twelve final layouts of releases 1.0 to 1.3 were rebuilt with the
+shared scripts of the working trees between commits c6e4e84 and 2bbcbbc,
+each at its recorded DEF checksum (runs/c0.rst, section 8).
 
 C0 and C1 are signed off in the development runs Z6, Z10, Z13 and Z14
 (runs/c0.rst), all four with SIGNOFF PASS and `--record`, which wrote their
