@@ -188,7 +188,39 @@ paths from the lookup arbitration, and every path from ``fill_error_q``,
 which change 2 rewires, has at least 472.2 ps (Z9).
 
 The block holds 2,897 hold buffers (174 in each slice and 2,201 at the
-top), against B0's 2,951 and the goal of 4,700.
+top), against B0's 2,951 and the goal of 4,700. ``make -j3 GRADE=c0
+hold-buffers HOLD_CHUNKS=2`` groups them by the worst path through each
+buffer, given below in ps, with the columns of the hold-buffer record of
+release 1.0: the corner of the worst hold path (FF for every buffer), the
+medians of the skew, of the hold buffers' delay on that path (chain) and
+of the hold slack left, and the worst SS setup slack through the group's
+buffers with the chain on that path. The top's buffers sit mostly on
+the link inputs, as in B0, and the slice's on scan hops, the walk request
+inputs and the arrays' inputs.
+
+.. code-block:: text
+
+   174 hold buffers of ptw_slice
+   group                                        buffers    FF   skew  chain  hold  setup SS chain
+   scan Q to SI, two clock leaves                    61    61   17.8   16.9  27.8  930.1     39.7
+   input walk requests (req_*)                       54    54   21.0   13.9  33.8  298.4     32.7
+   into the SRAMs                                    39    39    2.9   28.3  43.1  770.3     69.5
+   input scan ports                                  12    12   25.3   45.7  28.8   99.5    112.9
+   input PTE link (pte_*)                             8     8   18.5   12.0  37.0  310.5     25.7
+
+   2201 hold buffers of korat_ptw
+   group                                        buffers    FF   skew  chain  hold  setup SS chain
+   input core link (core_*)                        1445  1445   26.5   35.4  20.0  226.9     83.2
+   input L2 link (l2_*)                             551   551   25.4   28.6  14.7  132.6     63.7
+   input shootdown link (inv_*)                     114   114   25.1   35.2  13.5  393.7     86.0
+   into the SRAMs                                    55    55   17.8   35.5  40.4  699.3     84.1
+   input scan ports                                  24    24   30.6   54.7  17.8  397.6    133.9
+   scan Q to SI, two clock leaves                    10    10   28.2   15.8  24.3  945.1     36.9
+   register to register                               1     1   31.4   11.8  18.5  968.9     27.7
+   scan Q to SI, one clock leaf                       1     1   27.8   15.7  36.5  984.1     36.4
+
+The record's groups call every macro an SRAM, so "into the SRAMs" counts
+the register files' inputs and, at the top, the data SRAMs' too.
 
 7. Clocks and worst paths
 =========================

@@ -336,8 +336,7 @@ Open across the project:
   55 paths in B0), the top at 1.28:1 against the plan's 1.30:1, and no bench
   case at the reset rule's minimum, since the locked bench fixes 32 cycles.
 - From release 1.4: C0's top cells' power is 0.7% below B0's, inside the
-  spread of one spare-count change, and C0's hold-buffer groups and
-  worst-path digests are not recorded.
+  spread of one spare-count change (runs Z4 and Z5).
 
 ### Release 1.0 in detail
 
