@@ -1456,6 +1456,8 @@ Top die                260.766 x 204.39            53,298 um2 at 1.276:1, goal 5
 The top's rows end at the column, as in B0. The first placement's
 utilization is checked against 54.7 to 55.7% in the slice and 53.6 to 54.6%
 at the top, as for B0, because the tree, hold and repair buffers come later.
+C0's placements read 55.6% and 54.0%, and its routed layouts 55.8% and
+56.1% (runs Z3 and Z4).
 
 Placement of the arrays
 -----------------------
@@ -1610,6 +1612,6 @@ Release
 
 Release 1.4 is recorded from two clean runs of one commit, each in a session
 of its own. One signs off C0 and C1 (``make signoff-c0``). The other signs
-off the twelve configurations of releases 1.0 to 1.3, with every final DEF
-file at its recorded checksum. ``make signoff`` still builds all sixteen
+off the twelve configurations of releases 1.0 to 1.3 (``make
+signoff-released``), with every final DEF file at its recorded checksum. ``make signoff`` still builds all sixteen
 configurations.
