@@ -36,6 +36,7 @@ COLOURS = {
     "clock":  (20, 170, 60),
     "spare":  (215, 30, 160),
     "macro":  (228, 208, 150),
+    "regfile": (170, 215, 200),
     "plate":  (255, 255, 255),
 }
 OUTLINES = {
@@ -49,8 +50,14 @@ LEGEND = [
     ("clock", "clock buffers, gates"),
     ("spare", "spares"),
     ("fill", "fill, decap, taps"),
-    ("macro", "SRAM"),
 ]
+
+# Macro legend entries, each shown only where the level holds that kind
+MACRO_LEGEND = [
+    ("macro", "SRAM"),
+    ("regfile", "register-file macros"),
+]
+REGFILE_MASTER = re.compile(r"regfile")
 
 # Rare kinds are drawn on every pixel they reach, and clock buffers are
 # widened to two pixels, so that single buffers stay visible at README size.
@@ -198,6 +205,10 @@ def kind_of(name, master, macro_class):
     return "logic"
 
 
+def macro_kind(master):
+    return "regfile" if REGFILE_MASTER.search(master) else "macro"
+
+
 class Picture:
     """Cells by kind, macros and partitions of one level, in its die frame."""
 
@@ -225,7 +236,7 @@ class Picture:
             box = (x, y, x + width, y + height)
             macro_class = macros[master]["class"]
             if macro_class.startswith("BLOCK") or macro_class.startswith("RING"):
-                self.macros.append((name, box, 0))
+                self.macros.append((name, box, 0, macro_kind(master)))
             else:
                 self.cells[kind_of(name, master, macro_class)].append(box)
 
@@ -251,8 +262,8 @@ class Picture:
         for kind, boxes in inner.cells.items():
             if len(boxes):
                 self.cells[kind].extend(moved(boxes).tolist())
-        for macro_name, box, _ in inner.macros:
-            self.macros.append((name + "." + macro_name, tuple(moved(np.array([box]))[0]), 1))
+        for macro_name, box, _, kind in inner.macros:
+            self.macros.append((name + "." + macro_name, tuple(moved(np.array([box]))[0]), 1, kind))
         outline = moved(np.array([[inner.die[0], inner.die[1], inner.die[2], inner.die[3]]]))[0]
         self.partitions.append((name, tuple(outline)))
 
@@ -442,7 +453,8 @@ def draw(picture, out_png, width):
 
     # Legend layout
     title = f"{picture.name}  {picture.die[2] - picture.die[0]:.2f} x {picture.die[3] - picture.die[1]:.2f} um"
-    items = [(None, title)] + LEGEND
+    macro_kinds = {kind for _, _, _, kind in picture.macros}
+    items = [(None, title)] + LEGEND + [item for item in MACRO_LEGEND if item[0] in macro_kinds]
     if picture.partitions:
         items.append(("partition", "slice outline"))
     swatch = 12
@@ -461,8 +473,10 @@ def draw(picture, out_png, width):
 
     # Coverage by kind
     coverage = {kind: canvas.coverage(picture.cells[kind]) for kind in KINDS}
-    macro_boxes = np.array([box for _, box, _ in picture.macros], dtype=float).reshape(-1, 4)
-    coverage["macro"] = canvas.coverage(macro_boxes)
+    for macro_kind_name, _ in MACRO_LEGEND:
+        macro_boxes = np.array([box for _, box, _, kind in picture.macros if kind == macro_kind_name],
+                               dtype=float).reshape(-1, 4)
+        coverage[macro_kind_name] = canvas.coverage(macro_boxes)
     die_cover = canvas.coverage(np.array([picture.die]))
 
     # Each pixel takes the colour of its main kind at one of four densities,
@@ -480,7 +494,8 @@ def draw(picture, out_png, width):
     kind_colour = np.array([COLOURS["logic"], COLOURS["flop"]], dtype=float)[main_kind]
     image = image * (1 - level) + kind_colour * level
 
-    image[coverage["macro"] >= 0.5] = COLOURS["macro"]
+    for macro_kind_name, _ in MACRO_LEGEND:
+        image[coverage[macro_kind_name] >= 0.5] = COLOURS[macro_kind_name]
     for kind in RARE_KINDS:
         mask = coverage[kind] > RARE_THRESHOLD
         if kind in WIDENED_KINDS:
@@ -518,7 +533,7 @@ def draw(picture, out_png, width):
         cell.shapes(text_layer).insert(text)
 
     # Macros, labelled at the picture's own level only
-    for name, box, depth in sorted(picture.macros, key=lambda macro: (macro[1][0], -macro[1][3])):
+    for name, box, depth, _ in sorted(picture.macros, key=lambda macro: (macro[1][0], -macro[1][3])):
         cell.shapes(macro_layer).insert(db.DBox(*box))
         if depth:
             continue
@@ -528,7 +543,7 @@ def draw(picture, out_png, width):
             label(lines, (columns0 + columns1) / 2, (rows0 + rows1) / 2)
 
     # Partitions, labelled in the corner that hides the fewest cells
-    hidden = coverage["macro"] * 10 + placed
+    hidden = (coverage["macro"] + coverage["regfile"]) * 10 + placed
     for name, box in picture.partitions:
         cell.shapes(partition_layer).insert(db.DBox(*box))
         columns0, rows0, columns1, rows1 = (value[0] for value in canvas.to_pixels(np.array([box])))
