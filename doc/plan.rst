@@ -1353,13 +1353,28 @@ The path report of run Z4 gives the LLB tag's read gate 232.2 ps of setup
 slack at SS on its enable, so the gate is kept and the parameter stays at 1. An ungated ``rclk`` draws what B0's SRAM clock pin draws, about 2.3 mW,
 and the top has 3.39 mW of room below its ceiling (run Q10).
 
+Assumptions about the macro
+---------------------------
+
+The macro's views leave two behaviours open, and C0 assumes both. The
+project's model of the register file (in ``tb/models``) makes the same
+assumptions, so the benches check the design against them but not the macro.
+
+=====================  ====================================================
+Behaviour              Assumption
+=====================  ====================================================
+``rdata_out``          the last word read is held through idle cycles and
+                       writes, and changes only on a read
+``wmask_in``           a mask bit of 1 writes its data bit, and a bit of 0
+                       keeps the stored bit
+=====================  ====================================================
+
+The model updates ``rdata_out`` only on a read, as the project's SRAM model
+does. C0 ties every mask bit high, so a reversed polarity would turn every
+write into no write at all.
+
 Read data between reads
 -----------------------
-
-The macro's views do not say what ``rdata_out`` does between reads. C0
-assumes that the last word read is held through idle cycles and writes. The
-project's model of the register file (in ``tb/models``) updates
-``rdata_out`` only on a read, as the project's SRAM model does.
 
 The LLB relies on the held word. A new-sector lookup that has read its tag
 and cannot enter the check stage (``t_stuck``) leaves that tag word on
