@@ -31,48 +31,67 @@ SIGNOFF_GRADES ?= $(GRADES)
 
 # These targets set GRADE for their own steps
 ifneq ($(GRADE),)
-ifneq ($(filter signoff signoff-released ci $(GRADES:%=signoff-%) $(GRADES:%=record-%) $(GRADES:%=ci-%),$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-released ci ci-rtl ci-layout $(GRADES:%=signoff-%) $(GRADES:%=record-%) $(GRADES:%=ci-%) $(GRADES:%=ci-layout-%),$(MAKECMDGOALS)),)
 $(error $(filter signoff ci signoff-% record-% ci-%,$(MAKECMDGOALS)) sets GRADE itself, so run it without GRADE)
 endif
 endif
 
-.PHONY: ci lint bench early check-floorplan $(GRADES:%=ci-%)
+.PHONY: ci ci-rtl ci-layout lint bench early check-floorplan $(GRADES:%=ci-%) $(GRADES:%=ci-layout-%)
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Sources and benches first, then the slice through placement and its
-# equivalence check, then the constraint checks of both levels. Each grade
-# follows with its own layouts and constraint checks. Its RTL and benches
-# are those of release 1.0, so it runs no benches or mutants.
-ci: lint bench eco-copies gate-enable-cases power-cases spare-cases regfile-model-cases regfile-wrapper-cases \
-  $(FLOW_CI_TARGETS) early $(GRADES:%=ci-%)
+# Five lanes side by side, each a serial make in its own build folders: the
+# RTL lane with lint, benches, mutants, coverage and the check cases of every
+# design, and one layout lane a design through placement, its equivalence
+# check and the constraint checks of both levels. The RTL lane keeps its
+# sign-off runs in sequence, because a coverage bench built beside a mutant
+# bench once stopped it with "Text file busy". Each lane's output is printed
+# as a block when it ends, and -k lets every lane finish after a failure.
+CI_LANES = ci-rtl ci-layout $(GRADES:%=ci-layout-%)
+
+ci:
+	$(MAKE) -k -j$(words $(CI_LANES)) --output-sync=recurse $(CI_LANES)
+
+ci-rtl:
+	$(MAKE) -j1 lint bench gate-enable-cases power-cases spare-cases regfile-model-cases regfile-wrapper-cases
+	$(MAKE) -j1 GRADE=b0 lint bench-mutants
+	$(MAKE) -j1 GRADE=c0 lint bench-mutants
+
+ci-layout:
+	$(MAKE) -j1 eco-copies $(FLOW_CI_TARGETS) early
 
 lint:
 	verilator --lint-only -Wall lint/waivers.vlt $(ALL_RTL) tb/models/*.sv --top-module korat_ptw
 
-# Coverage runs from RTL freeze on, mutants once both benches pass. Coverage
-# has a run of its own, since building its benches beside the mutants' once
-# stopped a mutant bench with "Text file busy".
+# Coverage runs from RTL freeze on, mutants once both benches pass
 bench:
 	$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG).toml --only lock,design,bench,mutants -j $(THREADS)
 	$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG).toml --only coverage -j $(THREADS) --out build/signoff/ptw_slice$(GRADE_TAG)_coverage
 	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml --only lock,design,bench,mutants -j $(THREADS)
 	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml --only coverage -j $(THREADS) --out build/signoff/korat_ptw$(GRADE_TAG)_coverage
 
+# The early checks have folders of their own, so that they can run beside
+# the benches of the same level
 early: place-slice views-slice place-top
-	$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG).toml --early $(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_5_place_dp.def
-	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml -D slice_views=$(TOP_SLICE_VIEWS) \
-	  --early $(TOP_DIR)/orfs/results/asap7/korat_ptw/base/3_5_place_dp.def
+	$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG).toml --out build/signoff/ptw_slice$(GRADE_TAG)_early \
+	  --early $(SLICE_DIR)/orfs/results/asap7/ptw_slice/base/3_5_place_dp.def
+	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml --out build/signoff/korat_ptw$(GRADE_TAG)_early \
+	  -D slice_views=$(TOP_SLICE_VIEWS) --early $(TOP_DIR)/orfs/results/asap7/korat_ptw/base/3_5_place_dp.def
 
-# A grade's part of CI. B0 has RTL of its own, so its lint, benches and
-# mutants run too, and the A1 copies of every release are made again.
+# A grade's part of CI. B0 and C0 have RTL of their own, so their lint,
+# benches and mutants run too, and the A1 copies of every release are made
+# again. In make ci the RTL part runs in the RTL lane and the rest in the
+# grade's layout lane.
 GRADE_CI_TARGETS = place-slice eqcheck-slice place-top early
 GRADE_CI_RTL_b0  = lint bench-mutants
 GRADE_CI_RTL_c0  = lint bench-mutants
 
 $(GRADES:%=ci-%): ci-%:
 	$(MAKE) GRADE=$* $(GRADE_CI_RTL_$*) eco-copies $(GRADE_CI_TARGETS)
+
+$(GRADES:%=ci-layout-%): ci-layout-%:
+	$(MAKE) -j1 GRADE=$* eco-copies $(GRADE_CI_TARGETS)
 
 # The register file's model on its own cases: the good case passes, a read
 # and a write in one cycle and a wrong expectation each fail
