@@ -872,8 +872,10 @@ The following items were noticed in C0 and left as they are.
   marker in Z4 and Z5, so it keeps its place against the west edge.
 * The top's hold buffers vary by hundreds between runs, 2,201 in Z4 and
   2,730 in Z5 for one spare-count change.
-* Where the PDE cache's address moves on idle cycles, which slice mutant 109
-  would turn into reads, was not traced.
+* Slice mutant 109 reads a tag array on idle cycles. Read from the RTL, its
+  data reach the PDE cache's S3 registers only in cycles whose results are
+  not used, whatever the address, so it changes only the arrays' power
+  (Runs Z1 to Z17: C0 and C1, section 9). This was read, not proved.
 * In run R4 the A1 own checks of release 1.0 and of B1 ran their four-state
   benches on the A0 file lists. The own checks now keep the patched copies'
   lists (Runs Z1 to Z17: C0 and C1, section 8).

@@ -303,8 +303,15 @@ top. Two survivors are new with C0, both in the array wrapper's read term:
    4,all,survived,,"rtl/c0/ptw_sram_128x64.sv:22: u_slice3.u_pde.u_pde_tag1.we stuck at 1 in '~we' ..."
 
 Slice mutant 109 reads a tag array on idle cycles, and the slice bench
-passed with it; where the PDE cache's address moves in idle cycles was not
-traced. Top mutant 4 never reads one tag array of slice 3, whose read data
+passed with it. Read from the RTL: the PDE cache loads ``hit_vec`` and
+``word`` from the arrays' read data on every edge, and its outputs are used
+only with ``s3_lookup`` or ``s3_fill``, two cycles after the read. A read on
+an idle cycle changes ``rdata`` at the edge that ends that cycle, the same
+edge at which the S2 registers take the earlier word, so its data reach S3
+only in cycles whose results are not used, whatever the address. The
+mutant then changes only the read clock's pulses and the arrays' power.
+That every S3 lookup and fill follows a read two cycles earlier was read
+from ``ptw_slice`` and not proved. Top mutant 4 never reads one tag array of slice 3, whose read data
 then keep their initial value, and the top bench, which checks the
 translations, passed. The top's other survivor, 7, is release 1.0's
 survivor 7 (B0's 6). The benches are locked, so the wrapper got a bench of
