@@ -2,9 +2,9 @@
 .. signoff_slice.rst  Whole sign-off of the slice partition
 .. ===========================================================================
 
-=================================
+===================================
 Run S5: whole sign-off of the slice
-=================================
+===================================
 
 The slice on its 181.22 x 51.84 um outline (layout from commit 7a15bb4's
 configuration, RTL at commit 0269ec8) was judged by the whole sign-off in

@@ -2,9 +2,9 @@
 .. signoff_top.rst  Whole sign-off of the top level
 .. ===========================================================================
 
-===============================
+=================================
 Run T5: whole sign-off of the top
-===============================
+=================================
 
 The top of run T4 (commit a06ba6f's configuration), with the slice of run S5
 as a hardened block, was judged by the whole sign-off in one run with

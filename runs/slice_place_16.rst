@@ -2,9 +2,9 @@
 .. slice_place_16.rst  First slice placement, 16 ULC entries
 .. ===========================================================================
 
-=====================================
+======================================
 Run S1: first slice placement (16 ULC)
-=====================================
+======================================
 
 The first full slice (commit f3055ea, 16 upper-level cache entries) was
 synthesized at SS and placed on a 174.69 x 47.52 um outline derived from its

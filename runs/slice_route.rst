@@ -2,9 +2,9 @@
 .. slice_route.rst  First slice run to GDS
 .. ===========================================================================
 
-=============================
+==============================
 Run S3: slice to GDS and views
-=============================
+==============================
 
 The slice with 24 ULC entries (commit a68ee4b) was taken from placement
 through the clock tree, routing, GDS and its three timing views (commit
