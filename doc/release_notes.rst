@@ -46,8 +46,8 @@ The releases are listed below with their commits and clean runs.
      - R4
    * - 1.4
      - C0 and C1, 850 MHz register-file derivative (in progress)
-     - not made, release-1.4 not set
-     - development runs Z1 to Z17
+     - 4676dc3, release-1.4 not set
+     - R5 (C0 and C1), R6 not yet made
 
 Every run named in these notes is listed with its commit and record in the
 runs table of the repository (Layout runs). Figures that rest on the
@@ -716,9 +716,12 @@ Z17: C0 and C1, section 8, Releases 1.0 to 1.3).
 
 C0 and C1 are signed off in the development runs Z6, Z10, Z13 and Z14, all
 four with SIGNOFF PASS and ``--record``, which wrote their rows of
-runs/signoff.csv. Release 1.4 itself is not yet made. Its two clean runs of
-one commit, ``make signoff-c0`` and ``make signoff-released``, each in a
-session of its own, have not been run, and the tag release-1.4 is not set.
+runs/signoff.csv. The release commit is 4676dc3. Run R5, a clean ``make signoff-c0`` of
+that commit, gave SIGNOFF PASS for the four configurations, and every step
+of its summary passed. Its four final DEF files have the checksums of the
+development build (Runs R5 and R6: release 1.4 from clean checkouts). Run
+R6, ``make signoff-released`` of the same commit, has not been made, and
+the tag release-1.4 is not set.
 
 .. figure:: ../runs/layout_top_c0.png
 
@@ -852,8 +855,8 @@ The following items were closed in C0.
 
 The following items are open in release 1.4.
 
-* Release 1.4's two clean runs and its tag, each run to start early in a
-  session of its own.
+* Release 1.4's second clean run (R6, ``make signoff-released``) and its
+  tag. It must start early in a session of its own.
 * The top's cells' power is below B0's by 0.7% on the workload, a margin
   smaller than the 1.6% by which one spare-count change moved it (runs Z4
   and Z5). With 3.1% of spares aimed at the top, as the specification asks,
@@ -886,9 +889,9 @@ Open items
 
 The items below are open across the project.
 
-* Release 1.4's two clean runs of one commit (``make signoff-c0`` and
-  ``make signoff-released``), each early in a session of its own, and the
-  tag.
+* Release 1.4's second clean run of commit 4676dc3 (``make
+  signoff-released``, run R6), early in a session of its own, and the tag.
+  The first, ``make signoff-c0`` (run R5), passed.
 * Release 1.0's spare share on its final layouts, 2.900% in the slice and
   2.937% at the top (run G1), kept as released and listed in
   signoff/pending.

@@ -29,7 +29,7 @@ The specification's targets are compared below with each released design and wit
 | Cells' power, sign-off runs | B0: 10% below release 1.0, C0: no higher than B0 | 2.017 mW slice, 12.532 mW top (R2) | not reported | 1.525 mW (-24.4%), 11.107 mW (-11.4%) (Q5, Q10) | 1.486 mW, 11.025 mW (Z6, Z10) |
 | Cells' power, random runs | reported | 2.589 mW, 8.673 mW (W1, W2) | not reported | 2.089 mW, 6.830 mW (W3, W4) | 2.041 mW, 6.674 mW (Z16, Z17) |
 
-Power, IR drop and the timing and hold of paths at the SRAM and register-file macros rest on the macros' typical-only Liberty views, so they are estimates. The full tables of each release are in [doc/release_notes.rst](doc/release_notes.rst).
+Run R5 of the release commit gave C0's and C1's sign-off figures again, with the same final DEF files. Power, IR drop and the timing and hold of paths at the SRAM and register-file macros rest on the macros' typical-only Liberty views, so they are estimates. The full tables of each release are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
@@ -40,19 +40,19 @@ The latest release of each design is listed below. Every release rebuilds from i
 | A0 and A1, 850 MHz | 1.0, with the spare measurement of 1.3 | d59bc4d (R1), 7887acc (R4) | released; spare share 2.900% and 2.937%, listed misses |
 | 1.0 GHz grade and its A1 | 1.1, with the spare measurement of 1.3 | bcb38ed (R2), 7887acc (R4) | released |
 | B0 and B1, 850 MHz cost-down | 1.2, with the spare measurement of 1.3 | 1ac1d45 (R3), 7887acc (R4) | released |
-| C0 and C1, 850 MHz register-file derivative | none yet (release 1.4 in progress) | development runs Z1 to Z17 | signed off in development runs; the two clean release runs are open |
+| C0 and C1, 850 MHz register-file derivative | 1.4, in progress | 4676dc3 (R5), development runs Z1 to Z17 | SIGNOFF PASS for all four configurations in run R5 of the release commit; release 1.4's second run (R6) and the tag are open |
 
-Release 1.4 has closed C0 and C1 in development runs (Z1 to Z17: design, layouts, sign-off with `--record`, C1, own checks), and its release commit carries this README, the register-file pictures, the register-file assumptions of the specification and the CI lanes.
+Release 1.4 has closed C0 and C1 in development runs (Z1 to Z17: design, layouts, sign-off with `--record`, C1, own checks) and in run R5, a clean `make signoff-c0` of the release commit 4676dc3 that gave SIGNOFF PASS for all four configurations with every final DEF file at its development checksum (runs/release_14.rst). The release commit carries this README, the register-file pictures, the register-file assumptions of the specification and the CI lanes.
 
 The following items are open. Each is described in [doc/release_notes.rst](doc/release_notes.rst), section Open items.
 
-- Release 1.4's two clean runs of one commit (`make signoff-c0` and `make signoff-released`) and its tag.
+- Release 1.4's second clean run of commit 4676dc3 (`make signoff-released`, run R6) and its tag. The first, `make signoff-c0` (run R5), passed.
 - Release 1.0's spare share on its final layouts (2.900% and 2.937%, run G1), kept as released and listed in signoff/pending.
 - B0's hold buffers on the top's 100 worst setup paths (126 on 55 paths), its top at 1.28:1 against the plan's 1.30:1, and no bench case at the reset rule's minimum length.
 - C0's top cells' power, 0.7% below B0's and inside the spread of one spare-count change (runs Z4 and Z5).
 - Two mutants of C0's array wrapper that survive the locked benches and are caught by the wrapper's own bench.
 
-C0 is the one design that meets every target, so far in its development runs, and it is the design handed to chip integration once release 1.4's two clean runs are recorded (its views come from `make GRADE=c0 handoff`). Until then the released 850 MHz design for chip integration is B0, which misses only its own goal of no hold buffers on the top's 100 worst setup paths. A0 misses the spare target on its final layouts (listed in signoff/pending), and the 1.0 GHz grade has hold buffers on its worst paths against its own goal.
+C0 is the one design that meets every target, in its development runs and in run R5, and it is the design handed to chip integration once release 1.4's second clean run is recorded (its views come from `make GRADE=c0 handoff`). Until then the released 850 MHz design for chip integration is B0, which misses only its own goal of no hold buffers on the top's 100 worst setup paths. A0 misses the spare target on its final layouts (listed in signoff/pending), and the 1.0 GHz grade has hold buffers on its worst paths against its own goal.
 
 ## Using the repository
 
