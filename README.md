@@ -60,7 +60,7 @@ The project needs the installed sign-off command `signoff`, the tools listed in 
 
 Test command: `make ci`
 
-CI runs `make ci` in five lanes side by side, each a serial make in build folders of its own, with the flow at eight threads. The RTL lane runs the sign-off command's benches, mutants and coverage of every design one run at a time, because a coverage bench built beside a mutant bench once stopped it with "Text file busy", and it sets the time. The other four lanes take one design each through placement and its early checks. A clean clone of commit d57d2be took 19 minutes 15 seconds (1,155 s) on this machine with an empty build folder, against 31 minutes for the serial order of commit 6bd7c18.
+CI runs `make ci` in five lanes side by side, each a serial make in build folders of its own, with the flow at eight threads. The RTL lane runs the sign-off command's benches, mutants and coverage of every design one run at a time, because a coverage bench built beside a mutant bench once stopped it with "Text file busy", and it sets the time. The other four lanes take one design each through placement and its early checks. Clean clones with empty build folders took 19 minutes 15 seconds (1,155 s, commit d57d2be) and 23 minutes 51 seconds (1,431 s, commit 4e8199b, the same CI files) on this machine, against 31 minutes for the serial order of commit 6bd7c18.
 
 The main targets are listed below. The full table is in [doc/make_targets.rst](doc/make_targets.rst).
 
