@@ -15,8 +15,8 @@ from a clean checkout with an empty build folder. Release 1.1 adds the
 1.0 GHz grade beside release 1.0, and release 1.2 adds B0, the cost-down
 revision of the 850 MHz block, with B1, its A1 changes. Releases 1.0 and 1.1
 are unchanged by it. Release 1.3 measures the spare target on the final
-layouts of all three and changes no layout. Release 1.4, in progress, adds
-C0, B0 with its 128x64 arrays in the register-file macro, and C1.
+layouts of all three and changes no layout. Release 1.4 adds C0, B0 with
+its 128x64 arrays in the register-file macro, and C1.
 
 The releases are listed below with their commits and clean runs.
 
@@ -45,9 +45,9 @@ The releases are listed below with their commits and clean runs.
      - 7887acc, release-1.3
      - R4
    * - 1.4
-     - C0 and C1, 850 MHz register-file derivative (in progress)
-     - 4676dc3, release-1.4 not set
-     - R5 (C0 and C1), R6 not yet made
+     - C0 and C1, 850 MHz register-file derivative
+     - 4676dc3, release-1.4
+     - R5 (C0 and C1), R6 (releases 1.0 to 1.3)
 
 Every run named in these notes is listed with its commit and record in the
 runs table of the repository (Layout runs). Figures that rest on the
@@ -716,12 +716,15 @@ Z17: C0 and C1, section 8, Releases 1.0 to 1.3).
 
 C0 and C1 are signed off in the development runs Z6, Z10, Z13 and Z14, all
 four with SIGNOFF PASS and ``--record``, which wrote their rows of
-runs/signoff.csv. The release commit is 4676dc3. Run R5, a clean ``make signoff-c0`` of
-that commit, gave SIGNOFF PASS for the four configurations, and every step
-of its summary passed. Its four final DEF files have the checksums of the
-development build (Runs R5 and R6: release 1.4 from clean checkouts). Run
-R6, ``make signoff-released`` of the same commit, has not been made, and
-the tag release-1.4 is not set.
+runs/signoff.csv. The release commit is 4676dc3, tagged release-1.4.
+Run R5, a clean ``make signoff-c0`` of that commit, gave SIGNOFF PASS for
+the four configurations, and every step of its summary passed. Its four
+final DEF files have the checksums of the development build. Run R6, a
+clean ``make signoff-released`` of the same commit in a session of its
+own, gave SIGNOFF PASS for the twelve configurations of releases 1.0 to
+1.3, every final DEF file at its run-R3 checksum, and release 1.0's own
+checks open with their two listed spare misses, as in run R4 (Runs R5 and
+R6: release 1.4 from clean checkouts).
 
 .. figure:: ../runs/layout_top_c0.png
 
@@ -852,11 +855,12 @@ The following items were closed in C0.
   before.
 * CI runs in five lanes side by side, with the sign-off runs of the benches
   in one lane in sequence.
+* The two clean runs of the release commit 4676dc3, R5 (``make
+  signoff-c0``) and R6 (``make signoff-released``), and the tag
+  release-1.4.
 
 The following items are open in release 1.4.
 
-* Release 1.4's second clean run (R6, ``make signoff-released``) and its
-  tag. It must start early in a session of its own.
 * The top's cells' power is below B0's by 0.7% on the workload, a margin
   smaller than the 1.6% by which one spare-count change moved it (runs Z4
   and Z5). With 3.1% of spares aimed at the top, as the specification asks,
@@ -882,6 +886,10 @@ The following items were noticed in C0 and left as they are.
 * In run R4 the A1 own checks of release 1.0 and of B1 ran their four-state
   benches on the A0 file lists. The own checks now keep the patched copies'
   lists (Runs Z1 to Z17: C0 and C1, section 8).
+* The register-file wrapper's cases build in one fixed folder under
+  ``$TMPDIR`` (tests/cases/regfile_wrapper), so two CI runs at once on one
+  machine would share it. It was left as it is, since the commits after
+  the release commit change records and documents only.
 
 ==========
 Open items
@@ -889,9 +897,6 @@ Open items
 
 The items below are open across the project.
 
-* Release 1.4's second clean run of commit 4676dc3 (``make
-  signoff-released``, run R6), early in a session of its own, and the tag.
-  The first, ``make signoff-c0`` (run R5), passed.
 * Release 1.0's spare share on its final layouts, 2.900% in the slice and
   2.937% at the top (run G1), kept as released and listed in
   signoff/pending.

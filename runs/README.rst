@@ -94,6 +94,7 @@ Z15    5d3e884   both     own checks      +80.0        0       +6.4         -   
 Z16    5d3e884   slice    power, random   -            -       -            -           -      -       c0.rst
 Z17    5d3e884   top      power, random   -            -       -            -           -      -       c0.rst
 R5     4676dc3   C0, C1   release PASS    see record   0       see record   0           0      -       release_14.rst
+R6     4676dc3   all      release PASS    see record   0       see record   0           0      -       release_14.rst
 =====  ========  =======  ==============  ===========  ======  ===========  ==========  =====  ======  ===========================
 
 Runs N1 to N17 are the 1.0 GHz grade, built with ``make GRADE=1ghz``. Their
@@ -125,9 +126,11 @@ and Z15 the own checks' flat timing. Z7 and Z8 were stopped before their
 last checks. Z9 rebuilt Z4's top with the same DEF checksum, and Z10 to
 Z17 read that build.
 
-R5 is the first of release 1.4's two clean runs of commit 4676dc3, ``make
-signoff-c0`` for C0 and C1. R6, the second, rebuilds and signs off releases
-1.0 to 1.3 (``make signoff-released``) and has not been made.
+R5 and R6 are release 1.4's two clean runs of commit 4676dc3, each in a
+session of its own: R5 is ``make signoff-c0`` for C0 and C1, and R6
+rebuilds and signs off the twelve configurations of releases 1.0 to 1.3
+(``make signoff-released``). A first start of R6 was stopped when its
+session's machine was shut down, and R6 was made again from the start.
 
 Figures that rest on the SRAMs' typical-only Liberty view are estimates,
 since the kit ships no slow or fast view of the macros.

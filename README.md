@@ -8,7 +8,7 @@ Korat-PTW is the page table walker of one four-core cluster of a server CPU. It 
 
 The specification's targets are compared below with each released design and with C0. Each cell names its run in parentheses, and [runs/README.rst](runs/README.rst) gives each run's commit. Slice figures come first, then the top's.
 
-| Target | Specification | A0 (850 MHz) | 1.0 GHz grade | B0 (850 MHz) | C0 (850 MHz, development runs) |
+| Target | Specification | A0 (850 MHz) | 1.0 GHz grade | B0 (850 MHz) | C0 (850 MHz, release 1.4) |
 |---|---|---|---|---|---|
 | Setup, SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 | +52.7 ps slice, +81.8 ps top (R1) | +33.0 ps slice, +42.0 ps top at 1.0 GHz (N13, N14) | +60.0 ps slice, +136.5 ps top (Q5, Q10) | +76.0 ps slice (Z6), +131.2 ps top (Z10) |
 | Hold, SS and FF, 8 ps | slack >= 0 | +7.8 ps slice, +1.1 ps top (R1) | +9.1 ps slice, +5.1 ps top (N13, N14) | +11.2 ps slice, +6.3 ps top (Q5, Q10) | +12.2 ps slice (Z6), +5.4 ps top (Z10) |
@@ -29,30 +29,29 @@ The specification's targets are compared below with each released design and wit
 | Cells' power, sign-off runs | B0: 10% below release 1.0, C0: no higher than B0 | 2.017 mW slice, 12.532 mW top (R2) | not reported | 1.525 mW (-24.4%), 11.107 mW (-11.4%) (Q5, Q10) | 1.486 mW, 11.025 mW (Z6, Z10) |
 | Cells' power, random runs | reported | 2.589 mW, 8.673 mW (W1, W2) | not reported | 2.089 mW, 6.830 mW (W3, W4) | 2.041 mW, 6.674 mW (Z16, Z17) |
 
-Run R5 of the release commit gave C0's and C1's sign-off figures again, with the same final DEF files. Power, IR drop and the timing and hold of paths at the SRAM and register-file macros rest on the macros' typical-only Liberty views, so they are estimates. The full tables of each release are in [doc/release_notes.rst](doc/release_notes.rst).
+Release 1.4's clean runs of commit 4676dc3 gave these figures again with the same final DEF files: run R5 those of C0 and C1, run R6 those of releases 1.0 to 1.3. Power, IR drop and the timing and hold of paths at the SRAM and register-file macros rest on the macros' typical-only Liberty views, so they are estimates. The full tables of each release are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-The latest release of each design is listed below. Every release rebuilds from its commit with `make signoff`, and every final DEF file of releases 1.0 to 1.3 has the checksum recorded in run R3.
+The latest release of each design is listed below. Every release rebuilds from its commit with `make signoff`, and every final DEF file of releases 1.0 to 1.3 has the checksum recorded in run R3, again in run R6.
 
 | Design | Latest release | Commit and run | State |
 |---|---|---|---|
-| A0 and A1, 850 MHz | 1.0, with the spare measurement of 1.3 | d59bc4d (R1), 7887acc (R4) | released; spare share 2.900% and 2.937%, listed misses |
-| 1.0 GHz grade and its A1 | 1.1, with the spare measurement of 1.3 | bcb38ed (R2), 7887acc (R4) | released |
-| B0 and B1, 850 MHz cost-down | 1.2, with the spare measurement of 1.3 | 1ac1d45 (R3), 7887acc (R4) | released |
-| C0 and C1, 850 MHz register-file derivative | 1.4, in progress | 4676dc3 (R5), development runs Z1 to Z17 | SIGNOFF PASS for all four configurations in run R5 of the release commit; release 1.4's second run (R6) and the tag are open |
+| A0 and A1, 850 MHz | 1.0, with the spare measurement of 1.3 | d59bc4d (R1), 7887acc (R4), 4676dc3 (R6) | released; spare share 2.900% and 2.937%, listed misses |
+| 1.0 GHz grade and its A1 | 1.1, with the spare measurement of 1.3 | bcb38ed (R2), 7887acc (R4), 4676dc3 (R6) | released |
+| B0 and B1, 850 MHz cost-down | 1.2, with the spare measurement of 1.3 | 1ac1d45 (R3), 7887acc (R4), 4676dc3 (R6) | released |
+| C0 and C1, 850 MHz register-file derivative | 1.4 | 4676dc3 (R5, R6), tag release-1.4, development runs Z1 to Z17 | released |
 
-Release 1.4 has closed C0 and C1 in development runs (Z1 to Z17: design, layouts, sign-off with `--record`, C1, own checks) and in run R5, a clean `make signoff-c0` of the release commit 4676dc3 that gave SIGNOFF PASS for all four configurations with every final DEF file at its development checksum (runs/release_14.rst). The release commit carries this README, the register-file pictures, the register-file assumptions of the specification and the CI lanes.
+Release 1.4 closed C0 and C1 in development runs (Z1 to Z17: design, layouts, sign-off with `--record`, C1, own checks) and in two clean runs of the release commit 4676dc3 (runs/release_14.rst): run R5 (`make signoff-c0`) gave SIGNOFF PASS for all four configurations of C0 and C1 with every final DEF file at its development checksum, and run R6 (`make signoff-released`) gave SIGNOFF PASS for the twelve configurations of releases 1.0 to 1.3 with every final DEF file at its run-R3 checksum. The release commit carries this README, the register-file pictures, the register-file assumptions of the specification and the CI lanes.
 
 The following items are open. Each is described in [doc/release_notes.rst](doc/release_notes.rst), section Open items.
 
-- Release 1.4's second clean run of commit 4676dc3 (`make signoff-released`, run R6) and its tag. The first, `make signoff-c0` (run R5), passed.
 - Release 1.0's spare share on its final layouts (2.900% and 2.937%, run G1), kept as released and listed in signoff/pending.
 - B0's hold buffers on the top's 100 worst setup paths (126 on 55 paths), its top at 1.28:1 against the plan's 1.30:1, and no bench case at the reset rule's minimum length.
 - C0's top cells' power, 0.7% below B0's and inside the spread of one spare-count change (runs Z4 and Z5).
 - Two mutants of C0's array wrapper that survive the locked benches and are caught by the wrapper's own bench.
 
-C0 is the one design that meets every target, in its development runs and in run R5, and it is the design handed to chip integration once release 1.4's second clean run is recorded (its views come from `make GRADE=c0 handoff`). Until then the released 850 MHz design for chip integration is B0, which misses only its own goal of no hold buffers on the top's 100 worst setup paths. A0 misses the spare target on its final layouts (listed in signoff/pending), and the 1.0 GHz grade has hold buffers on its worst paths against its own goal.
+C0 is the one design that meets every target, in its development runs and in run R5, and it is the design handed to chip integration (its views come from `make GRADE=c0 handoff`). B0, the 850 MHz design before it, misses only its own goal of no hold buffers on the top's 100 worst setup paths. A0 misses the spare target on its final layouts (listed in signoff/pending), and the 1.0 GHz grade has hold buffers on its worst paths against its own goal.
 
 ## Using the repository
 
@@ -68,8 +67,8 @@ The main targets are listed below. The full table is in [doc/make_targets.rst](d
 |---|---|
 | `make ci` | lint, benches and mutants, both levels through placement, mutant proofs, constraint checks of every design, in five lanes |
 | `make signoff` | release 1.0, the grade, B0 and B1, and C0 and C1, all sixteen configurations from RTL to sign-off |
-| `make signoff-released` | the twelve configurations of releases 1.0 to 1.3, the second of release 1.4's runs |
-| `make signoff-c0` | C0 and C1 alone, the first of release 1.4's two runs |
+| `make signoff-released` | the twelve configurations of releases 1.0 to 1.3, release 1.4's run R6 |
+| `make signoff-c0` | C0 and C1 alone, release 1.4's run R5 |
 | `make record` | whole sign-off runs that write their figures to runs/signoff.csv |
 | `make handoff` | hand-off views and spare inventory in build/handoff |
 | `make -f tools/tools.mk final-top` | both levels from RTL to GDS |
