@@ -239,7 +239,10 @@ Walks
 
 A core may have up to 64 requests outstanding, one per ID, and reuses an ID
 only after it has accepted the response. Responses of one core can return in
-any order.
+any order. ``core_req_ready`` falls only in reset and while the port holds two
+requests that the MST has not taken. Every request of one ASID carries the same
+root. A new root is sent only after the ``inv_done`` of a kind-0 shootdown or a
+kind-1 shootdown of that ASID.
 
 A response with fault 0 carries the page size, the effective permissions and
 the 4 KB frame of the requested VPN. For a 2 MB page the frame is
@@ -307,8 +310,8 @@ completed and every core has accepted each response of those walks, the
 sequencer sends the command to the four slices and clears the LLB. When every
 slice has acknowledged, it pulses ``inv_done`` and resumes dispatch.
 Shootdowns are completed one at a time. ``inv_req_ready`` is low from the
-cycle after the acceptance until ``inv_done`` pulses, and is high again in
-that cycle.
+cycle after the acceptance until ``inv_done`` pulses, is high again in that
+cycle, and is high at every other time once it has risen after ``rst_n``.
 
 A request merges only into a current entry. An entry is current from its
 allocation until the next shootdown is accepted. The bit is kept per entry
@@ -350,8 +353,8 @@ nothing. Leaves never return with done clear, because the top completes them.
 
 A ULC fill is written into the entry that already holds its level, ASID and
 VA bits, else into the lowest-numbered free entry, else into the entry at a
-round-robin pointer. The pointer advances by one on every fill that takes a
-new entry, and an invalidation leaves it where it is.
+round-robin pointer. The pointer is 0 after ``rst_n``, advances by one on
+every fill that takes a new entry, and an invalidation leaves it where it is.
 
 A request with ``req_nocache`` set ignores ULC and PDE cache hits and walks
 from the root. Its fills overwrite a matching entry, where an ordinary fill of
@@ -389,11 +392,12 @@ Figure                    Limit       Printed by
 ``walks_per_100_cycles`` is the number of response transfers on all four
 ``core_rsp_`` links per 100 clk cycles, over at least 2,000 consecutive
 cycles in steady state. The workload issues two sequential streams of 4 KB
-reads. One loops over the low half of one 2 MB region and the other over the
-high half of the next 2 MB region, so the streams use different slices and
-different LLB data SRAMs, and together they occupy all 128 sectors. Upper
-levels are cached, leaf sectors are resident, every leaf has A set, requests
-are offered every cycle and ``core_rsp_ready`` is held high.
+reads. Core 0 issues one stream and core 1 the other. One loops over the low
+half of one 2 MB region and the other over the high half of the next 2 MB
+region, so the streams use different slices and different LLB data SRAMs, and
+together they occupy all 128 sectors. Upper levels are cached, leaf sectors
+are resident, every leaf has A set, requests are offered every cycle and
+``core_rsp_ready`` is held high.
 
 ``pde_hit_cycles`` is the number of cycles from the cycle of the handshake on
 ``req_`` to the first cycle in which ``pte_req_valid`` is high for that
@@ -411,7 +415,7 @@ domain and are reset by ``rst_n`` only.
 Address  Name        Access  Reset       Fields
 =======  ==========  ======  ==========  ================================================
 0x000    ID          RO      0x4B505701  block identifier
-0x004    CTRL        RW      0x00000001  bit 0 LLB_ENABLE
+0x004    CTRL        RW      0x00000001  bit 0 LLB_ENABLE, bits 31:1 read 0
 0x008    STATUS      W1C     0x00000000  bit 0 POISON (reads 0 in A0), bit 1 L2_ERROR
 0x010    WALKS       RO      0x00000000  responses accepted by the cores
 0x014    FAULTS      RO      0x00000000  responses with a fault accepted by the cores
@@ -422,9 +426,11 @@ Address  Name        Access  Reset       Fields
 Only ``apb_pwdata[1:0]`` is used. Writes to read-only registers and fields
 are ignored without an error. Any other address, including one that is not a
 multiple of 4, completes with ``apb_pslverr`` set and reads 0. The counters
-wrap at 2^32 and lag their events by a few clk cycles. L2_ERROR is set by a
-bus error and cleared by writing 1 to bit 1. An error in the same cycle as the
-clear leaves the bit set.
+wrap at 2^32 and lag their events by at most four clk cycles. L2_ERROR is set
+at the end of cycle F+3 by a fill with ``l2_fill_error`` set whose ID is
+outstanding, used or discarded, where F is the cycle of the fill. It is
+cleared by writing 1 to bit 1. An error in the same cycle as the clear leaves
+the bit set.
 
 While CTRL bit 0 is 0 every level-2 and level-1 read goes to the L2 and no
 sector is filled. A walk whose read meets the write of CTRL can use either
@@ -452,6 +458,7 @@ following rules of the APB protocol:
 * The setup phase lasts one ``pclk`` cycle. A setup phase of five cycles or
   more can receive ``apb_pready``.
 * ``apb_psel`` falls before ``apb_pready`` only when ``presetn`` is asserted.
+* ``apb_psel`` is low while ``presetn`` is low.
 
 The slave has no protocol check of its own, and a transfer that breaks these
 rules has an undefined result. In return the slave guarantees the following:
@@ -525,7 +532,10 @@ the MST.
 +---------------------------------------+-----------------------------------------------------+
 | Entry closed by a retry               | no merge, a new entry is allocated                  |
 +---------------------------------------+-----------------------------------------------------+
-| All 24 entries live                   | the request waits in its port                       |
+| The 12 entries of the request's lane  | the request waits in its port                       |
+| live (lane 0 takes entries 0 to 11    |                                                     |
+| and lane 1 entries 12 to 23, a core   |                                                     |
+| alone uses lane 0)                    |                                                     |
 +---------------------------------------+-----------------------------------------------------+
 
 Shootdown against walks
@@ -576,7 +586,8 @@ shootdown.
 +----------------------------------------+---------------------------------------------------+
 
 Dispatch of new walks stops for every ASID while a shootdown runs, whatever
-its kind.
+its kind. While shootdowns are offered back to back, a waiting entry can wait
+through any number of them.
 
 Leaf-line buffer
 ----------------
@@ -608,7 +619,10 @@ an index replace each other.
 Between shootdowns a sector can differ from the L2 only in ways that software
 may leave unflushed, such as A or D clear where the L2 has them set, an entry
 not present, or narrower permissions. The first makes the compare-and-update
-fail and the others are reread, so a stale sector never changes a result.
+fail and the others are reread, so a stale sector never causes a fault. A
+translation that passes the check can carry permissions narrower than the L2
+holds, taken from a cached or buffered upper entry, until the next shootdown
+that covers it.
 
 Retries
 -------
@@ -641,9 +655,10 @@ Slice caches
 
 Two walkers that fill one PDE set at once fill it one after the other in the
 fill slot, so every way keeps its own tag and pointer. A fill whose tag is
-already present is dropped. A lookup in the same cycle as a fill of its set
-sees the set before or after the fill, order free. In A1 a shared entry is
-present for a fill of any ASID (section Shared PDE entries).
+already present is dropped. A PDE fill takes the lowest-numbered free way of
+its set, else the pseudo-LRU victim. A lookup in the same cycle as a fill of
+its set sees the set before or after the fill, order free. In A1 a shared
+entry is present for a fill of any ASID (section Shared PDE entries).
 
 ======
 Resets
@@ -672,7 +687,7 @@ Port                       While ``rst_n`` is low           While ``presetn`` is
 ``inv_req_ready``          0                                unaffected
 ``inv_done``               0 from the first clk edge        unaffected
 ``apb_pready``             0 from the third pclk edge       0 from the first pclk edge
-``apb_prdata``             held                             0 from the first pclk edge
+``apb_prdata``             held from the third pclk edge    0 from the first pclk edge
 =========================  ===============================  ============================
 
 ``rst_n`` alone discards every request, walk, L2 request and shootdown in
@@ -686,11 +701,11 @@ when ``rst_n`` is asserted, or starts while it is low, waits with
 ``apb_pready`` low and is performed once the clk domain is out of reset, on the
 reset values.
 
-After ``rst_n`` is released, ``core_req_ready`` and ``inv_req_ready`` rise
-within four clk cycles, and a request offered then is accepted. Accepted
-requests are dispatched when the slices' 128-cycle tag sweep ends, and no L2
-request is issued for 256 cycles. A shootdown accepted during the sweep pulses
-``inv_done`` after it.
+After ``rst_n`` is released, ``core_req_ready`` and ``inv_req_ready`` are
+high from the fourth rising ``clk`` edge after the release at the latest, and
+a request offered then is accepted. Accepted requests are dispatched when the
+slices' 128-cycle tag sweep ends, and no L2 request is issued for 256 cycles.
+A shootdown accepted during the sweep pulses ``inv_done`` after it.
 
 ``presetn`` alone resets only the APB slave. Walks, shootdowns, the registers
 and the counters are not affected. An access in progress when ``presetn`` is
