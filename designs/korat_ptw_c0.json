@@ -76,7 +76,9 @@
       "+test=shootdown +seed=3",
       "+test=registers",
       "+test=reset_clk",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=stray_fill",
+      "+test=llb_widen"
     ]
   },
   "spec": "doc/plan.rst",

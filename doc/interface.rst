@@ -289,14 +289,20 @@ again, so the L2 can see a read twice. A bus error on a discarded fill sets
 L2_ERROR but ends no walk, and the repeated read decides the walk.
 
 The L2 must return every fill within 256 clk cycles of its request's
-handshake. A fill whose ID is not outstanding is dropped. After ``rst_n`` is
-released the block issues no L2 request for 256 cycles, so that a fill for a
-request made before the reset cannot meet a new request with the same ID.
+handshake. A read is outstanding from the cycle after its handshake until the
+first fill of its ID. A fill whose ID is not outstanding is dropped and sets
+nothing. This covers a fill before or in the cycle of the handshake, a second
+fill of one read, and a fill of a read that the memory queue has discarded and
+not yet sent again. After ``rst_n`` is released the block issues no L2 request
+for 256 cycles, so that a fill for a request made before the reset cannot meet
+a new request with the same ID.
 
 The LLB serves level-2 and level-1 reads while CTRL bit 0 is set. Reads of
 levels 4 and 3 always go to the L2. A level-2 or level-1 entry taken from the
 LLB that is not present or fails the check invalidates its sector and is read
-again from the L2, so a fault is never given from buffered data.
+again from the L2. A page fault at the top after a level-2 pointer taken from
+the LLB is retried (section Retries), so a fault is never given from buffered
+data.
 
 Shootdowns
 ----------
@@ -637,8 +643,9 @@ matching entries in the ULC and PDE cache.
 | Case                                                  | Reason                       |
 +=======================================================+==============================+
 | Page fault found at the top (a level-1 entry not      | stale permissions in the     |
-| present, or a leaf that fails the check) after a walk | ULC or PDE cache             |
-| that used a cached level (``pte_req_cached`` set)     |                              |
+| present, or a leaf that fails the check) after a walk | ULC, the PDE cache or the    |
+| that used a cached level (``pte_req_cached`` set) or  | LLB                          |
+| a level-2 pointer from the LLB                        |                              |
 +-------------------------------------------------------+------------------------------+
 | Page fault on an entry that merged a request after    | the faulting entry may have  |
 | it was dispatched                                     | been read before the request |
@@ -916,12 +923,10 @@ walk with fault 2, whatever the level of the read, with the effects below.
 * POISON is set. L2_ERROR is set only when ``l2_fill_error`` is set as well.
 * WALKS and FAULTS count the responses as in A0.
 
-A fill is used only when its ID is outstanding, which means that the memory
-queue entry of that ID is waiting for its fill. A poisoned fill whose ID is
-not outstanding is dropped. It ends no walk, is not written into the LLB and
-sets neither POISON nor L2_ERROR. This holds for a fill of a read issued
-before a ``rst_n`` reset, for a second fill of one read, and for a fill of a
-read that the memory queue has discarded and not yet sent again.
+A poisoned fill whose ID is not outstanding (section L2 link) is dropped like
+any other. It ends no walk, is not written into the LLB and sets neither
+POISON nor L2_ERROR. This holds also for a fill of a read issued before a
+``rst_n`` reset.
 
 A poisoned fill that the memory queue discards because its check stage is
 busy (section L2 link) ends no walk, is not written into the LLB and does not

@@ -620,8 +620,8 @@ records it. The patched RTL differs from A0 as follows.
   to a lookup, so no other signal needs the gate.
 * ``ptw_memq`` sends ``ev_poison = fill_accept & fill_poison`` to the
   registers without a register stage. ``fill_accept`` requires ``fill_hit``,
-  which is set only when the entry of the fill's ID waits for its fill, so a
-  fill whose ID is not outstanding sets nothing. ``ev_l2_error`` still takes
+  which is set only for a fill whose ID is outstanding, so a fill that
+  arrives before its read's handshake, or that has no read, sets nothing. ``ev_l2_error`` still takes
   ``fill_error_q`` alone, so STATUS bit 1 keeps its A0 meaning.
 * ``ptw_regs`` holds POISON in a ``clk`` flop that ``rst_n_sync`` clears.
   ``ev_poison`` sets it, and a STATUS write with ``hold_wdata[0]`` set clears

@@ -85,6 +85,7 @@ module ptw_backend
   logic [1:0]                check_lookup;
   logic [1:0]                check_hit;
   logic [2*PTE_W-1:0]        check_entry;
+  logic [1:0]                check_pointer;
 
   logic [2:0]                inval_valid;
   logic [20:0]               inval_index;
@@ -149,6 +150,7 @@ module ptw_backend
     .check_lookup   (check_lookup),
     .check_hit      (check_hit),
     .check_entry    (check_entry),
+    .check_pointer  (check_pointer),
     .inval_valid    (inval_valid),
     .inval_index    (inval_index),
     .fill_write     (fill_write),
@@ -177,6 +179,7 @@ module ptw_backend
     .check_lookup    (check_lookup),
     .check_hit       (check_hit),
     .check_entry     (check_entry),
+    .check_pointer   (check_pointer),
     .result_valid    (result_valid),
     .result_advance  (result_advance),
     .result_reissue  (result_reissue),

@@ -23,6 +23,7 @@ module ptw_completion
   input  logic [1:0]                    check_lookup,
   input  logic [1:0]                    check_hit,
   input  logic [2*PTE_W-1:0]            check_entry,
+  output logic [1:0]                    check_pointer,
 
   // Fill check stage of the memory queue
   input  logic                          result_valid,
@@ -201,6 +202,9 @@ module ptw_completion
   assign lane_inval   = check_advance & check_hit & (lane_reread | lane_update);
   assign lane_cmp     = check_advance & check_hit & lane_complete;
   assign lane_rsp     = check_advance & check_hit & lane_respond;
+
+  // A buffered entry that is returned and does not end the walk is a level-2 pointer
+  assign check_pointer = lane_rsp & ~lane_complete;
 
   assign alloc_valid  = lane_alloc;
   assign alloc_fill   = check_lookup & ~check_hit;

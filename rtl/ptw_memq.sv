@@ -367,12 +367,19 @@ module ptw_memq
     fill_onehot_q <= DEPTH'(1) << l2_fill_id;
   end
 
-  // A second fill for the same ID in the next cycle finds the entry gone
+  // An entry waits from its pick, two stages ahead of the handshake, so a
+  // fill for an ID still in the send register or on l2_req_ is dropped. A
+  // second fill for the same ID in the next cycle finds the entry gone.
+  logic fill_unsent;
+
+  assign fill_unsent = (send_valid & send_grant[l2_fill_id]) | (l2_req_valid & (l2_req_id == l2_fill_id));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_waiting_q <= 1'b0;
     end else begin
-      fill_waiting_q <= l2_fill_valid & (entry_state[l2_fill_id] == STATE_WAIT) & ~(fill_hit & (fill_id_q == l2_fill_id));
+      fill_waiting_q <= l2_fill_valid & (entry_state[l2_fill_id] == STATE_WAIT) & ~fill_unsent
+                      & ~(fill_hit & (fill_id_q == l2_fill_id));
     end
   end
 

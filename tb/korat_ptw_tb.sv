@@ -2217,6 +2217,407 @@ module korat_ptw_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Observers of the directed L2 cases
+  // --------------------------------------------------------------------------
+  // Stray fills name tables in frames from STRAY_TABLE up, which the model
+  // never allocates in practice, so a read there shows that stray data was used.
+  localparam logic [PPN_W-1:0] STRAY_TABLE = 40'hB_AD00_0000;
+
+  typedef struct {
+    longint                presented;
+    logic [L2_ID_W-1:0]    id;
+    logic [PTE_ADDR_W-1:0] address;
+  } l2_presented_t;
+
+  bit              watch_l2 = 1'b0;
+  bit              l2_waiting = 1'b0;
+  l2_presented_t   l2_presented [$];
+  longint          l2_accepted_at [L2_IDS];
+  bit              stray_on_wires = 1'b0;
+  longint          stray_fill_at = 0;
+  int              stray_table_reads = 0;
+  ptw_outcome_t    response_of [int];
+
+  always @(posedge clk) begin
+    l2_presented_t item;
+
+    if (rst_n) begin
+      if (watch_l2 && l2_req_valid === 1'b1 && !l2_waiting) begin
+        item.presented = cycle;
+        item.id = l2_req_id;
+        item.address = l2_req_addr;
+        l2_presented.push_back(item);
+      end
+      l2_waiting = l2_req_valid === 1'b1 && l2_req_ready !== 1'b1;
+      if (l2_req_valid === 1'b1 && l2_req_ready === 1'b1) begin
+        l2_accepted_at[l2_req_id] = cycle;
+        if (l2_req_addr[PTE_ADDR_W-1:9] >= STRAY_TABLE && l2_req_addr[PTE_ADDR_W-1:9] < STRAY_TABLE + 4) begin
+          stray_table_reads++;
+        end
+      end
+      for (int c = 0; c < CORES; c++) begin
+        if (core_rsp_valid[c] === 1'b1 && core_rsp_ready[c] === 1'b1) begin
+          response_of[c * 64 + int'(core_rsp_id[c*6 +: 6])] = '{fault: core_rsp_fault[c*2 +: 2],
+                                                               ppn:   core_rsp_ppn[c*40 +: 40],
+                                                               size:  core_rsp_size[c*2 +: 2],
+                                                               perm:  core_rsp_perm[c*3 +: 3]};
+        end
+      end
+    end
+    if (stray_on_wires) begin
+      stray_fill_at = cycle;
+      stray_on_wires = 1'b0;
+    end
+  end
+
+  // Outcome of one request, or a failure when it was never answered
+  function automatic bit response_seen(int core, int id, output ptw_outcome_t outcome);
+    if (!response_of.exists(core * 64 + id)) begin
+      fail($sformatf("core %0d id %0d was never answered", core, id));
+      return 1'b0;
+    end
+    outcome = response_of[core * 64 + id];
+    return 1'b1;
+  endfunction
+
+  task automatic hold_exact(int core, int id, ptw_outcome_t outcome, string what);
+    wait_issued_core(core);
+    if (board.busy(core, id)) begin
+      board.expect_exact(core, id, outcome);
+    end else begin
+      fail($sformatf("%s: core %0d id %0d answered before its outcome could be held", what, core, id));
+    end
+  endtask
+
+  task automatic expect_status_clear(string what);
+    logic [31:0] data;
+    apb_read(REG_STATUS, data);
+    if (data[1:0] != 2'b00) begin
+      fail($sformatf("%s: STATUS reads %h, a fill for an ID that was not outstanding set it", what, data));
+      apb_write(REG_STATUS, 32'h3);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fills for reads that the L2 has not accepted
+  // --------------------------------------------------------------------------
+  // The bench drives the stray fill itself at a falling edge, in a cycle in
+  // which the L2 model has no fill on the wires. Its next edge clears the
+  // fill again, so the fill lasts exactly one cycle.
+  localparam int STRAY_ASID = 70;
+
+  function automatic logic [SECTOR_BITS-1:0] stray_sector();
+    logic [SECTOR_BITS-1:0] data;
+    for (int word = 0; word < 4; word++) begin
+      data[64*word +: 64] = BIT_P | BIT_W | BIT_U | BIT_A | {12'h0, STRAY_TABLE + PPN_W'(word), 12'h0};
+    end
+    return data;
+  endfunction
+
+  task automatic drive_stray_fill(logic [L2_ID_W-1:0] id, bit error, bit poison, string what);
+    if (l2_fill_valid !== 1'b0) begin
+      fail($sformatf("%s: the L2 model had a fill on the wires where the stray fill was due", what));
+    end
+    l2_fill_valid  = 1'b1;
+    l2_fill_id     = id;
+    l2_fill_data   = stray_sector();
+    l2_fill_error  = error;
+    l2_fill_poison = poison;
+    stray_on_wires = 1'b1;
+  endtask
+
+  task automatic hold_l2_port();
+    @(negedge clk);
+    l2_ready_percent = 0;
+    @(negedge clk);
+    l2_presented = {};
+    watch_l2 = 1'b1;
+  endtask
+
+  // Wait for the next read put on the L2 port, seen from a falling edge
+  task automatic next_presented(output l2_presented_t item, input string what);
+    longint start;
+    start = cycle;
+    while (l2_presented.size() == 0) begin
+      @(negedge clk);
+      if (cycle - start > 1000) begin
+        fail($sformatf("%s: no L2 read was presented", what));
+        item = '{presented: -1, default: '0};
+        return;
+      end
+    end
+    item = l2_presented.pop_front();
+  endtask
+
+  // Check one walk's outcome, STATUS and the reads of stray tables
+  task automatic stray_verdict(int core, int id, ptw_outcome_t expected, int table_reads, string what);
+    ptw_outcome_t outcome;
+    string        reads;
+    reads = $sformatf("%0d L2 reads of a table that only a stray fill pointed to", stray_table_reads - table_reads);
+    if (response_seen(core, id, outcome) && outcome != expected) begin
+      fail($sformatf("%s: the walk ended with %s, the tables give %s, %s (%s)", what, outcome_text(outcome),
+                     outcome_text(expected), "so a fill whose read was not accepted was used", reads));
+    end else if (stray_table_reads != table_reads) begin
+      fail($sformatf("%s: %s", what, reads));
+    end
+    expect_status_clear(what);
+  endtask
+
+  // One level-4 read, held off the L2 while a fill with its ID goes by at
+  // the given offset after it was presented, accepted the given delay later
+  task automatic stray_round(int core, logic [VPN_W-1:0] vpn, int id, int offset, int delay, bit error, bit poison);
+    ptw_walk_t     expected;
+    l2_presented_t read;
+    int            table_reads;
+    string         what;
+
+    what = $sformatf("read presented in cycle n, stray fill in n+%0d, handshake in n+%0d, error %0d poison %0d", offset,
+                     offset + delay, error, poison);
+    shootdown(INV_ALL, 0, '0);
+    wait_idle(2000);
+    expected = model.walk(model.root(STRAY_ASID), vpn, LOAD);
+    table_reads = stray_table_reads;
+    response_of.delete(core * 64 + id);
+
+    hold_l2_port();
+    request(core, vpn, STRAY_ASID, LOAD, id);
+    hold_exact(core, id, expected.outcome, what);
+    next_presented(read, what);
+    if (read.presented < 0) begin
+      return;
+    end
+    if (read.address != expected.address[3]) begin
+      fail($sformatf("%s: the first read of the walk was %h, not its level-4 entry %h", what, read.address,
+                     expected.address[3]));
+    end
+
+    repeat (offset - 1) @(negedge clk);
+    drive_stray_fill(read.id, error, poison, what);
+    repeat (delay - 1) @(negedge clk);
+    l2_ready_percent = 100;
+    watch_l2 = 1'b0;
+    repeat (2) @(negedge clk);
+    if (stray_fill_at - read.presented != offset || l2_accepted_at[read.id] - stray_fill_at != delay) begin
+      fail($sformatf("%s: the stray fill came in n+%0d and the handshake in n+%0d", what,
+                     stray_fill_at - read.presented, l2_accepted_at[read.id] - read.presented));
+    end
+    wait_idle(3000);
+    stray_verdict(core, id, expected.outcome, table_reads, what);
+  endtask
+
+  // Two walks, the second waiting behind the held read of the first. A
+  // fill goes by for each of the other 15 IDs, so that the ID given to the
+  // waiting read gets one whatever it is.
+  task automatic stray_queued(logic [VPN_W-1:0] first, logic [VPN_W-1:0] second, bit error);
+    ptw_walk_t     expected [2];
+    l2_presented_t read [2];
+    int            table_reads;
+    longint        sent_at [L2_IDS];
+    string         what;
+
+    what = $sformatf("stray fills for the IDs not on the port while a second read waits, error %0d", error);
+    shootdown(INV_ALL, 0, '0);
+    wait_idle(2000);
+    expected[0] = model.walk(model.root(STRAY_ASID), first, LOAD);
+    expected[1] = model.walk(model.root(STRAY_ASID + 1), second, LOAD);
+    table_reads = stray_table_reads;
+    response_of.delete(0 * 64 + 30);
+    response_of.delete(1 * 64 + 31);
+
+    hold_l2_port();
+    request(0, first, STRAY_ASID, LOAD, 30);
+    request(1, second, STRAY_ASID + 1, LOAD, 31);
+    hold_exact(0, 30, expected[0].outcome, what);
+    hold_exact(1, 31, expected[1].outcome, what);
+    next_presented(read[0], what);
+    if (read[0].presented < 0) begin
+      return;
+    end
+    repeat (16) @(negedge clk);
+    for (int id = 0; id < L2_IDS; id++) begin
+      if (id != read[0].id) begin
+        drive_stray_fill(L2_ID_W'(id), error, 1'b0, what);
+        @(negedge clk);
+        sent_at[id] = stray_fill_at;
+      end
+    end
+    l2_ready_percent = 100;
+    next_presented(read[1], what);
+    watch_l2 = 1'b0;
+    if (read[1].presented < 0) begin
+      return;
+    end
+    if (read[1].address != expected[0].address[3] && read[1].address != expected[1].address[3]
+        && !(read[1].address[PTE_ADDR_W-1:9] >= STRAY_TABLE && read[1].address[PTE_ADDR_W-1:9] < STRAY_TABLE + 4)) begin
+      fail($sformatf("%s: the read after the held one was %h, not a level-4 entry of the two walks", what,
+                     read[1].address));
+    end
+    $display("%s: read %h with ID %0d presented in cycle %0d, the first accepted in cycle %0d, %s", what,
+             read[1].address, read[1].id, read[1].presented, l2_accepted_at[read[0].id],
+             $sformatf("stray fill of ID %0d in cycle %0d", read[1].id, sent_at[read[1].id]));
+    wait_idle(3000);
+    stray_verdict(0, 30, expected[0].outcome, table_reads, {what, ", held read"});
+    stray_verdict(1, 31, expected[1].outcome, table_reads, {what, ", waiting read"});
+  endtask
+
+  task automatic test_stray_fill();
+    logic [VPN_W-1:0] vpn [12];
+    logic [VPN_W-1:0] queued [2];
+    int               offset;
+    int               flags;
+    int               only;
+
+    for (int round = 0; round < 12; round++) begin
+      vpn[round] = page_vpn(region_in(round % SLICES, 64'h7a00 + round), 5 + round);
+      void'(model.map(STRAY_ASID, vpn[round], PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    end
+    queued[0] = page_vpn(region_in(0, 64'h7a20), 9);
+    queued[1] = page_vpn(region_in(1, 64'h7a21), 9);
+    void'(model.map(STRAY_ASID, queued[0], PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    void'(model.map(STRAY_ASID + 1, queued[1], PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A));
+    board.fence_all();
+    set_ready(100);
+    set_issue(100);
+    l2_ready_percent = 100;
+    apb_expect(REG_STATUS, 32'h0);
+
+    // Offsets 1 to 3, each with a clean, error, poisoned and error-and-poison
+    // fill, and ready 1 to 3 cycles after the fill. A run can be narrowed to
+    // one offset, or with offset 0 to the waiting reads.
+    if (!$value$plusargs("offset=%d", only)) begin
+      only = -1;
+    end
+    for (int round = 0; round < 12; round++) begin
+      offset = 1 + round / 4;
+      flags = round % 4;
+      if (only < 0 || only == offset) begin
+        stray_round(round % CORES, vpn[round], 20 + round, offset, 1 + (offset - 1 + flags) % 3, flags[0], flags[1]);
+      end
+    end
+
+    if (only <= 0) begin
+      stray_queued(queued[0], queued[1], 1'b0);
+      stray_queued(queued[0], queued[1], 1'b1);
+    end
+    l2_ready_percent = 90;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A buffered level-2 entry narrower than the L2
+  // --------------------------------------------------------------------------
+  // Regions R0 and R1 have their level-2 entries at indices 4g and 4g+1 of
+  // one table, in one sector, in slices 0 and 1. ASID X walks R0, so that
+  // the sector is buffered with the narrow entry of R1. The entry is then
+  // widened in the L2 without a shootdown, and ASIDs Y and Z, whose
+  // level-3 entries point to the same level-2 table, walk a page of R1.
+  // The leaves' sectors lie in other LLB rows than the level-2 sector.
+  localparam int WIDEN_SET = 20;
+
+  task automatic widen_round(int variant, bit llb_on, int round);
+    localparam logic [2:0] ACCESS [3] = '{USER, STORE, FETCH};
+    localparam string      NAMES  [3] = '{"U", "W", "XD"};
+    int                    asid_x;
+    int                    asid_y;
+    int                    asid_z;
+    logic [VPN_W-1:0]      near;
+    logic [VPN_W-1:0]      page;
+    logic [PTE_W-1:0]      narrow;
+    logic [PTE_ADDR_W-1:0] pointer;
+    logic [SECTOR_W-1:0]   pde_sector;
+    ptw_walk_t             expected;
+    ptw_outcome_t          outcome;
+    logic [31:0]           hits [2];
+    int                    reads;
+    int                    walk_reads;
+    string                 what;
+
+    what = $sformatf("%s widened in the level-2 entry, LLB %0s", NAMES[variant], llb_on ? "on" : "off");
+    asid_x = 80 + 3 * round;
+    asid_y = asid_x + 1;
+    asid_z = asid_x + 2;
+    near = pde_vpn(18'h2e00 + round, WIDEN_SET, 0, 3);
+    page = pde_vpn(18'h2e00 + round, WIDEN_SET, 1, 100);
+    narrow = variant == 0 ? BIT_U : (variant == 1 ? BIT_W : '0);
+
+    // Tables of X, and the level-2 table shared by Y and Z
+    void'(model.map(asid_x, near, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A | BIT_D));
+    void'(model.map(asid_x, page, PPN_W'(rng.next64()), SIZE_4K, USER_RW | BIT_A | BIT_D));
+    model.change_entry(asid_x, page, 2, variant == 2 ? BIT_XD : '0, narrow);
+    pointer = model.table_entry(model.root(asid_x), page, 3, 1'b0);
+    model.memory.write(model.table_entry(model.root(asid_y), page, 3, 1'b1), model.memory.read(pointer));
+    model.memory.write(model.table_entry(model.root(asid_z), page, 3, 1'b1), model.memory.read(pointer));
+    pde_sector = entry_sector(asid_x, page, 2);
+    if (entry_sector(asid_x, near, 2) != pde_sector || entry_sector(asid_y, page, 2) != pde_sector) begin
+      fail($sformatf("%s: the level-2 entries of the two regions and ASIDs do not share a sector", what));
+    end
+    board.fence_all();
+
+    apb_write(REG_CTRL, 32'(llb_on));
+    shootdown(INV_ALL, 0, '0);
+    wait_idle(2000);
+
+    // X buffers the sector, then software widens the entry of R1
+    reads = sector_reads(pde_sector);
+    request(0, near, asid_x, LOAD, 40);
+    wait_idle(2000);
+    if (sector_reads(pde_sector) - reads != 1) begin
+      fail($sformatf("%s: the walk of X made %0d L2 reads of the level-2 sector, so it was not buffered as meant", what,
+                     sector_reads(pde_sector) - reads));
+    end
+    change_begin();
+    model.change_entry(asid_x, page, 2, narrow, variant == 2 ? BIT_XD : '0);
+    change_end();
+    expected = model.walk(model.root(asid_y), page, ACCESS[variant]);
+    if (expected.outcome.fault != FAULT_NONE || expected.entry[1] != model.memory.read(expected.address[1])
+        || expected.address[1][PTE_ADDR_W-1:2] != pde_sector) begin
+      fail($sformatf("%s: the tables of Y do not give a translation through the widened entry", what));
+    end
+
+    // Y walks a page of R1 with the widened permission
+    repeat (4) @(posedge pclk);
+    apb_read(REG_LLB_HITS, hits[0]);
+    reads = sector_reads(pde_sector);
+    response_of.delete(1 * 64 + 41);
+    request(1, page, asid_y, ACCESS[variant], 41);
+    hold_exact(1, 41, expected.outcome, what);
+    wait_idle(3000);
+    walk_reads = sector_reads(pde_sector) - reads;
+    repeat (4) @(posedge pclk);
+    apb_read(REG_LLB_HITS, hits[1]);
+    $display("%s: L2 reads of the level-2 sector in the walk of Y %0d, LLB hits %0d", what, walk_reads,
+             hits[1] - hits[0]);
+    if (response_seen(1, 41, outcome) && outcome != expected.outcome) begin
+      fail($sformatf("%s: ASID %0d access %b of vpn %h gave %s, the tables give %s%s", what, asid_y, ACCESS[variant],
+                     page, outcome_text(outcome), outcome_text(expected.outcome),
+                     walk_reads == 0 ? ", with the level-2 entry taken from the LLB" : ""));
+    end
+
+    // Y again, then Z on the same tables
+    for (int k = 0; k < 2; k++) begin
+      response_of.delete(2 * 64 + 42 + k);
+      request(2, page, k == 0 ? asid_y : asid_z, ACCESS[variant], 42 + k);
+      hold_exact(2, 42 + k, expected.outcome, what);
+      wait_idle(3000);
+      if (response_seen(2, 42 + k, outcome) && outcome != expected.outcome) begin
+        fail($sformatf("%s: a later walk by ASID %0d gave %s, the tables give %s", what, k == 0 ? asid_y : asid_z,
+                       outcome_text(outcome), outcome_text(expected.outcome)));
+      end
+    end
+  endtask
+
+  task automatic test_llb_widen();
+    set_ready(100);
+    set_issue(100);
+    for (int variant = 0; variant < 3; variant++) begin
+      widen_round(variant, 1'b1, variant);
+    end
+    for (int variant = 0; variant < 3; variant++) begin
+      widen_round(variant, 1'b0, 3 + variant);
+    end
+    apb_write(REG_CTRL, 32'h1);
+  endtask
+
+  // --------------------------------------------------------------------------
   // A walk in a slice saturated with PDE hits
   // --------------------------------------------------------------------------
   // Two streams keep a lookup a cycle going into slice 3, and a walk in that
@@ -3061,6 +3462,8 @@ module korat_ptw_tb;
       "reset_clk":   test_reset_clk();
       "reset_apb":   test_reset_apb();
       "apb_b2b":     test_apb_b2b();
+      "stray_fill":  test_stray_fill();
+      "llb_widen":   test_llb_widen();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -40,6 +40,9 @@ module ptw_llb
   output logic [1:0]                    check_hit,
   output logic [2*PTE_W-1:0]            check_entry,
 
+  // Lanes that return a level-2 pointer from the buffer
+  input  logic [1:0]                    check_pointer,
+
   // Sector invalidation from lane 0, lane 1 and the fill check
   input  logic [2:0]                    inval_valid,
   input  logic [20:0]                   inval_index,
@@ -74,7 +77,37 @@ module ptw_llb
   logic [SLICES-1:0]     slot_cached;
   logic [SLICES-1:0]     slot_nocache;
 
+  // A buffered level-2 pointer can hold narrower permissions than the L2,
+  // so the next read of its walker is marked cached. A page fault at the
+  // leaf is then retried without the caches rather than given.
+  logic [SLICES*WALKERS-1:0] walker_buffered;
+  logic [SLICES-1:0]         slot_buffered;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walker_buffered <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int w = 0; w < WALKERS; w++) begin
+          if ((check_pointer[0] && check_slice[1:0] == s[1:0] && check_walker[0 +: WALKER_W] == w[WALKER_W-1:0])
+              || (check_pointer[1] && check_slice[3:2] == s[1:0]
+                  && check_walker[WALKER_W +: WALKER_W] == w[WALKER_W-1:0])) begin
+            walker_buffered[s*WALKERS + w] <= 1'b1;
+          end else if (slc_req_valid[s] && slc_req_ready[s]
+                       && slc_req_walker[s*WALKER_W +: WALKER_W] == w[WALKER_W-1:0]) begin
+            walker_buffered[s*WALKERS + w] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   for (genvar s = 0; s < SLICES; s++) begin : g_slot
+    logic [WALKERS-1:0] slice_buffered;
+
+    assign slice_buffered   = walker_buffered[s*WALKERS +: WALKERS];
+    assign slot_buffered[s] = slice_buffered[slc_req_walker[s*WALKER_W +: WALKER_W]];
+
     ptw_fifo2 #(
       .WIDTH(REQ_W)
     ) u_slot (
@@ -89,7 +122,7 @@ module ptw_llb
                    slc_req_addr[s*PTE_ADDR_W +: PTE_ADDR_W],
                    slc_req_access[s*3 +: 3],
                    slc_req_perm[s*3 +: 3],
-                   slc_req_cached[s],
+                   slc_req_cached[s] | slot_buffered[s],
                    slc_req_nocache[s]}),
       .pop_valid (slot_valid[s]),
       .pop_ready (slot_take[s]),
