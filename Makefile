@@ -55,8 +55,8 @@ ci:
 
 ci-rtl:
 	$(MAKE) -j1 lint bench gate-enable-cases power-cases spare-cases regfile-model-cases regfile-wrapper-cases
-	$(MAKE) -j1 GRADE=b0 lint bench-mutants
-	$(MAKE) -j1 GRADE=c0 lint bench-mutants
+	$(MAKE) -j1 GRADE=b0 lint bench
+	$(MAKE) -j1 GRADE=c0 lint bench
 
 ci-layout:
 	$(MAKE) -j1 eco-copies $(FLOW_CI_TARGETS) early
@@ -80,12 +80,12 @@ early: place-slice views-slice place-top
 	  -D slice_views=$(TOP_SLICE_VIEWS) --early $(TOP_DIR)/orfs/results/asap7/korat_ptw/base/3_5_place_dp.def
 
 # A grade's part of CI. B0 and C0 have RTL of their own, so their lint,
-# benches and mutants run too, and the A1 copies of every release are made
-# again. In make ci the RTL part runs in the RTL lane and the rest in the
-# grade's layout lane.
+# benches, mutants and coverage run too, and the A1 copies of every release
+# are made again. In make ci the RTL part runs in the RTL lane and the rest in
+# the grade's layout lane.
 GRADE_CI_TARGETS = place-slice eqcheck-slice place-top early
-GRADE_CI_RTL_b0  = lint bench-mutants
-GRADE_CI_RTL_c0  = lint bench-mutants
+GRADE_CI_RTL_b0  = lint bench
+GRADE_CI_RTL_c0  = lint bench
 
 $(GRADES:%=ci-%): ci-%:
 	$(MAKE) GRADE=$* $(GRADE_CI_RTL_$*) eco-copies $(GRADE_CI_TARGETS)
@@ -104,14 +104,6 @@ regfile-model-cases:
 .PHONY: regfile-wrapper-cases
 regfile-wrapper-cases:
 	sh tests/cases/regfile_wrapper/run_cases.sh
-
-# Benches and mutants of both levels, without coverage
-.PHONY: bench-mutants
-bench-mutants:
-	$(SIGNOFF) run signoff/ptw_slice$(GRADE_TAG).toml --only lock,design,bench,mutants -j $(THREADS) \
-	  --out build/signoff/ptw_slice$(GRADE_TAG)_rtl
-	$(SIGNOFF) run signoff/korat_ptw$(GRADE_TAG).toml --only lock,design,bench,mutants -j $(THREADS) \
-	  --out build/signoff/korat_ptw$(GRADE_TAG)_rtl
 
 # ============================================================================
 # Sign-off of every level

@@ -581,7 +581,7 @@ the record of B0's layouts).
      - minor
      - B0's mutants run in CI from its first landing, and a survivor is
        proved or listed.
-     - ``make ci`` (``bench-mutants`` for B0)
+     - ``make ci`` (``bench`` for B0)
      - 29 of 30 and 20 of 20 at both levels; each survivor is a release one
    * - R1
      - Channels of 4.05 um keep seven rows each after the slices' halos,

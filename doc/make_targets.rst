@@ -29,8 +29,8 @@ make targets of the repository and what each one gives are listed below.
        grade, B0 and C0, in the five lanes below side by side
    * - ``make ci-rtl``
      - the RTL lane of ``make ci``: lint, benches, mutants and coverage of
-       release 1.0, the check cases of tests/cases, and lint, benches and
-       mutants of B0 and C0, one sign-off run at a time
+       release 1.0, B0 and C0, and the check cases of tests/cases, one
+       sign-off run at a time
    * - ``make ci-layout``, ``make ci-layout-1ghz``, ``ci-layout-b0``,
        ``ci-layout-c0``
      - the layout lane of one design in ``make ci``: the A1 copies, slice
@@ -62,13 +62,13 @@ make targets of the repository and what each one gives are listed below.
        equivalence check, top through placement, constraint checks of both
        levels
    * - ``make signoff-b0``, ``make record-b0``, ``make ci-b0``
-     - the same for B0 and B1 (``ci-b0`` also lints B0's RTL, runs its bench
-       mutants and makes the A1 copies). ``make GRADE=b0`` with a target
-       builds B0 in folders that end in ``_b0``.
+     - the same for B0 and B1 (``ci-b0`` also lints B0's RTL, runs its
+       benches, mutants and coverage and makes the A1 copies). ``make
+       GRADE=b0`` with a target builds B0 in folders that end in ``_b0``.
    * - ``make signoff-c0``, ``make record-c0``, ``make ci-c0``
-     - the same for C0 and C1 (``ci-c0`` also lints C0's RTL, runs its bench
-       mutants and makes the A1 copies). ``make GRADE=c0`` with a target
-       builds C0 in folders that end in ``_c0``.
+     - the same for C0 and C1 (``ci-c0`` also lints C0's RTL, runs its
+       benches, mutants and coverage and makes the A1 copies). ``make
+       GRADE=c0`` with a target builds C0 in folders that end in ``_c0``.
    * - ``make signoff-released``
      - ``make signoff`` without C0 and C1, the twelve configurations of
        releases 1.0 to 1.3
