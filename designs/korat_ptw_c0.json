@@ -76,9 +76,7 @@
       "+test=shootdown +seed=3",
       "+test=registers",
       "+test=reset_clk",
-      "+test=reset_apb",
-      "+test=stray_fill",
-      "+test=llb_widen"
+      "+test=reset_apb"
     ]
   },
   "spec": "doc/plan.rst",

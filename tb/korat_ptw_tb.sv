@@ -3452,12 +3452,16 @@ module korat_ptw_tb;
       "random":      test_random(count, 1'b1);
       "merge":       test_merge();
       "large":       test_large();
-      "update":      test_update();
+      "update": begin
+        test_update();
+        test_llb_widen();
+      end
       "shootdown":   test_shootdown();
       "corner":      test_corner(count);
       "registers": begin
         test_registers();
         test_apb_b2b();
+        test_stray_fill();
       end
       "reset_clk":   test_reset_clk();
       "reset_apb":   test_reset_apb();
