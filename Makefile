@@ -22,12 +22,8 @@ ALL_RTL := $(foreach file,$(ALL_RTL),$(firstword $(wildcard rtl/$(GRADE)/$(notdi
   $(GRADE_BASE:%=rtl/%/$(notdir $(file)))) $(file)))
 endif
 
-# Speed grades and revisions beside release 1.0. SIGNOFF_GRADES are those
-# that make signoff takes: all of them, or those of releases 1.0 to 1.3 for
-# make signoff-released.
-GRADES          = 1ghz b0 c0
-RELEASED_GRADES = 1ghz b0
-SIGNOFF_GRADES ?= $(GRADES)
+# Speed grades and revisions beside release 1.0
+GRADES = 1ghz b0 c0
 
 # These targets set GRADE for their own steps
 ifneq ($(GRADE),)
@@ -108,17 +104,15 @@ regfile-wrapper-cases:
 # ============================================================================
 # Sign-off of every level
 # ============================================================================
-# A0 of both levels from RTL to GDS, then two lanes side by side. The first
+# One design of both levels from RTL to GDS, then two lanes side by side. The first
 # runs the sign-off command at the release bars on A0 and A1 of both levels,
 # one whole run at a time and each slice ahead of its top, since the top's
 # levels check reads the slice's run. The second builds A1 and runs the own
 # checks of A0 and A1, the GDS comparison, the hand-off views and the
 # pictures. The flow keeps THREADS, since its results repeat only at a fixed
 # count, and the sign-off runs take the cores that are left.
-#
-# Each speed grade then does the same with GRADE set, in its own build
-# folders, and its steps carry its name. A grade whose A0 build fails leaves
-# its steps without a status, so the summary still covers release 1.0.
+# A grade or revision does the same with GRADE set, in its own build folders,
+# and its steps carry its name.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?= --release
 PICTURES      = $(PROJECT_ROOT)/build/pictures$(GRADE_TAG)
@@ -139,9 +133,7 @@ RELEASE       = $(PROJECT_ROOT)/build/release
 RELEASE_STEPS = signoff_ptw_slice signoff_korat_ptw signoff_ptw_slice_a1 signoff_korat_ptw_a1 \
   a1_stages own_checks_a0 own_checks_a1 gds_xor handoff pictures
 
-# The summary of a grade alone, or of release 1.0 and every grade
-GRADE_STEPS   = $(foreach grade,$(SIGNOFF_GRADES),$(RELEASE_STEPS:%=%_$(grade)))
-SUMMARY_STEPS = $(if $(GRADE),$(RELEASE_STEPS:%=%$(GRADE_TAG)),$(RELEASE_STEPS) $(GRADE_STEPS))
+SUMMARY_STEPS = $(RELEASE_STEPS:%=%$(GRADE_TAG))
 
 # $(1): step, $(2): command
 release_step = ( $(2) ) > $(RELEASE)/$(1)$(GRADE_TAG).log 2>&1; echo $$? > $(RELEASE)/$(1)$(GRADE_TAG).status; \
@@ -162,16 +154,27 @@ $(GRADES:%=record-%): record-%:
 
 .PHONY: signoff signoff-lanes signoff-runs-a0 signoff-runs-a1 release-lane a1-stages
 .PHONY: release-summary pictures gds-xor signoff-released $(GRADES:%=signoff-%)
-signoff:
-	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
-	$(MAKE) -j1 final-top abstract-slice views-slice
-	$(MAKE) -j2 signoff-lanes
-	-for grade in $(SIGNOFF_GRADES); do $(MAKE) -j1 signoff-$$grade; done
-	$(MAKE) -j1 release-summary SIGNOFF_GRADES="$(SIGNOFF_GRADES)"
 
-# The twelve configurations of releases 1.0 to 1.3, without C0 and C1
+# Every release: 1.0 to 1.4 from release 1.4's commit, then C0 and C1 of
+# this tree, which is release 1.5
+signoff:
+	$(MAKE) -j1 signoff-released; released=$$?; $(MAKE) -j1 signoff-c0 && exit $$released
+
+# Releases 1.0 to 1.4 keep the RTL that they were laid out with, which lacks
+# the walk mends of this tree. They are rebuilt by make signoff of release
+# 1.4's commit, checked out beside this tree, so that the sign-off command
+# finds the same lock folder, and built in build/release_1.4.
+RELEASED_COMMIT = 4676dc39752593b8df4942a8515ae463fe8c1f0d
+RELEASED_TREE  ?= $(abspath $(PROJECT_ROOT)/..)/$(notdir $(PROJECT_ROOT))_release_1.4
+
 signoff-released:
-	$(MAKE) signoff SIGNOFF_GRADES="$(RELEASED_GRADES)"
+	-git worktree remove --force $(RELEASED_TREE)
+	rm -rf $(RELEASED_TREE) $(PROJECT_ROOT)/build/release_1.4
+	git worktree prune
+	git worktree add --detach $(RELEASED_TREE) $(RELEASED_COMMIT)
+	mkdir -p $(PROJECT_ROOT)/build/release_1.4
+	ln -s $(PROJECT_ROOT)/build/release_1.4 $(RELEASED_TREE)/build
+	$(MAKE) -C $(RELEASED_TREE) signoff
 
 # A grade alone, beside the steps of the last release run
 $(GRADES:%=signoff-%): signoff-%:

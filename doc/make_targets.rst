@@ -40,20 +40,30 @@ make targets of the repository and what each one gives are listed below.
    * - ``make -f tools/tools.mk final-top``
      - both levels from RTL to GDS
    * - ``make signoff``
-     - release 1.0, then the 1.0 GHz grade, B0 and B1, and C0 and C1: A0 (B0,
-       C0) of both levels to GDS, both A1 changes (B1, C1) with their
-       equivalence checks, sign-off of the configurations at the release
-       bars, own checks on A0 and A1, GDS comparison, hand-off views,
-       pictures. The summary of all sixteen configurations is in
-       build/release/summary.txt.
+     - every release: ``make signoff-released``, then ``make signoff-c0``
+       for C0 and C1 of release 1.5. It fails when either fails.
+   * - ``make signoff-released``
+     - releases 1.0 to 1.4 from their commit 4676dc3, checked out in a
+       worktree beside this one (``RELEASED_TREE``) and built in
+       build/release_1.4: that commit's ``make signoff`` of all sixteen
+       configurations, with its summary in
+       build/release_1.4/release/summary.txt and summary_c0.txt. This tree's
+       RTL carries the walk mends, which those releases lack.
+   * - ``make signoff-c0``
+     - release 1.5: C0 of both levels to GDS, C1 with its equivalence
+       checks, sign-off of the four configurations at the release bars, own
+       checks on C0 and C1, GDS comparison, hand-off views, pictures, with
+       the summary in build/release/summary_c0.txt
    * - ``make record``
      - whole sign-off runs of all four configurations that write their
        figures to runs/signoff.csv
-   * - ``make signoff-1ghz``
-     - the 1.0 GHz grade alone, as ``make signoff`` does it for release 1.0,
-       with its steps in build/release and their summary in
-       build/release/summary_1ghz.txt. ``make signoff`` runs it after release
-       1.0, and build/release/summary.txt covers both.
+   * - ``make signoff-1ghz``, ``make signoff-b0``
+     - the same steps as ``make signoff-c0`` on this tree's 1.0 GHz grade or
+       B0, whose RTL carries the walk mends, in their own build folders. No
+       release comes from them.
+   * - ``make record-1ghz``
+     - whole sign-off runs of the grade's four configurations that write
+       their figures to runs/signoff.csv (also ``make record GRADE=1ghz``)
    * - ``make record-1ghz``
      - whole sign-off runs of the grade's four configurations that write
        their figures to runs/signoff.csv (also ``make record GRADE=1ghz``)
@@ -61,17 +71,14 @@ make targets of the repository and what each one gives are listed below.
      - the grade's part of ``make ci``: slice through placement with its
        equivalence check, top through placement, constraint checks of both
        levels
-   * - ``make signoff-b0``, ``make record-b0``, ``make ci-b0``
+   * - ``make record-b0``, ``make ci-b0``
      - the same for B0 and B1 (``ci-b0`` also lints B0's RTL, runs its
        benches, mutants and coverage and makes the A1 copies). ``make
        GRADE=b0`` with a target builds B0 in folders that end in ``_b0``.
-   * - ``make signoff-c0``, ``make record-c0``, ``make ci-c0``
+   * - ``make record-c0``, ``make ci-c0``
      - the same for C0 and C1 (``ci-c0`` also lints C0's RTL, runs its
        benches, mutants and coverage and makes the A1 copies). ``make
        GRADE=c0`` with a target builds C0 in folders that end in ``_c0``.
-   * - ``make signoff-released``
-     - ``make signoff`` without C0 and C1, the twelve configurations of
-       releases 1.0 to 1.3
    * - ``make GRADE=c0 eco-margin``
      - worst setup slack at SS at the endpoints of both metal changes
        (``ECO_MARGIN_DESIGN=a1`` for C1), in build/records_c0
