@@ -79,46 +79,24 @@ module ptw_llb
   // so the next read of its walker is marked cached. A page fault at the
   // leaf is then retried without the caches rather than given.
   logic [SLICES*WALKERS-1:0] walker_buffered;
-  logic [SLICES*WALKERS-1:0] buffered_next;
   logic [SLICES-1:0]         slot_buffered;
-  logic                      buffered_load;
-  logic                      buffered_clock;
 
-  always_comb begin
-    buffered_next = walker_buffered;
-    for (int s = 0; s < SLICES; s++) begin
-      for (int w = 0; w < WALKERS; w++) begin
-        if ((check_pointer[0] && check_slice[1:0] == s[1:0] && check_walker[0 +: WALKER_W] == w[WALKER_W-1:0])
-            || (check_pointer[1] && check_slice[3:2] == s[1:0]
-                && check_walker[WALKER_W +: WALKER_W] == w[WALKER_W-1:0])) begin
-          buffered_next[s*WALKERS + w] = 1'b1;
-        end else if (slc_req_valid[s] && slc_req_ready[s]
-                     && slc_req_walker[s*WALKER_W +: WALKER_W] == w[WALKER_W-1:0]) begin
-          buffered_next[s*WALKERS + w] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // The flags change only on a level-2 lookup or on a read while one is set,
-  // so their gate opens from those flops rather than from the late pointer
-  assign buffered_load = ~rst_n
-                       | (check_valid[0] & (check_level[1:0] == LEVEL_2))
-                       | (check_valid[1] & (check_level[3:2] == LEVEL_2))
-                       | ((walker_buffered != '0) & (slc_req_valid != '0));
-
-  ptw_clock_gate u_buffered_gate (
-    .clk    (clk),
-    .enable (buffered_load),
-    .scan_en(scan_en),
-    .gclk   (buffered_clock)
-  );
-
-  always_ff @(posedge buffered_clock) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       walker_buffered <= '0;
     end else begin
-      walker_buffered <= buffered_next;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int w = 0; w < WALKERS; w++) begin
+          if ((check_pointer[0] && check_slice[1:0] == s[1:0] && check_walker[0 +: WALKER_W] == w[WALKER_W-1:0])
+              || (check_pointer[1] && check_slice[3:2] == s[1:0]
+                  && check_walker[WALKER_W +: WALKER_W] == w[WALKER_W-1:0])) begin
+            walker_buffered[s*WALKERS + w] <= 1'b1;
+          end else if (slc_req_valid[s] && slc_req_ready[s]
+                       && slc_req_walker[s*WALKER_W +: WALKER_W] == w[WALKER_W-1:0]) begin
+            walker_buffered[s*WALKERS + w] <= 1'b0;
+          end
+        end
+      end
     end
   end
 
