@@ -790,7 +790,7 @@ run records (runs Z1 onward in the record of C0's layouts).
        the saving is judged on the cells' power.
      - C0 sign-off power of both levels; the cells' power beside B0's;
        setup on the gate enables at SS
-     - passing: 13.493 and 78.54 mW (Z6, Z10); cells 1.486 and 11.025 mW against 1.525 and 11.107 mW; LLB read gate enable +232.2 ps (Z4)
+     - passing: 13.493 and 78.54 mW (Z6, Z10); cells 1.486 and 11.025 mW against 1.525 and 11.107 mW; LLB read gate enable +232.2 ps (Z4). With the walk mends the top draws 78.63 mW and its cells 11.112 mW, 0.05% over B0's, listed in signoff/pending (Y4)
    * - RF2
      - The gate's test enable needs ``scan_en``, which the wrapper lacks.
        Tied off, the gate check fails, and wired, the PDE cache and LLB
@@ -847,7 +847,7 @@ run records (runs Z1 onward in the record of C0's layouts).
      - serious
      - The name comes from change 2's cell report on C0's routed top.
      - C1 top sign-off (crossings)
-     - fixed: ``spare_144_sdfhx1`` from change 2's report on C0's kept top (Z12); the crossings check of C1's top passes (Z14)
+     - fixed: ``spare_144_sdfhx1`` from change 2's report on C0's kept top (Z12); the crossings check of C1's top passes (Z14). On the top laid out with the walk mends the flop is ``spare_145_sdfhx1`` (Y4)
    * - RV3
      - With C0 among the grades, ``make signoff`` takes sixteen
        configurations, no target signs off releases 1.0 to 1.3 alone, and
@@ -871,7 +871,7 @@ run records (runs Z1 onward in the record of C0's layouts).
      - minor
      - The shares are 3.44% (slice) and 3.54% (top) of the basis.
      - Own spare check on C0's final layouts
-     - fixed in the slice (3.231%, Z3); at the top 3.54% ended at 3.194% but raised the cells' power 0.8% over B0's (Z5), so 3.43% stays (3.064%, Z4)
+     - fixed in the slice (3.231%, Z3); at the top 3.54% ended at 3.194% but raised the cells' power 0.8% over B0's (Z5), so 3.43% stays (3.064%, Z4; 3.027% with the walk mends, Y4)
    * - RV6
      - ``fill_write``, which change 2 gates, also enables the register
        file's write gate, and the ECO margin groups were typed by hand.

@@ -1472,7 +1472,8 @@ The top's rows end at the column, as in B0. The first placement's
 utilization is checked against 54.7 to 55.7% in the slice and 53.6 to 54.6%
 at the top, as for B0, because the tree, hold and repair buffers come later.
 C0's placements read 55.6% and 54.0%, and its routed layouts 55.8% and
-56.1% (runs Z3 and Z4).
+56.1% (runs Z3 and Z4). The top of release 1.5, laid out again with the
+walk mends, reads 56.6% (run Y1).
 
 Placement of the arrays
 -----------------------
@@ -1593,7 +1594,8 @@ the slice and 3.54% at the top. The slice takes 3.44%, and its grid keeps
 groups and 3.19% (run Z5), but the tree and repair that followed put the
 top's cells' power 0.8% over B0's. The top therefore keeps 3.43% of its
 basis, 180 groups on a 9 by 20 grid, which ended at 3.06% with its cells'
-power 0.7% below B0's (run Z4).
+power 0.7% below B0's (run Z4). Release 1.5's top, laid out again with the
+walk mends, ends at 3.03% with its cells' power 0.05% above B0's (run Y1).
 
 ECO margin
 ----------
@@ -1627,6 +1629,12 @@ Release
 
 Release 1.4 is recorded from two clean runs of one commit, each in a session
 of its own. One signs off C0 and C1 (``make signoff-c0``). The other signs
-off the twelve configurations of releases 1.0 to 1.3 (``make
-signoff-released``), with every final DEF file at its recorded checksum. ``make signoff`` still builds all sixteen
-configurations.
+off the twelve configurations of releases 1.0 to 1.3 with every final DEF
+file at its recorded checksum.
+
+Release 1.5 is C0 and C1 with the two walk mends in ``ptw_memq`` and
+``ptw_llb`` (Korat-PTW interface specification, sections L2 link and
+Retries). The slice is unchanged and the top is laid out again. Releases
+1.0 to 1.4 keep the RTL that they were laid out with, so ``make
+signoff-released`` builds them from their commit 4676dc3, checked out
+beside the tree, and ``make signoff`` runs that and ``make signoff-c0``.

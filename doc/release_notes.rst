@@ -16,7 +16,8 @@ from a clean checkout with an empty build folder. Release 1.1 adds the
 revision of the 850 MHz block, with B1, its A1 changes. Releases 1.0 and 1.1
 are unchanged by it. Release 1.3 measures the spare target on the final
 layouts of all three and changes no layout. Release 1.4 adds C0, B0 with
-its 128x64 arrays in the register-file macro, and C1.
+its 128x64 arrays in the register-file macro, and C1. Release 1.5 lays out
+C0's top again with two mends of the walk's RTL, and C1 on it.
 
 The releases are listed below with their commits and clean runs.
 
@@ -48,6 +49,10 @@ The releases are listed below with their commits and clean runs.
      - C0 and C1, 850 MHz register-file derivative
      - 4676dc3, release-1.4
      - R5 (C0 and C1), R6 (releases 1.0 to 1.3)
+   * - 1.5
+     - C0 and C1 with the walk mends
+     - open
+     - open (development run Y4)
 
 Every run named in these notes is listed with its commit and record in the
 runs table of the repository (Layout runs). Figures that rest on the
@@ -891,6 +896,181 @@ The following items were noticed in C0 and left as they are.
   machine would share it. It was left as it is, since the commits after
   the release commit change records and documents only.
 
+==============================================
+Release 1.5: C0 and C1 with the walk mends
+==============================================
+
+Release 1.5 is C0 and C1 with two mends of the top's RTL, each of a rule of
+the interface specification that every earlier layout breaks.
+
+* A fill is used only when its read is outstanding, from the cycle after
+  its handshake (section L2 link). ``ptw_memq`` marked an entry as waiting
+  for its fill at the issue pick, two register stages before the handshake,
+  and took a fill of that ID while ``l2_req_ready`` held the read off. It
+  now drops a fill whose ID is in the send register or on ``l2_req_``.
+* A fault is never given from buffered data. A level-2 pointer taken from
+  the LLB with narrower permissions than the L2 ended the walk with a page
+  fault at the leaf, because only a level from the ULC or the PDE cache
+  made a leaf fault retried. ``ptw_llb`` now marks the next read of a walker
+  that it has given a buffered level-2 pointer as cached, so the fault is
+  retried from the root without the caches (section Retries).
+
+The mends are in every copy of the modules involved, so the RTL of
+release 1.0, the grade and B0 in this tree carries them too, and each
+passes the benches with the two new cases. Only C0 and C1 are laid out
+with them. The slice is unchanged, and its final DEF keeps release 1.4's
+checksum. The top was laid out again, and C1 makes both changes on it with
+C0's spares. Releases 1.0 to 1.4 keep their RTL, and ``make
+signoff-released`` rebuilds them from their commit 4676dc3 (Runs Y1 to Y4
+and R7: C0 and C1 with the walk mends).
+
+C0 and C1 with the mends gave SIGNOFF PASS at release 1.4's limits in the
+development run Y4 (``make signoff-c0`` with ``--record``), which wrote
+their rows of runs/signoff.csv, and every step of its summary passed. The
+clean run of one commit that makes the release, and its tag release-1.5,
+did not fit in the session of these runs and are open.
+
+.. figure:: ../runs/layout_top_c0.png
+
+   Routed top of C0 with the walk mends.
+
+Targets
+-------
+
+C0's figures of release 1.5 are compared below with release 1.4's and
+with the goals. Slice figures are those of release 1.4, whose slice is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 20 20 16
+
+   * - Figure
+     - C0, release 1.5
+     - C0, release 1.4
+     - Goal
+     - Run
+   * - Setup at SS, top
+     - +154.6 ps
+     - +131.2 ps
+     - slack >= 0
+     - Y4, Z10
+   * - Hold at SS and FF, top
+     - +1.4 ps
+     - +5.4 ps
+     - slack >= 0
+     - Y4, Z10
+   * - Flat timing across the hierarchy
+     - setup +80.0 ps (SS), hold +6.5 ps (FF)
+     - setup +80.0, hold +6.4 ps
+     - slack >= 0
+     - Y4, Z15, own script
+   * - Top cell area, utilization
+     - 7,716.3 um2, 56.6%
+     - 7,622.8 um2, 56.1%
+     - 56% within one point
+     - Y1, Z4
+   * - Hold buffers in the block
+     - 3,469 (174 a slice, 2,773 top)
+     - 2,897
+     - at most 4,700
+     - Y1, Z4
+   * - Sign-off power, top
+     - 78.63 mW
+     - 78.54 mW
+     - at most 129.41
+     - Y4, Z10
+   * - Cells' power, top, workload
+     - 11.112 mW
+     - 11.025 mW
+     - no higher than B0's 11.107 mW
+     - Y4, Z10, own script
+   * - Cells' power, top, random run
+     - 6.697 mW
+     - 6.674 mW
+     - no higher than B0's 6.830 mW
+     - Y5, Z17
+   * - Static IR drop, top
+     - 0.47%
+     - 0.47%
+     - 2%
+     - Y4, Z10
+   * - SLVT share, top
+     - 4.0%
+     - 4.0%
+     - at most 28%
+     - Y4, Z4
+   * - Spares on the final layout, top
+     - 3.027%, 3.002% left after C1
+     - 3.064%, 3.040%
+     - at least 3.0%, within 25 um
+     - Y4, Z15
+   * - ECO margin at SS
+     - hit vector 424.9 ps, LLB writes 251.2 ps, fault response 582.4 ps
+     - 424.9, 230.1, 528.2 ps
+     - at least 150 ps
+     - Y4, Z15
+   * - Mutation checks, top
+     - 28 of 30 and 20 of 20
+     - 28 of 30 and 20 of 20
+     - 85% and 70%
+     - Y4, Z10
+   * - C1 change 2
+     - 16 cells (11 gates, 2 flops, 3 buffers), POISON in
+       ``spare_145_sdfhx1``
+     - 15 cells, POISON in ``spare_144_sdfhx1``
+     - at most 30 gates, no cell added, moved, resized or removed
+     - Y4, Z12
+   * - C1 GDS below M1
+     - identical on 16 layers at both levels
+     - identical
+     - equal to C0
+     - Y4, Z15
+
+Closed and open items
+---------------------
+
+The following items were closed in release 1.5.
+
+* The stray fill before the handshake and the page fault from a buffered
+  level-2 pointer, mended in every RTL copy, with the bench cases
+  ``test_stray_fill`` and ``test_llb_widen`` in ``+test=registers`` and
+  ``+test=update``. Both fail on the RTL before the mends for every design
+  and pass after them.
+* CI runs coverage of B0's and C0's two levels, in output folders of their
+  own, as for release 1.0.
+* Fourteen rules that the interface specification left open or stated
+  twice, each stated once where a reader of the ports looks for it.
+* ``make signoff-released`` builds releases 1.0 to 1.4 from their commit,
+  and ``make signoff`` adds C0 and C1 of this tree.
+
+The following items are open in release 1.5.
+
+* The clean run of one commit (``make signoff-c0`` from a clean checkout
+  with an empty build folder) that makes the release, and its tag.
+* The top's cells' power is 11.112 mW on the workload, 0.005 mW (0.05%)
+  above B0's 11.107 mW, against C0's goal of no more than B0's (listed in
+  signoff/pending). Laid out with the 16 walker flags behind a clock gate
+  (run Y2), and again with a higher slew aim at the tree's leaves (run Y3),
+  the top drew 11.414 mW, because the tree builder made a larger tree.
+* Releases 1.0 to 1.4 do not carry the mends. Their layouts keep both
+  faults, and a system that uses them relies on an L2 that never sends a
+  fill before its read's handshake and on software that flushes a widened
+  level-2 entry with a shootdown.
+* ``make signoff-released`` in its new form was tried up to the checkout
+  and the lock comparison, not in a whole run. Runs R5 and R6 of the same
+  commit stand for its releases.
+
+The following items were noticed and left as they are.
+
+* The merge table's row for a full lane names only the request's own lane.
+  A request also waits in its port while the other lane holds a request
+  whose half is full, because both lanes advance together.
+* The C1 top configuration names the POISON flop by instance, so each new
+  layout of C0's top needs the name from change 2's cell report.
+* The register-file wrapper's cases still build in one fixed folder under
+  ``$TMPDIR``.
+
 ==========
 Open items
 ==========
@@ -904,8 +1084,12 @@ The items below are open across the project.
   55 paths in B0), the top at 1.28:1 against the plan's 1.30:1, and no
   bench case at the reset rule's minimum, because the locked bench fixes 32
   cycles.
-* From release 1.4, C0's top cells' power is 0.7% below B0's, inside the
-  spread of one spare-count change (runs Z4 and Z5).
+* From release 1.5, C0's top cells' power is 11.112 mW on the workload,
+  0.05% above B0's 11.107 mW (run Y4), listed in signoff/pending.
+* Release 1.5's clean run and tag. C0 and C1 with the walk mends are signed
+  off in the development run Y4.
+* Releases 1.0 to 1.4 lack the walk mends, and ``make signoff-released``
+  in its form that checks out their commit has not made a whole run.
 * From release 1.4, two mutants of C0's array wrapper (slice mutant 109
   and top mutant 4) survive the locked benches and are caught only by the
   wrapper's own bench.

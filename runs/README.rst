@@ -95,6 +95,11 @@ Z16    5d3e884   slice    power, random   -            -       -            -   
 Z17    5d3e884   top      power, random   -            -       -            -           -      -       c0.rst
 R5     4676dc3   C0, C1   release PASS    see record   0       see record   0           0      -       release_14.rst
 R6     4676dc3   all      release PASS    see record   0       see record   0           0      -       release_14.rst
+Y1     548e104   top      GDS, mends      +139.7       0       +6.6         0           0      7,716   release_15.rst
+Y2     527ed99   top      GDS, trial      +87.9        0       +8.8         -           -      7,637   release_15.rst
+Y3     18d4b36   top      GDS, trial      +113.3       0       +2.2         -           -      7,675   release_15.rst
+Y4     c40b176   all      sign-off PASS   see record   0       see record   0           0      7,716   release_15.rst
+Y5     c40b176   top      power, random   -            -       -            -           -      -       release_15.rst
 =====  ========  =======  ==============  ===========  ======  ===========  ==========  =====  ======  ===========================
 
 Runs N1 to N17 are the 1.0 GHz grade, built with ``make GRADE=1ghz``. Their
@@ -131,6 +136,14 @@ session of its own: R5 is ``make signoff-c0`` for C0 and C1, and R6
 rebuilds and signs off the twelve configurations of releases 1.0 to 1.3
 (``make signoff-released``). A first start of R6 was stopped when its
 session's machine was shut down, and R6 was made again from the start.
+
+Runs Y1 to Y5 are C0 and C1 with the walk mends, built with ``make
+GRADE=c0``. Only the top was laid out again, and every run reads the slice
+of run Z3. Y1 to Y3 give the flow's own figures. Y3 is Y2 with a trial
+setting of the tree that was not committed. Y4 rebuilt Y1's top with the
+same DEF checksum and ran the sign-off command with ``--record`` on the four
+configurations; its figures are the top's, C0 then C1. Y5 is the top's
+power on the random bench through the study configuration.
 
 Figures that rest on the SRAMs' typical-only Liberty view are estimates,
 since the kit ships no slow or fast view of the macros.

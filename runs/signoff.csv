@@ -84,33 +84,33 @@ korat_ptw_b1,synth_cells,37413
 korat_ptw_b1,timed_endpoints,43990
 korat_ptw_b1,wire_length_um,455685
 korat_ptw_c0,bench_walks_per_100_cycles,200
-korat_ptw_c0,cell_area_um2,7622.77
+korat_ptw_c0,cell_area_um2,7716.32
 korat_ptw_c0,core_area_um2,17745.7
 korat_ptw_c0,die_area_um2,53298
 korat_ptw_c0,excepted_endpoints,344
 korat_ptw_c0,exceptions,14
-korat_ptw_c0,hold_slack_ns,0.005408
+korat_ptw_c0,hold_slack_ns,0.001359
 korat_ptw_c0,max_delays_ns,11.176
 korat_ptw_c0,period_ns,1.176
-korat_ptw_c0,power_mw,78.5403
-korat_ptw_c0,setup_slack_ns,0.131216
-korat_ptw_c0,synth_cells,37375
-korat_ptw_c0,timed_endpoints,44012
-korat_ptw_c0,wire_length_um,461138
+korat_ptw_c0,power_mw,78.6266
+korat_ptw_c0,setup_slack_ns,0.154576
+korat_ptw_c0,synth_cells,37688
+korat_ptw_c0,timed_endpoints,44076
+korat_ptw_c0,wire_length_um,472884
 korat_ptw_c1,bench_walks_per_100_cycles,200
-korat_ptw_c1,cell_area_um2,7622.77
+korat_ptw_c1,cell_area_um2,7716.32
 korat_ptw_c1,core_area_um2,17745.7
 korat_ptw_c1,die_area_um2,53298
 korat_ptw_c1,excepted_endpoints,348
 korat_ptw_c1,exceptions,14
-korat_ptw_c1,hold_slack_ns,0.005706
+korat_ptw_c1,hold_slack_ns,0.000844
 korat_ptw_c1,max_delays_ns,11.176
 korat_ptw_c1,period_ns,1.176
-korat_ptw_c1,power_mw,78.5411
-korat_ptw_c1,setup_slack_ns,0.131239
-korat_ptw_c1,synth_cells,37207
-korat_ptw_c1,timed_endpoints,44016
-korat_ptw_c1,wire_length_um,461678
+korat_ptw_c1,power_mw,78.6278
+korat_ptw_c1,setup_slack_ns,0.155062
+korat_ptw_c1,synth_cells,37498
+korat_ptw_c1,timed_endpoints,44080
+korat_ptw_c1,wire_length_um,473375
 ptw_slice,bench_pde_hit_cycles,4
 ptw_slice,cell_area_um2,2729.17
 ptw_slice,core_area_um2,8850.41
