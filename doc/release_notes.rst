@@ -921,8 +921,8 @@ passes the benches with the two new cases. Only C0 and C1 are laid out
 with them. The slice is unchanged, and its final DEF keeps release 1.4's
 checksum. The top was laid out again, and C1 makes both changes on it with
 C0's spares. Releases 1.0 to 1.4 keep their RTL, and ``make
-signoff-released`` rebuilds them from their commit 4676dc3 (Runs Y1 to Y4
-and R7: C0 and C1 with the walk mends).
+signoff-released`` rebuilds them from their commit 4676dc3 (Runs Y1 to Y5:
+C0 and C1 with the walk mends).
 
 C0 and C1 with the mends gave SIGNOFF PASS at release 1.4's limits in the
 development run Y4 (``make signoff-c0`` with ``--record``), which wrote

@@ -2,9 +2,9 @@
 .. release_15.rst  Release 1.5, C0 and C1 with the walk mends
 .. ===========================================================================
 
-========================================================
-Runs Y1 to Y4 and R7: C0 and C1 with the walk mends
-========================================================
+==================================================
+Runs Y1 to Y5: C0 and C1 with the walk mends
+==================================================
 
 Two faults of the RTL broke rules of the interface specification, and both
 stand in every layout of releases 1.0 to 1.4. The memory queue took a fill
