@@ -51,8 +51,8 @@ The releases are listed below with their commits and clean runs.
      - R5 (C0 and C1), R6 (releases 1.0 to 1.3)
    * - 1.5
      - C0 and C1 with the walk mends
-     - open
-     - open (development run Y4)
+     - 8f45e74, release-1.5
+     - R7
 
 Every run named in these notes is listed with its commit and record in the
 runs table of the repository (Layout runs). Figures that rest on the
@@ -921,14 +921,16 @@ passes the benches with the two new cases. Only C0 and C1 are laid out
 with them. The slice is unchanged, and its final DEF keeps release 1.4's
 checksum. The top was laid out again, and C1 makes both changes on it with
 C0's spares. Releases 1.0 to 1.4 keep their RTL, and ``make
-signoff-released`` rebuilds them from their commit 4676dc3 (Runs Y1 to Y5:
-C0 and C1 with the walk mends).
+signoff-released`` rebuilds them from their commit 4676dc3 (Runs Y1 to Y5
+and R7: C0 and C1 with the walk mends).
 
 C0 and C1 with the mends gave SIGNOFF PASS at release 1.4's limits in the
 development run Y4 (``make signoff-c0`` with ``--record``), which wrote
 their rows of runs/signoff.csv, and every step of its summary passed. The
-clean run of one commit that makes the release, and its tag release-1.5,
-did not fit in the session of these runs and are open.
+release commit is 8f45e74, tagged release-1.5. Run R7, a clean ``make
+signoff-c0`` of that commit, gave SIGNOFF PASS for the four configurations,
+every step of its summary passed, and its four final DEF files have the
+checksums of Y4.
 
 .. figure:: ../runs/layout_top_c0.png
 
@@ -1046,8 +1048,6 @@ The following items were closed in release 1.5.
 
 The following items are open in release 1.5.
 
-* The clean run of one commit (``make signoff-c0`` from a clean checkout
-  with an empty build folder) that makes the release, and its tag.
 * The top's cells' power is 11.112 mW on the workload, 0.005 mW (0.05%)
   above B0's 11.107 mW, against C0's goal of no more than B0's (listed in
   signoff/pending). Laid out with the 16 walker flags behind a clock gate
@@ -1086,8 +1086,6 @@ The items below are open across the project.
   cycles.
 * From release 1.5, C0's top cells' power is 11.112 mW on the workload,
   0.05% above B0's 11.107 mW (run Y4), listed in signoff/pending.
-* Release 1.5's clean run and tag. C0 and C1 with the walk mends are signed
-  off in the development run Y4.
 * Releases 1.0 to 1.4 lack the walk mends, and ``make signoff-released``
   in its form that checks out their commit has not made a whole run.
 * From release 1.4, two mutants of C0's array wrapper (slice mutant 109

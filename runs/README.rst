@@ -100,6 +100,7 @@ Y2     527ed99   top      GDS, trial      +87.9        0       +8.8         -   
 Y3     18d4b36   top      GDS, trial      +113.3       0       +2.2         -           -      7,675   release_15.rst
 Y4     c40b176   all      sign-off PASS   see record   0       see record   0           0      7,716   release_15.rst
 Y5     c40b176   top      power, random   -            -       -            -           -      -       release_15.rst
+R7     8f45e74   C0, C1   release PASS    see record   0       see record   0           0      -       release_15.rst
 =====  ========  =======  ==============  ===========  ======  ===========  ==========  =====  ======  ===========================
 
 Runs N1 to N17 are the 1.0 GHz grade, built with ``make GRADE=1ghz``. Their
@@ -143,7 +144,8 @@ of run Z3. Y1 to Y3 give the flow's own figures. Y3 is Y2 with a trial
 setting of the tree that was not committed. Y4 rebuilt Y1's top with the
 same DEF checksum and ran the sign-off command with ``--record`` on the four
 configurations; its figures are the top's, C0 then C1. Y5 is the top's
-power on the random bench through the study configuration.
+power on the random bench through the study configuration. R7 is the clean
+``make signoff-c0`` of release 1.5's commit 8f45e74.
 
 Figures that rest on the SRAMs' typical-only Liberty view are estimates,
 since the kit ships no slow or fast view of the macros.

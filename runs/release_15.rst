@@ -2,9 +2,9 @@
 .. release_15.rst  Release 1.5, C0 and C1 with the walk mends
 .. ===========================================================================
 
-==================================================
-Runs Y1 to Y5: C0 and C1 with the walk mends
-==================================================
+=========================================================
+Runs Y1 to Y5 and R7: C0 and C1 with the walk mends
+=========================================================
 
 Two faults of the RTL broke rules of the interface specification, and both
 stand in every layout of releases 1.0 to 1.4. The memory queue took a fill
@@ -142,12 +142,40 @@ The top's coverage is 99.70% of lines and 99.42% of branches. The top's
 cells draw 11.112 mW on the workload and 6.697 mW on the random
 run (Y5), against B0's 11.107 and 6.830 mW.
 
-4. Not run
+4. Run R7: release 1.5 from a clean checkout
+============================================
+
+Release 1.5 is made of commit 8f45e74, tagged release-1.5. Run R7 is
+``make signoff-c0`` of that commit on a clean clone with an empty build
+folder and ``THREADS=8 SIGNOFF_JOBS=7``, from 06:04:43 to 07:44:53 UTC
+on 2026-12-26 (100 minutes). It rebuilt C0 of both levels from RTL to GDS, made both
+C1 changes with their equivalence checks, and ran the sign-off command with
+``--release`` on the four configurations beside the own checks, the GDS
+comparisons, the hand-off views and the pictures. Each record check
+compared its figures with the rows that Y4 wrote and passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS ptw_slice_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS korat_ptw_c0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ptw_slice_c1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS korat_ptw_c1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every step of the summary (build/release/summary_c0.txt) passed. The four
+final DEF files have the checksums of Y4, and the slice's are release
+1.4's:
+
+.. code-block:: text
+
+   924d102d12c53c841bae9a79f062311c71aacd6456d1b6afe2bd478373d8b36e  flow_c0/ptw_slice/final/ptw_slice.def
+   56a665f667e588b9c37025efe2ff99428ba6767638504f0885849430d515f681  flow_c0/korat_ptw/final/korat_ptw.def
+   f6179bc5c009a03afaa4dd7a452c7e26a183beb14c0c851ca3a2316a0c2dd12b  flow_c0/ptw_slice/a1/final/ptw_slice.def
+   9c4ae033f852769a093038a83b3ce75758b1ab2da08d5d7e88680c5918c4083f  flow_c0/korat_ptw/a1/final/korat_ptw.def
+
+5. Not run
 ==========
 
-No clean run of one commit (``make signoff-c0`` from a clean checkout with
-an empty build folder) was made for these designs, so release 1.5 and its
-tag are open. ``make signoff-released`` in its new form, which checks out 4676dc3 beside
+``make signoff-released`` in its new form, which checks out 4676dc3 beside
 the tree and runs that commit's ``make signoff``, was tried up to the
 checkout, its build link, the lock comparison and ``make lint``. Its whole
 run was not made in this release, and run R6 stands for that commit's

@@ -6,9 +6,9 @@ Korat-PTW is the page table walker of one four-core cluster of a server CPU. It 
 
 ## Targets and results
 
-The specification's targets are compared below with each released design and with C0 as laid out with the walk mends (release 1.5, whose clean run is open). Each cell names its run in parentheses, and [runs/README.rst](runs/README.rst) gives each run's commit. Slice figures come first, then the top's.
+The specification's targets are compared below with each released design and with C0 of release 1.5, laid out with the walk mends. Each cell names its run in parentheses, and [runs/README.rst](runs/README.rst) gives each run's commit. Slice figures come first, then the top's.
 
-| Target | Specification | A0 (850 MHz) | 1.0 GHz grade | B0 (850 MHz) | C0 with the walk mends (850 MHz, 1.5) |
+| Target | Specification | A0 (850 MHz) | 1.0 GHz grade | B0 (850 MHz) | C0 (850 MHz, release 1.5) |
 |---|---|---|---|---|---|
 | Setup, SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 | +52.7 ps slice, +81.8 ps top (R1) | +33.0 ps slice, +42.0 ps top at 1.0 GHz (N13, N14) | +60.0 ps slice, +136.5 ps top (Q5, Q10) | +76.0 ps slice (Z6), +154.6 ps top (Y4) |
 | Hold, SS and FF, 8 ps | slack >= 0 | +7.8 ps slice, +1.1 ps top (R1) | +9.1 ps slice, +5.1 ps top (N13, N14) | +11.2 ps slice, +6.3 ps top (Q5, Q10) | +12.2 ps slice (Z6), +1.4 ps top (Y4) |
@@ -29,7 +29,7 @@ The specification's targets are compared below with each released design and wit
 | Cells' power, sign-off runs | B0: 10% below release 1.0, C0: no higher than B0 | 2.017 mW slice, 12.532 mW top (R2) | not reported | 1.525 mW (-24.4%), 11.107 mW (-11.4%) (Q5, Q10) | 1.486 mW (Z6), 11.112 mW (Y4), top 0.05% over B0, missed and listed |
 | Cells' power, random runs | reported | 2.589 mW, 8.673 mW (W1, W2) | not reported | 2.089 mW, 6.830 mW (W3, W4) | 2.041 mW (Z16), 6.697 mW (Y5) |
 
-The C0 figures are those of its top laid out again with the two walk mends, signed off with `--record` in development run Y4; its slice is release 1.4's, with the same final DEF. Power, IR drop and the timing and hold of paths at the SRAM and register-file macros rest on the macros' typical-only Liberty views, so they are estimates. The full tables of each release are in [doc/release_notes.rst](doc/release_notes.rst).
+The C0 figures are those of its top laid out again with the two walk mends, signed off with `--record` in development run Y4 and again in run R7, the clean run of the release commit 8f45e74, with the same final DEF files; its slice is release 1.4's, with the same final DEF. Power, IR drop and the timing and hold of paths at the SRAM and register-file macros rest on the macros' typical-only Liberty views, so they are estimates. The full tables of each release are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
@@ -40,14 +40,12 @@ The latest release of each design is listed below. `make signoff` rebuilds relea
 | A0 and A1, 850 MHz | 1.0, with the spare measurement of 1.3 | d59bc4d (R1), 7887acc (R4), 4676dc3 (R6) | released; spare share 2.900% and 2.937%, listed misses; lacks the walk mends |
 | 1.0 GHz grade and its A1 | 1.1, with the spare measurement of 1.3 | bcb38ed (R2), 7887acc (R4), 4676dc3 (R6) | released; lacks the walk mends |
 | B0 and B1, 850 MHz cost-down | 1.2, with the spare measurement of 1.3 | 1ac1d45 (R3), 7887acc (R4), 4676dc3 (R6) | released; lacks the walk mends |
-| C0 and C1, 850 MHz register-file derivative | 1.4 | 4676dc3 (R5, R6), tag release-1.4 | released; lacks the walk mends |
-| C0 and C1 with the walk mends | 1.5, clean run open | development runs Y1 to Y5 (runs/release_15.rst) | SIGNOFF PASS for all four configurations in run Y4; top cells' power 0.05% over B0's, listed miss; not tagged |
+| C0 and C1, 850 MHz register-file derivative | 1.5, with the walk mends | 8f45e74 (R7), tag release-1.5, development runs Y1 to Y5 | released; top cells' power 0.05% over B0's, listed miss |
 
-Release 1.5 mends two faults of the top's RTL against the interface specification: a fill taken for a read that the L2 had not yet accepted, and a page fault given from a level-2 pointer buffered in the LLB with narrower permissions than the L2 (sections L2 link and Retries). The mends are in every RTL copy, and two top bench cases (in `+test=registers` and `+test=update`) fail before them and pass after them on every design. Only C0 and C1 are laid out with them (runs/release_15.rst), and their four configurations gave SIGNOFF PASS at the same limits in run Y4. Release 1.5 is made when a clean `make signoff-c0` of its commit passes; that run did not fit in this release's session. CI now runs the coverage of B0 and C0 as well.
+Release 1.5 mends two faults of the top's RTL against the interface specification: a fill taken for a read that the L2 had not yet accepted, and a page fault given from a level-2 pointer buffered in the LLB with narrower permissions than the L2 (sections L2 link and Retries). The mends are in every RTL copy, and two top bench cases (in `+test=registers` and `+test=update`) fail before them and pass after them on every design. Only C0 and C1 are laid out with them (runs/release_15.rst), and their four configurations gave SIGNOFF PASS at the same limits in run Y4 and in run R7, a clean `make signoff-c0` of the release commit 8f45e74 (tag release-1.5). C0 and C1 of release 1.4 (4676dc3, tag release-1.4) lack the mends and are superseded. CI now runs the coverage of B0 and C0 as well.
 
 The following items are open. Each is described in [doc/release_notes.rst](doc/release_notes.rst), section Open items.
 
-- The clean run of C0 and C1 with the walk mends (`make signoff-c0` of one commit from a clean checkout), which makes release 1.5 and its tag.
 - Releases 1.0 to 1.4 lack the walk mends. Their layouts keep both faults, and this tree's RTL of release 1.0, the grade and B0 carries the mends without a layout.
 - C0's top cells' power on the workload, 11.112 mW against B0's 11.107 mW (run Y4), listed in signoff/pending. Two layouts that aimed to lower it drew 11.414 mW (runs Y2 and Y3).
 - CI's time with the coverage of B0 and C0, not yet measured on a quiet machine.
@@ -56,7 +54,7 @@ The following items are open. Each is described in [doc/release_notes.rst](doc/r
 - B0's hold buffers on the top's 100 worst setup paths (126 on 55 paths), its top at 1.28:1 against the plan's 1.30:1, and no bench case at the reset rule's minimum length.
 - Two mutants of C0's array wrapper that survive the locked benches and are caught by the wrapper's own bench.
 
-C0 with the walk mends is the design for chip integration (its views come from `make GRADE=c0 handoff`) once its clean run passes; until then release 1.4's C0 is the released one. It meets every target of the specification and misses only its own goal on the top's cells' power, by 0.05%. B0, the 850 MHz design before it, misses only its own goal of no hold buffers on the top's 100 worst setup paths. A0 misses the spare target on its final layouts (listed in signoff/pending), and the 1.0 GHz grade has hold buffers on its worst paths against its own goal.
+C0 of release 1.5 is the design handed to chip integration (its views come from `make GRADE=c0 handoff`). It meets every target of the specification and misses only its own goal on the top's cells' power, by 0.05%. B0, the 850 MHz design before it, misses only its own goal of no hold buffers on the top's 100 worst setup paths. A0 misses the spare target on its final layouts (listed in signoff/pending), and the 1.0 GHz grade has hold buffers on its worst paths against its own goal.
 
 ## Using the repository
 
