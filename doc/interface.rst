@@ -538,10 +538,12 @@ the MST.
 +---------------------------------------+-----------------------------------------------------+
 | Entry closed by a retry               | no merge, a new entry is allocated                  |
 +---------------------------------------+-----------------------------------------------------+
-| The 12 entries of the request's lane  | the request waits in its port                       |
-| live (lane 0 takes entries 0 to 11    |                                                     |
-| and lane 1 entries 12 to 23, a core   |                                                     |
-| alone uses lane 0)                    |                                                     |
+| A lane holds a request and its half   | both lanes stop, and every new request waits in its |
+| of the table has no free entry (lane  | port, also one that would merge                     |
+| 0 allocates in entries 0 to 11 and    |                                                     |
+| lane 1 in 12 to 23. Which lane a      |                                                     |
+| request takes is free, but a core     |                                                     |
+| alone uses lane 0.)                   |                                                     |
 +---------------------------------------+-----------------------------------------------------+
 
 Shootdown against walks

@@ -1063,9 +1063,6 @@ The following items are open in release 1.5.
 
 The following items were noticed and left as they are.
 
-* The merge table's row for a full lane names only the request's own lane.
-  A request also waits in its port while the other lane holds a request
-  whose half is full, because both lanes advance together.
 * The C1 top configuration names the POISON flop by instance, so each new
   layout of C0's top needs the name from change 2's cell report.
 * The register-file wrapper's cases still build in one fixed folder under
