@@ -27,7 +27,7 @@ GRADES = 1ghz b0 c0
 
 # These targets set GRADE for their own steps
 ifneq ($(GRADE),)
-ifneq ($(filter signoff signoff-released ci ci-rtl ci-layout $(GRADES:%=signoff-%) $(GRADES:%=record-%) $(GRADES:%=ci-%) $(GRADES:%=ci-layout-%),$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-released ci ci-rtl ci-layout signoff-a0 $(GRADES:%=signoff-%) $(GRADES:%=record-%) $(GRADES:%=ci-%) $(GRADES:%=ci-layout-%),$(MAKECMDGOALS)),)
 $(error $(filter signoff ci signoff-% record-% ci-%,$(MAKECMDGOALS)) sets GRADE itself, so run it without GRADE)
 endif
 endif
@@ -155,10 +155,14 @@ $(GRADES:%=record-%): record-%:
 .PHONY: signoff signoff-lanes signoff-runs-a0 signoff-runs-a1 release-lane a1-stages
 .PHONY: release-summary pictures gds-xor signoff-released $(GRADES:%=signoff-%)
 
-# Every release: 1.0 to 1.4 from release 1.4's commit, then C0 and C1 of
-# this tree, which is release 1.5
+# Every release: 1.0 to 1.4 from release 1.4's commit, then the designs of
+# this tree, each with the walk mends, one after another. A failure stops no
+# later design, and fails the target at the end.
+TREE_DESIGNS = a0 1ghz c0
+
 signoff:
-	$(MAKE) -j1 signoff-released; released=$$?; $(MAKE) -j1 signoff-c0 && exit $$released
+	status=0; $(MAKE) -j1 signoff-released || status=1; \
+	for design in $(TREE_DESIGNS); do $(MAKE) -j1 signoff-$$design || status=1; done; exit $$status
 
 # Releases 1.0 to 1.4 keep the RTL that they were laid out with, which lacks
 # the walk mends of this tree. They are rebuilt by make signoff of release
@@ -176,12 +180,21 @@ signoff-released:
 	ln -s $(PROJECT_ROOT)/build/release_1.4 $(RELEASED_TREE)/build
 	$(MAKE) -C $(RELEASED_TREE) signoff
 
-# A grade alone, beside the steps of the last release run
+# One design alone, beside the steps of the other designs' last runs. A0 is
+# the design without GRADE, and its steps carry no name.
+signoff-a0:
+	$(MAKE) -j1 GRADE= signoff-design
+
 $(GRADES:%=signoff-%): signoff-%:
-	mkdir -p $(RELEASE) && rm -f $(RELEASE)/*_$*.log $(RELEASE)/*_$*.status $(RELEASE)/summary_$*.txt
-	$(MAKE) -j1 GRADE=$* final-top abstract-slice views-slice
-	$(MAKE) -j2 GRADE=$* signoff-lanes
-	$(MAKE) -j1 GRADE=$* release-summary
+	$(MAKE) -j1 GRADE=$* signoff-design
+
+.PHONY: signoff-a0 signoff-design
+signoff-design:
+	mkdir -p $(RELEASE) && rm -f $(SUMMARY_STEPS:%=$(RELEASE)/%.log) $(SUMMARY_STEPS:%=$(RELEASE)/%.status) \
+	  $(RELEASE)/summary$(GRADE_TAG).txt
+	$(MAKE) -j1 final-top abstract-slice views-slice
+	$(MAKE) -j2 signoff-lanes
+	$(MAKE) -j1 release-summary
 
 signoff-lanes: signoff-runs-a1 release-lane
 

@@ -40,8 +40,10 @@ make targets of the repository and what each one gives are listed below.
    * - ``make -f tools/tools.mk final-top``
      - both levels from RTL to GDS
    * - ``make signoff``
-     - every release: ``make signoff-released``, then ``make signoff-c0``
-       for C0 and C1 of release 1.5. It fails when either fails.
+     - every release: ``make signoff-released``, then ``make signoff-a0``,
+       ``make signoff-1ghz`` and ``make signoff-c0`` for the designs of this
+       tree. A failure stops no later design, and fails the target at the
+       end.
    * - ``make signoff-released``
      - releases 1.0 to 1.4 from their commit 4676dc3, checked out in a
        worktree beside this one (``RELEASED_TREE``) and built in
@@ -49,21 +51,21 @@ make targets of the repository and what each one gives are listed below.
        configurations, with its summary in
        build/release_1.4/release/summary.txt and summary_c0.txt. This tree's
        RTL carries the walk mends, which those releases lack.
-   * - ``make signoff-c0``
-     - release 1.5: C0 of both levels to GDS, C1 with its equivalence
-       checks, sign-off of the four configurations at the release bars, own
-       checks on C0 and C1, GDS comparison, hand-off views, pictures, with
-       the summary in build/release/summary_c0.txt
+   * - ``make signoff-a0``
+     - A0 of both levels to GDS, A1 with its equivalence checks, sign-off of
+       the four configurations at the release bars, own checks on A0 and
+       A1, GDS comparison, hand-off views, pictures, with the summary in
+       build/release/summary.txt
+   * - ``make signoff-1ghz``, ``make signoff-c0``
+     - the same steps for the 1.0 GHz grade and C0, in their own build
+       folders, with the summary in build/release/summary_1ghz.txt and
+       summary_c0.txt
+   * - ``make signoff-b0``
+     - the same steps for B0, which is withdrawn: no release comes from it,
+       and ``make signoff`` leaves it out
    * - ``make record``
-     - whole sign-off runs of all four configurations that write their
+     - whole sign-off runs of A0's four configurations that write their
        figures to runs/signoff.csv
-   * - ``make signoff-1ghz``, ``make signoff-b0``
-     - the same steps as ``make signoff-c0`` on this tree's 1.0 GHz grade or
-       B0, whose RTL carries the walk mends, in their own build folders. No
-       release comes from them.
-   * - ``make record-1ghz``
-     - whole sign-off runs of the grade's four configurations that write
-       their figures to runs/signoff.csv (also ``make record GRADE=1ghz``)
    * - ``make record-1ghz``
      - whole sign-off runs of the grade's four configurations that write
        their figures to runs/signoff.csv (also ``make record GRADE=1ghz``)
