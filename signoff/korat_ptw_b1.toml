@@ -37,13 +37,13 @@ report = "build/signoff/ptw_slice_b1/report.json"
 # ============================================================================
 # Clock-domain crossings of the change
 # ============================================================================
-# The POISON register is the spare flop spare_144_sdfhx1 of B0's
+# The POISON register is the spare flop spare_153_sdfhx1 of B0's
 # layout, u_regs.poison in the patched RTL, as the ECO cell report of change
 # 2 names it. The check reads the routed netlist.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.request_hold"]
-to     = ["spare_144_sdfhx1"]
+to     = ["spare_153_sdfhx1"]
 reason = "the POISON clear reads the held address, write flag and write data while the synchronized request is up, as the L2_ERROR clear does"
 
 # ============================================================================
