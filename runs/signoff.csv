@@ -1,18 +1,18 @@
 name,figure,value
 korat_ptw,bench_walks_per_100_cycles,200
-korat_ptw,cell_area_um2,7953.45
+korat_ptw,cell_area_um2,8121.72
 korat_ptw,core_area_um2,57794.5
 korat_ptw,die_area_um2,58846.9
 korat_ptw,excepted_endpoints,344
 korat_ptw,exceptions,14
-korat_ptw,hold_slack_ns,0.001109
+korat_ptw,hold_slack_ns,0.001605
 korat_ptw,max_delays_ns,11.176
 korat_ptw,period_ns,1.176
-korat_ptw,power_mw,129.405
-korat_ptw,setup_slack_ns,0.081828
-korat_ptw,synth_cells,38044
-korat_ptw,timed_endpoints,43924
-korat_ptw,wire_length_um,462873
+korat_ptw,power_mw,129.543
+korat_ptw,setup_slack_ns,0.087348
+korat_ptw,synth_cells,38106
+korat_ptw,timed_endpoints,43988
+korat_ptw,wire_length_um,469065
 korat_ptw_1ghz,bench_walks_per_100_cycles,200
 korat_ptw_1ghz,cell_area_um2,7583.38
 korat_ptw_1ghz,core_area_um2,56032
@@ -42,19 +42,19 @@ korat_ptw_1ghz_a1,synth_cells,37890
 korat_ptw_1ghz_a1,timed_endpoints,43928
 korat_ptw_1ghz_a1,wire_length_um,447371
 korat_ptw_a1,bench_walks_per_100_cycles,200
-korat_ptw_a1,cell_area_um2,7953.45
+korat_ptw_a1,cell_area_um2,8121.72
 korat_ptw_a1,core_area_um2,57794.5
 korat_ptw_a1,die_area_um2,58846.9
 korat_ptw_a1,excepted_endpoints,348
 korat_ptw_a1,exceptions,14
-korat_ptw_a1,hold_slack_ns,0.001111
+korat_ptw_a1,hold_slack_ns,0.001636
 korat_ptw_a1,max_delays_ns,11.176
 korat_ptw_a1,period_ns,1.176
-korat_ptw_a1,power_mw,129.406
-korat_ptw_a1,setup_slack_ns,0.082155
-korat_ptw_a1,synth_cells,37881
-korat_ptw_a1,timed_endpoints,43928
-korat_ptw_a1,wire_length_um,463484
+korat_ptw_a1,power_mw,129.544
+korat_ptw_a1,setup_slack_ns,0.089115
+korat_ptw_a1,synth_cells,38125
+korat_ptw_a1,timed_endpoints,43992
+korat_ptw_a1,wire_length_um,469801
 korat_ptw_b0,bench_walks_per_100_cycles,200
 korat_ptw_b0,cell_area_um2,7600.48
 korat_ptw_b0,core_area_um2,16387.1
