@@ -158,7 +158,7 @@ $(GRADES:%=record-%): record-%:
 # Every release: 1.0 to 1.4 from release 1.4's commit, then the designs of
 # this tree, each with the walk mends, one after another. A failure stops no
 # later design, and fails the target at the end.
-TREE_DESIGNS = a0 1ghz b0 c0
+TREE_DESIGNS = a0 1ghz c0
 
 signoff:
 	status=0; $(MAKE) -j1 signoff-released || status=1; \

@@ -41,9 +41,9 @@ make targets of the repository and what each one gives are listed below.
      - both levels from RTL to GDS
    * - ``make signoff``
      - every release: ``make signoff-released``, then ``make signoff-a0``,
-       ``make signoff-1ghz``, ``make signoff-b0`` and ``make signoff-c0`` for
-       the designs of this tree. A failure stops no later design, and fails
-       the target at the end.
+       ``make signoff-1ghz`` and ``make signoff-c0`` for the designs of this
+       tree. A failure stops no later design, and fails the target at the
+       end.
    * - ``make signoff-released``
      - releases 1.0 to 1.4 from their commit 4676dc3, checked out in a
        worktree beside this one (``RELEASED_TREE``) and built in
@@ -56,10 +56,13 @@ make targets of the repository and what each one gives are listed below.
        the four configurations at the release bars, own checks on A0 and
        A1, GDS comparison, hand-off views, pictures, with the summary in
        build/release/summary.txt
-   * - ``make signoff-1ghz``, ``make signoff-b0``, ``make signoff-c0``
-     - the same steps for the 1.0 GHz grade, B0 and C0, in their own build
-       folders, with the summary in build/release/summary_1ghz.txt,
-       summary_b0.txt and summary_c0.txt
+   * - ``make signoff-1ghz``, ``make signoff-c0``
+     - the same steps for the 1.0 GHz grade and C0, in their own build
+       folders, with the summary in build/release/summary_1ghz.txt and
+       summary_c0.txt
+   * - ``make signoff-b0``
+     - the same steps for B0, which is withdrawn: ``make signoff`` leaves it
+       out, and no release comes from it
    * - ``make record``
      - whole sign-off runs of A0's four configurations that write their
        figures to runs/signoff.csv
