@@ -701,8 +701,10 @@ records (run G1 in the record of the spare cells).
        database, and runs/signoff.csv is recorded again before the release
        run.
      - A1 top sign-off of a re-laid design; the release run's record checks
-     - not needed: the grade and B0 meet the target, so neither is laid
-       out again (G1)
+     - fixed: with the walk mends (release 1.6) the grade's and A0's tops
+       keep ``spare_135_sdfhx1`` (V4, V5), B0's takes ``spare_153_sdfhx1``,
+       which the B1 configuration names (V7); A0's rows are recorded again
+       (V4), and the grade's lie within 2% of release 1.1's (R9)
    * - K3
      - Counting tie cells turns a share under 3% into a pass, although a
        tie cell can never become an ECO gate.

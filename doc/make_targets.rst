@@ -62,7 +62,9 @@ make targets of the repository and what each one gives are listed below.
        summary_c0.txt
    * - ``make signoff-b0``
      - the same steps for B0, which is withdrawn: ``make signoff`` leaves it
-       out, and no release comes from it
+       out, and no release comes from it. Its record rows are release 1.2's,
+       and the top laid out with the walk mends misses their wire length by
+       2.8% (run V9), so its record checks fail.
    * - ``make record``
      - whole sign-off runs of A0's four configurations that write their
        figures to runs/signoff.csv

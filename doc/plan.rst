@@ -967,7 +967,8 @@ function, clocks, modes, budgets and testbenches, and removes the hold
 buffers at their causes, shrinks both outlines and lowers the power of the
 cells. B0 keeps its spare cells, and B1 makes the two A1 changes on B0's
 routed databases with metal only, as A1 does on A0. Releases 1.0 and 1.1 are
-not changed.
+not changed. B0 and B1 are withdrawn from release 1.6 on, because C0 and C1
+replace them at 850 MHz, and release 1.2 keeps their last layouts.
 
 The configurations ``ptw_slice_b0`` and ``korat_ptw_b0`` (B0) and
 ``ptw_slice_b1`` and ``korat_ptw_b1`` (B1) are built with ``make GRADE=b0``,
@@ -1223,14 +1224,17 @@ Release       Slice        Top          Result
 1.0           2.900%       2.937%       both levels miss
 1.1 (grade)   3.020%       3.080%       pass
 1.2 (B0)      3.237%       3.005%       pass
+1.6 (A0)      2.900%       2.876%       both levels miss
+1.6 (grade)   3.020%       3.066%       pass
 ============  ===========  ===========  =========================
 
-Release 1.0's A0 is the first tape-out and keeps its database. Its two
-levels are listed misses: each stands in the pending list as
-``spares/ptw_slice`` and ``spares/korat_ptw`` with its measured share and
-run, the check prints MISS for them and fails if the share changes, and the
-release summary shows the own checks of A0 as open with the misses. The
-grade and B0 meet the target, so their layouts do not change. Where a later
+Release 1.6 lays out the tops of A0 and the grade again with the walk mends
+(runs V4 and V5) and keeps their slices. A0's top keeps release 1.0's 180
+groups, which make 2.876% of its larger cell area. A0's two levels are
+listed misses: each stands in the pending list as ``spares/ptw_slice`` and
+``spares/korat_ptw`` with its measured share and run, the check prints MISS
+for them and fails if the share changes, and the release summary shows the
+own checks of A0 as open with the misses. The grade meets the target. Where a later
 design misses, its group count is set again in its own settings, from the
 cell area that the spare script sizes from times that design's growth from
 the same basis to its final DEF, aiming at 3.1%.
@@ -1638,3 +1642,10 @@ Retries). The slice is unchanged and the top is laid out again. Releases
 1.0 to 1.4 keep the RTL that they were laid out with, so ``make
 signoff-released`` builds them from their commit 4676dc3, checked out
 beside the tree, and ``make signoff`` runs that and ``make signoff-c0``.
+
+Release 1.6 lays out the tops of A0 and the 1.0 GHz grade again with the
+same mends, each with its release's settings and limits, and keeps their
+slices. A1 makes its two changes on each with its scripts. Each design is
+recorded from a clean run of its own target (``make signoff-a0``, ``make
+signoff-1ghz``), and ``make signoff`` runs them after ``make
+signoff-released``. B0 and B1 are withdrawn.

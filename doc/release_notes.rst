@@ -17,7 +17,9 @@ revision of the 850 MHz block, with B1, its A1 changes. Releases 1.0 and 1.1
 are unchanged by it. Release 1.3 measures the spare target on the final
 layouts of all three and changes no layout. Release 1.4 adds C0, B0 with
 its 128x64 arrays in the register-file macro, and C1. Release 1.5 lays out
-C0's top again with two mends of the walk's RTL, and C1 on it.
+C0's top again with two mends of the walk's RTL, and C1 on it. Release 1.6
+does the same for A0 and the 1.0 GHz grade, with their A1, and withdraws
+B0 and B1.
 
 The releases are listed below with their commits and clean runs.
 
@@ -53,6 +55,11 @@ The releases are listed below with their commits and clean runs.
      - C0 and C1 with the walk mends
      - 8f45e74, release-1.5
      - R7
+   * - 1.6
+     - A0 and A1, the 1.0 GHz grade and its A1, with the walk mends; B0
+       and B1 withdrawn
+     - ba06ca0 (R8), 5887344 (R9), release-1.6
+     - R8 (A0 and A1), R9 (the grade)
 
 Every run named in these notes is listed with its commit and record in the
 runs table of the repository (Layout runs). Figures that rest on the
@@ -1068,23 +1075,222 @@ The following items were noticed and left as they are.
 * The register-file wrapper's cases still build in one fixed folder under
   ``$TMPDIR``.
 
+======================================================================
+Release 1.6: A0, the 1.0 GHz grade and their A1 with the walk mends
+======================================================================
+
+Release 1.6 lays out the tops of A0 and of the 1.0 GHz grade again with the
+two walk mends of release 1.5, makes each design's A1 changes on them with
+its A1 scripts, and signs off all four configurations of each at its own
+release's limits. No RTL changed: this tree's RTL of both designs has
+carried the mends since release 1.5. The slices are unchanged, and each
+slice's final DEF, at A0 and at A1, keeps the checksum of its release, so
+the slice figures below are those of releases 1.0 and 1.1. The A1 scripts
+of both designs ran on the new tops, so no ECO or metal-change script fell
+out of use. (Runs V1 to V11, R8 and R9: A0, the 1.0 GHz grade and B0 with
+the walk mends.)
+
+B0 and B1 are withdrawn. C0 and C1, B0's derivative with the register-file
+arrays, replace them at 850 MHz and carry the mends (release 1.5). B0's top
+was laid out with the mends and passed the own checks (runs V6 and V7), and
+the sign-off command's routing and slack checks passed on it (run V9), but
+its wire length moved 2.8% from release 1.2's record, and it was not
+signed off. ``make signoff`` leaves it out, and ``make signoff-released``
+still rebuilds release 1.2 at its commit.
+
+A0 and A1 gave SIGNOFF PASS at release 1.0's limits in the development run
+V4 (``make record``), which wrote their rows of runs/signoff.csv, and again
+in run R8, a clean ``make signoff-a0`` of commit ba06ca0, whose four final
+DEF files have V4's checksums. R8's summary passed every step but the own
+checks of A0, which are open with the two listed spare misses, as in
+release 1.0. The grade and its A1 gave SIGNOFF PASS at release 1.1's limits
+in run R9, a clean ``make signoff-1ghz`` of commit 5887344, whose record
+checks compared with release 1.1's rows and passed, and every step of its
+summary passed. Commit 5887344 differs from ba06ca0 only in the list of
+designs that ``make signoff`` runs and in the targets table, and the commits
+after it change documents and records only. The tag release-1.6 is on the
+last of them.
+
+.. figure:: ../runs/layout_top_16.png
+
+   Routed top of A0 with the walk mends.
+
+Targets
+-------
+
+The figures of A0 and the grade with the mends are compared below with
+those of their releases 1.0 and 1.1. The slice figures are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 16 20 16 10
+
+   * - Figure
+     - A0, release 1.6
+     - A0, release 1.0
+     - Grade, release 1.6
+     - Grade, release 1.1
+     - Run
+   * - Sign-off, four configurations
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - V4, R8, R9
+   * - Setup at SS, top
+     - +87.3 ps
+     - +81.8 ps
+     - +29.0 ps
+     - +42.0 ps
+     - V4, R9
+   * - Hold at SS and FF, top
+     - +1.6 ps
+     - +1.1 ps
+     - +7.5 ps
+     - +5.1 ps
+     - V4, R9
+   * - A1 top setup, hold
+     - +89.1 ps, +1.6 ps
+     - +82.2 ps, +1.1 ps
+     - +28.6 ps, +7.5 ps
+     - +42.9 ps, +5.4 ps
+     - V4, R9
+   * - Flat timing across the hierarchy
+     - setup +60.9 ps, hold +3.6 ps
+     - +60.9 ps, +3.9 ps
+     - setup +21.4 ps, hold +6.9 ps
+     - +38.7 ps, +3.0 ps
+     - R8, V5
+   * - Top cell area, utilization
+     - 8,121.7 um2, 57.0% (56.97%)
+     - 7,953.5 um2, 56.1%
+     - 7,618.2 um2, 55.7%
+     - 7,583.4 um2, 55.6%
+     - V1, V2
+   * - Hold buffers in the block
+     - 15,715 (top 7,675)
+     - 14,066 (top 6,026)
+     - 3,174 (top 2,346); at most 4,700
+     - 2,714 (top 1,886)
+     - V1, V2
+   * - Hold buffers on the top's 100 worst setup paths
+     - not a goal
+     - not a goal
+     - 31 on 11 paths, against none
+     - 12 on 6 paths
+     - V8
+   * - Sign-off power, top
+     - 129.54 mW
+     - 129.41 mW
+     - 151.67 mW
+     - 151.95 mW
+     - V4, R9
+   * - Cells' power, top, workload
+     - 12.665 mW
+     - 12.532 mW
+     - not reported
+     - not reported
+     - V4, own script
+   * - Cells' power, top, random run
+     - 8.723 mW
+     - 8.673 mW
+     - not reported
+     - not reported
+     - V11, W2
+   * - Static IR drop, top
+     - 1.27%
+     - 1.27%
+     - 1.04%
+     - 1.04%
+     - V4, R9
+   * - SLVT share, top
+     - 2.6%
+     - 3.0%
+     - 6.4%
+     - at most 6.0%
+     - R8, V5
+   * - Spares on the final layout, top
+     - 2.876%, listed miss
+     - 2.937%, listed miss
+     - 3.066%, 3.042% left after A1
+     - 3.080%
+     - V4, V5
+   * - Mutation checks, top
+     - 29 of 30 and 20 of 20
+     - 29 of 30 and 20 of 20
+     - 29 of 30 and 20 of 20
+     - release 1.0's benches
+     - V4, R9
+   * - A1 change 2
+     - 16 cells (11 gates, 2 flops, 3 buffers), POISON in
+       ``spare_135_sdfhx1``
+     - 15 cells, POISON in ``spare_135_sdfhx1``
+     - 13 cells (9 gates, 2 flops, 2 buffers), POISON in
+       ``spare_135_sdfhx1``
+     - 16 cells
+     - V4, V5
+   * - A1 GDS below M1
+     - identical on 16 layers at both levels
+     - identical
+     - identical on 16 layers at both levels
+     - identical
+     - R8, V5
+
+The top's cell area grows with the mends by 168 um2 in A0 and by 35 um2 in
+the grade. A0's top keeps release 1.0's 180 spare groups, which make
+2.876% of its cells, and its utilization of 56.97% lies at the edge of the
+band of 55 to 57%.
+
+Closed and open items
+---------------------
+
+The following items were closed in release 1.6.
+
+* A0, A1, the grade and its A1 carry both walk mends in layouts signed off
+  at their releases' limits, and the two bench cases of the mends run in
+  each configuration's sign-off.
+* B0 and B1 are withdrawn, with C0 and C1 in their place.
+* The full-table row of the interface specification's merge table states
+  that both lanes stop while either lane holds a request whose half of the
+  table has no free entry.
+
+The following items are open in release 1.6.
+
+* A0's spare share, 2.900% in the slice (release 1.0's layout) and 2.876%
+  at the relaid top, both listed in signoff/pending. The plan sets a
+  missing design's group count again for 3.1%; for A0's top that is a
+  further layout, which this release does not make.
+* The grade's top carries 31 hold buffers on 11 of its 100 worst setup
+  paths, against its own goal of none (release 1.1: 12 on 6).
+
+The following items were noticed and left as they are.
+
+* The A1 top configurations of A0 and the grade name the POISON flop by
+  instance, as C1's does; both layouts gave it the name of their releases,
+  ``spare_135_sdfhx1``.
+* A0's top utilization, 56.97%, is 0.03 points inside the band.
+* The grade's record rows in runs/signoff.csv stay release 1.1's, since
+  every figure of R9 lies within the record check's 2% of them; the
+  widest gap is the top's wire length, 1.8% under its row.
+
 ==========
 Open items
 ==========
 
 The items below are open across the project.
 
-* Release 1.0's spare share on its final layouts, 2.900% in the slice and
-  2.937% at the top (run G1), kept as released and listed in
-  signoff/pending.
-* From release 1.2, hold buffers on the top's 100 worst setup paths (126 on
-  55 paths in B0), the top at 1.28:1 against the plan's 1.30:1, and no
-  bench case at the reset rule's minimum, because the locked bench fixes 32
-  cycles.
+* A0's spare share on its final layouts, 2.900% in the slice, which is
+  release 1.0's, and 2.876% at the top relaid in release 1.6 (run V4),
+  listed in signoff/pending.
+* The grade's top carries hold buffers on its 100 worst setup paths, 31 on
+  11 paths (run V8), against its own goal of none.
+* No bench case at the reset rule's minimum, because the locked bench fixes
+  32 cycles.
 * From release 1.5, C0's top cells' power is 11.112 mW on the workload,
-  0.05% above B0's 11.107 mW (run Y4), listed in signoff/pending.
-* Releases 1.0 to 1.4 lack the walk mends, and ``make signoff-released``
-  in its form that checks out their commit has not made a whole run.
+  0.05% above B0's 11.107 mW of release 1.2 (run Y4), listed in
+  signoff/pending.
+* ``make signoff-released``, in its form that checks out release 1.4's
+  commit, has not made a whole run.
 * From release 1.4, two mutants of C0's array wrapper (slice mutant 109
   and top mutant 4) survive the locked benches and are caught only by the
   wrapper's own bench.
