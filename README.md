@@ -50,7 +50,6 @@ The following items are open. Each is described in [doc/release_notes.rst](doc/r
 - Hold buffers on the grade's top's 100 worst setup paths, against its own goal of none: 31 on 11 paths (run V8).
 - No bench case at the reset rule's minimum length, because the locked bench fixes 32 cycles.
 - C0's top cells' power on the workload, 11.112 mW against B0's 11.107 mW of release 1.2 (run Y4), listed in signoff/pending.
-- CI's time with the coverage of B0 and C0, not yet measured on a quiet machine.
 - `make signoff-released` in its form that checks out 4676dc3 was tried up to its lock comparison, not in a whole run; runs R5 and R6 of that commit stand for it.
 - Two mutants of C0's array wrapper that survive the locked benches and are caught by the wrapper's own bench.
 
@@ -62,7 +61,7 @@ The project needs the installed sign-off command `signoff`, the tools listed in 
 
 Test command: `make ci`
 
-CI runs `make ci` in five lanes side by side, each a serial make in build folders of its own, with the flow at eight threads. The RTL lane runs the sign-off command's benches, mutants and coverage of every design one run at a time, because a coverage bench built beside a mutant bench once stopped it with "Text file busy", and it sets the time. The other four lanes take one design each through placement and its early checks. Clean clones with empty build folders took 19 minutes 15 seconds (1,155 s, commit d57d2be) and 23 minutes 51 seconds (1,431 s, commit 4e8199b, the same CI files) on this machine, against 31 minutes for the serial order of commit 6bd7c18. With the coverage of B0 and C0 added to the RTL lane, clean clones passed in 36 minutes 40 seconds (2,200 s, commit c40b176) and 28 minutes 51 seconds (1,731 s, commit 5887344), each while a whole sign-off ran beside it on the same cores; the four added coverage runs took 282 s of the first.
+CI runs `make ci` in five lanes side by side, each a serial make in build folders of its own, with the flow at eight threads. The RTL lane runs the sign-off command's benches, mutants and coverage of every design one run at a time, because a coverage bench built beside a mutant bench once stopped it with "Text file busy", and it sets the time. The other four lanes take one design each through placement and its early checks. Clean clones with empty build folders took 19 minutes 15 seconds (1,155 s, commit d57d2be) and 23 minutes 51 seconds (1,431 s, commit 4e8199b, the same CI files) on this machine, against 31 minutes for the serial order of commit 6bd7c18. With the coverage of B0 and C0 added to the RTL lane, clean clones passed in 36 minutes 40 seconds (2,200 s, commit c40b176) and 28 minutes 51 seconds (1,731 s, commit 5887344), each while a whole sign-off ran beside it on the same cores; the four added coverage runs took 282 s of the first. With nothing else running, a clean clone of commit 51ae5ee passed in 26 minutes 32 seconds (1,592 s).
 
 The main targets are listed below. The full table is in [doc/make_targets.rst](doc/make_targets.rst).
 
