@@ -68,7 +68,7 @@ The main targets are listed below. The full table is in [doc/make_targets.rst](d
 | Target | Result |
 |---|---|
 | `make ci` | lint, benches and mutants, both levels through placement, mutant proofs, constraint checks of every design, in five lanes |
-| `make signoff` | `make signoff-released`, then `make signoff-a0`, `signoff-1ghz`, `signoff-b0` and `signoff-c0` |
+| `make signoff` | `make signoff-released`, then `make signoff-a0`, `signoff-1ghz` and `signoff-c0` |
 | `make signoff-released` | releases 1.0 to 1.4, all sixteen configurations, from commit 4676dc3 checked out beside the tree |
 | `make signoff-a0` | A0 and A1 with the walk mends from RTL to sign-off, release 1.6 |
 | `make signoff-c0` | C0 and C1 with the walk mends from RTL to sign-off, release 1.5 |
